@@ -167,10 +167,12 @@ every corner)::
     PASS  rtl          7 of 7 items passed, 793 s
     FAIL  lvs          8 of 10 items passed, 1292 s
 
-The DRC check had not ended when this record was written: KLayout had
-reached line 555 of the kit's 912-line deck after 20 minutes on the 133 MB
-GDS, so its result, and the command's verdict line, are not part of this
-record. The failing items and their first lines::
+The DRC check had not ended when the rest of this record was written:
+KLayout had reached line 555 of the kit's 912-line deck after 20 minutes on
+the 133 MB GDS. It was run again on its own, on the same database, with
+``signoff run signoff/rcs2_combiner.toml --only drc -j 2`` (run drc-1, 1,805
+s), and its items are below with the others. The failing items and their
+first lines::
 
     routing      10,642 met1, 2,612 met2, 1,742 met3 and 518 met4 spacing violations, 242 mcon cut spacing and others
     antenna      1,222 nets break a rule, worst ratio 1053.57 against 400 (met2)
@@ -178,6 +180,9 @@ record. The failing items and their first lines::
     slack        setup -2.2718 ns at ss (811 of 14,989 endpoints), hold -0.016153 ns at ff (4 endpoints), both modes
     clocks       clock slew 270.3 ps at tt against 150 ps, 2,343 of 7,203 pins over
     lvs          1,308 shorts; 8,188 places where a wire touches an SRAM's inner met1 at its edge
+    drc          3 of 20 items passed (drc-1): m1.2 9,569, m2.2 3,431, m3.2 1,179, m1.7 605, ct.2 247,
+                 m4.2 167, m1.1 94, m2.7 70, m4.1 66, via2.2 28, m3.7 19, m3.1 6, m2.1 4, via.2 3,
+                 m4.7 2, via.1a_b 2, via3.2 2; the GDS holds every shape and cell of the database
 
 The worst setup path runs from a lane's completion buffer register to a
 buffer state of the burst table, and the worst hold path is a scan input

@@ -165,7 +165,7 @@ Runs
      - -59.2 (flow)
      - -0.071 ff (flow), -0.016 ff (sign-off)
      - 8,220
-     - 64,133 router violations
+     - 64,133 router violations; sign-off DRC 17 of 20 items fail, m1.2 9,569 (run drc-1)
      - 638,792 (56,828 cells and 44,394 taps, before fill)
    * - synth-4
      - 0a48db9 (frozen RTL; run on the same files before a rebase)

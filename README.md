@@ -53,7 +53,7 @@ sign-off run signoff-1 on the RTL of commit ee250c1.
 | Antennas | none | 1,222 nets | signoff-1 |
 | Slew at every driven SRAM input, ss | 0.15 ns | 0.093 ns, routed | `make checks` on route-4 |
 | Function, equivalence, crossings, gate-level simulation, structure, IR drop, power | pass | pass | signoff-1 |
-| DRC, LVS | clean | LVS: 1,308 shorts and 8,188 wires touching an SRAM's inner met1; DRC had not ended when this landed | signoff-1 |
+| DRC, LVS | clean | LVS: 1,308 shorts and 8,188 wires touching an SRAM's inner met1; DRC: 17 of 20 items fail (m1.2 spacing 9,569, m2.2 3,431, m3.2 1,179 and others) | signoff-1, its DRC in run drc-1 |
 | Floorplan and scan targets (own check) | pass | pass | `scripts/check_floorplan.py`, run place-7 |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass | `signoff run --early`, run place-7 |
 
