@@ -61,14 +61,17 @@ Cells add width where a strip holds a unit: the east strip holds the decoder
 ports and the read crossbar, and also carries the read data of four banks
 past its middle to the far port; the plan channel beside the plan SRAM
 holds the write crossbar's multiplexers; the south channel holds the APB
-slave and crossing. Each of these takes the unit's cell area at 45% fill
+slave and crossing. The plan channel also carries the lanes' write data, 32
+bits from each lane, along its length to the four bank rows, and gets
+tracks for these 256 nets as if they were pins. Each of these takes the unit's cell area at 45% fill
 (less the tap share) along the strip's length.
 
 The west strip must hold the lanes at 45% fill and the burst table with the
-launch scheduler at 30% fill, across the width of the plan SRAM and its west
-margin. When the bank stack is shorter than that, the read, write and south
-channels and the north margin share the difference, which gives the banks'
-nets more tracks as well.
+launch scheduler at 20% fill beside the plan SRAM, within the height of the
+bank stack. Its width is the larger of the plan SRAM with its west margin
+and the width at which the two fit; the margin west of the plan SRAM takes
+the difference. Should the stack still be shorter than they need, the read,
+write and south channels and the north margin share the difference.
 
 .. list-table::
    :header-rows: 1
@@ -80,35 +83,35 @@ nets more tracks as well.
    * - read channel (rows 0-1, rows 2-3)
      - 4 x 35
      - 90.67
-     - 175.11
+     - 90.67
    * - write channel (rows 1-2)
      - 4 x 40
      - 103.62
-     - 188.07
+     - 103.62
    * - north margin
      - 2 x 40, raised to a write channel
      - 103.62
-     - 188.07
+     - 103.62
    * - south channel
      - 2 x 40, and 30.59 um of cells
-     - 82.75
-     - 166.85
+     - 82.40
+     - 82.40
    * - gap between the columns
      - 4 x (6 + 10)
      - 56.08
      - 60.00
    * - plan channel (plan SRAM to west column)
-     - 72 + 2 x 10
-     - 80.61
-     - 122.53
+     - 72 + 2 x 10, 256 write-data nets, and 41.93 um of cells
+     - 346.84
+     - 346.84
    * - east strip
      - 4 x 6, and 4 x 35 crossing
      - 143.70
      - 204.43
    * - plan SRAM to west core edge
-     - 35
+     - 35, and the west strip's width
      - 30.67
-     - 30.67
+     - 228.24
 
 Between the rows the SRAM top edges are snapped up to the 6.9 um grid, so a
 channel can be up to 6.9 um wider than derived.
@@ -132,23 +135,23 @@ The aspect ratio may not exceed 1.25.
    * - Item
      - Value
    * - Die
-     - 2225.94 x 2594.88 um, aspect 1.166
+     - 2648.22 x 2173.28 um, aspect 1.219
    * - Core
-     - (11.04, 10.88) to (2214.90, 2584.00) um
+     - (11.04, 10.88) to (2637.18, 2162.40) um
    * - Cell area with scan flops
      - 470,271 um2
    * - Taps
-     - 40,285 cells, 50,405 um2
+     - 40,171 cells, 50,262 um2
    * - Row area
-     - 3,010,252 um2
+     - 2,993,410 um2
    * - Start utilization
-     - 17.30 %
+     - 17.39 %
    * - Set by
      - the macro stack with its channels
 
 The figures are those of the frozen netlist (run synth-4, floorplan of run
-place-7). The stack with channels sized for routing sets the die, and the
-cells fill it to 17.30%, far below the 45% target. A die sized for 45% (1963.74 x
+place-8). The stack with channels sized for routing sets the die, and the
+cells fill it to 17.39%, far below the 45% target. A die sized for 45% (1963.74 x
 1974.72 um, run place-2) did not route: its global route overflowed by
 202,266, and by 190,140 on the present netlist (``runs/floorplan_2.rst``).
 The wiring of the burst table, whose 16 descriptors are each written from all
@@ -175,7 +178,7 @@ global placement is done.
        at the north, four above and four below the table band
    * - table
      - ``u_burst_table``, ``u_launch``
-     - 30%
+     - 20%
      - a band of the west strip amid the lanes
    * - south
      - ``u_apb_regs``, ``u_apb_cdc``, both reset synchronizers
@@ -185,6 +188,13 @@ global placement is done.
      - ``u_port[p]``
      - 55%
      - the east strip, centred on each port's pin span
+
+The bank registers are not fenced. The floorplan places each write register
+in the row beside the ``din0``, ``addr0`` or control pin that it drives, and
+each capture register beside the ``dout1`` pin that it samples, in pin order,
+and holds them firm through global placement. Legalization may then move
+them. Thin fenced regions for them made global placement diverge
+(*Congestion and clock-slew studies on the frozen netlist*).
 
 Pins
 ----

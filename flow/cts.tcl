@@ -248,16 +248,25 @@ foreach iterm $sinks {
 }
 
 # trees behind the clock gates
-# A gate drives a small, close group of registers itself. Any other group
-# gets one clkbuf_16 at its centre, because the gate's own output is weak
-# and a gate loaded with 32 registers took longer than the gate and the
-# buffer together.
-set gate_direct_span [expr {150 * $dbu}]
-set gate_direct_count 24
+# A gate drives a small, close group of registers itself. Any other group is
+# split into groups of leaf size, and the gate, moved to the centre of its
+# registers, drives one clkbuf_16 beside it for each. One clkbuf_16 for a
+# whole gated group, up to 40 registers over a few hundred microns, left
+# 2,859 of its 3,130 clock pins above the 150 ps clock-slew limit at tt (run
+# cts-5, placement parasitics), and a gate driving 24 registers itself left
+# all of its 224 over. Leaf buffers behind the gate would add a stage that
+# the free registers do not have (study C-1).
+set gate_direct_span [expr {60 * $dbu}]
+set gate_direct_count 8
+# Gated groups are split more coarsely than the free registers: at the leaf
+# span a table buffer's 22 registers became 13 groups, and the gate, loaded
+# with 13 buffers, gave them a 0.7 ns edge (study C-3).
+set gate_group_span [expr {300 * $dbu}]
 set far_span [expr {1200 * $dbu}]
 # Placement put some gates a few hundred microns from their registers. The
-# gate moves next to the buffer it drives, so the gate's output sees no long
-# wire. Detailed placement legalizes it with the other cells.
+# gate moves to the centre of its registers, beside the buffers it drives,
+# so its output sees no long wire. Detailed placement legalizes it with the
+# other cells.
 proc move_beside {inst x y} {
   lassign [nearest_site $x $y [$inst getMaster]] site_x site_y orient
   $inst setLocation $site_x $site_y
@@ -285,18 +294,26 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[extent $entries] <= $far_span} {
-    foreach entry [buffer_groups [list $entries] $trunk_master clkleaf] {
-      [lindex $entry 0] connect $gated_net
-      move_beside $inst [lindex $entry 1] [lindex $entry 2]
+    set x 0
+    set y 0
+    foreach entry $entries {
+      set x [expr {$x + [lindex $entry 1]}]
+      set y [expr {$y + [lindex $entry 2]}]
+    }
+    move_beside $inst [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]
+    lassign [term_location [$inst findITerm GCLK]] x y
+    foreach group [cluster $entries $gate_group_span $leaf_count] {
+      set driver [add_clock_buffer [next_name clkleaf] $trunk_master $x $y $gated_net]
+      foreach entry $group {
+        [lindex $entry 0] disconnect
+        [lindex $entry 0] connect $driver
+      }
     }
     continue
   }
 
   # far-flung registers
-  # The gate stands at the centre of its registers and drives one buffer
-  # beside it for each group of registers. Each buffer drives its group over
-  # its own wire without leaves, so the registers come as few stages after
-  # the gate's clock pin as possible.
+  # The gate stands at the centre of its registers.
   lappend far_gates $inst
   set x 0
   set y 0
@@ -319,10 +336,12 @@ foreach inst [$block getInsts] {
     set angle [expr {atan2([lindex $entry 2] - $y, [lindex $entry 1] - $x)}]
     dict lappend sectors [expr {round($angle / (acos(-1) / 4)) % 8}] $entry
   }
-  foreach group [dict values $sectors] {
+  # Each sector's driver stands beside the gate and drives a leaf buffer for
+  # each group of its registers, since a driver's wire straight to registers
+  # 700 um away left them above the clock-slew limit (study C-4).
+  foreach sector [dict values $sectors] {
     set driver [add_clock_buffer [next_name clk_gate_driver] $trunk_master $x $y $gated_net]
-    foreach entry $group {
-      [lindex $entry 0] disconnect
+    foreach entry [buffer_groups [cluster $sector $leaf_span $leaf_count] $leaf_master clkleaf] {
       [lindex $entry 0] connect $driver
     }
   }
@@ -737,4 +756,25 @@ foreach derates {with without} {
 }
 set report [open $reports/4_cts.rpt a]
 puts $report [join $lines \n]
+close $report
+
+# clock slew at every register and SRAM clock pin, typical corner
+# The sign-off limit on clock slew is 150 ps at tt_025C_1v80. With placement
+# parasitics this is an estimate; the routed figure comes from sign-off.
+set clock_slew_limit 0.150
+set worst_slew 0.0
+set slew_over 0
+set slew_pins 0
+set typical_scene [sta::find_scenes typical]
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set slew [expr {max([$vertex slew_scenes_string rise $typical_scene max 0 4], [$vertex slew_scenes_string fall $typical_scene max 0 4])}]
+  incr slew_pins
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  if {$slew > $clock_slew_limit} {
+    incr slew_over
+  }
+}
+set report [open $reports/4_cts.rpt a]
+puts $report [format "clock slew, typical  worst %.3f ns, %d of %d clock pins over %.3f ns (placement parasitics)" $worst_slew $slew_over $slew_pins $clock_slew_limit]
 close $report

@@ -157,6 +157,16 @@ set plan_west_margin [margin [channel [dict get $plan_pins north] $vertical_pitc
 # edge, so rows stay under it for their drivers.
 set plan_south_margin [expr {max([channel [dict get $plan_pins west] $horizontal_pitch], 2 * $min_row_width)}]
 set plan_channel_pins [expr {[dict get $plan_pins south] + 2 * [dict get $bank_pins west]}]
+# The lanes' write data, 32 bits from each lane, runs along the plan channel
+# to the four bank rows. Without its tracks the channel overflowed, and nets
+# between the bank rows were routed over the banks: 3,402 of 6,100 overflow
+# in study V-2a. With them the overflow fell to 568 (study V-3b, 160 um of
+# the 224 um that they take here).
+set lane_write_bits [llength [get_nets {wr_data[*]}]]
+if {$lane_write_bits == 0} {
+  fail "no lane write data nets (wr_data) in the netlist"
+}
+set plan_channel_pins [expr {$plan_channel_pins + $lane_write_bits}]
 set plan_channel [expr {max([channel $plan_channel_pins $vertical_pitch], $sram_spacing)}]
 
 # grid snapping
@@ -235,18 +245,28 @@ set site_width [microns [[$db findMaster sky130_fd_sc_hd__inv_1] getWidth]]
 set row_height [microns [[$db findMaster sky130_fd_sc_hd__inv_1] getHeight]]
 set halo_box_area [expr {($sram_width + 2 * $halo) * ($sram_height + 2 * $halo)}]
 set macro_area [expr {9 * $halo_box_area - ($plan_south_margin == 0 ? $halo * ($plan_width + 2 * $halo) : 0)}]
-set stack_width [expr {$plan_west_margin + $plan_width + $plan_channel + 2 * $sram_width + $column_gap + $east_strip}]
 set stack_height [expr {$south_channel + 4 * $sram_height + 2 * $read_channel + $write_channel + $north_margin + 4 * $top_edge_grid}]
 
-# The west strip above the plan SRAM holds the burst table and the lanes. If
-# the bank stack is shorter than they need, the channels and margins between
-# the bank rows share the difference, which gives the banks' own nets more
-# tracks too.
+# The west strip above the plan SRAM holds the burst table and the lanes. It
+# is made wide enough for them to fit beside the bank stack's own height,
+# which gives the smallest die: a narrower strip made the die taller by more
+# than it saved in width (die 2,225.94 x 2,594.88 um against 2,346.00 x
+# 2,380.00 um, studies V-1a and V-2a). If the stack is still shorter than
+# they need, the channels and margins between the bank rows share the
+# difference. The burst table's fill is low because global placement in
+# routability mode inflated its cells by 74% and found no room left in its
+# band at a fill of 0.30 (study R-A).
 set region_fill 0.55
 set lane_fill 0.45
-set table_fill 0.30
-set west_width [expr {$plan_west_margin + $plan_width}]
+set table_fill 0.20
 set lane_area [expr {[dict get $unit_area west] - [dict get $unit_area table]}]
+set west_area [expr {[dict get $unit_area table] / $table_fill + $lane_area / $lane_fill}]
+set west_min_width [expr {$west_area / ($stack_height - $plan_height - 2 * $halo)}]
+if {$west_min_width > $plan_west_margin + $plan_width} {
+  set plan_west_margin [expr {$west_min_width - $plan_width}]
+}
+set west_width [expr {$plan_west_margin + $plan_width}]
+set stack_width [expr {$plan_west_margin + $plan_width + $plan_channel + 2 * $sram_width + $column_gap + $east_strip}]
 set west_needed [expr {$plan_height + 2 * $halo + [dict get $unit_area table] / ($table_fill * $west_width) + $lane_area / ($lane_fill * $west_width)}]
 set west_extra [expr {max(0.0, $west_needed - $stack_height)}]
 set read_channel [expr {$read_channel + $west_extra / 5.0}]
@@ -476,6 +496,139 @@ for {set carrier 0} {$carrier < $carriers} {incr carrier} {
     fail [format "lane %d fills its band of the west strip to %.2f" $carrier $band_fill]
   }
 }
+
+# bank registers against their pins
+# The bank write registers sit in the write channels against the din0 pins and
+# the capture registers in the read channels against the dout1 pins
+# (*rcs2_combiner architecture*, Floorplan). Global placement minimizes wire
+# length as if the banks were not there: left free, the write registers of a
+# top-row bank settled in the write channel two rows below, beside the
+# crossbar, and their nets crossed a bank (study R-A). A thin fenced region
+# for them made global placement diverge, so each register is placed here in
+# the rows beside its pin, in pin order, and held firm through global
+# placement; the placement stage then releases it to legalization. A
+# register is a flop whose output reaches a port-0 input of the bank, or whose
+# input comes from the bank's dout1, directly or through one buffer.
+proc pin_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return "NULL"
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return "NULL"
+}
+proc is_flop {inst} {
+  return [[$inst getMaster] isSequential]
+}
+proc is_buffer {inst} {
+  return [regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]
+}
+proc box_centre_x {box} {
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set row_boxes {}
+foreach row [$block getRows] {
+  lappend row_boxes [list [$row getBBox] [$row getOrient]]
+}
+set site_dbu [expr {round($site_width * $dbu)}]
+set register_count 0
+set register_rows 0
+foreach bank_index [lsort -integer [dict keys $banks]] {
+  set bank [dict get $banks $bank_index]
+  set bank_box [$bank getBBox]
+  foreach port {0 1} {
+    set registers [dict create]
+    set pin_ys {}
+    foreach iterm [$bank getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {$port == 0 && [regexp {^(din0|addr0|wmask0|csb0|web0)} $pin]} {
+        set driver [pin_driver $iterm]
+        if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+          set driver [pin_driver [[$driver getInst] findITerm A]]
+        }
+        if {$driver ne "NULL" && [is_flop [$driver getInst]]} {
+          dict set registers [$driver getInst] [box_centre_x [$iterm getBBox]]
+          lappend pin_ys [[$iterm getBBox] yMin]
+        }
+      } elseif {$port == 1 && [regexp {^dout1} $pin]} {
+        lappend pin_ys [[$iterm getBBox] yMin]
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set inst [$load getInst]
+          if {[is_flop $inst]} {
+            dict set registers $inst [box_centre_x [$iterm getBBox]]
+          } elseif {[is_buffer $inst]} {
+            foreach next [[[$inst findITerm X] getNet] getITerms] {
+              if {[$next isInputSignal] && [is_flop [$next getInst]]} {
+                dict set registers [$next getInst] [box_centre_x [$iterm getBBox]]
+              }
+            }
+          }
+        }
+      }
+    }
+    if {[dict size $registers] == 0} {
+      fail "bank $bank_index has no registers on its port-$port pins"
+    }
+    set pin_ys [lsort -integer $pin_ys]
+    set pin_y [lindex $pin_ys [expr {[llength $pin_ys] / 2}]]
+    set north [expr {abs($pin_y - [$bank_box yMax]) < abs($pin_y - [$bank_box yMin])}]
+    # rows beside the pin edge, nearest first
+    set edge_rows {}
+    foreach entry $row_boxes {
+      lassign $entry box orient
+      if {[$box xMax] <= [$bank_box xMin] || [$box xMin] >= [$bank_box xMax]} {
+        continue
+      }
+      if {$north && [$box yMin] >= [$bank_box yMax]} {
+        lappend edge_rows [list [$box yMin] [$box xMin] [$box xMax] $orient]
+      } elseif {!$north && [$box yMax] <= [$bank_box yMin]} {
+        lappend edge_rows [list [$box yMin] [$box xMin] [$box xMax] $orient]
+      }
+    }
+    set edge_rows [lsort -integer -index 0 {*}[expr {$north ? {-increasing} : {-decreasing}}] $edge_rows]
+    set order {}
+    dict for {inst x} $registers {
+      lappend order [list $inst $x]
+    }
+    set order [lsort -integer -index 1 $order]
+    set row_index 0
+    set cursor -1
+    foreach entry $order {
+      lassign $entry inst x
+      set width [[$inst getMaster] getWidth]
+      while 1 {
+        if {$row_index >= [llength $edge_rows]} {
+          fail "no row left beside bank $bank_index for [$inst getName]"
+        }
+        lassign [lindex $edge_rows $row_index] row_y row_x0 row_x1 row_orient
+        set left [expr {max($x - $width / 2, $cursor, $row_x0)}]
+        set left [expr {$row_x0 + (($left - $row_x0 + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+        if {$left + $width <= min($row_x1, [$bank_box xMax])} {
+          break
+        }
+        incr row_index
+        set cursor -1
+      }
+      $inst setOrient $row_orient
+      $inst setLocation $left $row_y
+      $inst setPlacementStatus FIRM
+      set cursor [expr {$left + $width}]
+      incr register_count
+    }
+    set register_rows [expr {max($register_rows, $row_index + 1)}]
+  }
+}
+puts [format "bank registers       %d placed beside their pins, at most %d rows deep" $register_count $register_rows]
 
 # south-band units between the plan SRAM and the bank columns
 set south_x0 [expr {$plan_x + $plan_width + $halo}]

@@ -46,15 +46,27 @@ foreach inst $scan_flops {
 # global placement
 # The floorplan's regions hold each lane, the burst table, the south-band
 # units and each decoder port together. They are removed afterwards, so that
-# repair buffers and legalization may use any row. Routability mode is left
-# off: it spread the burst table a little but did not lower the overflow
-# (studies fp-i and fp-j), and it doubled the stage's time.
-global_placement -timing_driven -density 0.60
+# repair buffers and legalization may use any row. Routability mode, with
+# the global router's congestion, inflates the cells where the router
+# overflows: on the frozen netlist it halved the estimate's overflow (12,034
+# to 5,894, study R-A), where an earlier netlist had shown no gain (studies
+# fp-i and fp-j). Timing-driven mode is left off: with both modes the
+# resizer's second kept pass crashed in legalization (SIGFPE in
+# dpl::Opendp::pointOffMacro, run place-8a), and the repair after placement
+# closes setup.
+global_placement -routability_driven -routability_use_grt -density 0.60
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
     odb::dbGroup_destroy $group
   }
   odb::dbRegion_destroy $region
+}
+# The bank registers that the floorplan placed beside their pins were held
+# firm through global placement; legalization may now move them.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # The clock of each flop is found by walking its CLK net back through clock gates and
