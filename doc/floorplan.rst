@@ -1,7 +1,7 @@
 rcs2_combiner floorplan
 =======================
 
-The block is about 2.23 mm wide and 2.59 mm tall. Nine
+The block is about 2.65 mm wide and 2.17 mm tall. Nine
 ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros take 44% of it. The eight
 soft-buffer banks stand in two columns of four in the middle and east of the
 die, and the plan SRAM lies turned by 90 degrees in the south-west corner.
@@ -10,7 +10,7 @@ with the burst table and the launch scheduler in a band between the upper and
 the lower four lanes. The decoder ports fill the east strip, and the APB
 slave and crossing sit in the south channel. Every figure below is computed
 by the floorplan script from the netlist and the LEF views. The values are
-those of run place-7 (49,068 cells, 7,044 flops).
+those of run place-8 (49,068 cells, 7,044 flops).
 
 Macro stack
 -----------
@@ -258,23 +258,21 @@ driven SRAM input gets its own buffer placed against the pin.
    :header-rows: 1
 
    * - Item
-     - Value (run place-7)
+     - Value (run place-8)
    * - Chains 0 to 7 (``clk``)
      - 869 flops each, 870 in chains 3 and 7
    * - Chain 8 (``apb_pclk``)
      - 90 flops
    * - Placed utilization
-     - 18.91 % (91,778 cells, taps and repair buffers included)
+     - 20.14 % (93,003 cells, taps and repair buffers included)
    * - Worst setup slack at ss_100C_1v60
-     - +0.015 ns
+     - -0.028 ns
    * - Global-route overflow estimate
-     - 5,549
+     - 243
 
 The setup figure uses placement parasitics, the 5% derates and 0.40 ns of
 uncertainty, with ideal clocks. The global-route estimate uses layer
-adjustments of 0.45 on met1, 0.35 on met2 and 0.10 on met3 and met4. What is
-left of its overflow lies in the west strip beside the burst table and the
-lanes' write buses.
+adjustments of 0.45 on met1, 0.35 on met2 and 0.10 on met3 and met4.
 
 Clock tree
 ----------
@@ -283,9 +281,14 @@ The clock enters at the south-east corner. The tree is built from the sinks
 up: the ``clk`` register clock pins and the 18 SRAM clock pins are grouped by
 location into leaves of up to 20 sinks, the leaves into mids, and the mids
 and the 114 clock gates into hubs, each group driven by a buffer at its
-centre. A gate hangs on a hub because the gate and the buffer behind it take
-about as long as a mid and a leaf. A clock gate drives its registers directly
-or one ``clkbuf_16`` at their centre, and is moved next to it. Each hub gets
+centre. A gate hangs on a hub because the gate and the buffers behind it take
+about as long as a mid and a leaf. A clock gate drives up to eight registers
+within 60 um directly. Otherwise it is moved to the centre of its registers,
+which are grouped by location into groups of up to 20 within 300 um, and it
+drives one ``clkbuf_16`` beside it for each group. A gate whose registers
+spread over more than 1200 um gets a ``clkbuf_16`` ahead of it, and one beside
+it for each eighth of a turn, which drives a leaf for each group of that
+sector. Each hub gets
 its own trunk from the pin, climbing in the free column that keeps the least
 of its path over the macros. A trunk is an even number of ``clkinv_16``
 repeaters at most 1450 um apart, since an inverter takes about half the delay
@@ -303,20 +306,21 @@ repaired twice.
      - Insertion (ns)
      - Skew (ns)
    * - ss_100C_1v60
-     - 3.24 to 3.51
-     - 0.27
+     - 3.44 to 3.70
+     - 0.26
    * - tt_025C_1v80
-     - 1.87 to 2.10
-     - 0.23
+     - 1.96 to 2.21
+     - 0.25
    * - ff_n40C_1v95
-     - 1.28 to 1.50
-     - 0.22
+     - 1.34 to 1.57
+     - 0.23
 
-The figures are from run cts-4 on place-6, over every register and SRAM
-clock pin of ``clk``, with placement parasitics and without the derates
-(``scripts/check_clock_tree.py``). The clock-gate pins arrive 0.2 to 0.4 ns
-ahead of their registers and are listed apart. The longest trunk, to the
-north-west lane hubs, is about 4.6 mm. With ``clkbuf_16`` repeaters and the
+The figures are from run cts-6 on place-8, over every register and SRAM
+clock pin of ``clk``, with placement parasitics and without the derates.
+The latest registers are 0.1 ns past the 3.6 ns limit. With placement
+parasitics no clock pin is above 150 ps at tt_025C_1v80 (worst 0.142 ns),
+where cts-5 had 3,083 of 7,062 over. The longest trunk, to the
+north-west lane hubs, is about 4.5 mm. With ``clkbuf_16`` repeaters and the
 gates a level lower (run cts-3) the insertion at the slow corner was 4.21 to
 4.54 ns.
 

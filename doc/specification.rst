@@ -768,8 +768,8 @@ rows with 60 um between them are about 1,854 um tall, which the core holds.
 
 This outline has not been routed. A die close to it (1,963.74 x 1,974.72 um,
 run place-2, on an earlier netlist) overflowed in global routing by
-202,266, so the floorplan in use is 2,225.94 x 2,594.88 um at a starting
-utilization of 17.30%, with channels sized for their wiring
+202,266, so the floorplan in use is 2,648.22 x 2,173.28 um at a starting
+utilization of 17.39% (run place-8), with channels sized for their wiring
 (*rcs2_combiner floorplan*, Die size).
 
 Kit update

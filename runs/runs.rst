@@ -203,11 +203,63 @@ Runs
      - 6,851
      - not run
      -
+   * - place-8a
+     - 9ac3f58 with timing-driven global placement
+     - stopped in global placement (SIGFPE in legalization during the resizer's second kept pass)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - place-8
+     - 6bdd55f
+     - global and detailed placement, setup repair
+     - -0.028
+     - -0.042
+     - not run
+     - 243
+     - not run
+     - 603,015 (93,003 cells, taps included)
+   * - cts-6
+     - 6bdd55f, on place-8
+     - clock tree and repair
+     - +0.005
+     - 0
+     - +0.248 ss, +0.021 ff
+     -
+     -
+     -
+   * - route-5a
+     - 6bdd55f, on cts-6 (``ROUTE_OVERFLOW_LIMIT=2000``, ten threads)
+     - global route, repair, 64 detailed-route passes, antenna repair; stopped
+       in the second detailed route (DRT-0352)
+     - -0.234 (global-route parasitics)
+     - -9.9
+     - +0.027 ff
+     - 873
+     - 137 router violations before the antenna repair
+     -
+   * - route-5
+     - 6bdd55f, on cts-6 (``ROUTE_OVERFLOW_LIMIT=2000``, ``ROUTE_ITERATIONS=19``,
+       ``ROUTE_ANTENNA_REPAIR=0``, 14 threads)
+     - global route, repair, 20 detailed-route passes, extraction, finish,
+       GDS, views, full sign-off (signoff-2)
+     - -1.161 (flow), -1.579 (sign-off)
+     - -64.0 (flow)
+     - -0.062 ff (flow), met (sign-off)
+     - 873
+     - 135 router violations
+     - 640,976 (55,452 cells and 40,171 taps, before fill)
 
 Run place-1 was repeated by ``bash .ci/run`` in a clean clone of commit
 860e532 (flow step 2,692 s, whole script about 50 minutes, 5 passed, 0
 failed) and gave the same cells, utilization, WNS and TNS to the last
 digit, so the flow repeats at its fixed thread count.
+
+Run place-8 was repeated by ``bash .ci/run`` in a clean clone of commit
+6bdd55f with an empty HOME (6 passed, 0 failed, 18 min 37 s, of which the
+flow step took 823 s) and gave the same placement report, WNS and TNS.
 
 Run place-2 is ``make place`` with the placement script that buffers
 scan_en and test_mode (commit 6d36773).
@@ -242,4 +294,6 @@ route, runs place-3, cts-1 and grt-1* (``runs/place_3.rst``). Runs synth-3
 to place-6 are recorded in *Placement, clock tree and global route, runs
 place-4, cts-2, grt-2 and place-5* (``runs/place_4.rst``). Runs cts-3 to
 grt-4 are recorded in *First full pass: clock tree, routing, GDS and
-sign-off* (``runs/route_1.rst``).
+sign-off* (``runs/route_1.rst``). The studies behind place-8 and cts-6 are in
+*Congestion and clock-slew studies on the frozen netlist*
+(``runs/congestion_1.rst``).
