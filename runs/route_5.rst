@@ -138,6 +138,20 @@ landing::
     ERROR record       0 of 1 items passed, 0 s
     SIGNOFF FAIL rcs2_combiner (not signed off): 21 passed; failed: lvs, clocks, record; open: routing, antenna, drc, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
 
+The same run was repeated from the main work tree with ``--record``
+(signoff-3, ``--out`` a folder of its own), where the lock is compared. It
+gave the same figures and removed the stale rows' failures::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  clocks       16 of 16 items passed, 276 s
+    PASS  lvs          10 of 10 items passed, 836 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rcs2_combiner (not signed off): 24 passed; open: routing, antenna, drc, slack, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` is written by ``signoff run --record`` (signoff-3): setup
+slack -1.579 ns, hold slack +0.0008 ns, power 126.8 mW, wire length 4.44 m,
+cell area 590,715 um2 on a die of 5.755 mm2.
+
 The failing items and their first lines::
 
     routing      134 violations, all at the plan SRAM's west and east pin edges: met4 spacing 76,
