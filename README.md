@@ -15,7 +15,8 @@ block is built on sky130hd (sky130A) with nine
 The block is not signed off. The RTL is frozen at commit 0a48db9: from
 then on an RTL change needs a reason from a report, a review or a failing
 test, named in its commit message. The second full pass (run route-5 and
-sign-off runs signoff-2 and signoff-3, whose figures are in `runs/signoff.csv`) takes the frozen RTL through a floorplan whose plan
+sign-off runs signoff-2 and signoff-3, whose figures are in
+`runs/signoff.csv`) takes the frozen RTL through a floorplan whose plan
 channel carries the lanes' write data, with routability-driven placement
 and clock gates that drive leaf-size groups. Global routing overflows by 873
 and the detailed router leaves 135 violations, all at the plan SRAM's pin
