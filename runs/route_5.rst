@@ -208,8 +208,16 @@ the setup repair stopped at once::
     16# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
     18# rsz::UnbufferMove::doMove(sta::Path const*, float)
 
+A second try (study E-2) ran ``repair_design`` first and left out the
+buffer-removal move. The global route of the routed database had missed
+some pins (``EST-0026 Missing route to pin``), and ``repair_design`` stopped
+on one of them::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_port\[0\].u_port/_1687_/X' and net 'u_port\[0\].u_port/_1494_' at grid (2439150, 1576650): found route to 1 pins, expected 2
+
 The stage is not part of the flow. An ECO has to repair on parasitics close
-to the extracted ones, without the buffer-removal move.
+to the extracted ones, on global routes that reach every pin, without the
+buffer-removal move.
 
 Not run, and next
 -----------------
