@@ -34,11 +34,21 @@ proc apply_design_settings {} {
 
   set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
 
-  # The kit update bans these. Synthesis and repair leave them out from the
-  # start, so the ECO has little to replace.
+  # the kit's own exclusions
+  set exclusions_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
+  set exclusions [open $exclusions_file]
+  set excluded_cells [split [string trim [read $exclusions]]]
+  close $exclusions
+  if {[llength $excluded_cells] == 0} {
+    error "no cell in $exclusions_file"
+  }
+  set_dont_use $excluded_cells
+
+  # Delay cells are kept out of repair. Used as data buffers they gave 1.3 to
+  # 1.6 ns slews on the worst path of the first full pass, and hold repair
+  # meets its margins with ordinary buffers.
   set_dont_use {
-    sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__xnor2_1 sky130_fd_sc_hd__xor3_1
-    sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__dlygate4sd*_1 sky130_fd_sc_hd__clkdlybuf4s*
+    sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s* sky130_fd_sc_hd__clkdlybuf4s*
   }
 
   # layer parasitics

@@ -156,7 +156,7 @@ proc nearest_site {pin_x pin_y width level} {
 # then the strongest and takes the nearest site that no fixed cell holds, so
 # that legalization moves ordinary cells out of its way.
 set driver_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-set far_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set far_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_12]
 set far_distance [expr {20 * $dbu}]
 set drivers {}
 set far_drivers {}

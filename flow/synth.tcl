@@ -65,22 +65,25 @@ splitnets
 yosys rename -wire t:*DFF*
 
 # cells left out of mapping
-# The kit update bans the drive-1 XOR cells, mux4 and the delay buffers, so
-# they are avoided from the start. Enable flops are avoided since their scan
-# twin (sedfxtp) costs 0.4 ns a path at the slow corner. Clock, delay,
-# tri-state, latch and cells of the kit's DRC exclusions are not for logic.
-set dont_use {
-  sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__xnor2_1 sky130_fd_sc_hd__xor3_1
-  sky130_fd_sc_hd__mux4_* sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__clkdlybuf4s*
-  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf*
-  sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_*
-  sky130_fd_sc_hd__dlymetal6s* sky130_fd_sc_hd__einv* sky130_fd_sc_hd__ebufn_*
-  sky130_fd_sc_hd__dl* sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__probe*
-  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__fa_* sky130_fd_sc_hd__fah* sky130_fd_sc_hd__ha_*
-  sky130_fd_sc_hd__a2111oi_0 sky130_fd_sc_hd__a21boi_0 sky130_fd_sc_hd__and2_0
-  sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__o311ai_0 sky130_fd_sc_hd__or2_0
-  sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__xor3_* sky130_fd_sc_hd__xnor3_*
+# The design is built on the kit as installed, so the cells that a later kit
+# update may ban stay in. Left out are the kit's own exclusions and the cells
+# not meant for logic (clock, delay, tri-state, latch, probe and low-power
+# cells). Enable flops are left out too, since full scan would swap each for
+# sedfxtp, which costs 0.4 ns a path at the slow corner.
+set kit_exclusions_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells
+set kit_exclusions [open $kit_exclusions_file]
+set dont_use [split [string trim [read $kit_exclusions]]]
+close $kit_exclusions
+if {[llength $dont_use] == 0} {
+  error "no cell in $kit_exclusions_file"
 }
+lappend dont_use \
+  sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_* \
+  sky130_fd_sc_hd__clkdlybuf4s* sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s* \
+  sky130_fd_sc_hd__einv* sky130_fd_sc_hd__ebufn_* \
+  sky130_fd_sc_hd__dl* sky130_fd_sc_hd__sdlclkp_* \
+  sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* \
+  sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_* sky130_fd_sc_hd__sedf*
 set dont_use_args {}
 foreach cell $dont_use {
   lappend dont_use_args -dont_use $cell

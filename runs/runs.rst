@@ -251,6 +251,24 @@ Runs
      - 873
      - 135 router violations
      - 640,976 (55,452 cells and 40,171 taps, before fill)
+   * - synth-5
+     - 0a48db9 (frozen RTL), synthesis on the kit as installed
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 394,722 (44,065 cells, 5,573 of them cells that the kit update bans)
+   * - place-9
+     - 0a48db9, floorplan and placement scripts of fda129b, synthesis of synth-5
+     - global and detailed placement, setup repair
+     - -0.182
+     - -0.580
+     - not run
+     - 281
+     - not run
+     - 550,987 (86,357 cells, taps included)
 
 Run place-1 was repeated by ``bash .ci/run`` in a clean clone of commit
 860e532 (flow step 2,692 s, whole script about 50 minutes, 5 passed, 0
@@ -260,6 +278,14 @@ digit, so the flow repeats at its fixed thread count.
 Run place-8 was repeated by ``bash .ci/run`` in a clean clone of commit
 6bdd55f with an empty HOME (6 passed, 0 failed, 18 min 37 s, of which the
 flow step took 823 s) and gave the same placement report, WNS and TNS.
+
+Runs synth-5 and place-9 are the frozen RTL synthesized on the kit as
+installed: only the kit's own exclusions and the cells that are not meant for
+logic are left out, so the cells that the kit update bans stay in (``make
+banned-report`` on place-9: 1,603 ``xor2_1``, 3,522 ``xnor2_1`` and 402
+``mux4_2``, 5,527 of 47,445 standard-cell instances), and repair uses no delay
+cell. The die follows the smaller netlist (2602.68 x 2173.28 um, utilization
+19.03%).
 
 Run place-2 is ``make place`` with the placement script that buffers
 scan_en and test_mode (commit 6d36773).
