@@ -341,6 +341,92 @@ foreach index [lsort -integer [dict keys $banks]] {
 }
 place_macro -macro_name [$plan getName] -location [list $plan_x $plan_y] -orientation $plan_orient -exact
 
+# turned macros on met3 tracks
+# A turned macro's met4 pins lie across met4's direction, and the router can
+# reach them only along the face on met4, since a via up would land on met5.
+# With every pin centred on a met3 track and met4 kept out between the pins,
+# each pin is reached by a via down to met3 and a straight met3 escape. The
+# macro moves up to the next place where that holds.
+set met3_grid [$block findTrackGrid [$tech findLayer met3]]
+lassign [$met3_grid getGridPatternY 0] met3_origin met3_count met3_step
+set met4 [$tech findLayer met4]
+set turned_forms {R90 R270 MXR90 MYR90}
+
+proc face_pins {inst layer} {
+  set box [$inst getBBox]
+  set faces [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    if {[$shape getTechLayer] ne $layer} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    if {[$pin xMin] == [$box xMin]} {
+      dict lappend faces west $iterm
+    } elseif {[$pin xMax] == [$box xMax]} {
+      dict lappend faces east $iterm
+    }
+  }
+  return $faces
+}
+
+proc pin_centre_y {iterm} {
+  set pin [$iterm getBBox]
+  return [expr {([$pin yMin] + [$pin yMax]) / 2}]
+}
+
+set turned_macros {}
+foreach inst [concat [dict values $banks] [list $plan]] {
+  if {[$inst getOrient] ni $turned_forms} {
+    continue
+  }
+  lappend turned_macros $inst
+  set faces [face_pins $inst $met4]
+  set first [lindex [concat {*}[dict values $faces]] 0]
+  set shift [expr {($met3_origin - [pin_centre_y $first]) % $met3_step}]
+  set origin [$inst getLocation]
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [lindex $origin 0] [expr {[lindex $origin 1] + $shift}]
+  $inst setPlacementStatus $status
+  foreach iterm [concat {*}[dict values $faces]] {
+    if {([pin_centre_y $iterm] - $met3_origin) % $met3_step != 0} {
+      fail "[$inst getName] pin [[$iterm getMTerm] getName] is off the met3 tracks"
+    }
+  }
+}
+
+# met4 keep-outs between the pins of each turned face, 0.3 um clear of every
+# connected pin; unconnected pins lie under them
+set keepout_clearance [expr {round(0.3 * $dbu)}]
+set keepouts 0
+foreach inst $turned_macros {
+  set box [$inst getBBox]
+  dict for {face iterms} [face_pins $inst $met4] {
+    set band [[lindex $iterms 0] getBBox]
+    set pin_height [$band dy]
+    set connected {}
+    foreach iterm $iterms {
+      if {[$iterm getNet] ne "NULL"} {
+        lappend connected [[$iterm getBBox] yMin]
+      }
+    }
+    set bottom [$box yMin]
+    foreach pin_bottom [lsort -integer $connected] {
+      if {$pin_bottom - $keepout_clearance - $bottom >= $keepout_clearance} {
+        odb::dbObstruction_create $block $met4 [$band xMin] $bottom [$band xMax] [expr {$pin_bottom - $keepout_clearance}]
+        incr keepouts
+      }
+      set bottom [expr {$pin_bottom + $pin_height + $keepout_clearance}]
+    }
+    odb::dbObstruction_create $block $met4 [$band xMin] $bottom [$band xMax] [$box yMax]
+    incr keepouts
+  }
+}
+
 # keep-out halos and rows
 set halo_dbu [expr {round($halo * $dbu)}]
 foreach inst [concat [dict values $banks] [list $plan]] {
@@ -671,6 +757,7 @@ puts $report [format "taps                 %d, %.0f um2" $tap_count $tap_area]
 puts $report [format "row area             %.0f um2" $row_area]
 puts $report [format "utilization          %.2f %%" [expr {100 * $utilization}]]
 puts $report [format "stack                %.2f x %.2f um, grown by %.2f x %.2f um" $stack_width $stack_height $grow_width $grow_height]
+puts $report [format "turned macros        %d on met3 tracks, %d met4 keep-outs" [llength $turned_macros] $keepouts]
 puts $report [format "die set by           %s" [expr {$extra > 0 ? "cell area" : "macro stack"}]]
 puts $report [format "bank pins            north %d south %d east %d west %d" \
   [dict get $bank_pins north] [dict get $bank_pins south] [dict get $bank_pins east] [dict get $bank_pins west]]

@@ -22,6 +22,13 @@ KIT_SLEW_GROUPS = {"addr0", "wmask0", "addr1"}
 GATE_AREA = "0.06"
 INPUT_PINS = 59
 
+# The kit's LEF blocks met3 in a 0.14 um strip 0.62 um inside the south and
+# north edges, where the GDS has no met3 within 1.36 um of the edge. On a
+# turned macro the strip lies across the met3 escapes of the met4 pins, so
+# the copy leaves it out (pin-access study).
+MET3_STRIPS = {(0.62, 0.76), (415.78, 415.92)}
+MET3_STRIP_RECTS = 14
+
 
 def fail(message):
     print(f"kit_views: {message}", file=sys.stderr)
@@ -58,13 +65,27 @@ def liberty_copy(text):
 def lef_copy(text):
     lines = []
     pins = 0
+    strips = 0
+    obstruction = False
+    layer = None
     for line in text.splitlines():
+        if re.match(r"\s*OBS\b", line):
+            obstruction = True
+        named = re.match(r"\s*LAYER\s+(\S+)\s*;", line)
+        if named:
+            layer = named.group(1)
+        rect = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", line)
+        if obstruction and layer == "met3" and rect and (float(rect.group(2)), float(rect.group(4))) in MET3_STRIPS:
+            strips += 1
+            continue
         lines.append(line)
         if re.match(r"\s*DIRECTION\s+INPUT\s*;", line):
             lines.append(f"      ANTENNAGATEAREA {GATE_AREA} ;")
             pins += 1
     if pins != INPUT_PINS:
         fail(f"{pins} input pins in the LEF, expected {INPUT_PINS}")
+    if strips != MET3_STRIP_RECTS:
+        fail(f"{strips} met3 strip rectangles in the LEF, expected {MET3_STRIP_RECTS}")
     return "\n".join(lines) + "\n"
 
 

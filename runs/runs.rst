@@ -269,6 +269,15 @@ Runs
      - 281
      - not run
      - 550,987 (86,357 cells, taps included)
+   * - place-10
+     - floorplan rule for turned macros (met3 tracks, met4 keep-outs, run-time LEF), synthesis of synth-5
+     - global and detailed placement, setup repair
+     - -0.070
+     - -0.222
+     - not run
+     - 9
+     - not run
+     - 552,370 (86,422 cells, taps included)
 
 Run place-1 was repeated by ``bash .ci/run`` in a clean clone of commit
 860e532 (flow step 2,692 s, whole script about 50 minutes, 5 passed, 0
