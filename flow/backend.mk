@@ -29,17 +29,39 @@ $(STAMPS)/route.sha256: $(route_inputs) content-hash
 # all but 137 violations on an overflow of 873, most of it at the banks' pin
 # edges (run route-5a), so up to 1,000 is let through. Its violations levelled
 # off after 14 passes, so ROUTE_ITERATIONS stops it after pass 19 (passes
-# count from 0). The antenna repair after detailed routing is left out by
-# default: its incremental global route marks the guides congested, and the
-# second detailed route then stops with DRT-0352 (runs route-3 and route-5a).
+# count from 0). Antennas are repaired on the global routes, and after
+# detailed routing up to ROUTE_ANTENNA_ROUNDS times, each round with a
+# detailed route of its own.
 ROUTE_OVERFLOW_LIMIT ?= 1000
 ROUTE_ITERATIONS ?= 19
-ROUTE_ANTENNA_REPAIR ?= 0
+ROUTE_ANTENNA_ROUNDS ?= 3
 
 $(BUILD)/5_route.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(BUILD)/logs
-	BUILD_DIR=$(BUILD) ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_ANTENNA_REPAIR=$(ROUTE_ANTENNA_REPAIR) \
+	BUILD_DIR=$(BUILD) ROUTE_OVERFLOW_LIMIT=$(ROUTE_OVERFLOW_LIMIT) ROUTE_ANTENNA_ROUNDS=$(ROUTE_ANTENNA_ROUNDS) \
 	  $(if $(ROUTE_ITERATIONS),ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)) \
 	  openroad -no_init -exit flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/logs/5_route.log; exit 1; }
 	@cat $(BUILD)/reports/5_route.rpt
+
+# post-route repair
+# It repairs slew, capacitance, setup and hold on the extracted wires of the
+# routed database and reroutes only the nets that it changes.
+route_eco_inputs := flow/setup.tcl flow/incremental_route.tcl flow/route_eco.tcl $(CONSTRAINTS) \
+  $(KIT)/$(SRAM).lib $(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre) \
+  $(BUILD)/5_route.odb
+
+.PHONY: route-eco
+
+route-eco: $(BUILD)/5_2_eco.odb
+
+$(STAMPS)/route_eco.sha256: $(route_eco_inputs) content-hash
+	$(call write_stamp,$(route_eco_inputs),$(openroad_version))
+
+$(BUILD)/5_2_eco.odb: $(STAMPS)/route_eco.sha256
+	@mkdir -p $(BUILD)/logs
+	BUILD_DIR=$(BUILD) ROUTE_ECO_EXTRACT=1 openroad -no_init -exit flow/route_eco.tcl > $(BUILD)/logs/5_2_eco_extract.log 2>&1 \
+	  || { tail -n 40 $(BUILD)/logs/5_2_eco_extract.log; exit 1; }
+	BUILD_DIR=$(BUILD) openroad -no_init -exit flow/route_eco.tcl > $(BUILD)/logs/5_2_eco.log 2>&1 \
+	  || { tail -n 40 $(BUILD)/logs/5_2_eco.log; exit 1; }
+	@cat $(BUILD)/reports/5_2_eco.rpt

@@ -112,6 +112,20 @@ global_connect
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before_repair}]
 estimate_parasitics -global_routing
 set repaired_slack [slack_summary repaired]
+
+# antennas on the global routes
+# The SRAM's run-time LEF carries the gate area of its inputs, so nets into
+# the macros are repaired too. The repair's incremental global route must
+# allow the overflow that the stage lets through, or it marks the guides
+# congested and the detailed router refuses them (DRT-0352, run route-5a).
+proc diode_count {} {
+  return [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] *__diode_*]]
+}
+set diodes_before [diode_count]
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement -verbose
+global_connect
+set grt_diodes [expr {[diode_count] - $diodes_before}]
 write_db $build_dir/5_1_grt.odb
 
 # detailed route
@@ -122,24 +136,27 @@ if {[info exists ::env(ROUTE_ITERATIONS)]} {
 set route_args [list -output_drc $reports/5_route_drc.rpt -verbose 1 {*}$iteration_args]
 detailed_route {*}$route_args
 
-# antennas
-# Diodes go in after detailed routing, where the check is exact. The
-# SRAM's run-time LEF carries the gate area of its inputs, so nets into the
-# macros are repaired too. A repair at global route on the overflowed die
-# rerouted 14,451 nets incrementally on one thread for over half an hour.
-# ROUTE_ANTENNA_REPAIR=0 leaves the repair out, since the second detailed
-# route on a die with many router violations takes as long as the first.
-set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *diode*]]
-set antenna_repair 1
-if {[info exists ::env(ROUTE_ANTENNA_REPAIR)]} {
-  set antenna_repair $::env(ROUTE_ANTENNA_REPAIR)
+# antennas after detailed routing
+# The detailed wires can still break a rule that the global routes kept, so
+# the check and the repair run again after each detailed route, up to
+# ROUTE_ANTENNA_ROUNDS times.
+set antenna_round_limit 3
+if {[info exists ::env(ROUTE_ANTENNA_ROUNDS)]} {
+  set antenna_round_limit $::env(ROUTE_ANTENNA_ROUNDS)
 }
-if {$antenna_repair && [repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10]} {
+set diodes_before [diode_count]
+set antenna_rounds 0
+check_antennas
+while {[ant::antenna_violation_count] > 0 && $antenna_rounds < $antenna_round_limit} {
+  incr antenna_rounds
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
   check_placement -verbose
   global_connect
   detailed_route {*}$route_args
+  check_antennas
 }
-set diodes [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *diode*]] - $diodes_before}]
+set antenna_nets [ant::antenna_violation_count]
+set drt_diodes [expr {[diode_count] - $diodes_before}]
 set violations [drt::detailed_route_num_drvs]
 
 # The database is written before extraction, which drops the router's
@@ -157,7 +174,8 @@ set route_slack [slack_summary route]
 set report [open $reports/5_route.rpt w]
 puts $report [format "global route overflow   %d" $overflow]
 puts $report [format "clock trunk rules       %s" $trunk_rules]
-puts $report [format "antenna repair          %s, %d diodes" [expr {$antenna_repair ? "after detailed routing" : "left out"}] $diodes]
+puts $report [format "antenna diodes          %d on global routes, %d in %d rounds after detailed routing" $grt_diodes $drt_diodes $antenna_rounds]
+puts $report [format "antenna nets            %d" $antenna_nets]
 puts $report [format "router violations       %d" $violations]
 puts $report [format "cells added, repair     %d" $repair_cells]
 puts $report [join [concat $grt_slack $repaired_slack $route_slack] \n]
