@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row is a fault that was shown with a failing case, the fix
 taken into the specification, and the test or run that covers it. Rows 1 to
 9 come from the review of the plan, rows 10 to 13 from a second review of
-the plan and the requirements.
+the plan and the requirements, and rows 14 to 17 from the review of the
+burst table's event paths after the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +138,48 @@ the plan and the requirements.
        not bind them, and neither shows a gap.
      - run ``review`` (two rate-1/3 bursts completing together),
        ``workload`` figure ``couple_gaps``
+   * - 14
+     - Every burst descriptor takes claim and completion fields from all
+       eight lanes. The worst setup path of the first sign-off run goes from
+       lane 0's completion register through a multiplexer tree into a
+       descriptor register (-1.579 ns at the slow corner).
+     - serious
+     - Claims and ends reach the burst table on two registered event paths,
+       one event a cycle each, so each descriptor field has one write
+       source. The launch pick takes a completion from the end register,
+       which gives back the cycle that the path adds.
+     - testbench runs ``all_complete``, ``event_meet``, ``lane7_short``;
+       ``workload`` figures ``couple_gaps`` and ``launch_latency_max``;
+       placed setup on the lane-to-table paths
+   * - 15
+     - Each of the eight lanes derives the stored-LLR count and its quotient
+       of the couples, so eight copies of that arithmetic sit in the lanes,
+       which hold most of the cells.
+     - serious
+     - The figures that the entry alone gives (quotient, ``L / 2``,
+       ``ceil(L / 8)``) are computed once in the plan lookup and handed to
+       the lane. The lane keeps only the comparisons with its symbol count.
+     - runs ``rates`` and ``descriptors``; cells by unit of the next
+       synthesis
+   * - 16
+     - A one-symbol burst on an idle lane reaches its first couple 20 cycles
+       after its symbol, 27 when its lookup is served last of eight, and a
+       registered event path adds one more cycle to every burst.
+     - serious
+     - The entry returns ahead of the length figures, the pick takes the
+       completion from the end register, and the specification derives the
+       latency against burst length. Bursts of one and two symbols stay
+       listed as a miss with their figures (19 and 26, 11 and 16 cycles).
+     - runs ``lane7_short`` and ``lane7_after_all``; ``workload`` figure
+       ``launch_latency_max``
+   * - 17
+     - Seven lanes each send a burst start every ten cycles without a burst
+       end, so every symbol aborts a burst and claims a buffer, 1.4 events a
+       cycle. One event a cycle in a fixed order never serves lane 7, whose
+       FIFO fills, and separate queues let a lane's claim overtake its own
+       abort.
+     - serious
+     - A claim path and an end path, each one event a cycle with a wait of
+       at most seven cycles. A lane raises its next claim only after the
+       end path has taken its own end event.
+     - run ``abort_flood`` (``lost_symbols`` 0 on lane 7), run ``errors``

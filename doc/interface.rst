@@ -203,8 +203,8 @@ its flags hold. Within a burst, ``dec_valid[p]`` stays high as long as
 
 The port's burst order follows the launch order: a port delivers its bursts
 in the order it was given them. Across the two ports, bursts are launched
-oldest first (by the cycle in which their last word was written, then by
-carrier), but which port takes a burst depends on the decoders' ready
+oldest first (by the cycle in which their last word was granted to its
+bank, then by carrier), but which port takes a burst depends on the decoders' ready
 patterns, so the order in which couples of two bursts appear on different
 ports is free.
 
@@ -346,14 +346,41 @@ Requests that meet
      - both return the stored entry
    * - Lookups from several lanes
      - one a cycle, round robin after the lane served last
-   * - Claims of one free buffer by several lanes
-     - the lowest carrier gets it; the others see an overrun
+   * - Claims of several lanes
+     - taken one a cycle, round robin after the lane taken last; a claim
+       waits at most seven cycles
+   * - Claims of one free buffer by two lanes
+     - the claim taken first gets the buffer; the other is an overrun
    * - Words of several lanes for one bank
      - a last entry first (lowest carrier first), otherwise round robin
    * - Reads of both ports on one bank
      - fewer words held or in flight first, alternating on a tie
-   * - Two bursts complete in one cycle
-     - the lower carrier is older
+   * - Completions and aborts of several lanes
+     - taken one a cycle, oldest first by the cycle in which each lane
+       raised its event, lower carrier first within a cycle; an event waits
+       at most seven cycles
+   * - Bursts of several lanes complete in one cycle
+     - the lower carrier is older and launches first
+   * - All eight lanes complete in one cycle
+     - the completions are taken in carrier order over eight cycles, so
+       carrier k's burst becomes ready k cycles after carrier 0's; bursts
+       launch in carrier order as ports become free, and no symbol is lost
+   * - Completion, abort and claim of three lanes in one cycle
+     - the completion and the abort take the end path in the order above,
+       the claim takes the claim path; neither path delays the other
+   * - Claim of a buffer whose completion or abort the end path has just
+       taken, or that a port is releasing
+     - overrun: the claim is judged in the cycle in which the end register
+       or ``release_valid`` holds that buffer, and sees it filling or
+       reading; a claim judged one cycle later finds an aborted or released
+       buffer free
+   * - Abort of a lane's burst and the claim of its next burst
+     - the claim waits until the end path has taken the abort, so a new
+       burst that names the aborted buffer gets it
+   * - A lane's event waits on its path
+     - the lane still takes, scales and packs every symbol, and looks up
+       its next burst's entry; it raises no other event, so its next burst's
+       words wait in its FIFO until that burst's claim is answered
    * - Two ports free, bursts ready
      - one pick a cycle, oldest burst, port by the scheduler's preference
    * - APB access while the core is in reset

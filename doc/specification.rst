@@ -136,23 +136,28 @@ once as aborted and not as truncated, since it never completes.
 Lane FIFO depth
 ^^^^^^^^^^^^^^^
 
-Lookups are served one per cycle. With every lane starting in the same cycle,
-the last lane's entry returns after N + 4 cycles at most, and its claim is
-answered one cycle later, so the lane holds at most two words before it can
-write (one symbol in ten cycles, two symbols a word). The write crossbar
-serves each bank from one lane per cycle, and the stripe (below) keeps
-aligned lanes on different banks, so a word waits at most N - 1 cycles for
-its bank. Four entries cover both waits with margin.
+Lookups are served one per cycle, and so are claims. With every lane
+starting in the same cycle, the entry of the lane served last returns seven
+cycles after the first lane's, one more when an APB write of the same entry
+holds the lookup. Its claim can then wait seven cycles on the claim path, and
+before that for its own previous end event, which can also wait seven
+cycles. The claim is therefore answered within 27 cycles of ``ing_sob``, and
+the lane holds at most two words before it can write (one symbol in ten
+cycles, two symbols a word). The write crossbar serves each bank from one
+lane per cycle, and the stripe (below) keeps aligned lanes on different
+banks, so a word waits at most N - 1 cycles for its bank. Four entries cover
+both waits with margin.
 
-A lane claims the buffer of a new burst only after the last entry of its
+A lane raises the claim of a new burst only after the last entry of its
 previous burst (its last word, completion marker or abort marker) has left
-the lane FIFO, so an aborted burst's buffer is freed before a new claim is
-answered. A lane keeps two burst records, the burst being written and the
-next one, and looks them up one at a time, oldest first. An ``ing_sob``
-that finds both records busy drops the new burst as an overrun, and a word
-that finds the lane FIFO full is dropped. Neither can happen at one symbol in
-ten cycles. A burst aborted before its claim is answered has its queued
-words discarded, and if the claim then succeeds the lane frees the buffer at
+the lane FIFO and the end path has taken the end event of that burst, so an
+aborted burst's buffer is free again before the new claim is judged. A lane
+keeps two burst records, the burst being written and the next one, and
+looks them up one at a time, oldest first. An ``ing_sob`` that finds both
+records busy drops the new burst as an overrun, and a word that finds the
+lane FIFO full is dropped. Neither can happen at one symbol in ten cycles. A
+burst aborted before its claim is answered has its queued words discarded,
+and if the claim then succeeds the lane raises an abort for that buffer at
 once.
 
 The write crossbar's grant reaches only registers in the lane, and the lane
@@ -193,6 +198,59 @@ of the entry that an APB write is writing in the same cycle waits one cycle,
 so it returns the new entry. A lookup of an entry whose write comes in a
 later cycle returns the old entry. The plan SRAM is not cleared by any reset,
 and its content after power-up is undefined until written.
+
+A lookup returns in two parts. The entry itself (buffer, enable, couples and
+rate) reaches the lane at the third edge after the cycle in which its request
+is taken, and the lane claims the buffer on it at once. The length figures of
+the entry follow three edges later. Only the burst's last word needs them, so
+they are off the path of the claim.
+
+Length figures
+^^^^^^^^^^^^^^
+
+The figures that the plan entry alone determines are computed once, in
+``plan_table``, by a three-stage pipeline behind the entry capture register.
+It takes one entry a cycle, as the lookup does, and hands the figures to the
+lane that asked, with ``figures_valid``. ``L`` is ``L(C, r)`` of *Code
+rates*, which is always even.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+     - Value
+   * - 1
+     - products
+     - ``C * 683`` and ``C * 1639``, and the entry's ``C`` and ``r``
+   * - 2
+     - quotient (10 bits)
+     - ``ceil(C / P)``: ``ceil(C / 3) = (683 C + 1366) >> 11``,
+       ``ceil(C / 5) = (1639 C + 6556) >> 13`` and
+       ``ceil(C / 6) = (683 C + 3415) >> 12``, exact for ``C`` below 1024;
+       ``ceil(C / 2)`` and ``ceil(C / 4)`` by adding and shifting
+   * - 3
+     - ``half`` (12 bits), ``entry_words`` (10 bits)
+     - ``L / 2``, and ``ceil(L / 8)``, the words that the couples need
+
+The figures that need the burst's symbol count ``S`` stay in the lane. Its
+length summary register is loaded in every cycle from the oldest burst
+record and its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - words to read
+     - ``min(entry_words, ceil(S / 2))``
+   * - ``short``
+     - ``2 S < half``, that is ``4 S < L``
+   * - ``long``
+     - ``half <= 2 (S - 1)``, that is ``S > ceil(L / 4)``
+
+The summary follows the symbol count one edge behind, so it holds the
+final count from the edge at which the last word enters the lane FIFO.
 
 Code rates
 ----------
@@ -323,41 +381,95 @@ Each of the 16 buffers has a state and a descriptor.
      - Entered when
    * - free
      - 0
-     - reset; its last word read has been issued; its burst was aborted
+     - reset; its last word read has been issued; the end path took its
+       abort
    * - filling
      - 1
-     - a lane's claim succeeds
+     - the claim path took a claim of it while it was free
    * - ready
      - 2
-     - the lane's last entry has been written
+     - the end path took its completion
    * - reading
      - 3
      - the launch scheduler gives it to a decoder port
 
-Several lanes may claim in one cycle. A claim succeeds only if the buffer is
-free at that cycle, so a claim in the cycle of a release or an abort pulse
-for that buffer is an overrun. A lane raises a claim no earlier than the
-cycle after its own completion or abort pulse, judged from its registered
-FIFO state, so its own aborted buffer is free again when its next claim
-arrives. A lane may offer its first word in the cycle in which ``claim_ok``
-is high. Two claims of one free buffer in one cycle give it to the
-lower carrier, and the other lane sees an overrun. A completion and a claim of
-the same buffer cannot meet, because a filling buffer is never free.
-
 The descriptor holds the carrier, slot, rate, couples, the number of symbols
 stored and the ``truncated``, ``short`` and ``long`` flags. Its layout on
-``dec_desc`` is given in the interface description. A free buffer takes the
-claim fields and the carrier of the winning lane, and a filling buffer the
-completion fields of its own lane. Each lane sends both kinds of fields on
-one bus, since its claim pulse never meets its completion or abort pulse: a
-grant needs the write context that a claim waits for, and a claim also waits
-for the answer to the one before it. The property is proved on the lane
-(``make proof``). Sharing the bus halves the burst table's input
-multiplexers, which hold most of its wiring.
+``dec_desc`` is given in the interface description.
+
+Event paths
+^^^^^^^^^^^
+
+A lane has at most one open burst that holds a buffer, and it has at most
+one event for the burst table at a time: the claim of the buffer that its
+plan entry names, or the end of the burst that holds a buffer, which is a
+completion or an abort. The lane loads the event into a register
+(``claim_req`` or ``end_req``, with the buffer and fields on its table bus)
+and holds it until the burst table takes it. The table has two event paths,
+a claim path and an end path. Each takes at most one event a cycle into its
+own register and acts on that register at the next edge, so every descriptor
+field has one write source: the claim register for the claim fields and the
+end register for the completion fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Order
+     - Action at the edge after the event is taken
+   * - claim
+     - round robin, starting after the lane taken last
+     - a free buffer becomes filling, takes the claim fields and the
+       carrier, and the lane gets ``claim_ok``; any other state gives
+       ``claim_fail`` (an overrun) and changes nothing
+   * - end
+     - oldest first, by the cycle in which the lane raised the event;
+       events raised in one cycle lower carrier first
+     - a completion makes the buffer ready and youngest in the age matrix
+       and writes the completion fields; an abort frees the buffer
+
+Each lane has at most one event waiting on each path, so at most seven
+events are ahead of any event, and none waits more than seven cycles. Legal
+input can bring an abort and a claim from every lane every ten cycles (a
+burst start inside an open burst), 0.8 events a cycle on each path at eight
+lanes, within the one a cycle that each path takes.
+
+The order of events within a lane follows from three rules.
+
+#. A lane raises a claim only after its previous burst's last entry has
+   left its FIFO and the end path has taken that burst's end event. An
+   abort taken into the end register at edge a frees its buffer at edge
+   a + 1, and the lane's next claim enters the claim register at edge a + 2
+   at the earliest, so a lane's claim never overtakes its own abort.
+#. A lane raises an end event only after its claim has been answered: a
+   completion needs the write context that ``claim_ok`` loads, and an abort
+   of a burst whose claim is in flight waits for the answer (with
+   ``claim_fail`` there is nothing to free). A claim and an end event of one
+   lane therefore never wait together, and both use one table bus, which
+   holds still while the event waits. The property is proved on the lane
+   (``make proof``).
+#. A completion waits only for end events raised before it, or raised in
+   the same cycle by a lower carrier. Completions are therefore taken, and
+   bursts launched, in the order in which their last entries were granted,
+   then by carrier.
+
+A claim is judged by the buffer's state in the cycle after it is taken. A
+claim judged in the cycle in which the end register holds that buffer's
+completion or abort, or a port's ``release_valid`` names it, sees it
+filling or reading and is an overrun. Two lanes that claim one free buffer
+are taken in different cycles, so the first gets it and the second sees an
+overrun. A completion or abort cannot meet a claim of its own buffer that
+succeeds, because a filling buffer is never free.
+
+While its event waits, a lane goes on taking, scaling and packing symbols
+into its FIFO, and may look up the entry of its next burst. It raises no
+other event, and its write context stays empty after a completion or abort,
+so the next burst's words wait in the FIFO until that burst's claim is
+answered. A lane offers its first word in the cycle after ``claim_ok``.
 
 Completed bursts are ordered oldest first by an age matrix. A buffer that
-becomes ready is younger than every buffer already ready. Bursts that
-complete in the same cycle are ordered by carrier, lower carrier older.
+becomes ready is younger than every buffer already ready. The end path
+takes one completion a cycle, so no two bursts become ready in one cycle.
 
 Buffer reuse rule
 ^^^^^^^^^^^^^^^^^
@@ -392,11 +504,20 @@ A decoder port is *free* once its read side has issued the last word read of
 its current burst and that burst has reached the gearbox, so bursts follow
 back to back and a port holds at most two bursts. In every cycle in which a
 port is free and a buffer is ready, the scheduler picks the oldest ready
-buffer and gives it to one free port. It picks at most one burst a cycle. In the cycle after a pick, the picked
-buffer and port still look ready and free, because the burst table and the
-port flags change only at the next edge, so the scheduler leaves them out of
-that cycle's pick. A burst that becomes ready at the edge at which a pick
-leaves the ready set is younger than every burst still ready.
+buffer and gives it to one free port. It picks at most one burst a cycle.
+
+A completion in the burst table's end register counts as ready in the cycle
+before the buffer's state says so. It is younger than every buffer already
+ready, so it is picked only when no other buffer is ready, and the pick
+loads at the edge at which the buffer becomes ready. This bypass gives back
+the cycle that the end path adds (see *Pipeline and latency*).
+
+In the cycle after a pick, the picked buffer and port still look ready and
+free, because the burst table and the port flags change only at the next
+edge, so the scheduler leaves them out of that cycle's pick. A burst that
+becomes ready at the edge at which a pick leaves the ready set is younger
+than every burst still ready.
+
 Among free ports it prefers, in this order:
 
 #. a port that is empty (no word in its prefetch FIFO, gearbox, output or
@@ -474,13 +595,14 @@ burst waiting, the path takes 12 cycles, the requirement's limit.
    * - 2
      - round, saturate, pack, lane FIFO (last word, or zero-padded half word)
    * - 3
-     - bank write register (crossbar grant), lane completion register
+     - bank write register (crossbar grant), lane end request (``end_req``)
    * - 4
-     - SRAM write (macro input latch), burst table ready and age matrix
+     - SRAM write (macro input latch), burst table end register
    * - 5
-     - launch pick (buffer, port)
+     - launch pick (buffer, port) from the end register; buffer ready, age
+       matrix
    * - 6
-     - port read address, first request
+     - port read address, first request; buffer reading
    * - 7
      - SRAM read (macro input latch); second request
    * - 8
@@ -494,16 +616,104 @@ burst waiting, the path takes 12 cycles, the requirement's limit.
    * - 12
      - the decoder samples the first couple
 
-The table holds for a burst whose claim has been answered before its last
-symbol arrives, which is every burst of three symbols or more even when all
-lanes start together (lookup and claim take at most about 16 cycles after
-``ing_sob``). A shorter burst waits for its claim, up to about eight more
-cycles.
+The end path adds a register at edge 4, where the burst table used to mark
+the buffer ready. The launch pick gives the cycle back: it takes the
+completion from the end register (see *Launch scheduler*), so it still loads
+at edge 5, together with the buffer's ready state. A burst whose port reads
+one word only does not wait for word 1, and its first couple is sampled at
+edge 11.
 
 Every stage must close in one cycle at the slow corner. The read data of the
 macro arrives after the falling edge, so the capture register sits within
 about 100 um of the bank's ``dout1`` pins and the bank multiplexer follows
 it.
+
+Burst start
+^^^^^^^^^^^
+
+The table above holds for a burst whose write context and length summary
+are loaded before its last word enters the lane FIFO. Counted from the edge
+that takes the ``ing_sob`` symbol, a lane that is alone loads them as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register loaded
+   * - 0
+     - lane input register
+   * - 1
+     - burst record
+   * - 2
+     - lookup request (``lookup_req``)
+   * - 3
+     - plan SRAM pin register (lookup arbiter grant)
+   * - 4
+     - plan SRAM latches the address
+   * - 5
+     - entry capture register: buffer, enable, couples, rate to the lane
+   * - 6
+     - lane record holds the entry; figures stage 1
+   * - 7
+     - claim request (``claim_req``, taken at once); figures stage 2
+   * - 8
+     - claim register; figures stage 3, ``figures_valid``
+   * - 9
+     - ``claim_ok``, buffer filling; lane record holds the figures
+   * - 10
+     - write context; length summary
+
+The lane can therefore offer every word of the burst, its last one too, from
+cycle ``H = 10``. When all lanes raise ``ing_sob`` at the same edge, the
+lane whose lookup is served last waits seven cycles for it, and its claim
+reaches the claim path one cycle after the claim of the lane before it, so
+it does not wait there: ``H = 17``.
+
+Latency against burst length
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A burst of ``n`` symbols takes its ``ing_sob`` at edge ``-10 (n - 1)``, so
+its last word can be granted in cycle ``g = max(2, H - 10 (n - 1))``. The
+first couple is sampled at edge ``g + 10``, or ``g + 9`` when the port
+reads one word. The figures below take a plan entry whose couples need
+every stored LLR (the port reads ``ceil(n / 2)`` words), a decoder port free
+at the pick, and for the last-served lane, other bursts that do not end
+before its first couple.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbols
+     - Words read
+     - Lone lane (``H = 10``)
+     - Last-served lane (``H = 17``)
+   * - 1
+     - 1
+     - 19
+     - 26
+   * - 2
+     - 1
+     - 11
+     - 16
+   * - 3
+     - 2
+     - 12
+     - 12
+   * - 4 and up
+     - 2 and up
+     - 12
+     - 12
+
+A burst of two symbols or more meets the 12-cycle limit on a lone lane, and
+a burst of three or more when it is served last of eight. Under the longest
+waits that a lane can meet (its lookup after seven others and an APB write
+of the same entry, its previous end event and its claim each after seven
+others), ``H`` is 28, and bursts of four symbols or more still meet the
+limit. A one-symbol burst cannot: its entry is captured at edge 5, and even a
+grant of its word in that cycle would give edge 14. The one- and
+two-symbol figures above the limit are listed as a miss of the
+requirement's latency.
 
 Clocks, resets and modes
 ------------------------
@@ -629,26 +839,41 @@ source unless marked combinational.
    * - ``lookup_valid[c]``, ``lookup_entry[31:0]``
      - plan_table to lanes
      - entry returned, one lane a cycle, shared data
+   * - ``figures_valid[c]``, ``figures_half[11:0]``,
+       ``figures_words[9:0]``
+     - plan_table to lanes
+     - length figures ``L / 2`` and ``ceil(L / 8)`` of the entry, three
+       edges after its ``lookup_valid``, one lane a cycle, shared data
    * - ``claim_req[c]``
      - lane to burst_table
-     - one-cycle pulse, a claim of ``table_buffer[c]`` with the claim fields
-       on ``table_fields[c]``
+     - level, a claim of ``table_buffer[c]`` with the claim fields on
+       ``table_fields[c]``, held until ``claim_accept[c]``
+   * - ``claim_accept[c]``
+     - burst_table to lane, combinational
+     - claim taken into the claim register this cycle
    * - ``claim_ok[c]``, ``claim_fail[c]``
      - burst_table to lane
-     - answer one cycle after the pulse
-   * - ``done_valid[c]``, ``done_abort[c]``
+     - one-cycle answer, at the edge after the claim register is loaded
+   * - ``end_req[c]``, ``end_abort[c]``
      - lane to burst_table
-     - one-cycle pulse in the cycle after the last entry's grant
-       (completion) or the abort marker's grant, ``done_abort`` on its own,
-       for ``table_buffer[c]``
+     - level, raised at the edge after the last entry's grant (completion)
+       or the abort marker's grant, or with the answer ``claim_ok`` to a
+       burst already aborted, for ``table_buffer[c]``; ``end_abort`` high
+       for an abort; held until ``end_accept[c]``
+   * - ``end_accept[c]``
+     - burst_table to lane, combinational
+     - end event taken into the end register this cycle
    * - ``table_buffer[c][3:0]``, ``table_fields[c][21:0]``
      - lane to burst_table
-     - the lane's buffer and fields. With ``claim_req`` the fields are
-       couples (9:0), rate (12:10) and slot (18:13), laid out as in
-       ``dec_desc``. Otherwise they are the completion fields: symbols
-       stored (9:0, 1 to 512), words the port will read (18:10, 1 to 256,
-       see *Decoder port*), and the flags short (19), long (20) and
-       truncated (21)
+     - the lane's buffer and fields, held while its event waits. With
+       ``claim_req`` the fields are couples (9:0), rate (12:10) and slot
+       (18:13), laid out as in ``dec_desc``. With ``end_req`` they are the
+       completion fields: symbols stored (9:0, 1 to 512), words the port
+       will read (18:10, 1 to 256, see *Decoder port*), and the flags short
+       (19), long (20) and truncated (21)
+   * - ``complete_valid``, ``complete_buffer[3:0]``
+     - burst_table to launch_sched
+     - the end register holds a completion of this buffer
    * - ``wr_req[c]``, ``wr_bank[c][2:0]``, ``wr_row[c][8:0]``,
        ``wr_data[c][31:0]``, ``wr_write[c]``, ``wr_last[c]``
      - lane to write_xbar
