@@ -33,9 +33,15 @@ type
 
   lane_message: record
     valid: boolean;
+    taken: boolean;
     kind: kind_t;
     buffer: buffer_t;
     epoch: boolean;
+  end;
+
+  path_register: record
+    valid: boolean;
+    lane: lane_t;
   end;
 
   port_record: record
@@ -52,7 +58,14 @@ type
 
 var
   lanes: array [lane_t] of lane_record;
+  -- a lane's claim and end requests, each with its own bus
+  claim_mail: array [lane_t] of lane_message;
   lane_mail: array [lane_t] of lane_message;
+
+  -- the burst table's claim, completion and abort registers
+  claim_path: path_register;
+  end_path: path_register;
+  abort_path: path_register;
 
   state: array [buffer_t] of state_t;
   desc: array [buffer_t] of tag_t;
@@ -125,6 +138,24 @@ begin
   end;
 end;
 
+procedure clear_mail(l: lane_t);
+begin
+  lane_mail[l].valid := false;
+  lane_mail[l].taken := false;
+  undefine lane_mail[l].kind;
+  undefine lane_mail[l].buffer;
+  undefine lane_mail[l].epoch;
+end;
+
+procedure clear_claim_mail(l: lane_t);
+begin
+  claim_mail[l].valid := false;
+  claim_mail[l].taken := false;
+  undefine claim_mail[l].kind;
+  undefine claim_mail[l].buffer;
+  undefine claim_mail[l].epoch;
+end;
+
 procedure clear_lane(l: lane_t);
 begin
   lanes[l].claim := idle;
@@ -152,11 +183,15 @@ startstate "reset"
 begin
   for l: lane_t do
     clear_lane(l);
-    lane_mail[l].valid := false;
-    undefine lane_mail[l].kind;
-    undefine lane_mail[l].buffer;
-    undefine lane_mail[l].epoch;
+    clear_mail(l);
+    clear_claim_mail(l);
   end;
+  abort_path.valid := false;
+  undefine abort_path.lane;
+  claim_path.valid := false;
+  undefine claim_path.lane;
+  end_path.valid := false;
+  undefine end_path.lane;
   for b: buffer_t do
     clear_buffer(b);
   end;
@@ -175,16 +210,17 @@ end;
 -- lanes
 ruleset l: lane_t; b: buffer_t do
   rule "burst start"
-    lanes[l].claim = idle & !lane_mail[l].valid
+    lanes[l].claim = idle & !claim_mail[l].valid & !(lane_mail[l].valid & lane_mail[l].kind = aborted)
   ==>
   begin
     lanes[l].claim := asking;
     lanes[l].buffer := b;
     lanes[l].landed := 0;
     lanes[l].ending := open;
-    lane_mail[l].valid := true;
-    lane_mail[l].kind := claim;
-    lane_mail[l].buffer := b;
+    claim_mail[l].valid := true;
+    claim_mail[l].taken := false;
+    claim_mail[l].kind := claim;
+    claim_mail[l].buffer := b;
   end;
 end;
 
@@ -215,6 +251,7 @@ ruleset l: lane_t do
   ==>
   begin
     lane_mail[l].valid := true;
+    lane_mail[l].taken := false;
     lane_mail[l].kind := (lanes[l].ending = complete ? done : aborted);
     lane_mail[l].buffer := lanes[l].buffer;
     lane_mail[l].epoch := lanes[l].epoch;
@@ -223,41 +260,14 @@ ruleset l: lane_t do
 end;
 
 -- burst table
-ruleset l: lane_t do
-  rule "claim taken"
-    lane_mail[l].valid & lane_mail[l].kind = claim
-  ==>
-  var b: buffer_t;
-  begin
-    b := lane_mail[l].buffer;
-    assert lanes[l].claim = asking "claim from a lane that is not asking";
-    if state[b] = free then
-      state[b] := filling;
-      -- a burst id has to differ only from the id that a port may still hold for this
-      -- buffer, so it is chosen here rather than counted, to keep the state count down
-      lanes[l].epoch := false;
-      for p: port_t do
-        if ports[p].busy & ports[p].buffer = b & ports[p].tag.lane = l then
-          lanes[l].epoch := !ports[p].tag.epoch;
-        end;
-      end;
-      desc[b] := lane_tag(l);
-      lanes[l].claim := granted;
-    else
-      clear_lane(l);
-    end;
-    lane_mail[l].valid := false;
-    undefine lane_mail[l].kind;
-    undefine lane_mail[l].buffer;
-    undefine lane_mail[l].epoch;
-  end;
-
-  rule "completion taken"
-    lane_mail[l].valid & lane_mail[l].kind = done
-  ==>
-  var b: buffer_t;
-  begin
-    b := lane_mail[l].buffer;
+-- The end path acts on its register before the lane's next claim can be
+-- judged (two edges apart in the RTL), so the lane's mail is held until the
+-- end register has acted.
+procedure act_end(l: lane_t);
+var b: buffer_t;
+begin
+  b := lane_mail[l].buffer;
+  if lane_mail[l].kind = done then
     assert state[b] = filling & tag_is(desc[b], l, lane_mail[l].epoch) "completion of a buffer not filled by the lane";
     for j: buffer_t do
       if state[j] = ready then
@@ -268,25 +278,96 @@ ruleset l: lane_t do
     state[b] := ready;
     order[order_count] := b;
     order_count := order_count + 1;
-    lane_mail[l].valid := false;
-    undefine lane_mail[l].kind;
-    undefine lane_mail[l].buffer;
-    undefine lane_mail[l].epoch;
-  end;
-
-  rule "abort taken"
-    lane_mail[l].valid & lane_mail[l].kind = aborted
-  ==>
-  var b: buffer_t;
-  begin
-    b := lane_mail[l].buffer;
+  else
     assert state[b] = filling & tag_is(desc[b], l, lane_mail[l].epoch) "abort of a buffer not filled by the lane";
     clear_buffer(b);
-    lane_mail[l].valid := false;
-    undefine lane_mail[l].kind;
-    undefine lane_mail[l].buffer;
-    undefine lane_mail[l].epoch;
   end;
+  clear_mail(l);
+end;
+
+ruleset l: lane_t do
+  rule "claim path takes"
+    claim_mail[l].valid & !claim_mail[l].taken & !claim_path.valid
+  ==>
+  begin
+    claim_mail[l].taken := true;
+    claim_path.valid := true;
+    claim_path.lane := l;
+  end;
+
+  rule "abort withdraws a waiting claim"
+    lanes[l].claim = asking & claim_mail[l].valid & !claim_mail[l].taken
+  ==>
+  begin
+    clear_lane(l);
+    clear_claim_mail(l);
+  end;
+
+  rule "completion path takes"
+    lane_mail[l].valid & lane_mail[l].kind = done & !lane_mail[l].taken & !end_path.valid
+  ==>
+  begin
+    lane_mail[l].taken := true;
+    end_path.valid := true;
+    end_path.lane := l;
+  end;
+
+  rule "abort path takes"
+    lane_mail[l].valid & lane_mail[l].kind = aborted & !lane_mail[l].taken & !abort_path.valid
+  ==>
+  begin
+    lane_mail[l].taken := true;
+    abort_path.valid := true;
+    abort_path.lane := l;
+  end;
+end;
+
+rule "claim judged"
+  claim_path.valid
+==>
+var b: buffer_t;
+var l: lane_t;
+begin
+  l := claim_path.lane;
+  b := claim_mail[l].buffer;
+  assert lanes[l].claim = asking & claim_mail[l].kind = claim "claim from a lane that is not asking";
+  if state[b] = free then
+    state[b] := filling;
+    -- a burst id has to differ only from the id that a port may still hold for this
+    -- buffer, so it is chosen here rather than counted, to keep the state count down
+    lanes[l].epoch := false;
+    for p: port_t do
+      if ports[p].busy & ports[p].buffer = b & ports[p].tag.lane = l then
+        lanes[l].epoch := !ports[p].tag.epoch;
+      end;
+    end;
+    desc[b] := lane_tag(l);
+    lanes[l].claim := granted;
+  else
+    assert !(lane_mail[l].valid & lane_mail[l].kind = aborted & lane_mail[l].buffer = b) "claim meets the lane's own abort";
+    clear_lane(l);
+  end;
+  clear_claim_mail(l);
+  claim_path.valid := false;
+  undefine claim_path.lane;
+end;
+
+rule "completion acted"
+  end_path.valid
+==>
+begin
+  act_end(end_path.lane);
+  end_path.valid := false;
+  undefine end_path.lane;
+end;
+
+rule "abort acted"
+  abort_path.valid
+==>
+begin
+  act_end(abort_path.lane);
+  abort_path.valid := false;
+  undefine abort_path.lane;
 end;
 
 ruleset p: port_t do
@@ -323,6 +404,31 @@ ruleset p: port_t do
     end;
     order_count := order_count - 1;
     undefine order[order_count];
+    ports[p].busy := true;
+    ports[p].buffer := b;
+    ports[p].tag := desc[b];
+    ports[p].next := 0;
+  end;
+
+  -- the pick takes a completion from the end register when nothing else is ready
+  rule "launch from the end register"
+    !ports[p].busy & ready_count() = 0 & end_path.valid
+  ==>
+  var b: buffer_t;
+  begin
+    act_end(end_path.lane);
+    end_path.valid := false;
+    undefine end_path.lane;
+    b := oldest_ready();
+    assert order_count = 1 & b = order[0] "launch is not the oldest ready burst";
+    state[b] := reading;
+    reader[b] := p;
+    for j: buffer_t do
+      undefine older[b][j];
+      undefine older[j][b];
+    end;
+    order_count := 0;
+    undefine order[0];
     ports[p].busy := true;
     ports[p].buffer := b;
     ports[p].tag := desc[b];
@@ -377,14 +483,26 @@ invariant "order holds the ready bursts"
   & forall i: slot_t do i < order_count -> state[order[i]] = ready end;
 
 liveness "all idle reachable"
-  forall l: lane_t do lanes[l].claim = idle & !lane_mail[l].valid end
+  forall l: lane_t do lanes[l].claim = idle & !lane_mail[l].valid & !claim_mail[l].valid end
+  & !claim_path.valid & !end_path.valid & !abort_path.valid
   & forall b: buffer_t do state[b] = free end
   & forall p: port_t do !ports[p].busy & !release_mail[p].valid end;
 
+cover "claim judged while the completion register holds its buffer"
+  claim_path.valid & end_path.valid
+  & claim_mail[claim_path.lane].buffer = lane_mail[end_path.lane].buffer;
+
+cover "claim judged while the abort register holds its buffer"
+  claim_path.valid & abort_path.valid
+  & claim_mail[claim_path.lane].buffer = lane_mail[abort_path.lane].buffer;
+
+cover "claim while the lane's completion waits"
+  exists l: lane_t do claim_mail[l].valid & lane_mail[l].valid end;
+
 cover "two claims of one buffer in flight"
   exists l: lane_t do exists k: lane_t do
-    l != k & lane_mail[l].valid & lane_mail[k].valid & lane_mail[l].kind = claim & lane_mail[k].kind = claim
-    & lane_mail[l].buffer = lane_mail[k].buffer
+    l != k & claim_mail[l].valid & claim_mail[k].valid
+    & claim_mail[l].buffer = claim_mail[k].buffer
   end end;
 
 cover "both ports read while a lane fills"

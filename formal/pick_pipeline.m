@@ -27,6 +27,7 @@ type
   lane_record: record
     active: boolean;
     claim_req: boolean;
+    claim_wait: boolean;
     claim_ok: boolean;
     claim_fail: boolean;
     claimed: boolean;
@@ -42,6 +43,20 @@ type
     abort: boolean;
     buffer: buffer_t;
     epoch: boolean;
+  end;
+
+  end_register: record
+    valid: boolean;
+    lane: lane_t;
+    abort: boolean;
+    buffer: buffer_t;
+    epoch: boolean;
+  end;
+
+  claim_register: record
+    valid: boolean;
+    lane: lane_t;
+    buffer: buffer_t;
   end;
 
   write_record: record
@@ -71,7 +86,18 @@ type
 
 var
   lanes: array [lane_t] of lane_record;
+  -- end_req of each lane, held until the end path takes it
   done: array [lane_t] of done_record;
+  -- completion path: oldest first, lane 0 first within a cycle
+  end_seen: array [lane_t] of boolean;
+  end_first: lane_t;
+  end_stage: end_register;
+  -- abort path: round robin
+  abort_last: lane_t;
+  abort_stage: end_register;
+  -- claim path: round robin
+  claim_last: lane_t;
+  claim_stage: claim_register;
   write_stage: array [lane_t] of write_record;
   memory: array [buffer_t] of array [word_t] of tag_t;
 
@@ -82,6 +108,7 @@ var
 
   pick: pick_record;
   ports: array [port_t] of port_record;
+
   release: array [port_t] of release_record;
 
   -- inputs of the cycle, chosen lane by lane
@@ -108,18 +135,20 @@ begin
   return lanes[l].active & (lanes[l].claimed | lanes[l].claim_ok);
 end;
 
+function head_last(l: lane_t): boolean;
+begin
+  return lanes[l].granted = lanes[l].arrived | lanes[l].granted = WORDS - 1;
+end;
+
 -- crossbar request of a lane
 function offers(l: lane_t): boolean;
 begin
   return holds_claim(l)
     & (lanes[l].granted < lanes[l].arrived
-       | (lanes[l].granted = lanes[l].arrived & lanes[l].ending = abort));
+       | (lanes[l].granted = lanes[l].arrived & lanes[l].ending = abort))
+    & !(head_last(l) & done[l].valid);
 end;
 
-function head_last(l: lane_t): boolean;
-begin
-  return lanes[l].granted = lanes[l].arrived | lanes[l].granted = WORDS - 1;
-end;
 
 function stall_allowed(l: lane_t): boolean;
 begin
@@ -141,9 +170,54 @@ begin
   return !ports[p].busy & !(pick.valid & pick.port = p);
 end;
 
+function bypass(): boolean;
+begin
+  return end_stage.valid;
+end;
+
 function pick_possible(): boolean;
 begin
-  return (exists b: buffer_t do candidate(b) end) & (exists p: port_t do port_free(p) end);
+  return ((exists b: buffer_t do candidate(b) end) | bypass()) & (exists p: port_t do port_free(p) end);
+end;
+
+-- the end path's choice among the waiting end requests
+function end_before(i: lane_t; j: lane_t): boolean;
+begin
+  if end_seen[i] & end_seen[j] then return end_first = i; end;
+  if end_seen[i] then return true; end;
+  if end_seen[j] then return false; end;
+  return i < j;
+end;
+
+function completion_waits(l: lane_t): boolean;
+begin
+  return done[l].valid & !done[l].abort;
+end;
+
+function abort_waits(l: lane_t): boolean;
+begin
+  return done[l].valid & done[l].abort;
+end;
+
+function end_taken(l: lane_t): boolean;
+begin
+  if completion_waits(l) then
+    return forall j: lane_t do j = l | !completion_waits(j) | end_before(l, j) end;
+  end;
+  if !abort_waits(l) then return false; end;
+  if l = abort_last then
+    return forall j: lane_t do j = l | !abort_waits(j) end;
+  end;
+  return true;
+end;
+
+function claim_taken(l: lane_t): boolean;
+begin
+  if !lanes[l].claim_req then return false; end;
+  if l = claim_last then
+    return forall j: lane_t do j = l | !lanes[j].claim_req end;
+  end;
+  return true;
 end;
 
 function oldest_candidate(): buffer_t;
@@ -162,7 +236,7 @@ end;
 function event_valid(l: lane_t; e: event_t): boolean;
 begin
   if e = 0 then return true; end;
-  if !lanes[l].active then return e <= BUFFERS; end;
+  if !lanes[l].active then return e <= BUFFERS & !abort_waits(l); end;
   if lanes[l].claim_fail | lanes[l].ending != open then return false; end;
   if e = 1 then return lanes[l].arrived < WORDS - 1; end;
   if e = 2 then return lanes[l].arrived = WORDS - 1; end;
@@ -208,10 +282,12 @@ begin
   undefine ports[p].next;
 end;
 
-function owners(b: buffer_t): 0..LANES+LANES+PORTS+1;
-var count: 0..LANES+LANES+PORTS+1;
+function owners(b: buffer_t): 0..LANES+LANES+PORTS+3;
+var count: 0..LANES+LANES+PORTS+3;
 begin
   count := 0;
+  if end_stage.valid & end_stage.buffer = b then count := count + 1; end;
+  if abort_stage.valid & abort_stage.buffer = b then count := count + 1; end;
   for l: lane_t do
     if holds_claim(l) & lanes[l].buffer = b then count := count + 1; end;
     if done[l].valid & done[l].buffer = b then count := count + 1; end;
@@ -238,8 +314,10 @@ begin
   for l: lane_t do
     clear_lane(l);
     lanes[l].claim_req := false;
+    lanes[l].claim_wait := false;
     lanes[l].claim_ok := false;
     lanes[l].claim_fail := false;
+    end_seen[l] := false;
     done[l].valid := false;
     undefine done[l].abort;
     undefine done[l].buffer;
@@ -256,6 +334,22 @@ begin
   pick.valid := false;
   undefine pick.buffer;
   undefine pick.port;
+  undefine end_first;
+  end_stage.valid := false;
+  undefine end_stage.lane;
+  undefine end_stage.abort;
+  undefine end_stage.buffer;
+  undefine end_stage.epoch;
+  abort_last := LANES - 1;
+  abort_stage.valid := false;
+  undefine abort_stage.lane;
+  undefine abort_stage.abort;
+  undefine abort_stage.buffer;
+  undefine abort_stage.epoch;
+  claim_last := LANES - 1;
+  claim_stage.valid := false;
+  undefine claim_stage.lane;
+  undefine claim_stage.buffer;
   for p: port_t do
     clear_port(p);
     release[p].valid := false;
@@ -287,12 +381,15 @@ ruleset loser: 0..PORTS; launch_port: port_t do
     grant: array [lane_t] of boolean;
     read_grant: array [port_t] of boolean;
     next_state: array [buffer_t] of state_t;
-    taken: array [buffer_t] of boolean;
+    taken_end: array [lane_t] of boolean;
+    taken_claim: array [lane_t] of boolean;
+    first_next: lane_t;
     answer_ok: array [lane_t] of boolean;
     answer_fail: array [lane_t] of boolean;
     answer_epoch: array [lane_t] of boolean;
     next_pick: pick_record;
     b: buffer_t;
+    c: lane_t;
     w: word_t;
     e: event_t;
   begin
@@ -324,11 +421,15 @@ ruleset loser: 0..PORTS; launch_port: port_t do
       end;
     end;
 
-    -- launch pick
+    -- launch pick, from the ready buffers or else the end register
     undefine next_pick;
     next_pick.valid := false;
     if pick_possible() then
-      b := oldest_candidate();
+      if exists j: buffer_t do candidate(j) end then
+        b := oldest_candidate();
+      else
+        b := end_stage.buffer;
+      end;
       for i: slot_t do
         if i < order_count & candidate(order[i]) & forall k: slot_t do k >= i | !candidate(order[k]) end then
           assert b = order[i] "pick is not the oldest ready burst";
@@ -339,10 +440,19 @@ ruleset loser: 0..PORTS; launch_port: port_t do
       next_pick.port := launch_port;
     end;
 
+    -- event paths take their requests
+    for l: lane_t do
+      taken_end[l] := end_taken(l);
+      taken_claim[l] := claim_taken(l);
+    end;
+    undefine first_next;
+    if completion_waits(0) & completion_waits(1) & !taken_end[0] & !taken_end[1] then
+      first_next := (end_before(0, 1) ? 0 : 1);
+    end;
+
     -- burst table
     for j: buffer_t do
       next_state[j] := state[j];
-      taken[j] := false;
     end;
     for p: port_t do
       if release[p].valid then
@@ -371,54 +481,97 @@ ruleset loser: 0..PORTS; launch_port: port_t do
         end;
       end;
     end;
-    for l: lane_t do
-      if done[l].valid then
-        b := done[l].buffer;
-        assert state[b] = filling & tag_is(desc[b], l, done[l].epoch) "completion of a buffer not filled by the lane";
-        if done[l].abort then
-          next_state[b] := free;
-          clear_buffer(b);
-        else
-          for j: buffer_t do
-            if j != b & next_state[j] = ready then
-              older[j][b] := true;
-              older[b][j] := false;
-            end;
-          end;
-          next_state[b] := ready;
-          order[order_count] := b;
-          order_count := order_count + 1;
+    if abort_stage.valid then
+      b := abort_stage.buffer;
+      assert state[b] = filling & tag_is(desc[b], abort_stage.lane, abort_stage.epoch) "abort of a buffer not filled by the lane";
+      next_state[b] := free;
+      clear_buffer(b);
+    end;
+    if end_stage.valid then
+      b := end_stage.buffer;
+      assert state[b] = filling & tag_is(desc[b], end_stage.lane, end_stage.epoch) "completion of a buffer not filled by the lane";
+      for j: buffer_t do
+        if j != b & next_state[j] = ready then
+          older[j][b] := true;
+          older[b][j] := false;
         end;
       end;
+      next_state[b] := ready;
+      order[order_count] := b;
+      order_count := order_count + 1;
     end;
     for l: lane_t do
       answer_ok[l] := false;
       answer_fail[l] := false;
       undefine answer_epoch[l];
-      if lanes[l].claim_req then
-        b := lanes[l].buffer;
-        if state[b] = free & !taken[b] then
-          taken[b] := true;
-          next_state[b] := filling;
-          -- a burst id has to differ only from the id that a port may still hold for this
-          -- buffer, so it is chosen here rather than counted, to keep the state count down
-          answer_epoch[l] := false;
-          for p: port_t do
-            if ports[p].busy & ports[p].buffer = b & ports[p].tag.lane = l then
-              answer_epoch[l] := !ports[p].tag.epoch;
-            end;
+    end;
+    if claim_stage.valid then
+      c := claim_stage.lane;
+      b := claim_stage.buffer;
+      if state[b] = free then
+        next_state[b] := filling;
+        -- a burst id has to differ only from the id that a port may still hold for this
+        -- buffer, so it is chosen here rather than counted, to keep the state count down
+        answer_epoch[c] := false;
+        for p: port_t do
+          if ports[p].busy & ports[p].buffer = b & ports[p].tag.lane = c then
+            answer_epoch[c] := !ports[p].tag.epoch;
           end;
-          desc[b].lane := l;
-          desc[b].epoch := answer_epoch[l];
-          answer_ok[l] := true;
-        else
-          assert !(done[l].valid & done[l].abort & done[l].buffer = b) "claim meets the lane's own abort";
-          answer_fail[l] := true;
         end;
+        desc[b].lane := c;
+        desc[b].epoch := answer_epoch[c];
+        answer_ok[c] := true;
+      else
+        assert !(abort_stage.valid & abort_stage.lane = c & abort_stage.buffer = b) "claim meets the lane's own abort";
+        answer_fail[c] := true;
       end;
     end;
     for j: buffer_t do
       state[j] := next_state[j];
+    end;
+
+    -- path registers
+    end_stage.valid := false;
+    undefine end_stage.lane;
+    undefine end_stage.abort;
+    undefine end_stage.buffer;
+    undefine end_stage.epoch;
+    abort_stage.valid := false;
+    undefine abort_stage.lane;
+    undefine abort_stage.abort;
+    undefine abort_stage.buffer;
+    undefine abort_stage.epoch;
+    claim_stage.valid := false;
+    undefine claim_stage.lane;
+    undefine claim_stage.buffer;
+    for l: lane_t do
+      if taken_end[l] & !done[l].abort then
+        end_stage.valid := true;
+        end_stage.lane := l;
+        end_stage.abort := false;
+        end_stage.buffer := done[l].buffer;
+        end_stage.epoch := done[l].epoch;
+      end;
+      if taken_end[l] & done[l].abort then
+        abort_stage.valid := true;
+        abort_stage.lane := l;
+        abort_stage.abort := true;
+        abort_stage.buffer := done[l].buffer;
+        abort_stage.epoch := done[l].epoch;
+        abort_last := l;
+      end;
+      if taken_claim[l] then
+        claim_stage.valid := true;
+        claim_stage.lane := l;
+        claim_stage.buffer := lanes[l].buffer;
+        claim_last := l;
+      end;
+      end_seen[l] := completion_waits(l) & !taken_end[l];
+    end;
+    if isundefined(first_next) then
+      undefine end_first;
+    else
+      end_first := first_next;
     end;
 
     -- decoder ports
@@ -449,10 +602,12 @@ ruleset loser: 0..PORTS; launch_port: port_t do
     -- lanes
     for l: lane_t do
       e := chosen_event[l];
-      done[l].valid := false;
-      undefine done[l].abort;
-      undefine done[l].buffer;
-      undefine done[l].epoch;
+      if taken_end[l] then
+        done[l].valid := false;
+        undefine done[l].abort;
+        undefine done[l].buffer;
+        undefine done[l].epoch;
+      end;
       write_stage[l].valid := false;
       undefine write_stage[l].buffer;
       undefine write_stage[l].word;
@@ -468,6 +623,7 @@ ruleset loser: 0..PORTS; launch_port: port_t do
           lanes[l].granted := lanes[l].granted + 1;
         end;
         if lanes[l].granted = lanes[l].arrived & lanes[l].ending != open then
+          assert !done[l].valid "end request raised over a waiting one";
           done[l].valid := true;
           done[l].abort := lanes[l].ending = abort;
           done[l].buffer := lanes[l].buffer;
@@ -483,8 +639,19 @@ ruleset loser: 0..PORTS; launch_port: port_t do
         lanes[l].claimed := true;
       end;
 
-      lanes[l].claim_req := false;
-      if lanes[l].active then
+      if taken_claim[l] then
+        lanes[l].claim_req := false;
+        lanes[l].claim_wait := true;
+      end;
+      if answer_ok[l] | answer_fail[l] then
+        assert lanes[l].claim_wait "claim answer without a claim";
+        lanes[l].claim_wait := false;
+      end;
+      if lanes[l].active & e = 3 & lanes[l].claim_req then
+        -- an abort withdraws a claim that is still waiting in the lane
+        clear_lane(l);
+        lanes[l].claim_req := false;
+      elsif lanes[l].active then
         if e = 1 then
           lanes[l].arrived := lanes[l].arrived + 1;
         elsif e = 2 then
@@ -516,6 +683,9 @@ end;
 invariant "one owner a buffer"
   forall b: buffer_t do owners(b) <= 1 end;
 
+invariant "no claim over the lane's own abort"
+  forall l: lane_t do !(abort_waits(l) & (lanes[l].claim_req | lanes[l].claim_wait)) end;
+
 invariant "lane owns a filling buffer"
   forall l: lane_t do
     holds_claim(l)
@@ -540,23 +710,41 @@ invariant "order holds the ready bursts"
 
 liveness "all idle reachable"
   forall l: lane_t do
-    !lanes[l].active & !lanes[l].claim_req & !lanes[l].claim_ok & !lanes[l].claim_fail
+    !lanes[l].active & !lanes[l].claim_req & !lanes[l].claim_wait & !lanes[l].claim_ok & !lanes[l].claim_fail
     & !done[l].valid & !write_stage[l].valid
   end
   & forall b: buffer_t do state[b] = free end
   & forall p: port_t do !ports[p].busy & !release[p].valid end
-  & !pick.valid;
+  & !pick.valid & !end_stage.valid & !abort_stage.valid & !claim_stage.valid;
 
-cover "two completions in one cycle"
+cover "two completions wait together"
   done[0].valid & done[1].valid & !done[0].abort & !done[1].abort;
 
-cover "two claims of one buffer in one cycle"
+cover "completion and abort wait together"
+  done[0].valid & done[1].valid & done[0].abort != done[1].abort;
+
+cover "two claims of one buffer wait together"
   lanes[0].claim_req & lanes[1].claim_req & lanes[0].buffer = lanes[1].buffer;
 
+cover "claim judged with its buffer in the completion register"
+  claim_stage.valid & end_stage.valid & claim_stage.buffer = end_stage.buffer;
+
+cover "claim judged with its buffer in the abort register"
+  claim_stage.valid & abort_stage.valid & claim_stage.buffer = abort_stage.buffer;
+
+cover "claim while the lane's completion waits"
+  exists l: lane_t do completion_waits(l) & lanes[l].claim_req end;
+
+cover "completion and abort taken in one cycle"
+  end_stage.valid & abort_stage.valid;
+
 cover "claim meets the release of its buffer"
-  exists l: lane_t do exists p: port_t do
-    lanes[l].claim_req & release[p].valid & release[p].buffer = lanes[l].buffer
-  end end;
+  exists p: port_t do
+    claim_stage.valid & release[p].valid & release[p].buffer = claim_stage.buffer
+  end;
+
+cover "pick from the completion register"
+  bypass() & !(exists b: buffer_t do candidate(b) end) & (exists p: port_t do port_free(p) end);
 
 cover "pick while the other port reads"
   exists p: port_t do pick.valid & p != pick.port & ports[p].busy end;

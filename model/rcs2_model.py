@@ -47,9 +47,9 @@ FINAL_REGISTERS = (STATUS, COUNT_DROP, COUNT_FRAME, COUNT_LENGTH, COUNT_BURST)
 # timing, so every outcome that hangs on timing must hold for any instant
 # inside its window, and a scenario that falls between windows is refused
 CLAIM_EARLY = 1
-CLAIM_LATE = 24
+CLAIM_LATE = 28
 COMPLETE_EARLY = 3
-COMPLETE_LATE = 24
+COMPLETE_LATE = 44
 APB_LATE = 48
 APB_PERIOD_NS = 40.0
 CORE_PERIOD_NS = 13.02
@@ -82,6 +82,51 @@ def stored_llrs(couples, rate):
     if rate == 2:
         return 4 * couples
     return 2 * couples + 2 * ceil_div(couples, PERIODS[rate])
+
+
+# length figures of one plan entry, as plan_table computes them once
+def plan_figures(couples, rate):
+    times_683 = couples * 683
+    times_1639 = couples * 1639
+    quotient = {
+        1: (couples + 1) >> 1,
+        3: (couples + 1) >> 1,
+        4: (times_683 + 1366) >> 11,
+        5: (couples + 3) >> 2,
+        6: (times_1639 + 6556) >> 13,
+        7: (times_683 + 3415) >> 12,
+    }.get(rate, 0)
+    if rate == 0:
+        half = 3 * couples
+    elif rate == 1:
+        half = 2 * couples + quotient
+    elif rate == 2:
+        half = 2 * couples
+    else:
+        half = couples + quotient
+    return {"quotient": quotient, "half": half, "entry_words": (half + 3) >> 2}
+
+
+# what the lane keeps: the figures that need the symbol count at burst end
+def lane_summary(figures, symbols):
+    return {
+        "words": min(figures["entry_words"], (symbols + 1) >> 1),
+        "short": 2 * symbols < figures["half"],
+        "long": figures["half"] <= 2 * (symbols - 1),
+    }
+
+
+# Uncontended cycle timing of a burst's start and end (specification,
+# Pipeline and latency). start is the cycle, counted from the ing_sob edge,
+# from which the lane may offer its last word; lookup_wait and claim_wait
+# are cycles lost to other lanes.
+def burst_start(lookup_wait=0, claim_wait=0):
+    return 10 + lookup_wait + claim_wait
+
+
+def first_couple_latency(symbols, start, words):
+    grant = max(2, start - 10 * (symbols - 1))
+    return grant + (10 if words > 1 else 9)
 
 
 def kept_positions(rate, index):

@@ -201,3 +201,44 @@ def test_generator_is_deterministic(tmp_path):
         for name in ("stimulus.hex", "expected.hex", "final.hex"):
             fresh = (tmp_path / run / name).read_bytes()
             assert fresh == (ROOT / "tests" / "cases" / run / name).read_bytes(), f"{run}/{name}"
+
+
+@pytest.mark.parametrize("rate", range(8))
+def test_plan_figures_every_length(rate):
+    for couples in range(1, 1024):
+        figures = model.plan_figures(couples, rate)
+        needed = model.stored_llrs(couples, rate)
+        assert 2 * figures["half"] == needed
+        assert figures["entry_words"] == model.ceil_div(needed, 8)
+        if rate >= 3:
+            assert figures["quotient"] == model.ceil_div(couples, model.PERIODS[rate])
+
+
+@pytest.mark.parametrize("rate", range(8))
+def test_lane_summary_matches_flags(rate):
+    for couples in (1, 2, 3, 7, 60, 341, 877, 1023):
+        figures = model.plan_figures(couples, rate)
+        for symbols in range(1, 513):
+            summary = model.lane_summary(figures, symbols)
+            flags = model.length_flags(couples, rate, symbols)
+            assert summary["short"] == flags["short"]
+            assert summary["long"] == flags["long"]
+            assert summary["words"] == model.words_read(couples, rate, symbols)
+
+
+# the latency table of the specification, lone lane and lane served last of eight
+@pytest.mark.parametrize(
+    "symbols, lone, last",
+    [(1, 19, 26), (2, 11, 16), (3, 12, 12), (4, 12, 12), (40, 12, 12)],
+)
+def test_latency_table(symbols, lone, last):
+    words = (symbols + 1) // 2
+    assert model.first_couple_latency(symbols, model.burst_start(), words) == lone
+    assert model.first_couple_latency(symbols, model.burst_start(lookup_wait=7), words) == last
+
+
+def test_latency_longest_waits():
+    start = model.burst_start(lookup_wait=8, claim_wait=10)
+    assert start == 28
+    assert model.first_couple_latency(4, start, 2) == 12
+    assert model.first_couple_latency(3, start, 2) == 18
