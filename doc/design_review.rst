@@ -5,8 +5,9 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each row is a fault that was shown with a failing case, the fix
 taken into the specification, and the test or run that covers it. Rows 1 to
 9 come from the review of the plan, rows 10 to 13 from a second review of
-the plan and the requirements, and rows 14 to 17 from the review of the
-burst table's event paths after the first full pass.
+the plan and the requirements, rows 14 to 17 from the review of the
+burst table's event paths after the first full pass, and rows 18 to 22 from
+the review of the specification of those paths.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +184,59 @@ burst table's event paths after the first full pass.
        at most seven cycles. A lane raises its next claim only after the
        end path has taken its own end event.
      - run ``abort_flood`` (``lost_symbols`` 0 on lane 7), run ``errors``
+   * - 18
+     - Eight lanes start together. Lane 7 sends one-symbol bursts ten cycles
+       apart while five lanes abort at legal times. Its second burst's claim
+       waits for the first burst's completion, which waits behind the five
+       aborts, so both records are busy when the third burst starts, and
+       that burst is dropped as an overrun with its buffer free.
+     - serious
+     - Claims and end events have separate buses, and a claim waits only
+       for the lane's own abort, never for its completion. A record is free
+       from the cycle after its last entry's grant, and a burst aborted
+       before its claim is taken withdraws the claim and frees its record.
+       A one-symbol burst whose lookup and claim waits exceed 19 cycles in
+       all can still cost the next-but-one burst; that case stays listed
+       with the short-burst latency.
+     - runs ``abort_flood`` and ``lane7_after_all``; pipeline model
+       (``make model``), cover "claim while the lane's completion waits"
+   * - 19
+     - Seven lanes abort in the cycle in which lane 7's last word is
+       granted. The end path serves the aborts first by carrier, so lane
+       7's first couple comes at 19 cycles with both ports free.
+     - medium
+     - Aborts take a register of their own, so a completion waits only for
+       older completions. An abort marker no longer counts as a last entry
+       in the write crossbar, so it cannot take a bank ahead of a
+       completing word.
+     - run ``event_meet`` (completion with seven aborts in one cycle,
+       latency 12); ``workload`` figure ``launch_latency_max``
+   * - 20
+     - One carrier sends a full 877-couple burst into buffer 0, a 44-symbol
+       burst into buffer 1 and then names buffer 0 again 450 cycles after
+       the long burst ended. The reuse rule passes the plan, but the buffer
+       is still being read and the third burst is an overrun.
+     - medium
+     - The rule counts the burst's own port time whole and includes bursts
+       already on the ports: T is half the sum over the bursts ahead plus
+       ``C_X + 12``. Two alternating buffers a carrier still meet it (4,001
+       cycles against 5,120).
+     - run ``errors`` (overrun with the neighbours untouched); ``workload``
+       figure ``lost_symbols``
+   * - 21
+     - The claim bound of 27 cycles and H = 28 do not follow from the waits
+       as added up in the text.
+     - minor
+     - The specification adds the waits step by step (lookup, own abort,
+       claim path) and says which run side by side.
+     - model self-test ``test_latency_longest_waits``
+   * - 22
+     - A burst that never held a buffer has no end event, so the rule that
+       a claim waits for the previous end event would stop the lane after
+       a disabled entry. A burst aborted before its claim is raised would
+       still raise it.
+     - minor
+     - A claim waits only for the lane's own waiting abort. A burst aborted
+       before its claim is taken raises none or withdraws it.
+     - runs ``errors`` (disabled entry, then a normal burst) and
+       ``abort_flood``

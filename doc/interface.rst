@@ -352,13 +352,16 @@ Requests that meet
    * - Claims of one free buffer by two lanes
      - the claim taken first gets the buffer; the other is an overrun
    * - Words of several lanes for one bank
-     - a last entry first (lowest carrier first), otherwise round robin
+     - a last word or completion marker first (lowest carrier first), otherwise round robin
    * - Reads of both ports on one bank
      - fewer words held or in flight first, alternating on a tie
-   * - Completions and aborts of several lanes
+   * - Completions of several lanes
      - taken one a cycle, oldest first by the cycle in which each lane
-       raised its event, lower carrier first within a cycle; an event waits
-       at most seven cycles
+       raised its completion, lower carrier first within a cycle; a
+       completion waits only for older completions, at most seven cycles
+   * - Aborts of several lanes
+     - taken one a cycle, round robin after the lane taken last, at most
+       seven cycles; aborts never delay a completion
    * - Bursts of several lanes complete in one cycle
      - the lower carrier is older and launches first
    * - All eight lanes complete in one cycle
@@ -366,21 +369,24 @@ Requests that meet
        carrier k's burst becomes ready k cycles after carrier 0's; bursts
        launch in carrier order as ports become free, and no symbol is lost
    * - Completion, abort and claim of three lanes in one cycle
-     - the completion and the abort take the end path in the order above,
-       the claim takes the claim path; neither path delays the other
-   * - Claim of a buffer whose completion or abort the end path has just
-       taken, or that a port is releasing
-     - overrun: the claim is judged in the cycle in which the end register
-       or ``release_valid`` holds that buffer, and sees it filling or
-       reading; a claim judged one cycle later finds an aborted or released
-       buffer free
+     - each takes its own path in that cycle; none delays another
+   * - Claim of a buffer whose completion or abort has just been taken,
+       or that a port is releasing
+     - overrun: the claim is judged in the cycle in which the completion or
+       abort register or ``release_valid`` holds that buffer, and sees it
+       filling or reading; a claim judged one cycle later finds an aborted
+       or released buffer free
    * - Abort of a lane's burst and the claim of its next burst
-     - the claim waits until the end path has taken the abort, so a new
-       burst that names the aborted buffer gets it
+     - the claim waits until the abort has been taken, so a new burst that
+       names the aborted buffer gets it
+   * - Completion of a lane's burst and the claim of its next burst
+     - the claim does not wait for the completion; a new burst that names
+       the completing buffer is an overrun
    * - A lane's event waits on its path
-     - the lane still takes, scales and packs every symbol, and looks up
-       its next burst's entry; it raises no other event, so its next burst's
-       words wait in its FIFO until that burst's claim is answered
+     - the lane still takes, scales and packs every symbol and looks up its
+       next burst's entry; it raises that burst's claim unless its own abort
+       waits, and the burst's words wait in its FIFO until the claim is
+       answered
    * - Two ports free, bursts ready
      - one pick a cycle, oldest burst, port by the scheduler's preference
    * - APB access while the core is in reset

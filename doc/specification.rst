@@ -136,29 +136,28 @@ once as aborted and not as truncated, since it never completes.
 Lane FIFO depth
 ^^^^^^^^^^^^^^^
 
-Lookups are served one per cycle, and so are claims. With every lane
-starting in the same cycle, the entry of the lane served last returns seven
-cycles after the first lane's, one more when an APB write of the same entry
-holds the lookup. Its claim can then wait seven cycles on the claim path, and
-before that for its own previous end event, which can also wait seven
-cycles. The claim is therefore answered within 27 cycles of ``ing_sob``, and
-the lane holds at most two words before it can write (one symbol in ten
+A lane's claim is loaded into ``claim_req`` at edge 7 after its
+``ing_sob`` when nothing waits. Its lookup can wait up to eight cycles
+(seven other lanes and an APB write of the same entry), which gives edge
+15. When the ``ing_sob`` aborts a burst that holds a buffer, the claim also
+waits for that abort: the abort marker enters the FIFO at edge 1, is
+granted by cycle 8 (seven cycles for its bank), the abort is raised at edge
+9 and taken by cycle 16 (seven cycles on the abort path), and the claim is
+loaded at edge 18. The two waits run side by side, so the claim is loaded
+by edge 18, taken by cycle 25 (seven cycles on the claim path) and answered
+with ``claim_ok`` by edge 27, and the write context is loaded by edge 28.
+By then the lane holds at most two words of the burst (one symbol in ten
 cycles, two symbols a word). The write crossbar serves each bank from one
 lane per cycle, and the stripe (below) keeps aligned lanes on different
-banks, so a word waits at most N - 1 cycles for its bank. Four entries cover
-both waits with margin.
+banks, so a word waits at most N - 1 cycles for its bank. Four entries
+cover both waits with margin.
 
-A lane raises the claim of a new burst only after the last entry of its
-previous burst (its last word, completion marker or abort marker) has left
-the lane FIFO and the end path has taken the end event of that burst, so an
-aborted burst's buffer is free again before the new claim is judged. A lane
-keeps two burst records, the burst being written and the next one, and
-looks them up one at a time, oldest first. An ``ing_sob`` that finds both
-records busy drops the new burst as an overrun, and a word that finds the
-lane FIFO full is dropped. Neither can happen at one symbol in ten cycles. A
-burst aborted before its claim is answered has its queued words discarded,
-and if the claim then succeeds the lane raises an abort for that buffer at
-once.
+A lane keeps two burst records, the burst being written and the next one
+(see *Burst records*), and looks them up one at a time, oldest first. An
+``ing_sob`` that finds both records busy drops the new burst as an overrun,
+and a word that finds the lane FIFO full is dropped. The FIFO cannot fill
+at one symbol in ten cycles. A burst aborted before its claim is answered
+has its queued words discarded.
 
 The write crossbar's grant reaches only registers in the lane, and the lane
 removes the granted head one cycle later, so a lane offers an entry at most
@@ -357,10 +356,12 @@ the read side.
 
 The write crossbar has one arbiter for each bank. Each lane offers the head
 of its FIFO to the bank that the head names. Each bank takes one lane per
-cycle: a lane whose head is the last entry of its burst first, lowest
-carrier first among those, otherwise round robin starting after the lane
-served last. A marker entry (completion of a truncated burst, or an abort)
-takes its bank's slot like a word but writes nothing. The granted entry is
+cycle: a lane whose head is the last word or the completion marker of its
+burst first, lowest carrier first among those, otherwise round robin
+starting after the lane served last. A marker entry (completion of a
+truncated burst, or an abort) takes its bank's slot like a word but writes
+nothing. An abort marker is served among the ordinary words, so it never
+delays a completing burst. The granted entry is
 loaded into the bank write register, placed against the bank's port-0 pins,
 and the macro writes it at the next edge. All writes are whole words, so
 ``wmask0`` is tied high.
@@ -381,14 +382,14 @@ Each of the 16 buffers has a state and a descriptor.
      - Entered when
    * - free
      - 0
-     - reset; its last word read has been issued; the end path took its
-       abort
+     - reset; its last word read has been issued; the abort register
+       took its abort
    * - filling
      - 1
      - the claim path took a claim of it while it was free
    * - ready
      - 2
-     - the end path took its completion
+     - the completion register took its completion
    * - reading
      - 3
      - the launch scheduler gives it to a decoder port
@@ -400,16 +401,17 @@ stored and the ``truncated``, ``short`` and ``long`` flags. Its layout on
 Event paths
 ^^^^^^^^^^^
 
-A lane has at most one open burst that holds a buffer, and it has at most
-one event for the burst table at a time: the claim of the buffer that its
-plan entry names, or the end of the burst that holds a buffer, which is a
-completion or an abort. The lane loads the event into a register
-(``claim_req`` or ``end_req``, with the buffer and fields on its table bus)
-and holds it until the burst table takes it. The table has two event paths,
-a claim path and an end path. Each takes at most one event a cycle into its
-own register and acts on that register at the next edge, so every descriptor
-field has one write source: the claim register for the claim fields and the
-end register for the completion fields.
+A lane has at most one open burst that holds a buffer. It raises a claim of
+the buffer that a burst's plan entry names, and an end event for a burst
+that holds a buffer, which is a completion or an abort. Each kind has its
+own register in the lane and its own table bus: ``claim_req`` with
+``claim_buffer`` and the claim fields, and ``end_req`` with ``end_abort``,
+``end_buffer`` and the completion fields. The lane holds an event and its
+bus until the burst table takes it. The table takes events on three paths,
+each at most one event a cycle into its own register, and acts on that
+register at the next edge. Every descriptor field therefore has one write
+source: the claim register for the claim fields and the completion register
+for the completion fields. The abort register writes no field.
 
 .. list-table::
    :header-rows: 1
@@ -422,67 +424,117 @@ end register for the completion fields.
      - a free buffer becomes filling, takes the claim fields and the
        carrier, and the lane gets ``claim_ok``; any other state gives
        ``claim_fail`` (an overrun) and changes nothing
-   * - end
+   * - completion
      - oldest first, by the cycle in which the lane raised the event;
-       events raised in one cycle lower carrier first
-     - a completion makes the buffer ready and youngest in the age matrix
-       and writes the completion fields; an abort frees the buffer
+       completions raised in one cycle lower carrier first
+     - the buffer becomes ready and youngest in the age matrix, and takes
+       the completion fields
+   * - abort
+     - round robin, starting after the lane taken last
+     - the buffer becomes free
 
-Each lane has at most one event waiting on each path, so at most seven
-events are ahead of any event, and none waits more than seven cycles. Legal
-input can bring an abort and a claim from every lane every ten cycles (a
-burst start inside an open burst), 0.8 events a cycle on each path at eight
-lanes, within the one a cycle that each path takes.
+A completion waits only for older completions, never for an abort or a
+claim. Each lane has at most one event waiting on each path, so at most
+seven events are ahead of any event, and none waits more than seven cycles.
+Legal input can bring an abort and a claim from every lane every ten cycles
+(a burst start inside an open burst), 0.8 events a cycle on each path at
+eight lanes, within the one a cycle that each path takes.
 
 The order of events within a lane follows from three rules.
 
-#. A lane raises a claim only after its previous burst's last entry has
-   left its FIFO and the end path has taken that burst's end event. An
-   abort taken into the end register at edge a frees its buffer at edge
-   a + 1, and the lane's next claim enters the claim register at edge a + 2
-   at the earliest, so a lane's claim never overtakes its own abort.
+#. A lane raises the claim of a new burst only after the last entry of its
+   previous burst has left its FIFO, and only while no abort of its own
+   waits. An abort taken into the abort register at edge a frees its
+   buffer at edge a + 1, and the lane's next claim enters the claim
+   register at edge a + 2 at the earliest, so a lane's claim never
+   overtakes its own abort. A completion that waits does not hold the next
+   claim back. If the next burst names the same buffer, its claim fails
+   as an overrun, as the buffer reuse rule requires.
 #. A lane raises an end event only after its claim has been answered: a
-   completion needs the write context that ``claim_ok`` loads, and an abort
-   of a burst whose claim is in flight waits for the answer (with
-   ``claim_fail`` there is nothing to free). A claim and an end event of one
-   lane therefore never wait together, and both use one table bus, which
-   holds still while the event waits. The property is proved on the lane
-   (``make proof``).
-#. A completion waits only for end events raised before it, or raised in
-   the same cycle by a lower carrier. Completions are therefore taken, and
-   bursts launched, in the order in which their last entries were granted,
-   then by carrier.
+   completion needs the write context that ``claim_ok`` loads, and the
+   abort of a burst whose claim is in the claim register waits for the
+   answer (with ``claim_fail`` there is nothing to free). A burst aborted
+   while its claim still waits in the lane withdraws the claim, and a burst
+   aborted before it raised its claim raises none. Either way it frees its
+   record at once. A lane has one end register, so it does not offer the
+   last entry of a burst (last word, completion marker or abort marker)
+   to the write crossbar while the end event of its previous burst waits.
+#. Completions are taken, and bursts launched, in the order in which their
+   last entries were granted, then by carrier.
 
 A claim is judged by the buffer's state in the cycle after it is taken. A
-claim judged in the cycle in which the end register holds that buffer's
-completion or abort, or a port's ``release_valid`` names it, sees it
-filling or reading and is an overrun. Two lanes that claim one free buffer
-are taken in different cycles, so the first gets it and the second sees an
-overrun. A completion or abort cannot meet a claim of its own buffer that
-succeeds, because a filling buffer is never free.
+claim judged in the cycle in which the completion or abort register holds
+that buffer, or a port's ``release_valid`` names it, sees it filling or
+reading and is an overrun. Two lanes that claim one free buffer are taken in
+different cycles, so the first gets it and the second sees an overrun. A
+completion or abort cannot meet a claim of its own buffer that succeeds,
+because a filling buffer is never free.
 
-While its event waits, a lane goes on taking, scaling and packing symbols
-into its FIFO, and may look up the entry of its next burst. It raises no
-other event, and its write context stays empty after a completion or abort,
-so the next burst's words wait in the FIFO until that burst's claim is
-answered. A lane offers its first word in the cycle after ``claim_ok``.
+While an event waits, the lane goes on taking, scaling and packing symbols
+into its FIFO, looks up the entry of its next burst and may raise that
+burst's claim (unless the waiting event is its own abort). Its write context
+is empty after a completion or abort, so the next burst's words wait in the
+FIFO until that burst's claim is answered. A lane offers its first word in
+the cycle after ``claim_ok``. The lane's claim and end buses each hold still
+while their event waits, and a claim is never raised while the lane's own
+abort waits. Both properties are proved on the lane (``make proof``).
 
 Completed bursts are ordered oldest first by an age matrix. A buffer that
-becomes ready is younger than every buffer already ready. The end path
-takes one completion a cycle, so no two bursts become ready in one cycle.
+becomes ready is younger than every buffer already ready. The completion
+register takes one completion a cycle, so no two bursts become ready in one
+cycle.
+
+Burst records
+^^^^^^^^^^^^^
+
+A lane keeps two burst records. A record is taken at ``ing_sob`` and can be
+taken again from the cycle after the grant of the burst's last entry (the
+cycle in which its end event is raised), or at once when the burst is
+dropped or aborted before its claim is answered. With one burst every ten
+cycles, the record of burst k must be free by the cycle of the ``ing_sob``
+of burst k + 2, 20 cycles after its own. A burst of two symbols or more
+ends 10 cycles or more after its ``ing_sob`` and has its last entry granted
+within 9 cycles of its last symbol, inside that time. A one-symbol burst's
+word is granted in cycle ``H + w``, where ``w`` is the wait for its bank, so
+its record is free again in cycle 11 on a lone lane and in cycle 18 on the
+lane served last of eight. A one-symbol burst whose lookup and claim waits
+give ``H + w`` above 19 (for example a lookup after seven others and a claim
+after three more) keeps its record past the next-but-one ``ing_sob``, and
+that burst is dropped as an overrun although its buffer may be free. This is
+listed with the latency of short bursts.
+
+Protocol models
+^^^^^^^^^^^^^^^
+
+The event paths are checked by two Murphi models (``make model``): a
+message model (three lanes, three buffers) in which the claim, completion
+and abort registers take and act on events in any order, and a pipeline
+model (two lanes, three buffers) with one rule a clock edge and every
+register of the paths. Both check ownership, data, launch order and
+deadlock. A claim raised while the lane's own abort waits is an error in
+both (planted faults: invariant "no claim over the lane's own abort" and
+assertion "claim meets the lane's own abort"). The withdrawal of a waiting
+claim and the hold of a last entry while the lane's end register is busy
+are modelled too, but with two lanes neither is needed for safety: planted
+faults that drop them give no error, so they are covered by the testbench
+alone. At the pipeline model's size no two bursts are ready at once,
+because the completion register takes one completion a cycle and the pick
+takes it at once, so the launch order is checked by the message model only.
+A pipeline model with four buffers and decoder ports held busy, which
+reaches two ready bursts, ran past the five-minute limit.
 
 Buffer reuse rule
 ^^^^^^^^^^^^^^^^^
 
 The plan must name a buffer for a new burst only once the previous burst in
 that buffer can have been read out. With dec_ready high, a burst of ``C``
-couples holds its port for at most ``C + 12`` cycles, and two ports drain the
-queue. Take the worst case, in which every other buffer that can be ready
-when burst X in buffer b completes is ahead of X. The plan is consistent
-when, for every such X, the ``ing_sob`` of the next burst naming b comes at
-least
+couples holds its port for at most ``C + 12`` cycles, and one port reads it
+whole. Take the worst case, in which every other burst that can be ready or
+on a port (up to two a port) when burst X in buffer b completes is ahead of
+X, and the two ports share those bursts evenly. The plan is consistent when,
+for every such X, the ``ing_sob`` of the next burst naming b comes at least
 
-``T = (sum of (C_i + 12) over the bursts ahead of X, and X) / 2``
+``T = (sum of (C_i + 12) over the bursts ahead of X) / 2 + (C_X + 12)``
 
 cycles after X completed.
 
@@ -491,10 +543,10 @@ Two buffers for each carrier, used alternately (carrier c uses ``2c`` and
 full-length burst is 512 symbols, 5,120 cycles at one symbol in ten. At rate
 6/7 (``rate`` 7) it carries at most 877 couples. At eight carriers at most
 eight full bursts can complete within one burst length, since each carrier
-has only one buffer filling. Those drain in four rounds of two ports,
-4 x 889 = 3,556 cycles, which is less than the 5,120 cycles that the
-carrier's next burst (into its other buffer) takes before the buffer is
-named again. Short bursts that follow a long one shorten that time, so such a
+has only one buffer filling, and a carrier's burst before that one has been
+read out long since. With seven bursts ahead of X, T = 7 x 889 / 2 + 889 =
+4,001 cycles, which is less than the 5,120 cycles that the carrier's next
+burst (into its other buffer) takes before the buffer is named again. Short bursts that follow a long one shorten that time, so such a
 plan must be checked against T. A violation is seen as an overrun.
 
 Launch scheduler
@@ -506,11 +558,11 @@ back to back and a port holds at most two bursts. In every cycle in which a
 port is free and a buffer is ready, the scheduler picks the oldest ready
 buffer and gives it to one free port. It picks at most one burst a cycle.
 
-A completion in the burst table's end register counts as ready in the cycle
+A completion in the burst table's completion register counts as ready in the cycle
 before the buffer's state says so. It is younger than every buffer already
 ready, so it is picked only when no other buffer is ready, and the pick
 loads at the edge at which the buffer becomes ready. This bypass gives back
-the cycle that the end path adds (see *Pipeline and latency*).
+the cycle that the completion register adds (see *Pipeline and latency*).
 
 In the cycle after a pick, the picked buffer and port still look ready and
 free, because the burst table and the port flags change only at the next
@@ -597,9 +649,9 @@ burst waiting, the path takes 12 cycles, the requirement's limit.
    * - 3
      - bank write register (crossbar grant), lane end request (``end_req``)
    * - 4
-     - SRAM write (macro input latch), burst table end register
+     - SRAM write (macro input latch), burst table completion register
    * - 5
-     - launch pick (buffer, port) from the end register; buffer ready, age
+     - launch pick (buffer, port) from the completion register; buffer ready, age
        matrix
    * - 6
      - port read address, first request; buffer reading
@@ -616,9 +668,9 @@ burst waiting, the path takes 12 cycles, the requirement's limit.
    * - 12
      - the decoder samples the first couple
 
-The end path adds a register at edge 4, where the burst table used to mark
-the buffer ready. The launch pick gives the cycle back: it takes the
-completion from the end register (see *Launch scheduler*), so it still loads
+The completion register adds a register at edge 4, where the burst table
+used to mark the buffer ready. The launch pick gives the cycle back: it
+takes the completion from that register (see *Launch scheduler*), so it still loads
 at edge 5, together with the buffer's ready state. A burst whose port reads
 one word only does not wait for word 1, and its first couple is sampled at
 edge 11.
@@ -707,10 +759,9 @@ before its first couple.
 
 A burst of two symbols or more meets the 12-cycle limit on a lone lane, and
 a burst of three or more when it is served last of eight. Under the longest
-waits that a lane can meet (its lookup after seven others and an APB write
-of the same entry, its previous end event and its claim each after seven
-others), ``H`` is 28, and bursts of four symbols or more still meet the
-limit. A one-symbol burst cannot: its entry is captured at edge 5, and even a
+waits that a lane can meet (see *Lane FIFO depth*), the write context is
+loaded at edge 28, so ``H`` is 28, and bursts of four symbols or more still
+meet the limit. A one-symbol burst cannot: its entry is captured at edge 5, and even a
 grant of its word in that cycle would give edge 14. The one- and
 two-symbol figures above the limit are listed as a miss of the
 requirement's latency.
@@ -844,36 +895,34 @@ source unless marked combinational.
      - plan_table to lanes
      - length figures ``L / 2`` and ``ceil(L / 8)`` of the entry, three
        edges after its ``lookup_valid``, one lane a cycle, shared data
-   * - ``claim_req[c]``
+   * - ``claim_req[c]``, ``claim_buffer[c][3:0]``,
+       ``claim_fields[c][18:0]``
      - lane to burst_table
-     - level, a claim of ``table_buffer[c]`` with the claim fields on
-       ``table_fields[c]``, held until ``claim_accept[c]``
+     - level, a claim of the buffer with couples (9:0), rate (12:10) and slot
+       (18:13), laid out as in ``dec_desc``; held, with the bus, until
+       ``claim_accept[c]``, or withdrawn when the burst is aborted first
    * - ``claim_accept[c]``
      - burst_table to lane, combinational
      - claim taken into the claim register this cycle
    * - ``claim_ok[c]``, ``claim_fail[c]``
      - burst_table to lane
      - one-cycle answer, at the edge after the claim register is loaded
-   * - ``end_req[c]``, ``end_abort[c]``
+   * - ``end_req[c]``, ``end_abort[c]``, ``end_buffer[c][3:0]``,
+       ``end_fields[c][21:0]``
      - lane to burst_table
      - level, raised at the edge after the last entry's grant (completion)
        or the abort marker's grant, or with the answer ``claim_ok`` to a
-       burst already aborted, for ``table_buffer[c]``; ``end_abort`` high
-       for an abort; held until ``end_accept[c]``
+       burst already aborted (``end_abort`` high for an abort); held, with
+       the bus, until ``end_accept[c]``. The completion fields are symbols
+       stored (9:0, 1 to 512), words the port will read (18:10, 1 to 256,
+       see *Decoder port*), and the flags short (19), long (20) and
+       truncated (21)
    * - ``end_accept[c]``
      - burst_table to lane, combinational
-     - end event taken into the end register this cycle
-   * - ``table_buffer[c][3:0]``, ``table_fields[c][21:0]``
-     - lane to burst_table
-     - the lane's buffer and fields, held while its event waits. With
-       ``claim_req`` the fields are couples (9:0), rate (12:10) and slot
-       (18:13), laid out as in ``dec_desc``. With ``end_req`` they are the
-       completion fields: symbols stored (9:0, 1 to 512), words the port
-       will read (18:10, 1 to 256, see *Decoder port*), and the flags short
-       (19), long (20) and truncated (21)
+     - end event taken into the completion or abort register this cycle
    * - ``complete_valid``, ``complete_buffer[3:0]``
      - burst_table to launch_sched
-     - the end register holds a completion of this buffer
+     - the completion register holds a completion of this buffer
    * - ``wr_req[c]``, ``wr_bank[c][2:0]``, ``wr_row[c][8:0]``,
        ``wr_data[c][31:0]``, ``wr_write[c]``, ``wr_last[c]``
      - lane to write_xbar
