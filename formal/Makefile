@@ -18,7 +18,8 @@ $(MODELS):
 	grep -q "No error found" $(BUILD)/$@.log
 	grep "states, " $(BUILD)/$@.log
 
-# The lane's claim and completion pulses never meet (k-induction). The task
+# A lane never waits with a claim beside its own abort, and its claim and end
+# buses hold while their events wait (k-induction). The task
 # unbound drops the crossbar's grant rule and must fail.
 proof:
 	mkdir -p $(BUILD)

@@ -5,12 +5,18 @@ module burst_table #(
   input  logic                         rst_n,
   input  logic                         scan_en,
   input  logic [NUM_CARRIERS-1:0]      claim_req,
+  input  logic [4*NUM_CARRIERS-1:0]    claim_buffer,
+  input  logic [19*NUM_CARRIERS-1:0]   claim_fields,
+  output logic [NUM_CARRIERS-1:0]      claim_accept,
   output logic [NUM_CARRIERS-1:0]      claim_ok,
   output logic [NUM_CARRIERS-1:0]      claim_fail,
-  input  logic [NUM_CARRIERS-1:0]      done_valid,
-  input  logic [NUM_CARRIERS-1:0]      done_abort,
-  input  logic [4*NUM_CARRIERS-1:0]    table_buffer,
-  input  logic [22*NUM_CARRIERS-1:0]   table_fields,
+  input  logic [NUM_CARRIERS-1:0]      end_req,
+  input  logic [NUM_CARRIERS-1:0]      end_abort,
+  input  logic [4*NUM_CARRIERS-1:0]    end_buffer,
+  input  logic [22*NUM_CARRIERS-1:0]   end_fields,
+  output logic [NUM_CARRIERS-1:0]      end_accept,
+  output logic                         complete_valid,
+  output logic [3:0]                   complete_buffer,
   input  logic                         pick_valid,
   input  logic [3:0]                   pick_buffer,
   output logic [63:0]                  launch_desc,
@@ -20,118 +26,238 @@ module burst_table #(
   output logic [255:0]                 age_older
 );
 
+  localparam int N = NUM_CARRIERS;
   localparam logic [1:0] FREE = 2'd0;
   localparam logic [1:0] FILLING = 2'd1;
   localparam logic [1:0] READY = 2'd2;
   localparam logic [1:0] READING = 2'd3;
 
-  logic [31:0]                state;
-  logic [16*NUM_CARRIERS-1:0] claim_win;
-  logic [NUM_CARRIERS-1:0]    claim_granted;
-  logic [15*NUM_CARRIERS-1:0] complete_hit;
-  logic [15*NUM_CARRIERS-1:0] later_hit;
-  logic [15:0]                claim_write;
-  logic [15:0]                finish;
-  logic [351:0]               claim_store;
-  logic [351:0]               done_store;
+  logic [31:0]   state;
+
+  // claim path, round robin after the lane taken last
+  logic [N-1:0]  claim_last;
+  logic [N-1:0]  claim_upper;
+  logic [N-1:0]  claim_pick;
+  logic          claim_valid;
+  logic [N-1:0]  claim_lane;
+  logic [3:0]    claim_target;
+  logic [21:0]   claim_data;
+  logic [3:0]    claim_target_next;
+  logic [21:0]   claim_data_next;
+  logic          claim_free;
+  logic          claim_win;
+
+  assign claim_upper = claim_req & ~(claim_last | (claim_last - 1'b1));
+
+  always_comb begin
+    if (claim_upper != '0) begin
+      claim_pick = claim_upper & ~(claim_upper - 1'b1);
+    end else begin
+      claim_pick = claim_req & ~(claim_req - 1'b1);
+    end
+  end
+
+  assign claim_accept = claim_pick;
+
+  always_comb begin
+    claim_target_next = '0;
+    claim_data_next = '0;
+    for (int c = 0; c < N; c++) begin
+      claim_target_next = claim_target_next | ({4{claim_pick[c]}} & claim_buffer[4*c +: 4]);
+      claim_data_next = claim_data_next | ({22{claim_pick[c]}} & {3'(c), claim_fields[19*c +: 19]});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claim_last <= {1'b1, {(N-1){1'b0}}};
+      claim_valid <= 1'b0;
+      claim_lane <= '0;
+    end else begin
+      if (claim_req != '0) begin
+        claim_last <= claim_pick;
+      end
+      claim_valid <= claim_req != '0;
+      claim_lane <= claim_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (claim_req != '0) begin
+      claim_target <= claim_target_next;
+      claim_data <= claim_data_next;
+    end
+  end
+
+  // a claim is judged by the state of the cycle after it was taken
+  assign claim_free = state[2*claim_target +: 2] == FREE;
+  assign claim_win = claim_valid && claim_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claim_ok <= '0;
+      claim_fail <= '0;
+    end else begin
+      claim_ok <= claim_lane & {N{claim_win}};
+      claim_fail <= claim_lane & {N{claim_valid && !claim_free}};
+    end
+  end
+
+  // completion path, oldest first and lower carrier first within a cycle
+  logic [N-1:0]  complete_req;
+  logic [N-1:0]  complete_seen;
+  logic [N-1:0]  complete_pick;
+  logic          complete_any;
+  logic [N-1:0][N-1:0] ahead_of;
+  logic [21:0]   complete_fields;
+  logic [3:0]    complete_target_next;
+  logic [21:0]   complete_data_next;
+
+  assign complete_req = end_req & ~end_abort;
+
+  // ahead_of[i][j]: lane i goes ahead of lane j
+  for (genvar i = 0; i < N; i++) begin : g_first
+    assign ahead_of[i][i] = 1'b0;
+    for (genvar j = i + 1; j < N; j++) begin : g_pair
+      logic first;
+
+      always_comb begin
+        if (complete_seen[i] && complete_seen[j]) begin
+          ahead_of[i][j] = first;
+        end else if (complete_seen[j]) begin
+          ahead_of[i][j] = 1'b0;
+        end else begin
+          ahead_of[i][j] = 1'b1;
+        end
+      end
+
+      assign ahead_of[j][i] = !ahead_of[i][j];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          first <= 1'b0;
+        end else begin
+          first <= ahead_of[i][j];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      logic ahead;
+      ahead = 1'b0;
+      for (int j = 0; j < N; j++) begin
+        ahead = ahead || (complete_req[j] && ahead_of[j][i]);
+      end
+      complete_pick[i] = complete_req[i] && !ahead;
+    end
+  end
+
+  assign complete_any = complete_req != '0;
+
+  always_comb begin
+    complete_target_next = '0;
+    complete_data_next = '0;
+    for (int c = 0; c < N; c++) begin
+      complete_target_next = complete_target_next | ({4{complete_pick[c]}} & end_buffer[4*c +: 4]);
+      complete_data_next = complete_data_next | ({22{complete_pick[c]}} & end_fields[22*c +: 22]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete_seen <= '0;
+      complete_valid <= 1'b0;
+    end else begin
+      complete_seen <= complete_req & ~complete_pick;
+      complete_valid <= complete_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (complete_any) begin
+      complete_buffer <= complete_target_next;
+      complete_fields <= complete_data_next;
+    end
+  end
+
+  // abort path, round robin after the lane taken last
+  logic [N-1:0]  abort_req;
+  logic [N-1:0]  abort_last;
+  logic [N-1:0]  abort_upper;
+  logic [N-1:0]  abort_pick;
+  logic          abort_valid;
+  logic [3:0]    abort_buffer;
+  logic [3:0]    abort_target_next;
+
+  assign abort_req = end_req & end_abort;
+  assign abort_upper = abort_req & ~(abort_last | (abort_last - 1'b1));
+
+  always_comb begin
+    if (abort_upper != '0) begin
+      abort_pick = abort_upper & ~(abort_upper - 1'b1);
+    end else begin
+      abort_pick = abort_req & ~(abort_req - 1'b1);
+    end
+  end
+
+  always_comb begin
+    abort_target_next = '0;
+    for (int c = 0; c < N; c++) begin
+      abort_target_next = abort_target_next | ({4{abort_pick[c]}} & end_buffer[4*c +: 4]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_last <= {1'b1, {(N-1){1'b0}}};
+      abort_valid <= 1'b0;
+      abort_buffer <= '0;
+    end else begin
+      if (abort_req != '0) begin
+        abort_last <= abort_pick;
+        abort_buffer <= abort_target_next;
+      end
+      abort_valid <= abort_req != '0;
+    end
+  end
+
+  assign end_accept = complete_pick | abort_pick;
+
+  // buffer states and descriptors
+  logic [15:0]   finish;
+  logic [351:0]  claim_store;
+  logic [351:0]  done_store;
 
   for (genvar b = 0; b < 16; b++) begin : g_buffer
-    logic [NUM_CARRIERS-1:0] hit;
-    logic [NUM_CARRIERS-1:0] claim_hit;
-    logic [NUM_CARRIERS-1:0] win;
-    logic [NUM_CARRIERS-1:0] complete;
-    logic [NUM_CARRIERS-1:0] later;
-    logic                    abort;
-    logic                    released;
-    logic [NUM_CARRIERS-1:0] source;
-    logic [21:0]             fields;
-    logic [2:0]              carrier;
-    logic [21:0]             claim_data;
-    logic [21:0]             done_data;
-    logic                    claim_clk;
-    logic                    done_clk;
-    logic [21:0]             claim_fields;
-    logic [21:0]             done_fields;
+    logic        claimed;
+    logic        aborted;
+    logic        released;
+    logic        claim_clk;
+    logic        done_clk;
+    logic [21:0] claim_stored;
+    logic [21:0] done_stored;
 
-    always_comb begin
-      for (int c = 0; c < NUM_CARRIERS; c++) begin
-        hit[c] = table_buffer[4*c +: 4] == 4'(b);
-      end
-    end
-
-    // claims, lowest carrier first
-    always_comb begin
-      logic lower;
-      lower = 1'b0;
-      for (int c = 0; c < NUM_CARRIERS; c++) begin
-        claim_hit[c] = claim_req[c] && hit[c];
-        win[c] = claim_hit[c] && !lower && state[2*b +: 2] == FREE;
-        lower = lower || claim_hit[c];
-      end
-    end
-
-    // completions and aborts
-    always_comb begin
-      abort = 1'b0;
-      for (int c = 0; c < NUM_CARRIERS; c++) begin
-        complete[c] = done_valid[c] && hit[c];
-        abort = abort || (done_abort[c] && hit[c]);
-      end
-    end
-
-    // descriptor fields
-    // A free buffer takes the claim fields of the winning lane, any other
-    // one the completion fields of its lane, from the lanes' shared buses.
-    assign source = state[2*b +: 2] == FREE ? win : complete;
-
-    always_comb begin
-      fields = '0;
-      carrier = '0;
-      for (int c = 0; c < NUM_CARRIERS; c++) begin
-        fields = fields | ({22{source[c]}} & table_fields[22*c +: 22]);
-        carrier = carrier | ({3{win[c]}} & 3'(c));
-      end
-    end
-
-    assign claim_data = {carrier, fields[18:0]};
-    assign done_data = fields;
-
-    // lanes above c that complete this buffer
-    always_comb begin
-      later[NUM_CARRIERS-1] = 1'b0;
-      for (int c = NUM_CARRIERS - 2; c >= 0; c--) begin
-        later[c] = later[c+1] || complete[c+1];
-      end
-    end
-
-    assign claim_write[b] = |win;
-    assign finish[b] = state[2*b +: 2] == FILLING && |complete;
+    assign claimed = claim_win && claim_target == 4'(b);
+    assign finish[b] = complete_valid && complete_buffer == 4'(b) && state[2*b +: 2] == FILLING;
+    assign aborted = abort_valid && abort_buffer == 4'(b);
     assign released = (release_valid[0] && release_buffer[3:0] == 4'(b)) || (release_valid[1] && release_buffer[7:4] == 4'(b));
-    assign claim_win[NUM_CARRIERS*b +: NUM_CARRIERS] = win;
 
-    // the age matrix pairs buffer i with a higher buffer j
-    if (b < 15) begin : g_lower
-      assign complete_hit[NUM_CARRIERS*b +: NUM_CARRIERS] = complete;
-    end
-    if (b > 0) begin : g_higher
-      assign later_hit[NUM_CARRIERS*(b-1) +: NUM_CARRIERS] = later;
-    end
-
-    // buffer state
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         state[2*b +: 2] <= FREE;
       end else begin
         case (state[2*b +: 2])
           FREE: begin
-            if (claim_write[b]) begin
+            if (claimed) begin
               state[2*b +: 2] <= FILLING;
             end
           end
           FILLING: begin
             if (finish[b]) begin
               state[2*b +: 2] <= READY;
-            end else if (abort) begin
+            end else if (aborted) begin
               state[2*b +: 2] <= FREE;
             end
           end
@@ -149,10 +275,9 @@ module burst_table #(
       end
     end
 
-    // descriptor storage
     clock_gate u_claim_gate (
       .clk         (clk),
-      .enable      (claim_write[b]),
+      .enable      (claimed),
       .test_enable (scan_en),
       .gated_clk   (claim_clk)
     );
@@ -165,52 +290,28 @@ module burst_table #(
     );
 
     always_ff @(posedge claim_clk) begin
-      claim_fields <= claim_data;
+      claim_stored <= claim_data;
     end
 
     always_ff @(posedge done_clk) begin
-      done_fields <= done_data;
+      done_stored <= complete_fields;
     end
 
-    assign claim_store[22*b +: 22] = claim_fields;
-    assign done_store[22*b +: 22] = done_fields;
-  end
-
-  always_comb begin
-    for (int c = 0; c < NUM_CARRIERS; c++) begin
-      claim_granted[c] = 1'b0;
-      for (int b = 0; b < 16; b++) begin
-        claim_granted[c] = claim_granted[c] || claim_win[NUM_CARRIERS*b + c];
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      claim_ok <= '0;
-      claim_fail <= '0;
-    end else begin
-      claim_ok <= claim_granted;
-      claim_fail <= claim_req & ~claim_granted;
-    end
+    assign claim_store[22*b +: 22] = claim_stored;
+    assign done_store[22*b +: 22] = done_stored;
   end
 
   assign buffer_state = state;
 
-  // age matrix, one register a pair
+  // age matrix, one register a pair; one burst becomes ready a cycle
   for (genvar i = 0; i < 16; i++) begin : g_older
     assign age_older[16*i+i] = 1'b0;
     for (genvar j = i + 1; j < 16; j++) begin : g_younger
       logic older;
-      logic carrier_lower;
-
-      assign carrier_lower = |(complete_hit[NUM_CARRIERS*i +: NUM_CARRIERS] & later_hit[NUM_CARRIERS*(j-1) +: NUM_CARRIERS]);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           older <= 1'b0;
-        end else if (finish[i] && finish[j]) begin
-          older <= carrier_lower;
         end else if (finish[j]) begin
           older <= 1'b1;
         end else if (finish[i]) begin

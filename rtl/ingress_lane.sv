@@ -20,13 +20,20 @@ module ingress_lane #(
   // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] lookup_entry,
   // verilator lint_on UNUSEDSIGNAL
+  input  logic        figures_valid,
+  input  logic [11:0] figures_half,
+  input  logic [9:0]  figures_words,
   output logic        claim_req,
+  output logic [3:0]  claim_buffer,
+  output logic [18:0] claim_fields,
+  input  logic        claim_accept,
   input  logic        claim_ok,
   input  logic        claim_fail,
-  output logic        done_valid,
-  output logic        done_abort,
-  output logic [3:0]  table_buffer,
-  output logic [21:0] table_fields,
+  output logic        end_req,
+  output logic        end_abort,
+  output logic [3:0]  end_buffer,
+  output logic [21:0] end_fields,
+  input  logic        end_accept,
   output logic        wr_req,
   output logic [2:0]  wr_bank,
   output logic [8:0]  wr_row,
@@ -101,6 +108,9 @@ module ingress_lane #(
   logic [1:0][3:0]  record_buffer;
   logic [1:0][9:0]  record_symbols;
   logic [1:0][2:0]  record_entries;
+  logic [1:0]       record_figured;
+  logic [1:0][11:0] record_half;
+  logic [1:0][9:0]  record_words;
   logic             head;
   logic             tail;
 
@@ -111,9 +121,13 @@ module ingress_lane #(
   logic        lookup_stale;
   logic        lookup_owner;
 
-  logic [3:0]  claim_buffer;
   logic        claim_wait;
   logic        claim_orphan;
+  logic        abort_pending;
+
+  logic        figures_busy;
+  logic        figures_stale;
+  logic        figures_owner;
 
   logic        context_valid;
   logic [2:0]  context_bank;
@@ -147,15 +161,8 @@ module ingress_lane #(
   logic               pack_clk;
   logic [15:0]        rounded;
 
-  // length pipeline
-  logic        stage0_valid;
-  logic        stage1_valid;
-  logic        stage2_valid;
-  logic        stage3_valid;
+  // length summary
   logic        summary_valid;
-  logic [9:0]  length_quotient;
-  logic [11:0] length_half;
-  logic [9:0]  length_quarter;
   logic [8:0]  summary_words;
   logic        summary_short;
   logic        summary_long;
@@ -163,12 +170,13 @@ module ingress_lane #(
   // write side
   logic granted;
 
-  assign wr_req = context_valid && !granted && (fifo_count != 3'd0) && (!head_last || summary_valid);
+  // a last entry waits while the end register still holds the previous burst
+  assign wr_req = context_valid && !granted && (fifo_count != 3'd0) && (!head_last || (summary_valid && !end_req));
   assign wr_bank = context_bank;
   assign wr_row = {context_buffer, context_word[7:3]};
   assign wr_data = fifo_head[31:0];
   assign wr_write = head_write;
-  assign wr_last = head_last;
+  assign wr_last = head_last && !head_abort;
 
   // per-cycle decisions
   logic       pop;
@@ -185,7 +193,10 @@ module ingress_lane #(
   logic       allocate_index;
   logic       room;
   logic       claim_answer;
+  logic       answer;
   logic       direct_abort;
+  logic       abort_raise;
+  logic       figures_deliver;
   logic       context_load;
   logic       claim_issue;
   logic       frame_claimed;
@@ -233,9 +244,11 @@ module ingress_lane #(
     end
   end
 
-  assign claim_answer = claim_wait && !claim_orphan;
-  assign direct_abort = claim_wait && claim_ok && (claim_orphan || abort_remove[head]);
+  assign answer = claim_wait && (claim_ok || claim_fail);
+  assign claim_answer = answer && !claim_orphan;
+  assign direct_abort = answer && claim_ok && (claim_orphan || abort_remove[head]);
   assign context_load = claim_answer && claim_ok && !abort_remove[head];
+  assign abort_raise = (direct_abort || abort_pending) && !end_req;
 
   always_comb begin
     remove = abort_remove | drop_disabled | drop_overrun;
@@ -261,7 +274,11 @@ module ingress_lane #(
   assign discard_read = (remove[head] && !retire) ? record_entries[head] : 3'd0;
   assign discard_write = (remove[tail] && record_valid[tail]) ? record_entries[tail] : 3'd0;
 
-  assign claim_issue = keep[head] && record_entry[head] && !context_valid && !claim_req && !claim_wait;
+  // a claim never passes the lane's own abort
+  assign claim_issue = keep[head] && record_entry[head] && !context_valid && !claim_req && !claim_wait
+                       && !abort_pending && !(end_req && end_abort);
+
+  assign figures_deliver = figures_valid && figures_busy && !figures_stale && keep[figures_owner];
 
   // symbol framing
   assign accept = in_valid && ((in_sob && room)
@@ -325,6 +342,9 @@ module ingress_lane #(
       record_buffer <= '0;
       record_symbols <= '0;
       record_entries <= '0;
+      record_figured <= '0;
+      record_half <= '0;
+      record_words <= '0;
       head <= 1'b0;
       frame_state <= FRAME_IDLE;
       frame_index <= 1'b0;
@@ -335,8 +355,17 @@ module ingress_lane #(
       lookup_owner <= 1'b0;
       claim_req <= 1'b0;
       claim_buffer <= '0;
+      claim_fields <= '0;
       claim_wait <= 1'b0;
       claim_orphan <= 1'b0;
+      abort_pending <= 1'b0;
+      end_req <= 1'b0;
+      end_abort <= 1'b0;
+      end_buffer <= '0;
+      end_fields <= '0;
+      figures_busy <= 1'b0;
+      figures_stale <= 1'b0;
+      figures_owner <= 1'b0;
       granted <= 1'b0;
       context_valid <= 1'b0;
       context_bank <= '0;
@@ -355,8 +384,6 @@ module ingress_lane #(
       event_truncated <= 1'b0;
       event_short <= 1'b0;
       event_long <= 1'b0;
-      done_valid <= 1'b0;
-      done_abort <= 1'b0;
     end else begin
 
       // records
@@ -375,6 +402,11 @@ module ingress_lane #(
       if (truncate) begin
         record_truncated[frame_index] <= 1'b1;
       end
+      if (figures_deliver) begin
+        record_figured[figures_owner] <= 1'b1;
+        record_half[figures_owner] <= figures_half;
+        record_words[figures_owner] <= figures_words;
+      end
       if (deliver) begin
         record_entry[lookup_owner] <= 1'b1;
         record_couples[lookup_owner] <= lookup_entry[9:0];
@@ -386,6 +418,7 @@ module ingress_lane #(
         record_asked[allocate_index] <= 1'b0;
         record_entry[allocate_index] <= 1'b0;
         record_truncated[allocate_index] <= 1'b0;
+        record_figured[allocate_index] <= 1'b0;
         record_slot[allocate_index] <= in_slot;
         record_symbols[allocate_index] <= 10'd1;
         record_entries[allocate_index] <= 3'd0;
@@ -428,12 +461,53 @@ module ingress_lane #(
         lookup_owner <= raise_index;
       end
 
-      // buffer claim
-      claim_req <= claim_issue;
-      claim_wait <= claim_req;
-      claim_orphan <= claim_req && abort_remove[head];
-      if (claim_issue) begin
+      // length figures
+      if (response) begin
+        figures_busy <= 1'b1;
+        figures_owner <= lookup_owner;
+        figures_stale <= !deliver || entry_disabled;
+      end else if (figures_valid) begin
+        figures_busy <= 1'b0;
+      end else if (figures_busy && remove[figures_owner]) begin
+        figures_stale <= 1'b1;
+      end
+
+      // buffer claim, withdrawn when its burst is aborted before the table takes it
+      if (claim_req && claim_accept) begin
+        claim_req <= 1'b0;
+        claim_wait <= 1'b1;
+        claim_orphan <= abort_remove[head];
+      end else if (claim_req && abort_remove[head]) begin
+        claim_req <= 1'b0;
+      end else if (claim_issue) begin
+        claim_req <= 1'b1;
         claim_buffer <= record_buffer[head];
+        claim_fields <= {record_slot[head], record_rate[head], record_couples[head]};
+      end
+      if (answer) begin
+        claim_wait <= 1'b0;
+        claim_orphan <= 1'b0;
+      end else if (claim_wait && abort_remove[head]) begin
+        claim_orphan <= 1'b1;
+      end
+
+      // end events
+      if (direct_abort && end_req) begin
+        abort_pending <= 1'b1;
+      end else if (abort_raise) begin
+        abort_pending <= 1'b0;
+      end
+      if (end_req && end_accept) begin
+        end_req <= 1'b0;
+      end else if (wr_grant && head_last) begin
+        end_req <= 1'b1;
+        end_abort <= head_abort;
+        end_buffer <= context_buffer;
+        end_fields <= {record_truncated[head], summary_long, summary_short, summary_words, record_symbols[head]};
+      end else if (abort_raise) begin
+        end_req <= 1'b1;
+        end_abort <= 1'b1;
+        end_buffer <= claim_buffer;
       end
 
       // write context
@@ -464,8 +538,6 @@ module ingress_lane #(
 
       // completion and events
       granted <= wr_grant;
-      done_valid <= wr_grant && head_last && !head_abort;
-      done_abort <= (wr_grant && head_last && head_abort) || direct_abort;
       event_truncated <= wr_grant && head_last && !head_abort && record_truncated[head];
       event_short <= wr_grant && head_last && !head_abort && summary_short;
       event_long <= wr_grant && head_last && !head_abort && summary_long;
@@ -473,23 +545,6 @@ module ingress_lane #(
       event_disabled <= deliver && entry_disabled;
       event_abort <= start && (frame_state != FRAME_IDLE);
       event_stray <= in_valid && !in_sob && (frame_state == FRAME_IDLE);
-    end
-  end
-
-  // burst table fields
-  // A claim and a completion or abort of one lane never share a cycle: a
-  // grant needs the write context, which a claim waits for, and a claim
-  // waits out the answer of the last one. Both therefore use one bus,
-  // which carries the claim fields with claim_req and the completion
-  // fields otherwise. The completion fields follow the head, which holds
-  // still until the cycle after its last grant.
-  always_ff @(posedge clk) begin
-    if (claim_issue) begin
-      table_buffer <= record_buffer[head];
-      table_fields <= {3'd0, record_slot[head], record_rate[head], record_couples[head]};
-    end else begin
-      table_buffer <= direct_abort ? claim_buffer : context_buffer;
-      table_fields <= {record_truncated[head], summary_long, summary_short, summary_words, record_symbols[head]};
     end
   end
 
@@ -551,83 +606,28 @@ module ingress_lane #(
     assign fifo_storage[i] = entry_data;
   end
 
-  // stored llr count of the head's entry, L = 2 * length_half
-  logic [9:0]  head_couples;
-  logic [2:0]  head_rate;
-  logic [9:0]  quotient;
-  logic [11:0] half_next;
+  // length summary of the head, from its symbol count and the plan figures
   logic [9:0]  head_symbols;
   logic [8:0]  symbol_words;
+  logic [11:0] head_half;
+  logic [9:0]  head_words;
 
   assign head_symbols = record_symbols[head];
-
-  // ceil(C/3), ceil(C/5), ceil(C/6) as multiply and shift, exact for C below 1024
-  // The products are registered, since product and rounding in one cycle did not meet timing once placed.
-  logic [8:0]  third;
-  logic [7:0]  fifth;
-  logic [7:0]  sixth;
-  logic [19:0] times_683;
-  logic [20:0] times_1639;
-
-  assign third = 9'((times_683 + 20'd1366) >> 11);
-  assign sixth = 8'((times_683 + 20'd3415) >> 12);
-  assign fifth = 8'((times_1639 + 21'd6556) >> 13);
-
-  always_comb begin
-    case (head_rate)
-      3'd1, 3'd3: quotient = 10'((11'(head_couples) + 11'd1) >> 1);
-      3'd4: quotient = 10'(third);
-      3'd5: quotient = 10'((11'(head_couples) + 11'd3) >> 2);
-      3'd6: quotient = 10'(fifth);
-      3'd7: quotient = 10'(sixth);
-      default: quotient = '0;
-    endcase
-  end
-
-  always_comb begin
-    case (head_rate)
-      3'd0: half_next = 12'(head_couples) * 12'd3;
-      3'd1: half_next = {1'b0, head_couples, 1'b0} + 12'(length_quotient);
-      3'd2: half_next = {1'b0, head_couples, 1'b0};
-      default: half_next = 12'(head_couples) + 12'(length_quotient);
-    endcase
-  end
-
+  assign head_half = record_half[head];
+  assign head_words = record_words[head];
   assign symbol_words = 9'((11'(head_symbols) + 11'd1) >> 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage0_valid <= 1'b0;
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-      head_couples <= '0;
-      head_rate <= '0;
-      times_683 <= '0;
-      times_1639 <= '0;
       summary_valid <= 1'b0;
-      length_quotient <= '0;
-      length_half <= '0;
-      length_quarter <= '0;
       summary_words <= '0;
       summary_short <= 1'b0;
       summary_long <= 1'b0;
     end else begin
-      stage0_valid <= keep[head] && record_entry[head];
-      stage1_valid <= keep[head] && stage0_valid;
-      stage2_valid <= keep[head] && stage1_valid;
-      stage3_valid <= keep[head] && stage2_valid;
-      summary_valid <= keep[head] && stage3_valid;
-      head_couples <= record_couples[head];
-      head_rate <= record_rate[head];
-      times_683 <= 20'(head_couples) * 20'd683;
-      times_1639 <= 21'(head_couples) * 21'd1639;
-      length_quotient <= quotient;
-      length_half <= half_next;
-      length_quarter <= 10'((13'(half_next) + 13'd3) >> 2);
-      summary_words <= (12'(length_quarter) < 12'(symbol_words)) ? 9'(length_quarter) : symbol_words;
-      summary_short <= {1'b0, head_symbols, 1'b0} < length_half;
-      summary_long <= length_half <= {1'b0, head_symbols - 10'd1, 1'b0};
+      summary_valid <= keep[head] && record_figured[head];
+      summary_words <= (head_words < 10'(symbol_words)) ? 9'(head_words) : symbol_words;
+      summary_short <= {1'b0, head_symbols, 1'b0} < head_half;
+      summary_long <= head_half <= {1'b0, head_symbols - 10'd1, 1'b0};
     end
   end
 

@@ -9,7 +9,9 @@ module launch_sched (
   input  logic [1:0]   port_ready_seen,
   input  logic [7:0]   port_held,
   input  logic [31:0]  buffer_state,
-  input  logic [255:0] age_older
+  input  logic [255:0] age_older,
+  input  logic         complete_valid,
+  input  logic [3:0]   complete_buffer
 );
 
   logic [15:0] ready;
@@ -62,14 +64,17 @@ module launch_sched (
 
   assign choose_second = free[1] && (!free[0] || second_better);
 
+  // A completion in the burst table's completion register is younger than every
+  // ready buffer, so it is picked only when none is ready. It becomes ready at
+  // the edge that loads the pick.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
       pick_buffer <= '0;
       pick_port <= 1'b0;
     end else begin
-      pick_valid <= |ready && |free;
-      pick_buffer <= oldest_index;
+      pick_valid <= (|ready || complete_valid) && |free;
+      pick_buffer <= |ready ? oldest_index : complete_buffer;
       pick_port <= choose_second;
     end
   end

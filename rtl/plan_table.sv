@@ -9,6 +9,9 @@ module plan_table #(
   output logic [NUM_CARRIERS-1:0]   lookup_ack,
   output logic [NUM_CARRIERS-1:0]   lookup_valid,
   output logic [31:0]               lookup_entry,
+  output logic [NUM_CARRIERS-1:0]   figures_valid,
+  output logic [11:0]               figures_half,
+  output logic [9:0]                figures_words,
   input  logic                      plan_access_req,
   input  logic                      plan_access_write,
   input  logic [8:0]                plan_access_index,
@@ -142,6 +145,79 @@ module plan_table #(
 
   always_ff @(posedge lookup_clk) begin
     lookup_entry <= port1_rdata;
+  end
+
+  // length figures of the returned entry, one entry a cycle
+  logic [N-1:0]  product_lane;
+  logic [N-1:0]  quotient_lane;
+  logic [9:0]    product_couples;
+  logic [2:0]    product_rate;
+  logic [19:0]   times_683;
+  logic [20:0]   times_1639;
+  logic [9:0]    quotient_couples;
+  logic [2:0]    quotient_rate;
+  logic [9:0]    quotient;
+  logic [9:0]    quotient_next;
+  logic [8:0]    third;
+  logic [7:0]    fifth;
+  logic [7:0]    sixth;
+  logic [11:0]   half_next;
+  logic          figures_clk;
+
+  // ceil(C/3), ceil(C/5), ceil(C/6) by multiply and shift, exact for C below 1024
+  assign third = 9'((times_683 + 20'd1366) >> 11);
+  assign sixth = 8'((times_683 + 20'd3415) >> 12);
+  assign fifth = 8'((times_1639 + 21'd6556) >> 13);
+
+  always_comb begin
+    case (product_rate)
+      3'd1, 3'd3: quotient_next = 10'((11'(product_couples) + 11'd1) >> 1);
+      3'd4: quotient_next = 10'(third);
+      3'd5: quotient_next = 10'((11'(product_couples) + 11'd3) >> 2);
+      3'd6: quotient_next = 10'(fifth);
+      3'd7: quotient_next = 10'(sixth);
+      default: quotient_next = '0;
+    endcase
+  end
+
+  always_comb begin
+    case (quotient_rate)
+      3'd0: half_next = 12'(quotient_couples) * 12'd3;
+      3'd1: half_next = {1'b0, quotient_couples, 1'b0} + 12'(quotient);
+      3'd2: half_next = {1'b0, quotient_couples, 1'b0};
+      default: half_next = 12'(quotient_couples) + 12'(quotient);
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_lane <= '0;
+      quotient_lane <= '0;
+      figures_valid <= '0;
+    end else begin
+      product_lane <= lookup_valid;
+      quotient_lane <= product_lane;
+      figures_valid <= quotient_lane;
+    end
+  end
+
+  clock_gate u_figures_gate (
+    .clk         (clk),
+    .enable      ((lookup_valid | product_lane | quotient_lane) != '0),
+    .test_enable (scan_en),
+    .gated_clk   (figures_clk)
+  );
+
+  always_ff @(posedge figures_clk) begin
+    product_couples <= lookup_entry[9:0];
+    product_rate <= lookup_entry[12:10];
+    times_683 <= 20'(lookup_entry[9:0]) * 20'd683;
+    times_1639 <= 21'(lookup_entry[9:0]) * 21'd1639;
+    quotient_couples <= product_couples;
+    quotient_rate <= product_rate;
+    quotient <= quotient_next;
+    figures_half <= half_next;
+    figures_words <= 10'((13'(half_next) + 13'd3) >> 2);
   end
 
   // APB access return

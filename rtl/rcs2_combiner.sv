@@ -53,14 +53,24 @@ module rcs2_combiner #(
   logic [NUM_CARRIERS-1:0]      lookup_valid;
   logic [31:0]                  lookup_entry;
 
+  logic [NUM_CARRIERS-1:0]      figures_valid;
+  logic [11:0]                  figures_half;
+  logic [9:0]                   figures_words;
+
   logic [NUM_CARRIERS-1:0]      claim_req;
+  logic [4*NUM_CARRIERS-1:0]    claim_buffer;
+  logic [19*NUM_CARRIERS-1:0]   claim_fields;
+  logic [NUM_CARRIERS-1:0]      claim_accept;
   logic [NUM_CARRIERS-1:0]      claim_ok;
   logic [NUM_CARRIERS-1:0]      claim_fail;
 
-  logic [NUM_CARRIERS-1:0]      done_valid;
-  logic [NUM_CARRIERS-1:0]      done_abort;
-  logic [4*NUM_CARRIERS-1:0]    table_buffer;
-  logic [DESC_WIDTH*NUM_CARRIERS-1:0] table_fields;
+  logic [NUM_CARRIERS-1:0]      end_req;
+  logic [NUM_CARRIERS-1:0]      end_abort;
+  logic [4*NUM_CARRIERS-1:0]    end_buffer;
+  logic [DESC_WIDTH*NUM_CARRIERS-1:0] end_fields;
+  logic [NUM_CARRIERS-1:0]      end_accept;
+  logic                         complete_valid;
+  logic [3:0]                   complete_buffer;
 
   logic [NUM_CARRIERS-1:0]      wr_req;
   logic [3*NUM_CARRIERS-1:0]    wr_bank;
@@ -159,13 +169,20 @@ module rcs2_combiner #(
       .lookup_ack      (lookup_ack[c]),
       .lookup_valid    (lookup_valid[c]),
       .lookup_entry    (lookup_entry),
+      .figures_valid   (figures_valid[c]),
+      .figures_half    (figures_half),
+      .figures_words   (figures_words),
       .claim_req       (claim_req[c]),
+      .claim_buffer    (claim_buffer[4*c +: 4]),
+      .claim_fields    (claim_fields[19*c +: 19]),
+      .claim_accept    (claim_accept[c]),
       .claim_ok        (claim_ok[c]),
       .claim_fail      (claim_fail[c]),
-      .done_valid      (done_valid[c]),
-      .done_abort      (done_abort[c]),
-      .table_buffer    (table_buffer[4*c +: 4]),
-      .table_fields    (table_fields[DESC_WIDTH*c +: DESC_WIDTH]),
+      .end_req         (end_req[c]),
+      .end_abort       (end_abort[c]),
+      .end_buffer      (end_buffer[4*c +: 4]),
+      .end_fields      (end_fields[DESC_WIDTH*c +: DESC_WIDTH]),
+      .end_accept      (end_accept[c]),
       .wr_req          (wr_req[c]),
       .wr_bank         (wr_bank[3*c +: 3]),
       .wr_row          (wr_row[9*c +: 9]),
@@ -187,20 +204,23 @@ module rcs2_combiner #(
   plan_table #(
     .NUM_CARRIERS (NUM_CARRIERS)
   ) u_plan (
-    .clk               (clk),
-    .rst_n             (core_rst_n),
-    .scan_en           (scan_en),
-    .lookup_req        (lookup_req),
-    .lookup_slot       (lookup_slot),
-    .lookup_ack        (lookup_ack),
-    .lookup_valid      (lookup_valid),
-    .lookup_entry      (lookup_entry),
-    .plan_access_req   (plan_access_req),
-    .plan_access_write (plan_access_write),
-    .plan_access_index (plan_access_index),
-    .plan_access_wdata (plan_access_wdata),
-    .plan_access_done  (plan_access_done),
-    .plan_access_rdata (plan_access_rdata)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .lookup_req      (lookup_req),
+    .lookup_slot     (lookup_slot),
+    .lookup_ack      (lookup_ack),
+    .lookup_valid    (lookup_valid),
+    .lookup_entry    (lookup_entry),
+    .figures_valid   (figures_valid),
+    .figures_half    (figures_half),
+    .figures_words   (figures_words),
+    .plan_access_req (plan_access_req),
+    .plan_access_write(plan_access_write),
+    .plan_access_index(plan_access_index),
+    .plan_access_wdata(plan_access_wdata),
+    .plan_access_done(plan_access_done),
+    .plan_access_rdata(plan_access_rdata)
   );
 
   // write side
@@ -240,23 +260,29 @@ module rcs2_combiner #(
   burst_table #(
     .NUM_CARRIERS (NUM_CARRIERS)
   ) u_burst_table (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .scan_en        (scan_en),
-    .claim_req      (claim_req),
-    .claim_ok       (claim_ok),
-    .claim_fail     (claim_fail),
-    .done_valid     (done_valid),
-    .done_abort     (done_abort),
-    .table_buffer   (table_buffer),
-    .table_fields   (table_fields),
-    .pick_valid     (pick_valid),
-    .pick_buffer    (pick_buffer),
-    .launch_desc    (launch_desc),
-    .release_valid  (release_valid),
-    .release_buffer (release_buffer),
-    .buffer_state   (buffer_state),
-    .age_older      (age_older)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .claim_req       (claim_req),
+    .claim_buffer    (claim_buffer),
+    .claim_fields    (claim_fields),
+    .claim_accept    (claim_accept),
+    .claim_ok        (claim_ok),
+    .claim_fail      (claim_fail),
+    .end_req         (end_req),
+    .end_abort       (end_abort),
+    .end_buffer      (end_buffer),
+    .end_fields      (end_fields),
+    .end_accept      (end_accept),
+    .complete_valid  (complete_valid),
+    .complete_buffer (complete_buffer),
+    .pick_valid      (pick_valid),
+    .pick_buffer     (pick_buffer),
+    .launch_desc     (launch_desc),
+    .release_valid   (release_valid),
+    .release_buffer  (release_buffer),
+    .buffer_state    (buffer_state),
+    .age_older       (age_older)
   );
 
   launch_sched u_launch (
@@ -264,6 +290,8 @@ module rcs2_combiner #(
     .rst_n           (core_rst_n),
     .buffer_state    (buffer_state),
     .age_older       (age_older),
+    .complete_valid  (complete_valid),
+    .complete_buffer (complete_buffer),
     .port_free       (port_free),
     .port_empty      (port_empty),
     .port_ready_seen (port_ready_seen),

@@ -11,18 +11,25 @@ module table_bus_check (
   input  logic        lookup_ack,
   input  logic        lookup_valid,
   input  logic [31:0] lookup_entry,
+  input  logic        figures_valid,
+  input  logic [11:0] figures_half,
+  input  logic [9:0]  figures_words,
+  input  logic        claim_accept,
   input  logic        claim_ok,
   input  logic        claim_fail,
+  input  logic        end_accept,
   input  logic        wr_grant
 );
 
   logic        lookup_req;
   logic [5:0]  lookup_slot;
   logic        claim_req;
-  logic        done_valid;
-  logic        done_abort;
-  logic [3:0]  table_buffer;
-  logic [21:0] table_fields;
+  logic [3:0]  claim_buffer;
+  logic [18:0] claim_fields;
+  logic        end_req;
+  logic        end_abort;
+  logic [3:0]  end_buffer;
+  logic [21:0] end_fields;
   logic        wr_req;
   logic [2:0]  wr_bank;
   logic [8:0]  wr_row;
@@ -48,13 +55,20 @@ module table_bus_check (
     .lookup_ack      (lookup_ack),
     .lookup_valid    (lookup_valid),
     .lookup_entry    (lookup_entry),
+    .figures_valid   (figures_valid),
+    .figures_half    (figures_half),
+    .figures_words   (figures_words),
     .claim_req       (claim_req),
+    .claim_buffer    (claim_buffer),
+    .claim_fields    (claim_fields),
+    .claim_accept    (claim_accept),
     .claim_ok        (claim_ok),
     .claim_fail      (claim_fail),
-    .done_valid      (done_valid),
-    .done_abort      (done_abort),
-    .table_buffer    (table_buffer),
-    .table_fields    (table_fields),
+    .end_req         (end_req),
+    .end_abort       (end_abort),
+    .end_buffer      (end_buffer),
+    .end_fields      (end_fields),
+    .end_accept      (end_accept),
     .wr_req          (wr_req),
     .wr_bank         (wr_bank),
     .wr_row          (wr_row),
@@ -71,24 +85,46 @@ module table_bus_check (
     .event_long      (events[6])
   );
 
-  // the write crossbar grants only a request
+  // The run starts in reset, so the properties count from the first edge on,
+  // and a later core reset ends every wait.
+  logic        started = 1'b0;
+  logic        claim_waited = 1'b0;
+  logic        end_waited = 1'b0;
+  logic [22:0] claim_bus = '0;
+  logic [26:0] end_bus = '0;
+
+  // the write crossbar and the burst table take only a request
   always_comb begin
     if (!`GRANT_UNBOUND) begin
       assume (!wr_grant || wr_req);
     end
+    assume (!claim_accept || claim_req);
+    assume (!end_accept || end_req);
+    assume (started || !rst_n);
   end
-
-  // The initial state is free, so the claim counts from the first edge on.
-  logic started = 1'b0;
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
+    claim_waited <= rst_n && claim_req && !claim_accept;
+    end_waited <= rst_n && end_req && !end_accept;
+    claim_bus <= {claim_buffer, claim_fields};
+    end_bus <= {end_abort, end_buffer, end_fields};
   end
 
-  // one bus serves claims and completions
   always_comb begin
-    if (started) begin
-      assert (!(claim_req && (done_valid || done_abort)));
+    if (started && rst_n) begin
+      // a claim never waits beside the lane's own abort
+      assert (!(claim_req && end_req && end_abort));
+      // lane states that make the properties inductive
+      assert (!(u_lane.claim_req && (u_lane.claim_wait || u_lane.context_valid || u_lane.abort_pending)));
+      assert (!(u_lane.claim_wait && (u_lane.context_valid || u_lane.abort_pending)));
+      // each bus holds while its event waits
+      if (claim_waited && claim_req) begin
+        assert ({claim_buffer, claim_fields} == claim_bus);
+      end
+      if (end_waited) begin
+        assert (end_req && {end_abort, end_buffer, end_fields} == end_bus);
+      end
     end
   end
 
