@@ -37,7 +37,7 @@ reason = "The lane FIFO never fills at one symbol in ten cycles. A lane holds at
 [[coverage.exclude]]
 module = "ingress_lane"
 text = ["end else if (room) begin"]
-reason = "An ing_sob never finds both burst records busy at one symbol in ten cycles, because the oldest of three bursts has written its last entry before the third one starts (specification, Lane FIFO depth). The errors run sends the closest cases, three one-symbol bursts ten cycles apart on every lane at once, and a lane whose first lookup is served last of eight."
+reason = "An ing_sob finds both burst records busy only after a one-symbol burst whose lookup and claim waits add up to more than 19 cycles (specification, Burst records), a case that is listed with the short-burst latency and that no run of the testbench makes. The errors run sends the closest cases it has, three one-symbol bursts ten cycles apart on every lane at once, and a lane whose first lookup is served last of eight."
 
 [[coverage.exclude]]
 module = "ingress_lane"
