@@ -497,17 +497,17 @@ module ingress_lane #(
       end else if (abort_raise) begin
         abort_pending <= 1'b0;
       end
+      // The bus follows the head while no event waits, so the late grant
+      // reaches only end_req.
       if (end_req && end_accept) begin
         end_req <= 1'b0;
-      end else if (wr_grant && head_last) begin
+      end else if ((wr_grant && head_last) || abort_raise) begin
         end_req <= 1'b1;
-        end_abort <= head_abort;
-        end_buffer <= context_buffer;
+      end
+      if (!end_req) begin
+        end_abort <= abort_raise || head_abort;
+        end_buffer <= abort_raise ? claim_buffer : context_buffer;
         end_fields <= {record_truncated[head], summary_long, summary_short, summary_words, record_symbols[head]};
-      end else if (abort_raise) begin
-        end_req <= 1'b1;
-        end_abort <= 1'b1;
-        end_buffer <= claim_buffer;
       end
 
       // write context
