@@ -1046,6 +1046,67 @@ run place-2, on an earlier netlist) overflowed in global routing by
 utilization of 17.39% (run place-8), with channels sized for their wiring
 (*rcs2_combiner floorplan*, Die size).
 
+Cells by unit
+-------------
+
+The event paths and the shared length figures were synthesized with ``make
+synth`` on the RTL of this specification (run synth-5), and the frozen RTL
+(commit 0a48db9, run synth-4) with the same script. Counts are
+``cells_by_unit.txt`` of each run, standard cells before scan insertion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - synth-4 (frozen)
+     - synth-5 (event paths)
+     - Change
+   * - ``ingress_lane`` (8)
+     - 30,160
+     - 23,658
+     - -6,502
+   * - ``burst_table``
+     - 6,937
+     - 3,172
+     - -3,765
+   * - ``plan_table``
+     - 447
+     - 1,535
+     - +1,088
+   * - ``write_xbar``
+     - 4,085
+     - 4,169
+     - +84
+   * - ``decoder_port`` (2)
+     - 4,097
+     - 4,096
+     - -1
+   * - other units
+     - 3,342
+     - 3,372
+     - +30
+   * - total
+     - 49,068
+     - 40,002
+     - -9,066
+
+The lanes lose the length pipeline (the products, the quotient and ``L /
+2``), about 810 cells each, and keep only the length summary. The burst
+table loses the eight-way multiplexers in front of every descriptor field,
+which the claim and completion registers replace with one 8:1 multiplexer
+each. ``plan_table`` gains the one copy of the length pipeline. Cell area
+falls from 426,177 to 371,437 um2.
+
+The total is still about 4,000 cells, or 11%, above the planned 36,000. The
+lanes still hold 59% of the cells. How the rest of the lane's cells divide
+between its datapath and its control was not measured. The record *Synthesis
+and placement, runs synth-1 and place-0 to place-2* traced an earlier excess
+to the mapping (many small gates, no full adders) rather than to function,
+and the same script maps this netlist. The wire-free worst slack of the
+lanes at ss is +3.61 ns in synth-5, on the path from one lane's FIFO pointer
+through the write crossbar's grant into another lane's ``end_req`` (18
+levels).
+
 Kit update
 ----------
 
