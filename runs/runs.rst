@@ -278,6 +278,114 @@ Runs
      - 9
      - not run
      - 552,370 (86,422 cells, taps included)
+   * - A-x1
+     - study floorplan (not in the repository), synthesis of synth-5
+     - global and detailed placement, setup repair, global-route estimate
+     - -0.353
+     - -12.44
+     - not run
+     - 242,183
+     - not run
+     - 3,729,302 um2 die
+   * - A-x2
+     - study floorplan (not in the repository), synthesis of synth-5
+     - global and detailed placement, setup repair, global-route estimate
+     - -0.171
+     - -2.17
+     - not run
+     - 72,637
+     - not run
+     - 3,729,302 um2 die
+   * - A-x3
+     - study floorplan (not in the repository), synthesis of synth-5
+     - global and detailed placement, setup repair, global-route estimate
+     - -0.019
+     - -0.019
+     - not run
+     - 75,634
+     - not run
+     - 3,729,302 um2 die
+   * - A-x4
+     - study floorplan (not in the repository), synthesis of synth-5
+     - global and detailed placement, setup repair, global-route estimate
+     - -0.040
+     - -0.040
+     - not run
+     - 71,966
+     - not run
+     - 3,729,302 um2 die
+   * - B-x1
+     - study floorplan (not in the repository), synthesis of synth-5
+     - global and detailed placement, setup repair, global-route estimate
+     - -2.146
+     - -24.296
+     - not run
+     - 135,773
+     - not run
+     - 3,808,140 um2 die
+   * - B-x2
+     - study floorplan (not in the repository), synthesis of synth-5
+     - global and detailed placement, setup repair, global-route estimate
+     - -0.091
+     - -2.277
+     - not run
+     - 87,468
+     - not run
+     - 3,808,140 um2 die
+   * - B-x3
+     - study floorplan (not in the repository), synthesis of synth-5
+     - global and detailed placement, setup repair, global-route estimate
+     - -0.035
+     - -0.035
+     - not run
+     - 84,880
+     - not run
+     - 3,808,140 um2 die
+   * - B-x4
+     - study floorplan (not in the repository), synthesis of synth-5
+     - global and detailed placement, setup repair, global-route estimate
+     - +0.026
+     - 0
+     - not run
+     - 95,254
+     - not run
+     - 3,808,140 um2 die
+   * - C-x1
+     - study floorplan (not in the repository), synthesis of synth-5
+     - global and detailed placement, setup repair, global-route estimate
+     - -0.398
+     - -5.212
+     - not run
+     - global route stopped (GRT-0228)
+     - not run
+     - 3,806,439 um2 die
+   * - C-x2
+     - study floorplan (not in the repository), synthesis of synth-5
+     - global and detailed placement, setup repair, global-route estimate
+     - -0.328
+     - -8.539
+     - not run
+     - global route stopped (GRT-0229)
+     - not run
+     - 3,806,439 um2 die
+   * - C-x3
+     - study floorplan (not in the repository), synthesis of synth-5
+     - global and detailed placement, setup repair, global-route estimate
+     - -0.084
+     - -1.402
+     - not run
+     - 128,608
+     - not run
+     - 3,806,439 um2 die
+   * - C-x4
+     - study floorplan (not in the repository), synthesis of synth-5
+     - global and detailed placement, setup repair, global-route estimate
+     - -0.237
+     - -0.915
+     - not run
+     - 102,882
+     - not run
+     - 3,806,439 um2 die
 
 Run place-1 was repeated by ``bash .ci/run`` in a clean clone of commit
 860e532 (flow step 2,692 s, whole script about 50 minutes, 5 passed, 0
@@ -331,4 +439,7 @@ place-4, cts-2, grt-2 and place-5* (``runs/place_4.rst``). Runs cts-3 to
 grt-4 are recorded in *First full pass: clock tree, routing, GDS and
 sign-off* (``runs/route_1.rst``). The studies behind place-8 and cts-6 are in
 *Congestion and clock-slew studies on the frozen netlist*
-(``runs/congestion_1.rst``).
+(``runs/congestion_1.rst``). Runs A-x1 to C-x4 are recorded in *Macro
+arrangements for the 45% outline* (``runs/outline_1.rst``), and the
+pin-access study behind place-10 in *Pin access of turned SRAM macros at
+detailed routing* (``runs/pin_access_1.rst``).
