@@ -1049,63 +1049,59 @@ utilization of 17.39% (run place-8), with channels sized for their wiring
 Cells by unit
 -------------
 
-The event paths and the shared length figures were synthesized with ``make
-synth`` on the RTL of this specification (run synth-5), and the frozen RTL
-(commit 0a48db9, run synth-4) with the same script. Counts are
-``cells_by_unit.txt`` of each run, standard cells before scan insertion.
+The counts are ``cells_by_unit.txt`` of ``make synth``, standard cells before
+scan insertion. Run synth-4 is the frozen RTL (commit 0a48db9) with the kit
+update's banned cells left out of mapping, synth-5 the same RTL on the kit as
+installed, and synth-6 the RTL of this specification on the kit as
+installed.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - synth-4 (frozen)
-     - synth-5 (event paths)
-     - Change
+     - synth-4
+     - synth-5
+     - synth-6
    * - ``ingress_lane`` (8)
      - 30,160
-     - 23,658
-     - -6,502
+     - 26,002
+     - 20,320
    * - ``burst_table``
      - 6,937
-     - 3,172
-     - -3,765
+     - 6,930
+     - 3,132
    * - ``plan_table``
      - 447
-     - 1,535
-     - +1,088
+     - 423
+     - 1,400
    * - ``write_xbar``
      - 4,085
+     - 4,085
      - 4,169
-     - +84
    * - ``decoder_port`` (2)
      - 4,097
-     - 4,096
-     - -1
+     - 3,958
+     - 3,969
    * - other units
      - 3,342
-     - 3,372
-     - +30
+     - 2,667
+     - 2,681
    * - total
      - 49,068
-     - 40,002
-     - -9,066
+     - 44,065
+     - 35,671
+   * - cell area (um2)
+     - 426,177
+     - 394,722
+     - 348,531
 
-The lanes lose the length pipeline (the products, the quotient and ``L /
-2``), about 810 cells each, and keep only the length summary. The burst
-table loses the eight-way multiplexers in front of every descriptor field,
-which the claim and completion registers replace with one 8:1 multiplexer
-each. ``plan_table`` gains the one copy of the length pipeline. Cell area
-falls from 426,177 to 371,437 um2.
-
-The total is still about 4,000 cells, or 11%, above the planned 36,000. The
-lanes still hold 59% of the cells. How the rest of the lane's cells divide
-between its datapath and its control was not measured. The record *Synthesis
-and placement, runs synth-1 and place-0 to place-2* traced an earlier excess
-to the mapping (many small gates, no full adders) rather than to function,
-and the same script maps this netlist. The wire-free worst slack of the
-lanes at ss is +3.61 ns in synth-5, on the path from one lane's FIFO pointer
-through the write crossbar's grant into another lane's ``end_req`` (18
-levels).
+On the kit as installed the mapper uses the drive-1 XOR cells and ``mux4``
+again, which take 5,003 cells out of the frozen RTL. The event paths then
+take the length pipeline (the products, the quotient and ``L / 2``) out of
+every lane and put one copy into ``plan_table``, and they replace the burst
+table's eight-way multiplexers in front of every descriptor field by one
+claim and one completion register. The total of synth-6 is the planned
+36,000 within 1%. The lanes still hold 57% of the cells.
 
 Kit update
 ----------

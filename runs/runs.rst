@@ -386,6 +386,15 @@ Runs
      - 102,882
      - not run
      - 3,806,439 um2 die
+   * - synth-6
+     - 55ff48b (event-path RTL), kit as installed
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 348,531 (35,671 cells, 3,955 of them cells that the kit update bans)
 
 Run place-1 was repeated by ``bash .ci/run`` in a clean clone of commit
 860e532 (flow step 2,692 s, whole script about 50 minutes, 5 passed, 0

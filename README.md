@@ -41,7 +41,7 @@ ee250c1.
 | Mutants caught, all modules | 26 of 30 | 25 of 30, one more proved equivalent (pass) | same |
 | Mutants caught, control logic | 14 of 20 | 18 of 20 | same |
 | Lane's claim never meets its completion (`make proof`) | proved | proved by k-induction | frozen RTL |
-| Cells (synthesized) | 108,000 ceiling (1.5 times 72,000), about 36,000 planned | 44,065 | run synth-5 (kit as installed) |
+| Cells (synthesized) | 108,000 ceiling (1.5 times 72,000), about 36,000 planned | 35,671 | run synth-6 (event-path RTL, kit as installed) |
 | Starting utilization | 45% | 17.39% (45% gives a core of 1,937.4 x 1,922.8 um, see the specification) | run place-8 |
 | Aspect ratio | 1.25 | 1.219 (2648.22 x 2173.28 um) | run place-8 |
 | Setup at ss_100C_1v60, placed, ideal clocks | -0.65 ns (trial bound) | -0.028 ns | run place-8 |
