@@ -6,8 +6,9 @@ through it. Each row is a fault that was shown with a failing case, the fix
 taken into the specification, and the test or run that covers it. Rows 1 to
 9 come from the review of the plan, rows 10 to 13 from a second review of
 the plan and the requirements, rows 14 to 17 from the review of the
-burst table's event paths after the first full pass, and rows 18 to 22 from
-the review of the specification of those paths.
+burst table's event paths after the first full pass, rows 18 to 22 from
+the review of the specification of those paths, and rows 23 to 28 from the
+same review of the first full pass, on the floorplan, the kit and the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +241,56 @@ the review of the specification of those paths.
        before its claim is taken raises none or withdraws it.
      - runs ``errors`` (disabled entry, then a normal burst) and
        ``abort_flood``
+   * - 23
+     - The plan SRAM turned by R90 puts its met4 pins across met4's
+       direction. All 134 routing violations of route-5 and every m4.1 and
+       m4.2 error of its sign-off lie at those two faces.
+     - serious
+     - A turned macro's pins are centred on met3 tracks, met4 is kept out
+       between them, and the run-time LEF leaves out a met3 strip that the
+       macro's GDS does not have, so each pin is reached by a via to met3
+       and a straight escape.
+     - pin-access study (138 violations as placed in route-5, 0 with the
+       rule, KLayout 0 at the faces); detailed route of run route-7
+   * - 24
+     - Synthesis and repair left out the kit update's banned cells before
+       the update exists, so the ECO had nothing to replace and its 5% had
+       no meaning.
+     - serious
+     - Synthesis and repair leave out only the kit's own exclusions and the
+       cells that are not meant for logic, and repair uses no delay cell as
+       a buffer.
+     - runs synth-5 and synth-6 (3,955 banned cells of 35,671 in synth-6);
+       ``make banned-report``
+   * - 25
+     - Two columns of four banks with their channels do not fit the 45%
+       core, and a ninth macro has no room beside them.
+     - serious
+     - Three arrangements with turned banks at the 45% outline, each with a
+       budget for every channel and cut line, judged by global placement
+       and global route. None routed (best 71,966 overflow), so the outline
+       goal stays listed and the two-column stack is used.
+     - outline runs A-x1 to C-x4; goal ``die_area_um2`` of the sign-off run
+   * - 26
+     - At most eight unturned macros fit the 45% core, so its outline needs
+       turned banks.
+     - serious
+     - Turned pins were shown reachable first (row 23), then every
+       arrangement at 45% turned banks.
+     - pin-access study; outline runs A-x1 to C-x4
+   * - 27
+     - A total wire budget does not show where the routing fails: route-5
+       used a third of its capacity and still overflowed at the read faces.
+     - medium
+     - Each channel and cut line of an arrangement gets its own budget, the
+       nets that cross it against its tracks at the global router's layer
+       adjustments.
+     - outline runs A-x1 to C-x4 (budget tables and overflow by layer)
+   * - 28
+     - The ECO's 5% budget is not estimated before the freeze, and a
+       ``mux4`` has no permitted one-for-one replacement.
+     - serious
+     - The banned-cell report gives the banned instances by cell and the
+       expected ECO size against 5%. The ECO splits a ``mux4`` into
+       permitted cells and reports them as added.
+     - ``make banned-report``; ECO runs of the kit-update level
