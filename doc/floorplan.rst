@@ -32,6 +32,20 @@ The plan SRAM is placed in R90, so it is 416.54 um wide. Its master north edge
 edge (port-0 data) faces the west bank column, where the APB path arrives from
 the south channel.
 
+Turned, the master's north and south met4 pins lie across met4's direction,
+and the router can reach them only along the face on met4, since a via up
+would land on met5. The floorplan therefore moves a turned macro up to the
+next position at which every one of those pins is centred on a met3 track
+(lower edge at 0.15 + 0.68 k um for this master), and puts met4 routing
+blockages in the 1.06 um pin band between the connected pins, 0.3 um clear
+of each. Every pin is then reached by a via down to met3 and a straight
+met3 escape. The run-time LEF of the macro leaves out a 0.14 um met3
+blockage strip 0.62 um inside the master's south and north edges, which lies
+across those escapes, because the macro's GDS has no met3 within 1.36 um of
+either edge. The rule comes from the pin-access study (*Pin access of turned
+SRAM macros at detailed routing*), whose cases routed clean with it and left
+110 to 138 violations without it.
+
 Every SRAM's top edge lies 0.8 um above a multiple of 6.9 um (the global
 router's tile), because edges in that position were found to route on this kit.
 A macro is placed flush with the core edge wherever the gap would otherwise
