@@ -395,6 +395,25 @@ Runs
      -
      -
      - 348,531 (35,671 cells, 3,955 of them cells that the kit update bans)
+   * - cts-7
+     - d644b90, on place-10
+     - clock tree and repair
+     - -0.003
+     - -0.003
+     - +0.327 ss, +0.032 ff
+     -
+     -
+     -
+   * - route-7
+     - 6c6d98f, on cts-7
+     - global route, antenna repair, repair, detailed route, three antenna
+       rounds, extraction
+     - -2.219 (flow)
+     - -33.8 (flow)
+     - -0.101 ff (flow)
+     - 340
+     - 0 router violations, 1 antenna net
+     -
 
 Run place-1 was repeated by ``bash .ci/run`` in a clean clone of commit
 860e532 (flow step 2,692 s, whole script about 50 minutes, 5 passed, 0
@@ -451,4 +470,5 @@ sign-off* (``runs/route_1.rst``). The studies behind place-8 and cts-6 are in
 (``runs/congestion_1.rst``). Runs A-x1 to C-x4 are recorded in *Macro
 arrangements for the 45% outline* (``runs/outline_1.rst``), and the
 pin-access study behind place-10 in *Pin access of turned SRAM macros at
-detailed routing* (``runs/pin_access_1.rst``).
+detailed routing* (``runs/pin_access_1.rst``). Runs cts-7 and route-7 are
+recorded in *Third full route on the frozen RTL* (``runs/route_7.rst``).
