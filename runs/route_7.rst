@@ -51,9 +51,9 @@ The turned plan SRAM routed clean, so the pin-access rule holds at full
 size. The worst setup path is the one that the event paths remove: lane 7's
 ``done_valid`` through the burst table's claim multiplexers into
 ``claim_store[270]``, with slews over 1 ns on its ``buf_1`` stages and 3.4 ns
-in the last ``a221o_1``. It is 1.06 ns worse than in route-5, which is
-attributed to the 12,155 diodes on the global routes, whose gate load sits
-on the same nets; that was not measured net by net.
+in the last ``a221o_1``. It is 1.06 ns worse than in route-5. The 12,155
+diodes on the global routes load the same nets and are a likely cause, but
+that was not checked net by net.
 
 Not run
 -------
