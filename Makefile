@@ -74,10 +74,11 @@ floorplan place:
 	@exit 1
 endif
 
-# clock tree, routing, finishing, views, kit update and own checks
+# clock tree, routing, finishing, views, kit update, its ECO and own checks
 include flow/backend.mk
 include flow/finish.mk
 include flow/kit_update.mk
+include flow/eco.mk
 include flow/checks.mk
 
 # testbench

@@ -114,7 +114,7 @@ def read_netlist(path, top):
                                 if master.startswith(CELL_PREFIX) and not PHYSICAL_ONLY.search(master)})
 
 
-def count_report(path, top, banned):
+def count_report(path, top, banned, require_none):
     if path.endswith(".odb"):
         counts = collections.Counter(instance.master for instance in read_database(path).values())
     else:
@@ -127,53 +127,67 @@ def count_report(path, top, banned):
     lines.append("")
     lines.append(f"{'banned instances':<{width}}{sum(counts[name] for name in banned)}")
     lines.append(f"{'standard-cell instances':<{width}}{sum(counts.values())}")
-    return lines
+    found = sum(counts[name] for name in banned)
+    if not require_none:
+        return lines, None
+    return lines, [f"{found} banned instances"] if found else []
 
 
 def compare_report(frozen_path, eco_path, banned):
     frozen = read_database(frozen_path)
     eco = read_database(eco_path)
-    banned = set(banned)
+    banned_set = set(banned)
 
-    frozen_banned = {name for name, instance in frozen.items() if instance.master in banned}
+    frozen_banned = {name for name, instance in frozen.items() if instance.master in banned_set}
     others = {name: instance for name, instance in frozen.items() if name not in frozen_banned}
     added = [name for name in eco if name not in frozen]
     removed = [name for name in others if name not in eco]
     resized = [name for name in others if name in eco and eco[name].master != others[name].master]
     moved = [name for name in others if name in eco and eco[name].master == others[name].master
              and eco[name].place != others[name].place]
-    replaced = [name for name in frozen_banned if name not in eco or eco[name].master not in banned]
-    left = [name for name, instance in eco.items() if instance.master in banned]
+    left = collections.Counter(instance.master for instance in eco.values() if instance.master in banned_set)
+    before = collections.Counter(frozen[name].master for name in frozen_banned)
 
-    changed = len(added) + len(removed) + len(resized) + len(moved)
+    width = max(len(name) for name in banned) + 2
+    lines = [f"banned cells of {frozen_path} (frozen) and {eco_path} (ECO)", ""]
+    lines.append(f"{'cell':<{width}}{'frozen':>8}{'ECO':>8}")
+    for name in banned:
+        lines.append(f"{name:<{width}}{before[name]:>8}{left[name]:>8}")
+    lines.append(f"{'banned instances':<{width}}{len(frozen_banned):>8}{sum(left.values()):>8}")
+
+    # Resized, moved and removed instances count against the limit. Added
+    # cells, those that stand in for a banned cell among them, are given
+    # beside it, since the database does not say what a new cell replaces.
+    changed = len(removed) + len(resized) + len(moved)
     share = 100.0 * changed / len(others) if others else 0.0
-    verdict = "within" if share <= CHANGE_LIMIT_PCT else "over"
     rows = [
         ("frozen standard-cell instances", len(frozen)),
-        ("banned in the frozen database", len(frozen_banned)),
-        ("banned instances replaced", len(replaced)),
-        ("banned instances left in the ECO", len(left)),
         ("other instances (the base)", len(others)),
-        ("added", len(added)),
-        ("removed", len(removed)),
         ("resized", len(resized)),
         ("moved", len(moved)),
+        ("removed", len(removed)),
         ("changed", changed),
+        ("added", len(added)),
+        ("ECO standard-cell instances", len(eco)),
     ]
     width = max(len(label) for label, _ in rows) + 2
-    lines = [f"changed instances of {eco_path} against {frozen_path}", ""]
+    lines.append("")
     lines += [f"{label:<{width}}{value}" for label, value in rows]
     lines.append("")
-    lines.append(f"{share:.2f}% of the other instances changed, {verdict} the {CHANGE_LIMIT_PCT:g}% limit")
-
-    # Every added cell counts, those that replace a banned cell too, since
-    # the database does not record what a new cell stands in for.
+    lines.append(f"changed fraction  {share:.2f}% of the other instances (limit {CHANGE_LIMIT_PCT:g}%), "
+                 f"{len(added)} cells added beside it")
     if added:
         masters = collections.Counter(eco[name].master for name in added)
         lines.append("")
         lines.append("added, by cell:")
-        lines += [f"  {master} {number}" for master, number in masters.most_common(10)]
-    return lines
+        lines += [f"  {master:<{width}}{number}" for master, number in sorted(masters.items())]
+
+    failures = []
+    if left:
+        failures.append(f"{sum(left.values())} banned instances left in the ECO database")
+    if share > CHANGE_LIMIT_PCT:
+        failures.append(f"{share:.2f}% of the other instances changed, over the {CHANGE_LIMIT_PCT:g}% limit")
+    return lines, failures
 
 
 def main():
@@ -182,6 +196,7 @@ def main():
     parser.add_argument("--frozen", help="frozen database to compare the ECO database against")
     parser.add_argument("--banned", default="build/kit_update/banned_cells.txt")
     parser.add_argument("--top", help="top module of a netlist, if it has several")
+    parser.add_argument("--none", action="store_true", help="fail when the design holds a banned instance")
     parser.add_argument("--output", help="report file")
     arguments = parser.parse_args()
 
@@ -190,19 +205,24 @@ def main():
         if arguments.frozen:
             if not arguments.design.endswith(".odb") or not arguments.frozen.endswith(".odb"):
                 raise InputError("the comparison takes two .odb databases")
-            lines = compare_report(arguments.frozen, arguments.design, banned)
+            lines, failures = compare_report(arguments.frozen, arguments.design, banned)
         else:
-            lines = count_report(arguments.design, arguments.top, banned)
+            lines, failures = count_report(arguments.design, arguments.top, banned, arguments.none)
     except (InputError, OSError, UnicodeDecodeError) as error:
         print(f"report_banned_cells: {error}", file=sys.stderr)
         sys.exit(2)
 
+    if failures is not None:
+        lines.append("")
+        lines += [f"FAIL: {failure}" for failure in failures] or ["PASS"]
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if arguments.output:
         os.makedirs(os.path.dirname(arguments.output) or ".", exist_ok=True)
         with open(arguments.output, "w") as output:
             output.write(text)
+    if failures:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -1,0 +1,354 @@
+set frozen_db $::env(ECO_FROZEN)
+set build_dir $::env(ECO_BUILD)
+set kit_update build/kit_update
+set sram_name sky130_sram_2kbyte_1rw1r_32x512_8
+set prefix sky130_fd_sc_hd__
+set reports $build_dir/reports
+file mkdir $reports $build_dir/logs
+set started [clock seconds]
+
+proc fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+set_thread_count $::env(NUM_THREADS)
+read_db $frozen_db
+source flow/incremental_route.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# updated views
+# Setup is repaired at ss and hold at ss and ff, so only those two corners
+# are loaded. Their Liberty marks the banned cells dont-use.
+define_corners slow fast
+foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+  read_liberty -corner $corner $kit_update/lib/$prefix$name.lib
+  read_liberty -corner $corner build/kit/$sram_name.lib
+}
+set banned_file [open $kit_update/banned_cells.txt]
+set banned [lsearch -all -inline -not [split [read $banned_file] \n] {}]
+close $banned_file
+set_dont_use [concat $banned {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}]
+
+source $kit_update/setRC.tcl
+set_wire_rc -signal -layers {met2 met3}
+set_wire_rc -clock -layers {met3 met4}
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+proc slack_summary {stage} {
+  set lines {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scenes $corner]
+    lappend lines [format "%-8s %-5s setup WNS %7.3f ns TNS %9.3f ns, hold WNS %7.3f ns TNS %9.3f ns" $stage $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  puts [join $lines \n]
+  return $lines
+}
+
+proc electrical_summary {stage} {
+  global reports
+  set lines {}
+  foreach corner {slow fast} {
+    set file $reports/eco_${stage}_electrical_$corner.rpt
+    report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators > $file
+    set count [dict create slew 0 capacitance 0 fanout 0]
+    set check ""
+    set report [open $file]
+    foreach line [split [read $report] \n] {
+      regexp {^max (slew|capacitance|fanout)} $line -> check
+      if {[string match *VIOLATED* $line]} {
+        dict incr count $check
+      }
+    }
+    close $report
+    lappend lines [format "%-8s %-5s pins over slew %5d, capacitance %5d, fanout %5d" $stage $corner \
+      [dict get $count slew] [dict get $count capacitance] [dict get $count fanout]]
+  }
+  puts [join $lines \n]
+  return $lines
+}
+
+# Outline, rows, pins, macros and the supply grid must come out as they
+# went in, so their shapes are listed before and after.
+proc fixed_geometry {} {
+  set block [ord::get_db_block]
+  set lines {}
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  lappend lines "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+  lappend lines "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend lines "row [$row getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]"
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend lines "pin [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend lines "macro [$inst getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]"
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          set layer [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]
+          lappend lines "grid [$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+      }
+    }
+  }
+  return $lines
+}
+
+set geometry_before [fixed_geometry]
+
+# fill
+# Fill and decap come out so that new and resized cells find room, and are
+# placed again at the end.
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[string match FILLER_* [$inst getName]] && [regexp {__(fill|decap)_} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr fill_count
+  }
+}
+puts "removed $fill_count fill and decap cells"
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3-met4 0.10
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+start_incremental_route
+
+# banned cells
+# XOR, XNOR and delay cells take a permitted cell with the same pins. A
+# delay cell becomes a metal-delay cell of about its delay, which the hold
+# repair below then trims.
+set swaps {
+  xor2_1 xor2_2 xnor2_1 xnor2_2 xor3_1 xor3_2
+  dlygate4sd1_1 dlymetal6s2s_1 dlygate4sd2_1 dlymetal6s4s_1 dlygate4sd3_1 dlymetal6s6s_1
+  clkdlybuf4s15_1 clkbuf_1 clkdlybuf4s15_2 clkbuf_2 clkdlybuf4s18_1 clkbuf_1 clkdlybuf4s18_2 clkbuf_2
+  clkdlybuf4s25_1 clkbuf_1 clkdlybuf4s25_2 clkbuf_2 clkdlybuf4s50_1 clkbuf_1 clkdlybuf4s50_2 clkbuf_2
+}
+set mux_outputs {mux4_1 mux2_1 mux4_2 mux2_2 mux4_4 mux2_4}
+foreach name $banned {
+  set short [string range $name [string length $prefix] end]
+  if {![dict exists $swaps $short] && ![dict exists $mux_outputs $short]} {
+    fail "no replacement for banned cell $name"
+  }
+}
+
+proc master {name} {
+  set found [$::db findMaster $::prefix$name]
+  if {$found eq "NULL"} {
+    fail "no master $::prefix$name"
+  }
+  return $found
+}
+
+proc new_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    fail "net $name exists already"
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+# A mux4 becomes two first-stage mux2 cells on S0 and an output mux2 on S1,
+# which keeps the instance's name and takes a drive like the mux4's.
+proc split_mux4 {inst output_master} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set nets [dict create]
+  foreach pin {A0 A1 A2 A3 S0 S1 X} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  odb::dbInst_destroy $inst
+
+  set low_net [new_net ${name}_low]
+  set high_net [new_net ${name}_high]
+  set cells [list \
+    ${name}_low mux2_1 [list A0 [dict get $nets A0] A1 [dict get $nets A1] S [dict get $nets S0] X $low_net] \
+    ${name}_high mux2_1 [list A0 [dict get $nets A2] A1 [dict get $nets A3] S [dict get $nets S0] X $high_net] \
+    $name $output_master [list A0 $low_net A1 $high_net S [dict get $nets S1] X [dict get $nets X]]]
+  foreach {cell master_name pins} $cells {
+    if {[$block findInst $cell] ne "NULL"} {
+      fail "instance $cell exists already"
+    }
+    set mux [odb::dbInst_create $block [master $master_name] $cell]
+    foreach {pin net} $pins {
+      if {$net ne "NULL"} {
+        [$mux findITerm $pin] connect $net
+      }
+    }
+    $mux setLocation {*}$location
+    $mux setOrient $orient
+    $mux setPlacementStatus PLACED
+  }
+}
+
+set replaced [dict create]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {$name ni $banned} {
+    continue
+  }
+  set short [string range $name [string length $prefix] end]
+  dict incr replaced $short
+  if {[dict exists $mux_outputs $short]} {
+    split_mux4 $inst [dict get $mux_outputs $short]
+    continue
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [master [dict get $swaps $short]]
+  $inst setDoNotTouch $held
+}
+# parasitics
+# Unchanged nets keep the frozen database's wires, extracted with the
+# updated rules. New and changed nets are estimated from placement with the
+# raised layer capacitance. The estimate follows the replacement, since the
+# resizer refuses to start on nets edited behind its back (EST-0104).
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+set replaced_slack [slack_summary replaced]
+set replaced_electrical [electrical_summary replaced]
+
+# repair at the raised capacitance
+# Buffer removal is left out, since it crashed the resizer on this database.
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.02
+set repaired_slack [slack_summary repaired]
+set repaired_electrical [electrical_summary repaired]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $banned} {
+    fail "banned cell [[$inst getMaster] getName] is left at [$inst getName]"
+  }
+}
+
+# placement and routing of what changed
+place_changed_cells
+set route_args [list -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter 19]
+set rerouted_names [dict create]
+foreach net [changed_nets] {
+  dict set rerouted_names [$net getName] 1
+}
+set reroute [finish_incremental_route $build_dir/logs/eco_route.log {*}$route_args]
+
+# antennas
+# Only nets that the ECO rerouted are repaired, since the frozen database's
+# own antenna misses belong to the frozen level. Each such net gets a diode
+# beside every gate that it drives, and is routed again.
+check_antennas -report_violating_nets -report_file $reports/eco_antenna_first.rpt
+set antenna_nets {}
+set report [open $reports/eco_antenna_first.rpt]
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s*Net:?\s+(\S+)} $line -> net_name] && [dict exists $rerouted_names $net_name]} {
+    lappend antenna_nets [$block findNet $net_name]
+  }
+}
+close $report
+set antenna_nets [lsort -unique $antenna_nets]
+set diodes 0
+if {[llength $antenna_nets]} {
+  start_incremental_route
+  foreach net $antenna_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      set sink [$iterm getInst]
+      set diode [odb::dbInst_create $block [master diode_2] eco_antenna_$diodes]
+      [$diode findITerm DIODE] connect $net
+      $diode setLocation {*}[$sink getLocation]
+      $diode setPlacementStatus PLACED
+      incr diodes
+    }
+  }
+  global_connect
+  place_changed_cells
+  set antenna_route [finish_incremental_route $build_dir/logs/eco_antenna_route.log {*}$route_args]
+  dict set reroute violations [dict get $antenna_route violations]
+}
+check_antennas -report_violating_nets -report_file $reports/eco_antenna.rpt
+set antenna_left 0
+set report [open $reports/eco_antenna.rpt]
+foreach line [split [read $report] \n] {
+  if {[regexp {^\s*Net:?\s+(\S+)} $line -> net_name] && [dict exists $rerouted_names $net_name]} {
+    incr antenna_left
+  }
+}
+close $report
+
+# fill and supplies
+filler_placement -prefix FILLER_ {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+  sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+global_connect
+set unpowered {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unpowered]} {
+  fail "[llength $unpowered] supply pins are unconnected, among them [lrange $unpowered 0 4]"
+}
+check_placement -verbose
+
+# fixed geometry
+set geometry_after [fixed_geometry]
+if {$geometry_after ne $geometry_before} {
+  set before_only [lmap line $geometry_before {expr {$line in $geometry_after ? [continue] : $line}}]
+  set after_only [lmap line $geometry_after {expr {$line in $geometry_before ? [continue] : $line}}]
+  fail "outline, rows, pins, macros or grid changed: [llength $before_only] shapes gone, [llength $after_only] new, such as [lrange [concat $before_only $after_only] 0 3]"
+}
+
+# databases and netlists
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+set physical_masters {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {__(fill|decap|tapvpwrvgnd)_} [$master getName]]} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_pg.v
+
+# report
+set report [open $reports/eco.rpt w]
+puts $report [format "frozen database         %s" $frozen_db]
+puts $report [format "banned cells replaced   %d (%s)" [tcl::mathop::+ 0 {*}[dict values $replaced]] $replaced]
+puts $report [format "cells new or changed    %d" [dict get $reroute cells]]
+puts $report [format "nets rerouted           %d" [dict get $reroute nets]]
+puts $report [format "router violations       %d" [dict get $reroute violations]]
+puts $report [format "antenna nets rerouted   %d with a violation, %d diodes, %d left" [llength $antenna_nets] $diodes $antenna_left]
+puts $report [format "fixed geometry          %d shapes unchanged" [llength $geometry_after]]
+puts $report [format "run time                %d s" [expr {[clock seconds] - $started}]]
+puts $report [join [concat $replaced_slack $replaced_electrical $repaired_slack $repaired_electrical] \n]
+close $report

@@ -1,0 +1,107 @@
+ECO_DESIGN := $(DESIGN)_eco
+ECO_BUILD := build/$(ECO_DESIGN)
+# The frozen level's database is a target of its own flow. To take one
+# built elsewhere as it stands: make eco -o build/rcs2_combiner/final.odb
+ECO_FROZEN ?= $(BUILD)/final.odb
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_VIEWS := $(ECO_BUILD)/views
+ECO_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+ECO_MODEL_SDC := $(ECO_VIEWS)/model/func.sdc $(ECO_VIEWS)/model/common.sdc
+ECO_SPEF_SLOW := $(ECO_BUILD)/frozen/ss_100C_1v60.spef
+ECO_SPEF_FAST := $(ECO_BUILD)/frozen/ff_n40C_1v95.spef
+
+.PHONY: eco eco-views eco-counts eco-signoff
+
+eco: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds eco-views eco-counts
+
+eco-views: $(ECO_VIEWS)/$(DESIGN).gds $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).v \
+  $(addprefix $(ECO_VIEWS)/,$(notdir $(CONSTRAINTS))) \
+  $(foreach corner,$(ECO_CORNERS),$(ECO_VIEWS)/$(DESIGN)_$(corner).lib $(ECO_VIEWS)/$(DESIGN)_$(corner).spef)
+
+# frozen database at the raised capacitance
+# Its parasitics seed the repair, and its slack is the figure before the ECO.
+define eco_frozen_corner
+$(ECO_BUILD)/frozen/$(1).spef: eco/corner.tcl $(ECO_FROZEN) $(KIT_UPDATE_VIEWS) $(KIT)/$(SRAM).lib $(CONSTRAINTS)
+	@mkdir -p $(ECO_BUILD)/frozen $(ECO_BUILD)/logs
+	ECO_DATABASE=$(ECO_FROZEN) ECO_CORNER=$(1) ECO_SPEF=$$@ ECO_SDC=constraints/func.sdc \
+	  ECO_REPORT=$(ECO_BUILD)/frozen/$(1).rpt openroad -no_init -exit eco/corner.tcl \
+	  > $(ECO_BUILD)/logs/frozen_$(1).log 2>&1 || { tail -n 40 $(ECO_BUILD)/logs/frozen_$(1).log; exit 1; }
+	@cat $(ECO_BUILD)/frozen/$(1).rpt
+endef
+$(foreach corner,$(ECO_CORNERS),$(eval $(call eco_frozen_corner,$(corner))))
+
+# replacement, repair and reroute
+eco_inputs := eco/eco.tcl flow/incremental_route.tcl $(CONSTRAINTS) $(KIT_UPDATE_VIEWS) $(KIT)/$(SRAM).lib \
+  $(ECO_FROZEN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+
+$(ECO_STAMPS)/eco.sha256: $(eco_inputs) content-hash
+	$(call write_stamp,$(eco_inputs),$(openroad_version))
+
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final_pg.v &: $(ECO_STAMPS)/eco.sha256
+	@mkdir -p $(ECO_BUILD)/logs
+	ECO_FROZEN=$(ECO_FROZEN) ECO_BUILD=$(ECO_BUILD) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
+	  openroad -no_init -exit eco/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 \
+	  || { tail -n 40 $(ECO_BUILD)/logs/eco.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/eco.rpt
+
+# GDS, streamed as the frozen level's
+$(ECO_BUILD)/final.gds: flow/stream_gds.py $(ECO_BUILD)/final.def $(PLATFORM)/sky130hd.lyt $(TECH_LEFS) $(CELL_GDS) $(SRAM_GDS)
+	@mkdir -p $(ECO_BUILD)/reports
+	$(PYTHON_EXE) flow/stream_gds.py --def $(ECO_BUILD)/final.def --lyt $(PLATFORM)/sky130hd.lyt \
+	  $(addprefix --lef ,$(TECH_LEFS)) --gds $(CELL_GDS) --gds $(SRAM_GDS) \
+	  --top $(DESIGN) --out $@ > $(ECO_BUILD)/reports/gds.rpt
+	@cat $(ECO_BUILD)/reports/gds.rpt
+
+# hand-off views
+$(ECO_VIEWS)/$(DESIGN).gds: $(ECO_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/$(DESIGN).v: $(ECO_BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/model/func.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_VIEWS)/model/common.sdc: constraints/common.sdc
+	@mkdir -p $(@D)
+	sed '/^set_driving_cell /d' $< > $@
+	@if grep -q set_driving_cell $@ || cmp -s $< $@; then echo "$@: set_driving_cell not removed as expected" >&2; exit 1; fi
+
+$(ECO_VIEWS)/$(DESIGN).lef: flow/views.tcl $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def
+	@mkdir -p $(@D)
+	BUILD_DIR=$(ECO_BUILD) openroad -no_init -exit flow/views.tcl > $(ECO_BUILD)/logs/abstract.log 2>&1 \
+	  || { tail -n 40 $(ECO_BUILD)/logs/abstract.log; exit 1; }
+
+# Each corner is extracted with the updated rules and timed with the full
+# SDC, which gives the slack after the ECO. The timing model is then written
+# in a second session from the same parasitics and the model SDC.
+define eco_corner_views
+$(ECO_VIEWS)/$(DESIGN)_$(1).spef: eco/corner.tcl $(ECO_BUILD)/final.odb $(KIT_UPDATE_VIEWS) $(KIT)/$(SRAM).lib $(CONSTRAINTS)
+	@mkdir -p $(ECO_VIEWS) $(ECO_BUILD)/logs
+	ECO_DATABASE=$(ECO_BUILD)/final.odb ECO_CORNER=$(1) ECO_SPEF=$$@ ECO_SDC=constraints/func.sdc \
+	  ECO_REPORT=$(ECO_BUILD)/reports/eco_$(1).rpt openroad -no_init -exit eco/corner.tcl \
+	  > $(ECO_BUILD)/logs/eco_$(1).log 2>&1 || { tail -n 40 $(ECO_BUILD)/logs/eco_$(1).log; exit 1; }
+	@cat $(ECO_BUILD)/reports/eco_$(1).rpt
+
+$(ECO_VIEWS)/$(DESIGN)_$(1).lib: $(ECO_VIEWS)/$(DESIGN)_$(1).spef $(ECO_MODEL_SDC)
+	ECO_DATABASE=$(ECO_BUILD)/final.odb ECO_CORNER=$(1) ECO_SPEF=$$< ECO_READ_SPEF=1 \
+	  ECO_SDC=$(ECO_VIEWS)/model/func.sdc ECO_MODEL=$$@ openroad -no_init -exit eco/corner.tcl \
+	  > $(ECO_BUILD)/logs/eco_model_$(1).log 2>&1 || { tail -n 40 $(ECO_BUILD)/logs/eco_model_$(1).log; exit 1; }
+endef
+$(foreach corner,$(ECO_CORNERS),$(eval $(call eco_corner_views,$(corner))))
+
+# Banned instances by cell, and the changed fraction of the frozen
+# database's other instances. The target fails when either is over.
+eco-counts: $(ECO_BUILD)/final.odb $(ECO_FROZEN) $(KIT_UPDATE)/banned_cells.txt
+	scripts/report_banned_cells.py $(ECO_BUILD)/final.odb --frozen $(ECO_FROZEN) \
+	  --output $(ECO_BUILD)/reports/eco_counts.rpt
+
+eco-signoff: eco
+	signoff run signoff/$(ECO_DESIGN).toml

@@ -1,0 +1,139 @@
+include = "signoff/rcs2_combiner_eco.limits.toml"
+design = "design.json"
+patience = 4
+
+# The ECO changes no function, so the frozen level's synthesized netlist
+# stays the reference for equivalence.
+[files]
+synth = "build/rcs2_combiner/synth/rcs2_combiner.v"
+odb = "build/rcs2_combiner_eco/final.odb"
+gds = "build/rcs2_combiner_eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# updated kit views, written by make kit-update
+[[corner]]
+name = "ss_100C_1v60"
+lib = "build/kit_update/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
+rcx = "build/kit_update/rcx/rules.openrcx.sky130A.max.calibre"
+
+[[corner]]
+name = "tt_025C_1v80"
+lib = "build/kit_update/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
+rcx = "build/kit_update/rcx/rules.openrcx.sky130A.nom.calibre"
+
+[[corner]]
+name = "ff_n40C_1v95"
+lib = "build/kit_update/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib"
+rcx = "build/kit_update/rcx/rules.openrcx.sky130A.min.calibre"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/sram_model.v"]
+
+# The ECO may resize, move or remove up to 5% of the frozen standard cells,
+# and it takes out the fill and decap and places them again around new and
+# moved cells. Every standard-cell name of the frozen database ends in a
+# digit, an underscore, u_cell (clock gates) or apb_pclk (its clock
+# buffers), and every macro's in u_macro, so these patterns except the
+# standard cells from the placement comparison and leave the nine macros'
+# places held. The project's own count bounds the standard cells instead.
+[frozen]
+start = "build/rcs2_combiner/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["*0", "*1", "*2", "*3", "*4", "*5", "*6", "*7", "*8", "*9", "*_", "*u_cell", "*apb_pclk"]
+reason = "The kit update allows the ECO to change up to 5% of the frozen standard cells (counted by the project's banned-cell report against the frozen database) and to place fill and decap again; the excepted names are every standard cell of the frozen database and none of its macros, whose places stay held."
+
+# Scan ports carry no traffic in functional mode; this budget keeps them timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Lane branches that no legal ingress stream reaches. At one symbol in ten
+# cycles a lane holds at most two words before its claim is answered.
+[[coverage.exclude]]
+module = "ingress_lane"
+text = ["if (fifo_count[2]) begin"]
+reason = "The lane FIFO never fills at one symbol in ten cycles. A lane holds at most two words before its claim is answered, and a word then waits at most N - 1 cycles for its bank (specification, Lane FIFO depth)."
+
+[[coverage.exclude]]
+module = "ingress_lane"
+text = ["end else if (room) begin"]
+reason = "An ing_sob never finds both burst records busy at one symbol in ten cycles, because the oldest of three bursts has written its last entry before the third one starts (specification, Lane FIFO depth). The errors run sends the closest cases, three one-symbol bursts ten cycles apart on every lane at once, and a lane whose first lookup is served last of eight."
+
+[[coverage.exclude]]
+module = "ingress_lane"
+text = ["end else if (lookup_req && abort_remove[lookup_owner]) begin"]
+reason = "A lookup request is taken within N - 1 cycles, plus one cycle when an APB write of the same entry meets it, so it has always been taken when the next ing_sob, ten cycles later, can abort its burst."
+
+# ports that carry no information by definition
+[[allow]]
+what = "constant_output"
+names = ["dec_desc[29]", "dec_desc[30]", "dec_desc[31]", "dec_desc[61]", "dec_desc[62]", "dec_desc[63]"]
+reason = "Bits 31 to 29 of each port's descriptor are defined as 0 (interface description, Descriptor)."
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "Registers are 32-bit words, so the byte address bits 1:0 are ignored (interface description, Ports)."
+
+# Scan ports are added by the placement stage, and the chains rewire every
+# flop's scan input.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "In scan shift test_mode bypasses both reset synchronizers, so each reset reaches its domain's flops directly. Both resets are held inactive while shifting."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.first_stage"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_cdc.req", "u_apb_cdc.ack", "u_apb_regs.irq", "u_apb_cdc.core_reset_state"]
+reason = "four-phase APB handshake, the interrupt and the core's reset state, each through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_cdc.access_write", "u_apb_cdc.access_wdata", "u_apb_cdc.access_addr"]
+reason = "held APB request, stable while req is high and read by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_cdc.held_rdata"]
+reason = "read data held by the core before ack rises and taken by the APB side only after the synchronized acknowledge"
+
+# The 0.04 ns limit of the SRAM Liberty is the top of its characterization
+# table and no sky130hd driver meets it at the slow corner (design review,
+# finding 7). Each input is driven by its own buffer against the pin and held
+# to 0.15 ns by the run-time Liberty.
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "SRAM address and mask inputs: the kit's 0.04 ns slew limit lies at the edge of its table; held to 0.15 ns instead"
