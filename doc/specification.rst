@@ -782,8 +782,35 @@ length by 10% on met1 and met2 and by 7% on met3 and met4, in the flow's layer
 RC and in the extraction rules of every sign-off corner, and their Liberty
 files mark the banned cells as dont-use. The banned cells are the drive-1
 XOR2, XNOR2 and XOR3, the mux4 family, ``dlygate4sd1`` to ``dlygate4sd3`` and
-every ``clkdlybuf4s`` cell. Synthesis and every resizing stage avoid them from
-the start, so the frozen design is expected to hold none. ``make
-banned-report`` counts the banned instances of a database and of a netlist by
-cell and, given the frozen database, the other standard-cell instances that an
-ECO added, removed, resized or moved, against the 5% limit.
+every ``clkdlybuf4s`` cell.
+
+The frozen design is synthesized, placed and routed on the kit as installed,
+so it can hold banned cells. The ECO level ``rcs2_combiner_eco`` is made by
+``make eco`` from the frozen routed database, whose RTL and scripts stay as
+they are. The ECO script takes these steps:
+
+1. Every banned instance is replaced by permitted cells of the same
+   function. An XOR2, XNOR2 or XOR3 takes the drive-2 cell, a
+   ``dlygate4sd`` cell the ``dlymetal6s`` cell of about its delay and a
+   ``clkdlybuf4s`` cell the ``clkbuf`` of its drive, each by a change of
+   master. A mux4 becomes two mux2 cells on S0 and an output mux2 on S1 of
+   the mux4's drive, which keeps the instance's name.
+2. Slew, capacitance and fanout are repaired, then setup at ss and hold at
+   ss and ff, on the frozen wires extracted with the updated rules and with
+   the raised layer RC for new and changed nets.
+3. Only new and resized cells are legalized, with every other cell locked,
+   and only the nets whose pins changed or moved are routed again. Such a
+   net that breaks an antenna rule gets a diode at each gate it drives.
+4. Fill and decap are placed again and the supplies connected. The script
+   fails if the outline, rows, pins, macros or supply grid differ from the
+   frozen database's.
+
+The changed-instance fraction counts the frozen database's standard-cell
+instances other than the banned ones that the ECO resizes, moves or
+removes, over all such instances, and must be at most 5%. Cells that the ECO
+adds, those that stand in for a banned cell among them, are reported beside
+the fraction. Fill, decap and tap cells count in neither. ``make eco`` runs
+this count with the count of banned instances by cell, which must be zero,
+and fails when either is over. ``make banned-report`` counts the banned
+instances of a database and of a netlist by cell, which gives the expected
+size of the ECO on the frozen design.

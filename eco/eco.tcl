@@ -15,6 +15,7 @@ proc fail {message} {
 set_thread_count $::env(NUM_THREADS)
 read_db $frozen_db
 source flow/incremental_route.tcl
+source eco/geometry.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -74,45 +75,9 @@ proc electrical_summary {stage} {
   return $lines
 }
 
-# Outline, rows, pins, macros and the supply grid must come out as they
-# went in, so their shapes are listed before and after.
-proc fixed_geometry {} {
-  set block [ord::get_db_block]
-  set lines {}
-  set die [$block getDieArea]
-  set core [$block getCoreArea]
-  lappend lines "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
-  lappend lines "core [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend lines "row [$row getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$row getOrient]"
-  }
-  foreach bterm [$block getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        lappend lines "pin [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend lines "macro [$inst getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]"
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-          set layer [expr {[$box isVia] ? "via" : [[$box getTechLayer] getName]}]
-          lappend lines "grid [$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
-        }
-      }
-    }
-  }
-  return $lines
-}
-
-set geometry_before [fixed_geometry]
+set geometry [open $build_dir/frozen_geometry.txt w]
+puts $geometry [join [fixed_geometry] \n]
+close $geometry
 
 # fill
 # Fill and decap come out so that new and resized cells find room, and are
@@ -256,8 +221,11 @@ set reroute [finish_incremental_route $build_dir/logs/eco_route.log {*}$route_ar
 # antennas
 # Only nets that the ECO rerouted are repaired, since the frozen database's
 # own antenna misses belong to the frozen level. Each such net gets a diode
-# beside every gate that it drives, and is routed again.
-check_antennas -report_violating_nets -report_file $reports/eco_antenna_first.rpt
+# beside every gate that it drives, and is routed again. ECO_ANTENNA_REPAIR=0
+# leaves the repair out and only counts the nets, because the second route
+# takes as long as the first.
+set antenna_repair [expr {[info exists ::env(ECO_ANTENNA_REPAIR)] ? $::env(ECO_ANTENNA_REPAIR) : 1}]
+check_antennas -report_file $reports/eco_antenna_first.rpt
 set antenna_nets {}
 set report [open $reports/eco_antenna_first.rpt]
 foreach line [split [read $report] \n] {
@@ -268,7 +236,7 @@ foreach line [split [read $report] \n] {
 close $report
 set antenna_nets [lsort -unique $antenna_nets]
 set diodes 0
-if {[llength $antenna_nets]} {
+if {$antenna_repair && [llength $antenna_nets]} {
   start_incremental_route
   foreach net $antenna_nets {
     foreach iterm [$net getITerms] {
@@ -288,7 +256,7 @@ if {[llength $antenna_nets]} {
   set antenna_route [finish_incremental_route $build_dir/logs/eco_antenna_route.log {*}$route_args]
   dict set reroute violations [dict get $antenna_route violations]
 }
-check_antennas -report_violating_nets -report_file $reports/eco_antenna.rpt
+check_antennas -report_file $reports/eco_antenna.rpt
 set antenna_left 0
 set report [open $reports/eco_antenna.rpt]
 foreach line [split [read $report] \n] {
@@ -298,47 +266,9 @@ foreach line [split [read $report] \n] {
 }
 close $report
 
-# fill and supplies
-filler_placement -prefix FILLER_ {
-  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
-  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
-  sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
-}
-global_connect
-set unpowered {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-if {[llength $unpowered]} {
-  fail "[llength $unpowered] supply pins are unconnected, among them [lrange $unpowered 0 4]"
-}
-check_placement -verbose
-
-# fixed geometry
-set geometry_after [fixed_geometry]
-if {$geometry_after ne $geometry_before} {
-  set before_only [lmap line $geometry_before {expr {$line in $geometry_after ? [continue] : $line}}]
-  set after_only [lmap line $geometry_after {expr {$line in $geometry_before ? [continue] : $line}}]
-  fail "outline, rows, pins, macros or grid changed: [llength $before_only] shapes gone, [llength $after_only] new, such as [lrange [concat $before_only $after_only] 0 3]"
-}
-
-# databases and netlists
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-set physical_masters {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[regexp {__(fill|decap|tapvpwrvgnd)_} [$master getName]]} {
-      lappend physical_masters [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_masters $build_dir/final.v
-write_verilog -include_pwr_gnd $build_dir/final_pg.v
+# The routed database is kept, so that fill and the checks after it can be
+# run again without routing.
+write_db $build_dir/eco_routed.odb
 
 # report
 set report [open $reports/eco.rpt w]
@@ -348,7 +278,6 @@ puts $report [format "cells new or changed    %d" [dict get $reroute cells]]
 puts $report [format "nets rerouted           %d" [dict get $reroute nets]]
 puts $report [format "router violations       %d" [dict get $reroute violations]]
 puts $report [format "antenna nets rerouted   %d with a violation, %d diodes, %d left" [llength $antenna_nets] $diodes $antenna_left]
-puts $report [format "fixed geometry          %d shapes unchanged" [llength $geometry_after]]
 puts $report [format "run time                %d s" [expr {[clock seconds] - $started}]]
 puts $report [join [concat $replaced_slack $replaced_electrical $repaired_slack $repaired_electrical] \n]
 close $report

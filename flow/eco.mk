@@ -31,18 +31,26 @@ endef
 $(foreach corner,$(ECO_CORNERS),$(eval $(call eco_frozen_corner,$(corner))))
 
 # replacement, repair and reroute
-eco_inputs := eco/eco.tcl flow/incremental_route.tcl $(CONSTRAINTS) $(KIT_UPDATE_VIEWS) $(KIT)/$(SRAM).lib \
-  $(ECO_FROZEN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+eco_inputs := eco/eco.tcl eco/geometry.tcl flow/incremental_route.tcl $(CONSTRAINTS) $(KIT_UPDATE_VIEWS) \
+  $(KIT)/$(SRAM).lib $(ECO_FROZEN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
+ECO_ANTENNA_REPAIR ?= 1
 
 $(ECO_STAMPS)/eco.sha256: $(eco_inputs) content-hash
-	$(call write_stamp,$(eco_inputs),$(openroad_version))
+	$(call write_stamp,$(eco_inputs),$(openroad_version) antenna $(ECO_ANTENNA_REPAIR))
 
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final_pg.v &: $(ECO_STAMPS)/eco.sha256
+$(ECO_BUILD)/eco_routed.odb $(ECO_BUILD)/frozen_geometry.txt &: $(ECO_STAMPS)/eco.sha256
 	@mkdir -p $(ECO_BUILD)/logs
 	ECO_FROZEN=$(ECO_FROZEN) ECO_BUILD=$(ECO_BUILD) ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST) \
-	  openroad -no_init -exit eco/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 \
+	  ECO_ANTENNA_REPAIR=$(ECO_ANTENNA_REPAIR) openroad -no_init -exit eco/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 \
 	  || { tail -n 40 $(ECO_BUILD)/logs/eco.log; exit 1; }
 	@cat $(ECO_BUILD)/reports/eco.rpt
+
+# fill, supplies, the fixed-geometry check and the final database
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final_pg.v &: eco/finish.tcl eco/geometry.tcl \
+  $(ECO_BUILD)/eco_routed.odb $(ECO_BUILD)/frozen_geometry.txt
+	ECO_BUILD=$(ECO_BUILD) openroad -no_init -exit eco/finish.tcl > $(ECO_BUILD)/logs/eco_finish.log 2>&1 \
+	  || { tail -n 40 $(ECO_BUILD)/logs/eco_finish.log; exit 1; }
+	@cat $(ECO_BUILD)/reports/eco_finish.rpt
 
 # GDS, streamed as the frozen level's
 $(ECO_BUILD)/final.gds: flow/stream_gds.py $(ECO_BUILD)/final.def $(PLATFORM)/sky130hd.lyt $(TECH_LEFS) $(CELL_GDS) $(SRAM_GDS)
