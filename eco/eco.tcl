@@ -92,9 +92,11 @@ foreach inst [$block getInsts] {
 puts "removed $fill_count fill and decap cells"
 
 set_routing_layers -signal met1-met4 -clock met3-met4
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3-met4 0.10
+# The changed nets are routed globally on the layers' full capacity. With
+# the route stage's adjustments the incremental route gave nets in the
+# congested write crossbar detours of up to 30 times their frozen
+# capacitance (run eco-1), while the detailed router had cleared that region.
+set_global_routing_layer_adjustment met1-met4 0.0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 start_incremental_route
 
