@@ -135,7 +135,9 @@ proc new_net {name} {
 }
 
 # A mux4 becomes two first-stage mux2 cells on S0 and an output mux2 on S1,
-# which keeps the instance's name and takes a drive like the mux4's.
+# which keeps the instance's name and takes a drive like the mux4's. Their
+# nets are named apart from the cells, since a Verilog netlist cannot give a
+# cell and a wire one name.
 proc split_mux4 {inst output_master} {
   set block [ord::get_db_block]
   set name [$inst getName]
@@ -147,8 +149,8 @@ proc split_mux4 {inst output_master} {
   set orient [$inst getOrient]
   odb::dbInst_destroy $inst
 
-  set low_net [new_net ${name}_low]
-  set high_net [new_net ${name}_high]
+  set low_net [new_net ${name}_low_output]
+  set high_net [new_net ${name}_high_output]
   set cells [list \
     ${name}_low mux2_1 [list A0 [dict get $nets A0] A1 [dict get $nets A1] S [dict get $nets S0] X $low_net] \
     ${name}_high mux2_1 [list A0 [dict get $nets A2] A1 [dict get $nets A3] S [dict get $nets S0] X $high_net] \
