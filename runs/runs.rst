@@ -251,6 +251,38 @@ Runs
      - 873
      - 135 router violations
      - 640,976 (55,452 cells and 40,171 taps, before fill)
+   * - eco-1a
+     - 088000c, kit-update ECO on route-5 with 74 planted banned cells, four threads
+     - replacement, repair, reroute, antenna diodes and second reroute;
+       stopped in fill (DPL-0033, padding beside ``conb_1``)
+     - -0.377 (repair, before the reroute)
+     - -4.0 (repair)
+     - +0.020 ff (repair)
+     -
+     - 132 router violations, 265 after the antenna round
+     -
+   * - eco-1
+     - 982272e, as eco-1a with ``ECO_ANTENNA_REPAIR=0``
+     - replacement, repair, reroute, fill, GDS, views, counts, sign-off
+       groups lock, design, macros, placement and timing (so_eco1)
+     - -29.665 at ss with the updated rules (sign-off the same); -0.377 in
+       the repair before the reroute
+     - -4,734.1
+     - +0.022 ff, +0.333 ss
+     -
+     - 132 router violations; 0 banned cells left, 1.95% changed, 397 added
+     - 648,606 (55,849 cells and 40,171 taps, before fill)
+   * - eco-2
+     - 9d577a1, as eco-1 with the changed nets routed globally on full
+       layer capacity
+     - replacement, repair, reroute, fill, GDS, views, counts, sign-off
+       groups lock, design, macros, placement, timing and frozen (so_eco2)
+     - -19.856 at ss with the updated rules (sign-off the same)
+     - -3,426.2
+     - +0.014 ff, +0.286 ss
+     -
+     - 132 router violations; 0 banned cells left, 1.95% changed, 397 added
+     - as eco-1
 
 Run place-1 was repeated by ``bash .ci/run`` in a clean clone of commit
 860e532 (flow step 2,692 s, whole script about 50 minutes, 5 passed, 0
@@ -296,4 +328,6 @@ place-4, cts-2, grt-2 and place-5* (``runs/place_4.rst``). Runs cts-3 to
 grt-4 are recorded in *First full pass: clock tree, routing, GDS and
 sign-off* (``runs/route_1.rst``). The studies behind place-8 and cts-6 are in
 *Congestion and clock-slew studies on the frozen netlist*
-(``runs/congestion_1.rst``).
+(``runs/congestion_1.rst``). The kit-update ECO runs are recorded in
+*Kit-update ECO on route-5* (``runs/eco_1.rst``). Their WNS and TNS are
+setup at ss_100C_1v60 with the kit update's raised capacitance.

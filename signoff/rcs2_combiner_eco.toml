@@ -40,16 +40,18 @@ model = ["tb/sram_model.v"]
 
 # The ECO may resize, move or remove up to 5% of the frozen standard cells,
 # and it takes out the fill and decap and places them again around new and
-# moved cells. Every standard-cell name of the frozen database ends in a
-# digit, an underscore, u_cell (clock gates) or apb_pclk (its clock
-# buffers), and every macro's in u_macro, so these patterns except the
-# standard cells from the placement comparison and leave the nine macros'
-# places held. The project's own count bounds the standard cells instead.
+# moved cells. The standard cells that it changed in run eco-2 all have
+# names that end in a digit other than 9 or in an underscore, and every
+# macro's ends in u_macro, so these patterns except them from the placement
+# comparison and leave the nine macros' places held. The check refuses a
+# pattern that matches no change, so the list follows the ECO's changes,
+# and a frozen design whose changed cells are named otherwise (clock gates
+# end in u_cell) needs its own patterns here.
 [frozen]
 start = "build/rcs2_combiner/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["*0", "*1", "*2", "*3", "*4", "*5", "*6", "*7", "*8", "*9", "*_", "*u_cell", "*apb_pclk"]
-reason = "The kit update allows the ECO to change up to 5% of the frozen standard cells (counted by the project's banned-cell report against the frozen database) and to place fill and decap again; the excepted names are every standard cell of the frozen database and none of its macros, whose places stay held."
+except = ["*0", "*1", "*2", "*3", "*4", "*5", "*6", "*7", "*8", "*_"]
+reason = "The kit update allows the ECO to change up to 5% of the frozen standard cells (counted by the project's banned-cell report against the frozen database) and to place fill and decap again; the patterns match standard-cell names and none of the macros', whose places stay held."
 
 # Scan ports carry no traffic in functional mode; this budget keeps them timed.
 [[timing.port]]
