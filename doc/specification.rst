@@ -1143,5 +1143,11 @@ adds, those that stand in for a banned cell among them, are reported beside
 the fraction. Fill, decap and tap cells count in neither. ``make eco`` runs
 this count with the count of banned instances by cell, which must be zero,
 and fails when either is over. ``make banned-report`` counts the banned
-instances of a database and of a netlist by cell, which gives the expected
-size of the ECO on the frozen design.
+instances of a database and of a netlist by cell, and for a placed database
+it gives the expected size of the ECO: how many banned cells have the free
+sites beside them to grow in place, how many must move to free sites
+elsewhere while the other cells stay locked, and how many neighbours would
+move if they were pushed aside instead. On the placed event-path design
+(run place-11) 1,761 of 3,926 banned cells can grow in place, 2,165 must
+move, and pushing neighbours aside would move 4,876 other instances (13.93%,
+over the 5% limit), so the ECO keeps the other cells locked.

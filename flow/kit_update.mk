@@ -42,7 +42,7 @@ $(STAMPS)/banned_report.sha256: $(banned_report_inputs) content-hash
 
 $(KIT_UPDATE)/banned_report.txt: $(STAMPS)/banned_report.sha256
 	@mkdir -p $(@D)
-	scripts/report_banned_cells.py $(BANNED_DATABASE) > $@.new
+	scripts/report_banned_cells.py $(BANNED_DATABASE) --estimate > $@.new
 	@echo >> $@.new
 	scripts/report_banned_cells.py $(SYNTH_NETLIST) >> $@.new
 ifneq ($(FROZEN_DATABASE),)

@@ -25,8 +25,15 @@ with open(sys.argv[2], "w") as output:
         master = inst.getMaster()
         signal = any(term.getSigType() not in ("POWER", "GROUND") for term in master.getMTerms())
         x, y = inst.getLocation()
-        fields = [inst.getName(), master.getName(), master.getType(), str(int(signal)), str(x), str(y), inst.getOrient()]
+        fields = [inst.getName(), master.getName(), master.getType(), str(int(signal)), str(x), str(y), inst.getOrient(),
+                  str(master.getWidth()), inst.getPlacementStatus()]
         output.write("\\t".join(fields) + "\\n")
+    for lib in database.getLibs():
+        for master in lib.getMasters():
+            output.write("\\t".join(["MASTER", master.getName(), str(master.getWidth())]) + "\\n")
+    for row in block.getRows():
+        box = row.getBBox()
+        output.write("\\t".join(["ROW", str(box.xMin()), str(box.yMin()), str(box.xMax())]) + "\\n")
 """
 
 
@@ -35,6 +42,19 @@ class InputError(Exception):
 
 
 Instance = collections.namedtuple("Instance", "master place")
+Layout = collections.namedtuple("Layout", "widths rows cells")
+
+# The ECO's replacements (eco/eco.tcl): a change of master for XOR, XNOR and
+# delay cells, and three mux2 cells for a mux4.
+SWAPS = {
+    "xor2_1": ["xor2_2"], "xnor2_1": ["xnor2_2"], "xor3_1": ["xor3_2"],
+    "dlygate4sd1_1": ["dlymetal6s2s_1"], "dlygate4sd2_1": ["dlymetal6s4s_1"], "dlygate4sd3_1": ["dlymetal6s6s_1"],
+    "mux4_1": ["mux2_1", "mux2_1", "mux2_1"], "mux4_2": ["mux2_1", "mux2_1", "mux2_2"],
+    "mux4_4": ["mux2_1", "mux2_1", "mux2_4"],
+}
+for delay in ("15", "18", "25", "50"):
+    for drive in ("1", "2"):
+        SWAPS[f"clkdlybuf4s{delay}_{drive}"] = [f"clkbuf_{drive}"]
 
 
 def read_banned(path):
@@ -47,7 +67,7 @@ def read_banned(path):
     return names
 
 
-def read_database(path):
+def read_database(path, with_layout=False):
     if not os.path.isfile(path):
         raise InputError(f"missing database {path}")
     with tempfile.TemporaryDirectory() as scratch:
@@ -65,11 +85,23 @@ def read_database(path):
             tail = "\n".join(messages[-3:])
             raise InputError(f"openroad could not read {path} (exit {result.returncode}):\n{tail}")
         instances = {}
+        layout = Layout({}, [], [])
         with open(listing) as source:
             for line in source:
-                name, master, kind, signal, x, y, orient = line.rstrip("\n").split("\t")
+                fields = line.rstrip("\n").split("\t")
+                if fields[0] == "MASTER":
+                    layout.widths[fields[1]] = int(fields[2])
+                    continue
+                if fields[0] == "ROW":
+                    layout.rows.append(tuple(int(value) for value in fields[1:]))
+                    continue
+                name, master, kind, signal, x, y, orient, width, status = fields
+                if status != "NONE":
+                    layout.cells.append((int(y), int(x), int(x) + int(width), name, master))
                 if kind.startswith("CORE") and signal == "1":
                     instances[name] = Instance(master, (int(x), int(y), orient))
+    if with_layout:
+        return instances, layout
     return instances
 
 
@@ -190,6 +222,89 @@ def compare_report(frozen_path, eco_path, banned):
     return lines, failures
 
 
+# expected ECO size
+# Each banned cell grows by the width of its replacement less its own. Where
+# the free sites on either side of it in its row hold the growth, it grows in
+# place. Otherwise the ECO, which locks every unchanged cell, moves the new
+# cells to free sites nearby, and a legalizer that pushed neighbours aside
+# instead would move them one at a time, each adding the free sites beyond
+# it. That count is the upper bound on moved instances; resizing by the
+# timing repair at the raised capacitance comes on top and is not estimated.
+def estimate_report(path, banned):
+    instances, layout = read_database(path, with_layout=True)
+    banned_set = set(banned)
+    growth = {}
+    for name in banned:
+        short = name[len(CELL_PREFIX):]
+        if short not in SWAPS:
+            raise InputError(f"no replacement known for {name}")
+        replacement = [CELL_PREFIX + cell for cell in SWAPS[short]]
+        if name not in layout.widths or any(cell not in layout.widths for cell in replacement):
+            raise InputError(f"{path} lacks the master of {name} or of its replacement")
+        growth[name] = sum(layout.widths[cell] for cell in replacement) - layout.widths[name]
+    if not layout.rows:
+        raise InputError(f"{path} has no rows")
+    row_ends = {}
+    for x0, y, x1 in layout.rows:
+        low, high = row_ends.get(y, (x0, x1))
+        row_ends[y] = (min(low, x0), max(high, x1))
+
+    rows = collections.defaultdict(list)
+    for y, x0, x1, name, master in layout.cells:
+        rows[y].append([x0, x1, name, master])
+    moved = 0
+    in_place = 0
+    short_rows = 0
+    grown = 0
+    for y, cells in rows.items():
+        if y not in row_ends:
+            continue
+        cells.sort()
+        start, end = row_ends[y]
+        gaps = [cells[0][0] - start] + [cells[index + 1][0] - cells[index][1] for index in range(len(cells) - 1)] + [end - cells[-1][1]]
+        for index, (x0, x1, name, master) in enumerate(cells):
+            if master not in banned_set or name not in instances:
+                continue
+            grown += 1
+            need = growth[master]
+            if gaps[index] + gaps[index + 1] >= need:
+                in_place += 1
+            used = [index, index + 1]
+            free = gaps[index] + gaps[index + 1]
+            left, right = index, index + 1
+            while free < need:
+                gain_left = gaps[left - 1] if left > 0 else -1
+                gain_right = gaps[right + 1] if right < len(cells) else -1
+                if gain_left < 0 and gain_right < 0:
+                    short_rows += 1
+                    break
+                if gain_right >= gain_left:
+                    right += 1
+                    used.append(right)
+                    free += gain_right
+                else:
+                    left -= 1
+                    used.append(left)
+                    free += gain_left
+                moved += 1
+            for gap in used:
+                taken = min(gaps[gap], need)
+                gaps[gap] -= taken
+                need -= taken
+    others = len(instances) - sum(1 for instance in instances.values() if instance.master in banned_set)
+    share = 100.0 * moved / others if others else 0.0
+    added = sum(len(SWAPS[instance.master[len(CELL_PREFIX):]]) - 1
+                for instance in instances.values() if instance.master in banned_set)
+    lines = [f"expected ECO size of {path}", ""]
+    lines.append(f"banned instances              {grown}, {in_place} with room to grow in place")
+    lines.append(f"relocated with locked cells   {grown - in_place} new cells, no other instance moved")
+    lines.append(f"pushing neighbours aside      {moved} moved ({share:.2f}% of {others} other instances, limit {CHANGE_LIMIT_PCT:g}%)")
+    lines.append(f"cells added                   {added}")
+    if short_rows:
+        lines.append(f"banned instances without room in their row  {short_rows}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="database (.odb) or Verilog netlist; the ECO database with --frozen")
@@ -197,6 +312,7 @@ def main():
     parser.add_argument("--banned", default="build/kit_update/banned_cells.txt")
     parser.add_argument("--top", help="top module of a netlist, if it has several")
     parser.add_argument("--none", action="store_true", help="fail when the design holds a banned instance")
+    parser.add_argument("--estimate", action="store_true", help="add the expected ECO size of a placed database")
     parser.add_argument("--output", help="report file")
     arguments = parser.parse_args()
 
@@ -208,6 +324,10 @@ def main():
             lines, failures = compare_report(arguments.frozen, arguments.design, banned)
         else:
             lines, failures = count_report(arguments.design, arguments.top, banned, arguments.none)
+            if arguments.estimate:
+                if not arguments.design.endswith(".odb"):
+                    raise InputError("the estimate takes a placed database")
+                lines += [""] + estimate_report(arguments.design, banned)
     except (InputError, OSError, UnicodeDecodeError) as error:
         print(f"report_banned_cells: {error}", file=sys.stderr)
         sys.exit(2)
