@@ -446,6 +446,24 @@ Runs
      -
      - 132 router violations; 0 banned cells left, 1.95% changed, 397 added
      - as eco-1
+   * - place-11
+     - 55ff48b (event-path RTL), synthesis of synth-6
+     - global and detailed placement, setup repair
+     - -0.037
+     - -0.136
+     - not run
+     - 30
+     - not run
+     - 496,211 (74,308 cells, taps included)
+   * - cts-8
+     - 55ff48b, on place-11
+     - clock tree and repair
+     - +0.010
+     - 0
+     - +0.234 ss, +0.016 ff
+     -
+     -
+     -
 
 Run place-1 was repeated by ``bash .ci/run`` in a clean clone of commit
 860e532 (flow step 2,692 s, whole script about 50 minutes, 5 passed, 0
