@@ -12,59 +12,69 @@ block is built on sky130hd (sky130A) with nine
 
 <img src="runs/route_5.png" width="320" alt="routed block, run route-5">
 
-The block is not signed off. The RTL is frozen at commit 0a48db9: from
-then on an RTL change needs a reason from a report, a review or a failing
-test, named in its commit message. The second full pass (run route-5 and
-sign-off runs signoff-2 and signoff-3, whose figures are in
-`runs/signoff.csv`) takes the frozen RTL through a floorplan whose plan
-channel carries the lanes' write data, with routability-driven placement
-and clock gates that drive leaf-size groups. Global routing overflows by 873
-and the detailed router leaves 135 violations, all at the plan SRAM's pin
-edges; LVS is clean, the clock slew is within its limit, and two DRC rules
-fail at the same place. Setup misses by 1.579 ns at ss, with slew and
-capacitance misses behind it, since no repair, antenna repair or ECO has been
-made after detailed routing. Every miss is listed in `signoff/pending`.
+The block is not signed off. After the first full pass the RTL was changed
+for wiring and latency (design review rows 14 to 22): claims, completions
+and aborts reach the burst table on registered, arbitrated event paths, the
+plan lookup returns buffer and enable ahead of the length figures, and the
+length figures are computed once in the plan lookup. The design is now
+synthesized on the kit as installed, so the cells that the kit update bans
+stay in for the ECO to replace, and it maps to 35,671 cells (synth-6). The
+RTL is not yet frozen again.
+
+The 45% outline was tried in three arrangements with turned banks, after a
+study showed that a turned macro's pins route clean once they sit on met3
+tracks with met4 kept out between them (`runs/pin_access_1.rst`). None
+routed: the best overflowed by 71,966 in the global-route estimate
+(`runs/outline_1.rst`), so the die stays the two-column stack and the
+outline goal is listed as a miss. On that floorplan the frozen RTL routed
+with no router violation and one antenna net left (route-7,
+`runs/route_7.rst`), with setup 2.219 ns short at ss on the burst-table
+path that the event paths remove. The event-path RTL places with -0.037 ns
+(place-11) and is through the clock tree with +0.010 ns (cts-8). The last
+full sign-off run, signoff-3, is on the earlier route-5. Every miss is
+listed in `signoff/pending`.
 
 ## Targets and results
 
-Runs synth-4 to route-5 and sign-off run signoff-2 are on the frozen RTL.
-Runs place-6 to route-4 and sign-off run signoff-1 were on the RTL of commit
-ee250c1.
+Runs synth-6, place-11 and cts-8 are on the event-path RTL. Runs synth-4 to
+route-7 and sign-off runs signoff-2 and signoff-3 are on the RTL of commit
+0a48db9.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Couple gaps in the sustained workload | 0 | 0 | `signoff run --only design,bench,coverage,mutants` on the frozen RTL |
+| Couple gaps in the sustained workload | 0 | 0 | `signoff run --only lock,design,bench,coverage,mutants`, event-path RTL |
 | Lost symbols in the workload | 0 | 0 | same |
-| Latency from last symbol to first couple, uncontended | 12 cycles | 12 | same |
-| Testbench runs | all pass | 10 of 10 | same |
-| Line and branch coverage | 90% | 100% (753 of 753 lines) and 100% (265 of 265 branches), with three exclusions that give their reasons | same |
-| Mutants caught, all modules | 26 of 30 | 25 of 30, one more proved equivalent (pass) | same |
+| Latency from last symbol to first couple, uncontended | 12 cycles | 12 for bursts of 3 symbols and more; 19 and 26 (1 symbol), 11 and 16 (2 symbols) on a lone and a last-served lane | same; bench runs `lane7_latency` and `workload` |
+| Testbench runs | all pass | 12 of 12 in the sign-off bench, 15 of 15 in `make bench` | same |
+| Line and branch coverage | 90% | BENCH2_COVERAGE | same |
+| Mutants caught, all modules | 26 of 30 | BENCH2_MUTANTS | same |
 | Mutants caught, control logic | 14 of 20 | 18 of 20 | same |
-| Lane's claim never meets its completion (`make proof`) | proved | proved by k-induction | frozen RTL |
-| Cells (synthesized) | 108,000 ceiling (1.5 times 72,000), about 36,000 planned | 35,671 | run synth-6 (event-path RTL, kit as installed) |
-| Starting utilization | 45% | 17.39% (45% gives a core of 1,937.4 x 1,922.8 um, see the specification) | run place-8 |
-| Aspect ratio | 1.25 | 1.219 (2648.22 x 2173.28 um) | run place-8 |
-| Setup at ss_100C_1v60, placed, ideal clocks | -0.65 ns (trial bound) | -0.028 ns | run place-8 |
-| Clock insertion and skew at ss, after the tree | 3.6 ns, 0.7 ns | 3.441 to 3.700 ns, 0.259 ns (placement parasitics) | run cts-6 |
-| Clock slew at tt, after the tree | 150 ps | 142 ps, no pin over (placement parasitics) | run cts-6 |
+| Lane's claim never waits beside its own abort (`make proof`) | proved | proved by k-induction | event-path RTL |
+| Cells (synthesized) | 108,000 ceiling (1.5 times 72,000), about 36,000 planned | 35,671 | run synth-6 |
+| Die area (45% outline) | 3,811,000 um2 | 5,398,428 um2 (2484.00 x 2173.28 um); the 45% arrangements overflowed by 71,966 and more | place-11; runs A-x1 to C-x4 |
+| Starting utilization | 45% | 16.57% | run place-11 |
+| Aspect ratio | 1.25 | 1.143 | run place-11 |
+| Setup at ss_100C_1v60, placed, ideal clocks | -0.65 ns (trial bound) | -0.037 ns | run place-11 |
+| Clock insertion and skew at ss, after the tree | 3.6 ns, 0.7 ns | 3.419 to 3.667 ns, 0.248 ns (placement parasitics) | run cts-8 |
+| Clock slew at tt, after the tree | 150 ps | 148 ps, no pin over (placement parasitics) | run cts-8 |
+| Global-route overflow after the tree | 0 | 340 | run route-7 (873 in route-5) |
+| Detailed-route violations | 0 | 0 | run route-7 (135 in route-5) |
+| Antennas | none | 1 net (flow check) | run route-7 (804 nets in signoff-2) |
+| Setup and hold, extracted, every corner and mode | 0 ns | setup -2.219 ns at ss, hold -0.101 ns at ff (flow extraction); -1.579 ns and met in sign-off | route-7; signoff-2 on route-5 |
+| Slew, capacitance | Liberty and SDC limits | 3,082 slew and 407 capacitance pins over at ss | signoff-2 on route-5 |
 | Clock insertion and skew at ss, routed | 3.6 ns, 0.7 ns | 3.229 to 3.984 ns, 0.756 ns (extracted); tt and ff pass | `scripts/check_clock_tree.py` on route-5 |
-| Global-route overflow after the tree | 0 | 873 | run route-5 (6,851 in grt-4, 8,220 in route-4) |
-| Detailed-route violations | 0 | 135 (64,133 in route-4) | run route-5 |
-| Setup and hold, extracted, every corner and mode | 0 ns | setup -1.579 ns at ss (713 endpoints), hold met | signoff-2 |
-| Slew, capacitance | Liberty and SDC limits | 3,082 slew and 407 capacitance pins over at ss | signoff-2 |
-| Clock slew | 150 ps | pass at tt (270 ps in signoff-1) | signoff-2 |
-| Antennas | none | 804 nets (no antenna repair) | signoff-2 |
 | Slew at every driven SRAM input, ss | 0.15 ns | 0.099 ns, routed | `scripts/check_sram_slew.py` on route-5 |
-| Function, equivalence, crossings, gate-level simulation, structure, IR drop, power | pass | pass | signoff-2 |
-| DRC, LVS | clean | LVS clean; DRC: m4.1 width 70 and m4.2 spacing 15, at the plan SRAM's pin edges | signoff-2 |
-| Floorplan and scan targets (own check) | pass | pass | `scripts/check_floorplan.py`, run place-8 |
-| Early sign-off (sdc, constrained, exceptions, taps) | pass | pass | `signoff run --early`, run place-8 |
+| Function, equivalence, crossings, gate-level simulation, structure, IR drop, power, LVS | pass | pass | signoff-2 on route-5 |
+| DRC | clean | m4.1 70 and m4.2 15, at the plan SRAM's turned faces, which route-7's floorplan mends (not yet run through DRC) | signoff-2 on route-5 |
+| Kit-update ECO: banned cells left, changed instances | 0, 5% | 0 and 1.95% with 397 cells added, on route-5 with 74 banned cells planted; setup -19.856 ns at ss after the reroute | runs eco-1 and eco-2 |
+| Floorplan and scan targets (own check) | pass | pass | `scripts/check_floorplan.py`, run place-11 |
+| Early sign-off (sdc, constrained, exceptions, taps) | pass | pass | `signoff run --early`, run place-11 |
 
 Figures that rest on the SRAM Liberty are estimates, since the macro has a
-typical view only. Run records are in `runs/` (the second full pass in
-`runs/route_5.rst`, its worst paths in `runs/route_5_paths.txt`, the studies
-behind it in `runs/congestion_1.rst`, the first full pass in
-`runs/route_1.rst`), open items in `signoff/pending`.
+typical view only. Run records are in `runs/` (this pass in
+`runs/route_7.rst`, `runs/outline_1.rst`, `runs/pin_access_1.rst`,
+`runs/route_eco_1.rst` and `runs/eco_1.rst`; the second full pass in
+`runs/route_5.rst`), open items in `signoff/pending`.
 
 ## Layout of the repository
 
@@ -89,7 +99,9 @@ behind it in `runs/congestion_1.rst`, the first full pass in
 | `make bench` | builds the testbench in Verilator and runs every run |
 | `make synth` | synthesis and a wire-free timing report |
 | `make floorplan`, `make place` | floorplan with grid and placement regions, placement with scan stitching, SRAM input drivers and setup repair |
-| `make cts`, `make route` | clock tree with repair, global route with repair, detailed routing (`ROUTE_OVERFLOW_LIMIT`, 1,000 by default, lets a stated overflow through, `ROUTE_ITERATIONS`, 19 by default, is the detailed router's last pass, `ROUTE_ANTENNA_REPAIR=1` adds the antenna repair, which now stops with DRT-0352) |
+| `make cts`, `make route` | clock tree with repair, global route with repair and antenna repair, detailed routing with antenna rounds (`ROUTE_OVERFLOW_LIMIT`, 1,000 by default, lets a stated overflow through, `ROUTE_ITERATIONS`, 19 by default, is the detailed router's last pass, `ROUTE_ANTENNA_ROUNDS`, 3 by default, limits the antenna rounds after detailed routing) |
+| `make route-eco` | post-route repair of slew, capacitance, setup and hold on the extracted routed database, with an incremental reroute of what it changed |
+| `make eco` | the kit-update ECO level `rcs2_combiner_eco` on the routed database, with its GDS, views and counts |
 | `make finish`, `make views` | fill, final database, GDS, and the hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC) |
 | `make checks` | own checks: clock insertion and skew with the SRAM pins, SRAM input slew, scan shift through every chain, reset with four-state simulation |
 | `make check-floorplan` | own check of floorplan and scan targets on the placed database |
@@ -113,8 +125,6 @@ for the GDS and the layout picture, Python 3 with pytest, SymbiYosys with
 z3 for the lane proof, and rumur for the protocol models. The kit is sky130A
 in `$PDK_ROOT`. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
-The second full pass was made with `make place`, `make cts`, `make route
-ROUTE_OVERFLOW_LIMIT=2000 ROUTE_ITERATIONS=19 ROUTE_ANTENNA_REPAIR=0
-NUM_THREADS=14` and `make finish views`. The route stage's defaults now
-let the same overflow through and stop at the same pass; only the thread
-count differs from the default (see `runs/route_5.rst`).
+Runs route-7, place-11 and cts-8 were made with `make route` (and the
+stages before it) at the fixed thread count. The second full pass, route-5,
+was made at 14 threads (see `runs/route_5.rst`).
