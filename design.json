@@ -42,7 +42,10 @@
       "+test=reset_apb",
       "+test=reset_min",
       "+test=stalls",
-      "+test=review", "+test=descriptors"
+      "+test=review",
+      "+test=descriptors",
+      "+test=lane7_latency",
+      "+test=event_paths"
     ]
   },
   "spec": "doc/specification.rst",

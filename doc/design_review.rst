@@ -149,7 +149,8 @@ the review of the specification of those paths.
        one event a cycle each, so each descriptor field has one write
        source. The launch pick takes a completion from the end register,
        which gives back the cycle that the path adds.
-     - testbench runs ``all_complete``, ``event_meet``, ``lane7_short``;
+     - testbench runs ``event_paths`` (vector sets ``all_complete`` and
+       ``event_meet``) and ``lane7_latency`` (vector set ``lane7_short``);
        ``workload`` figures ``couple_gaps`` and ``launch_latency_max``;
        placed setup on the lane-to-table paths
    * - 15
@@ -171,8 +172,8 @@ the review of the specification of those paths.
        completion from the end register, and the specification derives the
        latency against burst length. Bursts of one and two symbols stay
        listed as a miss with their figures (19 and 26, 11 and 16 cycles).
-     - runs ``lane7_short`` and ``lane7_after_all``; ``workload`` figure
-       ``launch_latency_max``
+     - run ``lane7_latency`` (vector sets ``lane7_short`` and
+       ``lane7_after_all``); ``workload`` figure ``launch_latency_max``
    * - 17
      - Seven lanes each send a burst start every ten cycles without a burst
        end, so every symbol aborts a burst and claims a buffer, 1.4 events a
@@ -183,7 +184,8 @@ the review of the specification of those paths.
      - A claim path and an end path, each one event a cycle with a wait of
        at most seven cycles. A lane raises its next claim only after the
        end path has taken its own end event.
-     - run ``abort_flood`` (``lost_symbols`` 0 on lane 7), run ``errors``
+     - run ``event_paths``, vector set ``abort_flood`` (``lost_symbols`` 0
+       on lane 7), run ``errors``
    * - 18
      - Eight lanes start together. Lane 7 sends one-symbol bursts ten cycles
        apart while five lanes abort at legal times. Its second burst's claim
@@ -198,7 +200,8 @@ the review of the specification of those paths.
        A one-symbol burst whose lookup and claim waits exceed 19 cycles in
        all can still cost the next-but-one burst; that case stays listed
        with the short-burst latency.
-     - runs ``abort_flood`` and ``lane7_after_all``; pipeline model
+     - runs ``event_paths`` (vector set ``abort_flood``) and
+       ``lane7_latency`` (vector set ``lane7_after_all``); pipeline model
        (``make model``), cover "claim while the lane's completion waits"
    * - 19
      - Seven lanes abort in the cycle in which lane 7's last word is
@@ -209,7 +212,8 @@ the review of the specification of those paths.
        older completions. An abort marker no longer counts as a last entry
        in the write crossbar, so it cannot take a bank ahead of a
        completing word.
-     - run ``event_meet`` (completion with seven aborts in one cycle,
+     - run ``event_paths``, vector set ``event_meet`` (completion with seven
+       aborts in one cycle,
        latency 12); ``workload`` figure ``launch_latency_max``
    * - 20
      - One carrier sends a full 877-couple burst into buffer 0, a 44-symbol
@@ -239,4 +243,4 @@ the review of the specification of those paths.
      - A claim waits only for the lane's own waiting abort. A burst aborted
        before its claim is taken raises none or withdraws it.
      - runs ``errors`` (disabled entry, then a normal burst) and
-       ``abort_flood``
+       ``event_paths`` (vector set ``abort_flood``)

@@ -1,6 +1,6 @@
 BENCH_DIR ?= build/bench
 BENCH_RUNS ?= workload rates errors apb reset_core reset_apb reset_min stalls review descriptors \
-  lane7_short lane7_after_all all_complete event_meet abort_flood
+  lane7_latency event_paths
 BENCH_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 BENCH_BINARY = $(BENCH_DIR)/obj/Vrcs2_combiner_tb
