@@ -6,8 +6,11 @@ ports. A lane claims a free buffer (free to filling), writes its words and
 then completes it (filling to ready) or aborts it (filling to free). The
 launch scheduler gives the oldest ready buffer to a free port (ready to
 reading), and the port frees the buffer one edge after it has issued the
-last word read (reading to free). This protocol is checked by two Murphi
-models, which rumur turns into a verifier in C.
+last word read (reading to free). A lane's claim, completion and abort
+reach the burst table on registered event paths: a claim path and an end
+path, whose completion register and abort register each take one request a
+cycle. This protocol is checked by two Murphi models, which rumur turns
+into a verifier in C.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +52,9 @@ The sizes are the smallest at which the requests of the protocol meet.
   before the last word has landed and an abort after a written word can
   occur.
 
-The pipeline model runs with two lanes, because with three it ran past the
-five-minute limit (53.5 million states after 290 s, unfinished). Two lanes
+The pipeline model runs with two lanes, because with three an earlier form
+of it, before the event paths, ran past the five-minute limit (53.5 million
+states after 290 s, unfinished). Two lanes
 still claim one buffer in one cycle and complete in one cycle (both are
 cover properties of the model). What the cut leaves out is a third burst
 filling, completing or aborting in the cycle of a claim collision, which only
@@ -59,16 +63,19 @@ the message model checks.
 Message model
 -------------
 
-Each lane sends its claim, completion or abort to the burst table as a
-message and holds at most one message in flight, so the table takes a lane's
-completion before that lane's next claim. The lookup latency makes this
-order certain in the RTL. Ports send their releases the same way. The table
-takes messages one at a time in any order, the scheduler launches the oldest
-ready burst to any free port at any time, and a port reads one word in each
-step. A message or a step that the receiving state does not expect (a
-completion for a buffer that the lane does not fill, a release for a buffer
-that the port does not read, a write into a buffer that the lane does not
-own) is an assertion failure.
+Each lane holds a claim request and an end request (a completion or an
+abort), each on its own bus, and raises a new burst's claim only when no
+claim of its own and no abort of its own waits. The burst table's claim,
+completion and abort registers take waiting requests one at a time and in
+any order, and act on them in a later step, also in any order. A claim is
+judged in a step after it was taken, by the buffer state of that step. An
+abort withdraws a claim that the claim register has not taken. Ports send
+their releases the same way. The scheduler launches the oldest ready burst
+to any free port, or, when no burst is ready, the burst in the completion
+register, and a port reads one word in each step. A message or a step that
+the receiving state does not expect (a completion for a buffer that the
+lane does not fill, a release for a buffer that the port does not read, a
+write into a buffer that the lane does not own) is an assertion failure.
 
 The claim answer and the launch take effect when the table handles them,
 and a word read samples the buffer when it is issued. The time between
@@ -81,45 +88,50 @@ Every rule firing is one clock edge. The inputs of a cycle are chosen lane
 by lane before the edge (a burst start naming any buffer, a word, the last
 word with ``ing_eob``, or an abort), together with the stalls that the
 specification states and the port that takes a pick. The registers follow
-the section "Pipeline and latency" of the specification. Edges are numbered
-from the edge that takes the last symbol.
+the sections "Event paths" and "Pipeline and latency" of the
+specification.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Registers loaded in the model
-   * - 3
-     - bank write register, ``done_valid`` (last word granted in cycle 2)
-   * - 4
-     - SRAM latches the last word, buffer state ready, age matrix
-   * - 5
-     - ``pick_valid``, ``pick_buffer``, ``pick_port``
-   * - 6
-     - buffer state reading, port loads ``launch_desc``, first read request,
-       ``port_free`` low
-   * - 7
-     - SRAM latches the first read, data checked
-   * - k + 1
-     - ``release_valid`` and ``port_free`` after the last read was granted in
-       cycle k
-   * - k + 2
-     - buffer state free
-   * - m + 1
-     - ``claim_ok`` or ``claim_fail`` and state filling after ``claim_req``
-       in cycle m
+   * - Unit
+     - Registers in the model
+   * - lane
+     - ``claim_req``, held until the claim path takes it, the claim wait and
+       its answer; ``end_req`` with its abort flag and buffer, held until the
+       end path takes it; words arrived and granted, and how the burst ends
+   * - claim path
+     - claim register, round robin after the lane taken last; the claim is
+       judged at the next edge by the buffer state of that cycle
+       (``claim_ok`` and state filling, or ``claim_fail``)
+   * - end path
+     - completion register, oldest first by the cycle in which each lane
+       raised its request, lane 0 first within a cycle; abort register,
+       round robin; each takes one request a cycle
+   * - burst table
+     - buffer states, descriptors (lane and burst id), age matrix
+   * - write crossbar
+     - bank write register of each lane
+   * - launch scheduler
+     - ``pick_valid``, ``pick_buffer``, ``pick_port``: the oldest ready
+       buffer, or the buffer in the completion register when no buffer is
+       ready
+   * - decoder port
+     - read state (buffer, burst id, next word), ``release_valid``
 
-The tables are the buffer states, the descriptors (carrier and burst id), the
-age matrix, the lane FIFO counts, the bank write registers, the pick register
-and the port read state. A lane word is stalled only when another lane
-offers a word in the same cycle, and a last entry only when a lower carrier
-offers a last entry. A port read is stalled only when both ports read. The
-port that takes a pick is free to choose among the free ports, which covers
-every preference order of the scheduler. ``dec_ready``, the prefetch FIFO and
-the gearbox are left out, because they change when a port empties but not
-when it is free. The plan lookup is left out, and a lane may claim in any
-cycle after its previous burst has left its FIFO, which is the earliest that
-the RTL allows.
+The tables are the buffer states, the descriptors, the age matrix, the
+lanes' word counts, the bank write registers, the path registers, the pick
+register and the port read state. A lane word is stalled only when another
+lane offers a word in the same cycle, and a last entry only when a lower
+carrier offers a last entry. A lane's last entry also waits while its end
+request still holds the previous burst. A port read is stalled only when
+both ports read. The port that takes a pick is free to choose among the
+free ports, which covers every preference order of the scheduler.
+``dec_ready``, the prefetch FIFO and the gearbox are left out, because they
+change when a port empties but not when it is free. The plan lookup is left
+out, and a lane may start a burst and raise its claim in any cycle in which
+its own abort does not wait, which is the earliest that the RTL allows. An
+abort withdraws the lane's claim while ``claim_req`` still waits.
 
 With a read and a write latched at one edge, the model checks the read
 against the buffer before the write. A new burst's write that is latched at
@@ -154,16 +166,25 @@ Properties
        reached), and rumur's own deadlock check
    * - Overruns and aborts
      - the ownership and data invariants over the other bursts, assertion
-       that a failed claim never meets the lane's own abort of that buffer
+       "claim meets the lane's own abort" (a failed claim never meets the
+       lane's own abort of that buffer) in both models, and in the pipeline
+       model the invariant "no claim over the lane's own abort"
    * - Reuse after release
      - pipeline model, no write latched before or with the last read of the
        previous burst of that buffer (the read check and the ownership
        invariant)
 
-Each model also has cover properties (two claims of one buffer in one cycle,
-two completions in one cycle, a claim in the cycle of the release of its
-buffer, a pick while the other port reads, an abort after a written word,
-three bursts ready). A cover that is never reached fails the run.
+Each model also has cover properties. The pipeline model's are two
+completions waiting together, a completion and an abort waiting together,
+two claims of one buffer waiting together, a claim judged while the
+completion or the abort register holds its buffer, a claim while the lane's
+completion waits, a completion and an abort taken in one cycle, a claim in
+the cycle of the release of its buffer, a pick from the completion
+register, a pick while the other port reads and an abort after a written
+word. The message model's are a claim judged while the completion or the
+abort register holds its buffer, a claim while the lane's completion waits,
+two claims of one buffer in flight, both ports reading while a lane fills,
+and three bursts ready. A cover that is never reached fails the run.
 
 Decisions for the specification
 -------------------------------
@@ -197,6 +218,12 @@ counterexamples.
    which ``claim_ok`` is high. The model uses this earliest start, and any
    later start is also safe.
 
+With the event paths, decision 2 takes the form that the specification
+gives under "Event paths": a lane raises its next claim only after the end
+path has taken its own abort, and a claim does not wait for the lane's
+completion. Decision 5 holds for the abort register: a claim judged while
+the abort register holds its buffer is an overrun.
+
 With these rules the last read of a burst is latched at edge k + 1, and the
 first write of the next burst in that buffer is latched at edge k + 5 at the
 earliest, so the reuse rule has three edges of margin.
@@ -208,7 +235,8 @@ The models are run by ``make model`` (the target runs ``make -C formal
 model``). It generates each verifier with ``rumur --threads 4``, compiles it
 with ``cc -O2 -mcx16 -lpthread``, runs it under a 300 s limit, and fails on a
 failed property, an unreached cover, a time-out or a missing tool. The
-figures below are from that command, and make took 37 s in all.
+figures below are from that command on the models as committed, and make
+took 154 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -219,14 +247,14 @@ figures below are from that command, and make took 37 s in all.
      - Time
      - Result
    * - Message model
-     - 113,097
-     - 793,924
-     - 5 s
+     - 839,574
+     - 6,836,164
+     - 43 s
      - No error found
    * - Pipeline model
-     - 1,337,016
-     - 2,150,997
-     - 24 s
+     - 5,085,696
+     - 8,162,676
+     - 103 s
      - No error found
 
 The pipeline model's state count includes the states between the input
@@ -235,14 +263,17 @@ the lane FIFO, the claim answer and the launch as separate messages and
 counted burst ids for each lane was stopped after 30 minutes. With the
 messages merged it passed with 5,334,322 states in 231 s, most of it in the
 liveness proof, and choosing the burst id from the ids still held brought it
-to the figures above. The pipeline model with three lanes was stopped at the
-limit, as given under *Model size*.
+to 113,097 states before the event paths were added. The event paths' claim,
+completion and abort registers account for the growth to the figures above.
+The pipeline model with three lanes was stopped at the limit, as given under
+*Model size*.
 
 Counterexamples
 ---------------
 
-Two counterexamples were found. The first comes from the specification as
-written, and the second from a lane that takes its FIFO as empty at the grant
+Two counterexamples were found, in the first form of the pipeline model
+before the event paths, with the state counts given below. The first comes
+from the specification as written, and the second from a lane that takes its FIFO as empty at the grant
 of its last entry. Each becomes a testbench case in the run named (*rcs2_combiner verification plan*,
 section "Testbench runs").
 
@@ -275,8 +306,9 @@ possible. The first burst's couples must be intact.
 Planted faults
 --------------
 
-Each property was seen to fail on a copy of a model with a fault planted in
-it, made and run under ``build/murphi/mutants``.
+Each fault below is one changed line in a copy of a committed model, made
+and run under ``build/murphi/mutants`` with the same ``rumur`` and ``cc``
+options as ``make model`` (two threads each).
 
 .. list-table::
    :header-rows: 1
@@ -286,62 +318,57 @@ it, made and run under ``build/murphi/mutants``.
      - Failure reported
      - States
    * - Pipeline
-     - no pick mask (the specification as written)
+     - a burst start raises its claim while the lane's own abort waits
+     - invariant "no claim over the lane's own abort"
+     - 38,250
+   * - Pipeline
+     - the completion register acts only for lane 0
+     - assertion "pick of a buffer that is not ready"
+     - 65,705
+   * - Pipeline
+     - no pick mask (the specification before decision 1)
      - invariant "one owner a buffer"
-     - 12,362
+     - 22,361
    * - Pipeline
-     - buffer freed on the pick instead of the release
-     - invariant "port owns a reading buffer"
-     - 28,447
+     - a last entry does not wait while the lane's end request is busy
+     - none (No error found, 138 s)
+     - 5,085,696
    * - Pipeline
-     - youngest ready burst picked
-     - assertion "pick is not the oldest ready burst"
-     - 33,466
-   * - Pipeline
-     - release on the last read request instead of its grant
-     - invariant "port owns a reading buffer"
-     - 253,128
-   * - Pipeline
-     - claim in the cycle of the lane's own ``done_valid``
-     - assertion "claim meets the lane's own abort"
-     - 8,634
-   * - Pipeline
-     - an overrun rewrites the descriptor of the buffer's owner
-     - invariant "lane owns a filling buffer"
-     - 548
-   * - Pipeline
-     - release of port 1 lost
-     - liveness "all idle reachable"
-     - 2,703,186
+     - an abort does not withdraw a waiting claim
+     - none (No error found, 137 s)
+     - 5,222,316
    * - Message
-     - buffer freed on the launch instead of the release
-     - invariant "port owns a reading buffer"
-     - 287
-   * - Message
-     - youngest ready burst launched
+     - launch from the completion register while other bursts are ready
      - assertion "launch is not the oldest ready burst"
-     - 3,188
+     - 15,457
+   * - Message
+     - a claim finds any buffer that is not reading free
+     - invariant "one owner a buffer"
+     - 145
+   * - Message
+     - a burst start raises its claim while the lane's own abort waits
+     - assertion "claim meets the lane's own abort"
+     - 640
    * - Message
      - completion sent after the first word
      - invariant "stored burst intact"
-     - 83
-   * - Message
-     - an overrun rewrites the descriptor of the buffer's owner
-     - invariant "lane owns a filling buffer"
-     - 27
-   * - Message
-     - an abort frees every filling buffer
-     - invariant "lane owns a filling buffer"
-     - 193
+     - 264
    * - Message
      - port sends no release
      - liveness "all idle reachable"
-     - 127,226
+     - 968,517
 
-In these runs the invariants fired before the read assertions ("read returns
-another burst", "read before the last word landed") and the write-read
-collision assertion, so those assertions have not been seen to fail on
-their own.
+The two pipeline faults that give no error concern rules that the
+specification keeps although two lanes do not need them for safety (see its
+section "Protocol models"): the hold of a last entry while the end request
+is busy and the withdrawal of a waiting claim. They rest on the testbench,
+whose coverage does not reach the withdrawal (*rcs2_combiner verification
+plan*, section "Coverage"). The hold of a last entry is a term of the
+lane's write request, which line and branch coverage do not measure. In
+these runs the read assertions ("read
+returns another burst", "read before the last word landed") and the
+write-read collision assertion did not fire, since the invariants fired
+first, so those assertions have not been seen to fail on their own.
 
 Not covered
 -----------
@@ -352,4 +379,6 @@ stray symbols, truncated, short and long bursts, the bank number of each word,
 models has exactly two words. Bank conflicts are modelled as stalls rather
 than computed from bank numbers, which allows more stalls than the RTL can
 have. The third lane of the pipeline model is cut as given under *Model
-size*.
+size*. At the pipeline model's size no two bursts are ready at once,
+because the completion register takes one completion a cycle and the pick
+takes it at once, so the launch order is checked by the message model only.

@@ -19,8 +19,8 @@ model cycle timing. Scenarios that depend on timing (overruns, aborts,
 resets) are built with enough margin that the outcome is certain, and the
 testbench measures timing itself.
 
-``tests/cases/generate.py`` runs the model and writes the vectors of every
-run into ``tests/cases/RUN/``. The files are generated and committed with
+``tests/cases/generate.py`` runs the model and writes each vector set into
+``tests/cases/SET/``. The files are generated and committed with
 their generator.
 
 Vector files
@@ -61,7 +61,9 @@ All files are read by ``$readmemh``, one record a line.
        own clock
 
 Cycle 0 is the first rising edge of ``clk`` after the first ``rst_n``
-release. APB records wait also until that release has crossed into the APB
+release. For a set that a run plays after another one, it is the first
+edge after the set starts, eight cycles after the release of the core reset
+between the two sets. APB records wait also until that release has crossed into the APB
 domain, since an earlier access ends with ``apb_pslverr`` by design. APB
 records are issued one at a time, in file order.
 
@@ -81,8 +83,14 @@ the order ``STATUS``, ``COUNT_DROP``, ``COUNT_FRAME``, ``COUNT_LENGTH``,
 Testbench runs
 --------------
 
-Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
-``BENCH FAIL``. All runs together take less than 60 s.
+A run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or
+``BENCH FAIL``. Most runs play the vector set of their own name and then, in
+some runs, traffic that the testbench builds itself after a core reset. The
+runs ``lane7_latency`` and ``event_paths`` play several vector sets in turn,
+with a core reset of 20 cycles between two sets, and judge each set by its
+own checks before the next one starts. Every set can also be run alone as
+``+test=SET``. The sign-off bench (``design.json``) and ``make bench`` run
+the twelve runs of the table.
 
 The latency figure counts bursts that met no other burst for a port (no
 other burst ready or being launched, a port free, ``dec_ready`` high) and
@@ -93,17 +101,21 @@ waits for its claim (specification, *Pipeline and latency*).
    :header-rows: 1
 
    * - Run
+     - Vector sets
      - What it shows
    * - ``workload``
+     - ``workload``
      - every carrier at one symbol in ten cycles, back to back, aligned and
        unaligned slots, every rate, decoder ready patterns; prints
        ``FIGURE couple_gaps``, ``FIGURE lost_symbols`` and
        ``FIGURE launch_latency_max``
    * - ``rates``
+     - ``rates``
      - every rate, couple counts at every phase of each pattern, scale and
        LLR extremes, bursts of 1, 2, 511, 512 and 513 symbols, short and long
        bursts
    * - ``errors``
+     - ``errors``
      - overrun with untouched neighbours, disabled entry, zero couples,
        abort before and after the claim, stray symbols, counters, status and
        ``apb_irq``; aborts of every lane in every buffer at seven offsets
@@ -114,36 +126,70 @@ waits for its claim (specification, *Pipeline and latency*).
        or aborted; a lane whose first lookup is served last of eight; a
        counter held at its ceiling of 0xFFFF and then cleared
    * - ``apb``
+     - ``apb``
      - every register, write-one-to-clear, counter clear, unmapped
        addresses, plan writes and reads during traffic, lookups that meet a
        write of the same entry; 64 random transfers back to back with
        ``apb_psel`` held high between them
    * - ``reset_core``
+     - ``reset_core``
      - core reset alone in mid-traffic and in each cycle of a plan write and
        of a plan read, then every plan entry read back; an access in the
        first cycle after the reset; a core reset starting as one access ends,
        with the next access back to back, which must end with
        ``apb_pslverr`` and leave no trace
    * - ``reset_apb``
+     - ``reset_apb``
      - APB reset alone in mid-traffic and in each cycle of the handshake;
        traffic unharmed; an access in the first cycle after the reset; with
        ``test_mode`` high, a core reset that clears ``dec_valid`` before the
        next edge
    * - ``reset_min``
+     - ``reset_min``
      - both resets at their minimum lengths, alone and together, from a
        random state, in each cycle of a transfer between the clocks
    * - ``stalls``
+     - ``stalls``
      - random and long ``dec_ready`` stalls; a port draining a tail while
        the other is idle; a decoder that stalls after taking a burst
        (design review, finding 2)
    * - ``review``
+     - ``review``
      - aligned last words on one bank (finding 1), two lanes' last words on
        one bank, slots 0 and 63 of carriers 0 and N-1 (finding 4), two
        rate-1/3 bursts completing together with both ports empty
    * - ``descriptors``
+     - ``descriptors``
      - every lane into every buffer twice, with complementary couples
        (682 and 341), rates and slots, so that each claim bit of each
        buffer's descriptor is seen at 0 and at 1 from each lane, 256 bursts
+   * - ``lane7_latency``
+     - ``lane7_short``, ``lane7_after_all``
+     - lane 7 alone, then lane 7 looked up last of eight lanes that start
+       together, with bursts of 1 to 20 symbols; each first couple must come
+       exactly at the specification's figure for its length (19, 11 and 12
+       cycles alone, 26, 16 and 12 served last, 12 from four symbols), and
+       the figures over 12 cycles are printed as misses of the requirement
+   * - ``event_paths``
+     - ``all_complete``, ``abort_flood``, ``event_meet``
+     - all eight lanes completing in one cycle six times, launched in
+       carrier order with the two oldest on different ports; seven lanes
+       aborting every ten cycles beside lane 7's bursts, with no symbol of
+       lane 7 lost, 12 cycles from four symbols, and every abort counted;
+       99 completions that meet an abort and a claim within 12 cycles; then
+       claims swept across another lane's abort and a port's release of the
+       buffer that they name, which must turn from overrun to taken once;
+       two abort storms on all eight lanes (random spacing, then aligned
+       every ten cycles, 2,400 bursts each), after which every completed
+       burst has been delivered, every abort counted, no claim was an
+       overrun and every buffer is free; and an abort that meets its
+       burst's claim answer while the lane's completion waits on the end
+       path, whose buffer the next burst must get
+
+The twelve runs took 21.2 s together, from 0.12 s (``review``) to 6.77 s
+(``reset_min``), in the bench check of ``signoff run
+signoff/rcs2_combiner.toml --only lock,design,bench,coverage,mutants`` (the
+simulator's wall time in each run's log). The sign-off bench allows 40 s.
 
 Protocol models
 ---------------
@@ -171,53 +217,115 @@ the specification and is exercised by a testbench run:
 Property proof
 --------------
 
-``make proof`` proves on ``ingress_lane`` that ``claim_req`` is never high
-in a cycle in which ``done_valid`` or ``done_abort`` is, which lets the lane
-send its claim and completion fields to the burst table on one bus. The
-proof is by k-induction (SymbiYosys with smtbmc and z3) on the lane alone,
-with every input free except that ``wr_grant`` is high only with
-``wr_req``, as the write crossbar grants. The clock gates are modelled as
-passing the clock, which leaves the property's argument untouched, since it
-rests on the write context, the claim wait and the grant rule alone. The
-task ``unbound``, without the grant rule, fails at its second step, and the
-proof fails when the claim does not wait for the write context.
+``make proof`` proves on ``ingress_lane`` by k-induction (SymbiYosys,
+smtbmc with z3, depth 10) that a lane never holds ``claim_req`` while its
+own abort waits on the end path (``end_req`` with ``end_abort``), and that
+the claim bus and the end bus keep their fields while their events wait.
+Two lane invariants make the properties inductive: ``claim_req`` never
+stands beside ``claim_wait``, the write context or a held abort, and
+``claim_wait`` never beside the write context or a held abort. Every input
+is free except that ``wr_grant``, ``claim_accept`` and ``end_accept`` come
+only with their requests, and the run starts in reset. The clock gates are
+modelled as passing the clock. ``make proof`` passed
+(``successful proof by k-induction``, about 1 s). The task ``unbound``,
+which drops the rule for ``wr_grant`` and is meant to fail, passed its
+12-step bounded check (``sby -f table_bus.sby unbound`` in
+``formal/table_bus``), so this proof has not been seen to fail on a bad
+input since the lane gained its event paths.
 
-Surviving mutants
------------------
+Coverage
+--------
 
-``signoff run --only design,bench,coverage,mutants`` on the bench with the
-``descriptors`` run caught 25 of 30 mutants over all modules (one more was
-proved equivalent) and 18 of 20 in the control logic. The survivors are
-listed below. The reasons given for 4, 9, 18 and 20 are arguments, not
-proofs, and 97 and 106 have not been analysed yet.
+The figures of this section and the next come from one run,
+``signoff run signoff/rcs2_combiner.toml --only
+lock,design,bench,coverage,mutants``, on the twelve runs of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Covered
+     - Bar
+   * - Lines
+     - 99.76% (832 of 834)
+     - 90%
+   * - Branches
+     - 99.67% (305 of 306)
+     - 90%
+
+Three exclusions in ``signoff/rcs2_combiner.toml`` leave out five of 428
+points in ``ingress_lane``, each with its reason: the full lane FIFO, an
+``ing_sob`` that finds both burst records busy, and a lookup request
+withdrawn before it is taken. The one branch not reached is the lane's
+claim withdrawal (``claim_req`` with its burst aborted before the claim
+path takes it, ``ingress_lane.sv`` line 480). It needs a claim that is
+loaded by edge 10 after its ``ing_sob`` and still waits on the claim path
+when the next ``ing_sob`` aborts the burst ten cycles later, and neither
+abort storm of ``event_paths`` (3,991 aborts) nor the ``abort_flood`` set
+made one. The branch of an abort held behind a waiting completion
+(``direct_abort`` with ``end_req``, line 495) is reached by the held-abort
+sweep of ``event_paths``.
+
+Mutants
+-------
+
+The mutants check caught 25 of 30 mutants drawn over all modules, one
+more being proved equivalent, against a bar of 26, so the check fails. In
+the control logic it caught 18 of 20 (one proved equivalent, one
+set aside by the command's rule for RAM pins) against a bar of 14. The
+numbers below are those of that run's ``mutants/mutants.csv``. Every
+survivor was also run with the five event-path vector sets alone, and none
+of them failed.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Why no run fails
-   * - 4
-     - ``read_xbar``: the tie flag between the two ports inverted
-     - changes only which port a bank serves first on a tie; both ports
-       still meet their prefetch margin, and the bench checks couples and
-       gaps, not the cycle of each read
+     - Verdict
+   * - 3
+     - ``read_xbar``: ``!last_tie_second[k]`` inverted, so port 1 wins
+       every tie instead of alternating
+     - Reachable and not caught. A tie needs both ports on one bank with
+       equal counts of held and in-flight words. Two bursts that start
+       together are picked a cycle apart, so the port picked first always
+       holds one word more, and elsewhere the read that loses waits one
+       cycle inside the prefetch margin (specification, *Read-side
+       throughput*), so no couple, gap or latency at the ports changes. No
+       test was found that shows the order of a tie.
    * - 9
-     - ``apb_cdc``: ``busy`` stuck at 0 in the access request
-     - a new access can only start after ``apb_pready``, so no access
-       arrives while one is busy
-   * - 18
-     - ``read_xbar``: ``capture_bank`` not reset
-     - the register is written before it is read after every reset
+     - ``apb_cdc``: ``busy`` stuck at 0 in ``access_req``
+     - Reachable and not caught. The core then repeats an access while it
+       is busy, so a register write or read takes effect one ``clk`` cycle
+       later, with the same answer and the same ``apb_pready``. The
+       interface gives an access as a few core cycles long, not its
+       cycle, so no test from the specification can tell the two apart.
+   * - 19
+     - ``read_xbar``: ``capture_bank`` never reset
+     - Not reachable. The bank tag is loaded at every edge and used only
+       with ``capture_valid``, which is reset, so a word reaches a port
+       only two edges after its read with a freshly loaded tag
+       (specification, *Pipeline and latency*).
    * - 20
      - ``ingress_lane``: bit 2 of a record's entry count stuck at 0
-     - a record reaches four entries only when the lane FIFO fills, which
-       the input rate of one symbol in ten cycles never allows (the same
-       reason as the coverage exclusion for the full FIFO)
-   * - 97
+     - Not reachable. A record holds four entries only when the lane FIFO
+       is full, which one symbol in ten cycles never allows (specification,
+       *Lane FIFO depth*, and the coverage exclusion of the full FIFO).
+   * - 29
+     - ``ingress_lane``: ``record_figured`` stuck at 1
+     - Not reachable. The figures reach the lane three edges after the
+       entry (edge 8) and the write context is loaded at edge 10 at the
+       earliest, so a record always holds its figures before its last word
+       can be offered (specification, *Time-slot plan* and *Pipeline and
+       latency*).
+   * - 96
      - ``apb_cdc``: the request of an access pending during a core reset
-       stuck at 0
+       stuck at 0 (control)
      - not analysed
-   * - 106
+   * - 104
      - ``ingress_lane``: ``keep[0]`` stuck at 1 in the allocation index
+       (control)
      - not analysed
+
+The verdicts for 19, 20 and 29 are arguments from the specification, not
+proofs. The command could not decide them within its time.
