@@ -200,8 +200,9 @@ the review of the specification of those paths.
        A one-symbol burst whose lookup and claim waits exceed 19 cycles in
        all can still cost the next-but-one burst; that case stays listed
        with the short-burst latency.
-     - runs ``event_paths`` (vector set ``abort_flood``) and
-       ``lane7_latency`` (vector set ``lane7_after_all``); pipeline model
+     - runs ``event_paths`` (vector set ``abort_flood``, and the sweep of
+       bursts aborted while their claims wait) and ``lane7_latency`` (vector
+       set ``lane7_after_all``); pipeline model
        (``make model``), cover "claim while the lane's completion waits"
    * - 19
      - Seven lanes abort in the cycle in which lane 7's last word is
@@ -243,4 +244,5 @@ the review of the specification of those paths.
      - A claim waits only for the lane's own waiting abort. A burst aborted
        before its claim is taken raises none or withdraws it.
      - runs ``errors`` (disabled entry, then a normal burst) and
-       ``event_paths`` (vector set ``abort_flood``)
+       ``event_paths`` (vector set ``abort_flood``, and the sweep of
+       bursts aborted while their claims wait)

@@ -54,9 +54,9 @@ The sizes are the smallest at which the requests of the protocol meet.
 
 The pipeline model runs with two lanes, because with three an earlier form
 of it, before the event paths, ran past the five-minute limit (53.5 million
-states after 290 s, unfinished). Two lanes
-still claim one buffer in one cycle and complete in one cycle (both are
-cover properties of the model). What the cut leaves out is a third burst
+states after 290 s, unfinished). Two lanes still wait with claims of one
+buffer together and with completions together (both are cover properties of
+the model). What the cut leaves out is a third burst
 filling, completing or aborting in the cycle of a claim collision, which only
 the message model checks.
 
@@ -362,9 +362,10 @@ The two pipeline faults that give no error concern rules that the
 specification keeps although two lanes do not need them for safety (see its
 section "Protocol models"): the hold of a last entry while the end request
 is busy and the withdrawal of a waiting claim. They rest on the testbench,
-whose coverage does not reach the withdrawal (*rcs2_combiner verification
-plan*, section "Coverage"). The hold of a last entry is a term of the
-lane's write request, which line and branch coverage do not measure. In
+whose coverage reaches the withdrawal through one directed sweep
+(*rcs2_combiner verification plan*, section "Coverage"). The hold of a last
+entry is a term of the lane's write request, which line and branch coverage
+do not measure. In
 these runs the read assertions ("read
 returns another burst", "read before the last word landed") and the
 write-read collision assertion did not fire, since the invariants fired

@@ -182,12 +182,15 @@ waits for its claim (specification, *Pipeline and latency*).
        two abort storms on all eight lanes (random spacing, then aligned
        every ten cycles, 2,400 bursts each), after which every completed
        burst has been delivered, every abort counted, no claim was an
-       overrun and every buffer is free; and an abort that meets its
-       burst's claim answer while the lane's completion waits on the end
-       path, whose buffer the next burst must get
+       overrun and every buffer is free; an abort that meets its burst's
+       claim answer while the lane's completion waits on the end path,
+       whose buffer the next burst must get; and bursts on every lane
+       aborted while their claims wait on the claim path, with the abort
+       path's round robin left apart from the lookup's so that claims
+       released by lookups and by aborts meet
 
-The twelve runs took 21.2 s together, from 0.12 s (``review``) to 6.77 s
-(``reset_min``), in the bench check of ``signoff run
+The twelve runs took 20.7 s together, from 0.10 s (``rates``) to 6.03 s
+(``reset_core``), in the bench check of ``signoff run
 signoff/rcs2_combiner.toml --only lock,design,bench,coverage,mutants`` (the
 simulator's wall time in each run's log). The sign-off bench allows 40 s.
 
@@ -247,24 +250,27 @@ lock,design,bench,coverage,mutants``, on the twelve runs of the table.
      - Covered
      - Bar
    * - Lines
-     - 99.76% (832 of 834)
+     - 100% (834 of 834)
      - 90%
    * - Branches
-     - 99.67% (305 of 306)
+     - 100% (306 of 306)
      - 90%
 
 Three exclusions in ``signoff/rcs2_combiner.toml`` leave out five of 428
 points in ``ingress_lane``, each with its reason: the full lane FIFO, an
 ``ing_sob`` that finds both burst records busy, and a lookup request
-withdrawn before it is taken. The one branch not reached is the lane's
-claim withdrawal (``claim_req`` with its burst aborted before the claim
-path takes it, ``ingress_lane.sv`` line 480). It needs a claim that is
-loaded by edge 10 after its ``ing_sob`` and still waits on the claim path
-when the next ``ing_sob`` aborts the burst ten cycles later, and neither
-abort storm of ``event_paths`` (3,991 aborts) nor the ``abort_flood`` set
-made one. The branch of an abort held behind a waiting completion
-(``direct_abort`` with ``end_req``, line 495) is reached by the held-abort
-sweep of ``event_paths``.
+withdrawn before it is taken. Every other line and branch is reached. The
+lane's claim withdrawal (``claim_req`` while its burst is aborted before the
+claim path takes it) is reached only by the claim-withdrawal sweep of
+``event_paths``. A copy of the testbench that also watched the lanes' claim
+requests (not committed) found no withdrawal in the two abort storms, run
+there with 3,200 bursts each, and no cycle in which a claim waited on the
+claim path in twelve aligned storms with other lane phases. A claim waits
+only when two lanes raise claims in one cycle, and lookups and aborts, which release the claims, are each served
+one a cycle by round robin. The sweep leaves the two round robins apart,
+and that copy counted ten withdrawals in it. The abort held behind a
+waiting completion (``direct_abort`` with ``end_req``) is reached by the
+held-abort sweep.
 
 Mutants
 -------
@@ -327,5 +333,5 @@ of them failed.
        (control)
      - not analysed
 
-The verdicts for 19, 20 and 29 are arguments from the specification, not
-proofs. The command could not decide them within its time.
+These verdicts are arguments from the specification, not proofs. The
+command did not prove any of the seven equivalent.
