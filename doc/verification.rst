@@ -266,9 +266,10 @@ claim path takes it) is reached only by the claim-withdrawal sweep of
 requests (not committed) found no withdrawal in the two abort storms, run
 there with 3,200 bursts each, and no cycle in which a claim waited on the
 claim path in twelve aligned storms with other lane phases. A claim waits
-only when two lanes raise claims in one cycle, and lookups and aborts, which release the claims, are each served
-one a cycle by round robin. The sweep leaves the two round robins apart,
-and that copy counted ten withdrawals in it. The abort held behind a
+only when two lanes raise claims in one cycle, and lookups and aborts,
+which release the claims, are each served one a cycle by round robin. The
+sweep leaves the two round robins apart, and that copy counted ten
+withdrawals in it. The abort held behind a
 waiting completion (``direct_abort`` with ``end_req``) is reached by the
 held-abort sweep.
 
