@@ -230,11 +230,12 @@ stands beside ``claim_wait``, the write context or a held abort, and
 is free except that ``wr_grant``, ``claim_accept`` and ``end_accept`` come
 only with their requests, and the run starts in reset. The clock gates are
 modelled as passing the clock. ``make proof`` passed
-(``successful proof by k-induction``, about 1 s). The task ``unbound``,
-which drops the rule for ``wr_grant`` and is meant to fail, passed its
-12-step bounded check (``sby -f table_bus.sby unbound`` in
-``formal/table_bus``), so this proof has not been seen to fail on a bad
-input since the lane gained its event paths.
+(``successful proof by k-induction``, about 1 s). The same target then
+checks a copy of the lane whose claim leaves out the guard against its own
+waiting abort (task ``mutated``, a bounded check of 20 steps), and fails
+unless that check finds the first property broken, which it does at step
+12. The task ``unbound``, which drops the rule for ``wr_grant``, passes its
+12 steps on this lane and is no longer run.
 
 Coverage
 --------

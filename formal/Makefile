@@ -19,11 +19,20 @@ $(MODELS):
 	grep "states, " $(BUILD)/$@.log
 
 # A lane never waits with a claim beside its own abort, and its claim and end
-# buses hold while their events wait (k-induction). The task
-# unbound drops the crossbar's grant rule and must fail.
+# buses hold while their events wait (k-induction). The task mutated checks
+# a copy of the lane whose claim ignores its own waiting abort, and must
+# fail. The task unbound, which drops the crossbar's grant rule, passes its
+# 12 steps on this lane and is not run.
+MUTATED_LANE := $(CURDIR)/../build/murphi/mutated_lane/ingress_lane.sv
+
 proof:
-	mkdir -p $(BUILD)
+	mkdir -p $(BUILD) $(dir $(MUTATED_LANE))
 	cd table_bus && sby -f -d $(BUILD)/table_bus table_bus.sby prove > $(BUILD)/table_bus.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/table_bus.log; exit 1; }
 	grep -q "successful proof by k-induction" $(BUILD)/table_bus.log
 	@echo "table_bus: proved"
+	sed 's/ && !(end_req && end_abort);/;/' ../rtl/ingress_lane.sv > $(MUTATED_LANE)
+	! cmp -s ../rtl/ingress_lane.sv $(MUTATED_LANE)
+	cd table_bus && ! sby -f -d $(BUILD)/table_bus_mutated table_bus.sby mutated > $(BUILD)/table_bus_mutated.log 2>&1
+	grep -q "Assert failed in table_bus_check" $(BUILD)/table_bus_mutated.log
+	@echo "table_bus: the mutated lane fails, as it must"
