@@ -56,7 +56,7 @@ proc cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
+    if {![$master isBlock] && ![regexp {__(fill|decap)_} [$master getName]]} {
       set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
     }
   }
@@ -137,8 +137,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
 
-# The setup repair's larger cells load their drivers, and left 31 pins over
-# the slew limit at ss on the first try, so the electrical repair runs again.
+# The setup repair's larger cells load their drivers. After the repair of
+# run route-eco-2, 31 pins were over the slew limit at ss again, so the
+# electrical repair runs once more.
 repair_design -slew_margin 10 -cap_margin 10
 place_changed_cells
 set repaired_slack [slack_summary repaired]
@@ -148,29 +149,28 @@ set repaired_slack [slack_summary repaired]
 # reroute stops after pass 19 as well.
 set route_args [list -output_drc $reports/5_2_eco_drc.rpt -verbose 1 -droute_end_iter 19]
 set reroute [finish_incremental_route $build_dir/logs/5_2_eco_route.log {*}$route_args]
-set rerouted [dict get $reroute nets]
 
 # antennas
 # Rerouted long nets can break the antenna rules again, so the check and
-# repair run up to three times.
-set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *diode*]]
+# repair run up to three times. The detailed router joins each new diode to
+# the wires that its net keeps, as in the route stage. Note that diodes
+# dropped among routed wires are costly: 2,734 of them (run route-eco-3)
+# gave 39,025 violations after the round's first pass, and rerouting their
+# nets from the guides gave as many (run route-eco-2).
+set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]]
 set antenna_rounds 0
-while {$antenna_rounds < 3} {
-  check_antennas
-  if {[ant::antenna_violation_count] == 0} {
-    break
-  }
+check_antennas
+while {[ant::antenna_violation_count] > 0 && $antenna_rounds < 3} {
   incr antenna_rounds
-  start_incremental_route 0
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
-  place_changed_cells
-  set reroute [finish_incremental_route $build_dir/logs/5_2_eco_antenna_$antenna_rounds.log {*}$route_args]
-  incr rerouted [dict get $reroute nets]
+  check_placement -verbose
+  detailed_route {*}$route_args
+  check_antennas
 }
 check_antennas -report_file $reports/5_2_eco_antenna.rpt
 set antenna_nets [ant::antenna_violation_count]
-set diodes [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *diode*]] - $diodes_before}]
-set violations [dict get $reroute violations]
+set diodes [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]] - $diodes_before}]
+set violations [drt::detailed_route_num_drvs]
 
 # fill and supplies
 set fill_masters {
@@ -220,7 +220,7 @@ puts $report [format "cells resized           %d" $resized]
 puts $report [format "cells moved             %d" $moved]
 puts $report [format "cells removed           %d" $removed]
 puts $report [format "cell area               %.0f -> %.0f um2" $area_before $area_after]
-puts $report [format "nets rerouted           %d" $rerouted]
+puts $report [format "nets rerouted           %d" [dict get $reroute nets]]
 puts $report [format "router violations       %d" $violations]
 puts $report [format "antenna rounds          %d" $antenna_rounds]
 puts $report [format "antenna nets            %d" $antenna_nets]
