@@ -251,6 +251,55 @@ Runs
      - 873
      - 135 router violations
      - 640,976 (55,452 cells and 40,171 taps, before fill)
+   * - route-6
+     - 73c444e, on cts-6 (``BUILD=build/route6``)
+     - global route, repair, antenna repair on the global routes, 20
+       detailed-route passes, three antenna rounds with a detailed route
+       each, extraction
+     - -1.196 (flow)
+     - -83.0 (flow)
+     - -0.081 ff (flow)
+     - 873
+     - 860 router violations, 0 antenna nets (flow check)
+     - 660,383 (55,452 cells, 40,171 taps and 7,755 diodes, before fill)
+   * - route-eco-1
+     - 73c444e with the extraction in the repair session, on route-5
+     - extraction, repair; stopped in the detailed route (DRT-1010)
+     - -1.579 before the repair, -0.264 after it (estimate)
+     - -285.4 before, -0.68 after (estimate)
+     - +0.001 ff before, +0.031 ff after (estimate)
+     -
+     - not reached
+     -
+   * - route-eco-2
+     - 73c444e without the second ``repair_design``, on route-5
+     - extraction, repair, reroute (20 passes), antenna repair; stopped
+       by hand in the antenna round's detailed route
+     - -1.579 before the repair, -0.264 after it (estimate)
+     - -285.4 before, -0.68 after (estimate)
+     - +0.001 ff before, +0.031 ff after (estimate)
+     -
+     - 136 router violations after the reroute, 799 antenna nets
+     -
+   * - route-eco-3
+     - 838d405, on route-5
+     - extraction, repair, reroute (20 passes, 132 violations), antenna
+       repair; first antenna round running at this record
+     - -1.579 before the repair, -0.264 after it (estimate)
+     - -285.4 before, -0.68 after (estimate)
+     - +0.001 ff before, +0.031 ff after (estimate)
+     -
+     - 132 router violations after the reroute, 808 antenna nets
+     -
+   * - route-eco-4
+     - 838d405, on route-6
+     - extraction, repair; stopped by hand in the first detailed route
+     - -1.728 before the repair, -0.064 after it (estimate)
+     - -333.0 before, -0.06 after (estimate)
+     - -0.014 ff before, +0.030 ff after (estimate)
+     -
+     - not reached
+     -
 
 Run place-1 was repeated by ``bash .ci/run`` in a clean clone of commit
 860e532 (flow step 2,692 s, whole script about 50 minutes, 5 passed, 0
@@ -296,4 +345,7 @@ place-4, cts-2, grt-2 and place-5* (``runs/place_4.rst``). Runs cts-3 to
 grt-4 are recorded in *First full pass: clock tree, routing, GDS and
 sign-off* (``runs/route_1.rst``). The studies behind place-8 and cts-6 are in
 *Congestion and clock-slew studies on the frozen netlist*
-(``runs/congestion_1.rst``).
+(``runs/congestion_1.rst``). Runs route-6 and route-eco-1 to route-eco-3
+are recorded in *Antenna repair in routing and post-route repair*
+(``runs/route_eco_1.rst``), where the figures of the route-eco runs are
+at ss with the sign-off extraction rules, before and after the repair.
