@@ -47,6 +47,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.sha256
 # post-route repair
 # It repairs slew, capacitance, setup and hold on the extracted wires of the
 # routed database and reroutes only the nets that it changes.
+# ROUTE_ECO_ANTENNA_ROUNDS limits its antenna rounds (three when unset).
 route_eco_inputs := flow/setup.tcl flow/incremental_route.tcl flow/route_eco.tcl $(CONSTRAINTS) \
   $(KIT)/$(SRAM).lib $(foreach rules,max nom min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(rules).calibre) \
   $(BUILD)/5_route.odb
@@ -62,6 +63,7 @@ $(BUILD)/5_2_eco.odb: $(STAMPS)/route_eco.sha256
 	@mkdir -p $(BUILD)/logs
 	BUILD_DIR=$(BUILD) ROUTE_ECO_EXTRACT=1 openroad -no_init -exit flow/route_eco.tcl > $(BUILD)/logs/5_2_eco_extract.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/logs/5_2_eco_extract.log; exit 1; }
-	BUILD_DIR=$(BUILD) openroad -no_init -exit flow/route_eco.tcl > $(BUILD)/logs/5_2_eco.log 2>&1 \
+	BUILD_DIR=$(BUILD) $(if $(ROUTE_ECO_ANTENNA_ROUNDS),ROUTE_ECO_ANTENNA_ROUNDS=$(ROUTE_ECO_ANTENNA_ROUNDS)) \
+	  openroad -no_init -exit flow/route_eco.tcl > $(BUILD)/logs/5_2_eco.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/logs/5_2_eco.log; exit 1; }
 	@cat $(BUILD)/reports/5_2_eco.rpt

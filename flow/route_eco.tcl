@@ -152,15 +152,19 @@ set reroute [finish_incremental_route $build_dir/logs/5_2_eco_route.log {*}$rout
 
 # antennas
 # Rerouted long nets can break the antenna rules again, so the check and
-# repair run up to three times. The detailed router joins each new diode to
+# repair run up to ROUTE_ECO_ANTENNA_ROUNDS times (three when unset). The detailed router joins each new diode to
 # the wires that its net keeps, as in the route stage. Note that diodes
 # dropped among routed wires are costly: 2,734 of them (run route-eco-3)
 # gave 39,025 violations after the round's first pass, and rerouting their
 # nets from the guides gave as many (run route-eco-2).
 set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]]
+set antenna_round_limit 3
+if {[info exists ::env(ROUTE_ECO_ANTENNA_ROUNDS)]} {
+  set antenna_round_limit $::env(ROUTE_ECO_ANTENNA_ROUNDS)
+}
 set antenna_rounds 0
 check_antennas
-while {[ant::antenna_violation_count] > 0 && $antenna_rounds < 3} {
+while {[ant::antenna_violation_count] > 0 && $antenna_rounds < $antenna_round_limit} {
   incr antenna_rounds
   repair_antennas sky130_fd_sc_hd__diode_2 -iterations 1 -ratio_margin 10 -allow_congestion
   check_placement -verbose
