@@ -5,8 +5,9 @@ Route-5 left setup at -1.579 ns at ss (sign-off extraction), 3,082 slew
 and 407 capacitance pins over at ss and 804 antenna nets, with no repair
 after detailed routing. These runs add antenna repair to the route stage
 (run route-6, on the cts-6 database of route-5) and a post-route repair
-stage (``make route-eco``, runs route-eco-1 to route-eco-3, on route-5's
-routed database). Every run used six threads.
+stage (``make route-eco``, runs route-eco-1 to route-eco-3 on route-5's
+routed database, route-eco-4 and route-eco-5 on route-6's). Every run used
+six threads.
 
 Antenna repair in the route stage, run route-6
 ----------------------------------------------
@@ -155,9 +156,12 @@ the diodes dropped among routed wires that cost the router its work. The
 reroute of the changed nets itself ended at 132 violations, all at the plan
 SRAM's pin edges.
 
-At the time of this record route-eco-3 was in its first antenna round, at
-12,294 violations after the second pass, so its second extraction and
-final figures are not yet taken.
+The round's violations after each pass were 39,025, 12,294, 10,410, 4,726,
+3,273, 2,367, 2,068, 1,649 and 1,421. Route-eco-3 was stopped by hand there,
+80 minutes into the round, since the round and the two that could follow
+would not have ended in the time left. It wrote no database and took no
+second extraction, so no repaired figure of route-5's database is measured
+on extracted wires.
 
 The antenna repair therefore belongs before detailed routing, where route-6
 left 96 antenna nets against route-5's 804. Run route-eco-4 was the stage of
@@ -173,6 +177,10 @@ figures::
 
 Route-6's diodes load its nets, so it starts 0.15 ns worse than route-5 at
 ss and misses hold at ff by 14 ps, both with the sign-off rules.
+
+Run route-eco-5 is the stage of commit 7d5c732 on route-6's database with
+one antenna round (``ROUTE_ECO_ANTENNA_ROUNDS=1``). It was in its reroute at
+the time of this record.
 
 Not run or not checked
 ----------------------

@@ -283,8 +283,8 @@ Runs
      -
    * - route-eco-3
      - 838d405, on route-5
-     - extraction, repair, reroute (20 passes, 132 violations), antenna
-       repair; first antenna round running at this record
+     - extraction, repair, reroute (20 passes), antenna repair; stopped
+       by hand in the antenna round's detailed route
      - -1.579 before the repair, -0.264 after it (estimate)
      - -285.4 before, -0.68 after (estimate)
      - +0.001 ff before, +0.031 ff after (estimate)
@@ -294,6 +294,15 @@ Runs
    * - route-eco-4
      - 838d405, on route-6
      - extraction, repair; stopped by hand in the first detailed route
+     - -1.728 before the repair, -0.064 after it (estimate)
+     - -333.0 before, -0.06 after (estimate)
+     - -0.014 ff before, +0.030 ff after (estimate)
+     -
+     - not reached
+     -
+   * - route-eco-5
+     - 7d5c732, on route-6 (``ROUTE_ECO_ANTENNA_ROUNDS=1``)
+     - extraction, repair, reroute; running at this record
      - -1.728 before the repair, -0.064 after it (estimate)
      - -333.0 before, -0.06 after (estimate)
      - -0.014 ff before, +0.030 ff after (estimate)
@@ -345,7 +354,7 @@ place-4, cts-2, grt-2 and place-5* (``runs/place_4.rst``). Runs cts-3 to
 grt-4 are recorded in *First full pass: clock tree, routing, GDS and
 sign-off* (``runs/route_1.rst``). The studies behind place-8 and cts-6 are in
 *Congestion and clock-slew studies on the frozen netlist*
-(``runs/congestion_1.rst``). Runs route-6 and route-eco-1 to route-eco-3
+(``runs/congestion_1.rst``). Runs route-6 and route-eco-1 to route-eco-5
 are recorded in *Antenna repair in routing and post-route repair*
 (``runs/route_eco_1.rst``), where the figures of the route-eco runs are
 at ss with the sign-off extraction rules, before and after the repair.
