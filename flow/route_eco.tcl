@@ -182,6 +182,11 @@ set fill_masters {
   sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
   sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 }
+
+# The tie cells' padding serves legalization only. Left in place, the fill
+# closes it and check_placement fails (DPL-0033 on 14 cells, run
+# route-eco-5), so it is taken off first.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement -prefix FILLER_ $fill_masters
 global_connect
 check_placement -verbose

@@ -179,14 +179,78 @@ Route-6's diodes load its nets, so it starts 0.15 ns worse than route-5 at
 ss and misses hold at ff by 14 ps, both with the sign-off rules.
 
 Run route-eco-5 is the stage of commit 7d5c732 on route-6's database with
-one antenna round (``ROUTE_ECO_ANTENNA_ROUNDS=1``). It was in its reroute at
-the time of this record.
+one antenna round (``ROUTE_ECO_ANTENNA_ROUNDS=1``). Its reroute of the
+changed nets went from 26,447 violations after the first pass to 214 after
+pass 19, fewer than route-6 had left (860), since the reroute cleared the
+net that crossed banks 1 and 2. The reroute broke the antenna rules on 86
+nets. The round added 342 diodes, left 6 antenna nets and ended at 436
+router violations (met4 spacing 154 and non-preferred met4 69 among them,
+at the macros' pin edges). The stage then stopped in the fill step::
+
+    [INFO DPL-0001] Placed 222922 filler instances.
+    [WARNING DPL-0011] Padding check failed (14).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The session had set a padding on the tie cells for legalization, the fill
+closed it, and ``check_placement`` refused the result before the database
+was written. The stage now takes the padding off ahead of the fill (commit
+after 7d5c732). That fix was not run, so no repaired database and no
+extracted figure after the repair exists from these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-5
+     - route-6
+     - repaired, route-eco-3 (route-5)
+     - repaired, route-eco-5 (route-6)
+   * - Setup WNS at ss (ns)
+     - -1.579
+     - -1.728
+     - -0.264 (estimate)
+     - -0.064 (estimate)
+   * - Setup TNS at ss (ns)
+     - -285.4
+     - -333.0
+     - -0.68 (estimate)
+     - -0.06 (estimate)
+   * - Hold WNS at ff (ns)
+     - +0.001
+     - -0.014
+     - +0.031 (estimate)
+     - +0.030 (estimate)
+   * - Slew / capacitance pins over at ss
+     - 2,920 / 407
+     - 3,772 / 442
+     - not measured
+     - not measured
+   * - Router violations
+     - 135
+     - 860
+     - 132 after the reroute
+     - 214 after the reroute, 436 after the antenna round
+   * - Antenna nets
+     - 804
+     - 0
+     - 808 after the reroute
+     - 86 after the reroute, 6 after the antenna round
+
+Timing and electrical figures are taken with the sign-off extraction
+rules. The repaired ones are the resizer's own, with extracted parasitics
+on the nets that it left and Steiner estimates on those that it changed. The
+final stage still reads ``5_route.odb``, since no repaired database has
+been made yet.
 
 Not run or not checked
 ----------------------
 
 No stage after routing (finish, GDS, views) and no ``signoff run`` was run
-on route-6 or on the repaired databases. Repeatability at six threads was
+on route-6, and no repaired database was written. The stage has not yet
+run to its end, so its reports after the reroute (``5_2_eco.rpt``) and its
+count of added and resized cells were not seen. From the resizer's log,
+route-eco-3 made 1,283 resizes and added 303 cells (131 and 93 buffers, 7
+clones and 72 hold buffers) before the antenna diodes. Repeatability at six threads was
 not checked by a second run of either stage. Route-eco-2 and route-eco-3
 gave the same extraction and the same repair figures to the last digit up
 to their first difference, and route-6 gave route-5's global-route and

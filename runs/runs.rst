@@ -302,12 +302,13 @@ Runs
      -
    * - route-eco-5
      - 7d5c732, on route-6 (``ROUTE_ECO_ANTENNA_ROUNDS=1``)
-     - extraction, repair, reroute; running at this record
+     - extraction, repair, reroute (20 passes), one antenna round;
+       stopped in the fill step (DPL-0033, padding check)
      - -1.728 before the repair, -0.064 after it (estimate)
      - -333.0 before, -0.06 after (estimate)
      - -0.014 ff before, +0.030 ff after (estimate)
      -
-     - not reached
+     - 436 router violations and 6 antenna nets after the antenna round
      -
 
 Run place-1 was repeated by ``bash .ci/run`` in a clean clone of commit
