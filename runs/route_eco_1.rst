@@ -194,8 +194,11 @@ at the macros' pin edges). The stage then stopped in the fill step::
 The session had set a padding on the tie cells for legalization, the fill
 closed it, and ``check_placement`` refused the result before the database
 was written. The stage now takes the padding off ahead of the fill (commit
-after 7d5c732). That fix was not run, so no repaired database and no
-extracted figure after the repair exists from these runs.
+030bbed). The fill step alone was run again on route-6's database in a
+scratch session: with the padding kept it failed the same way on 14 cells,
+and with it taken off ``check_placement`` passed (223,211 fill cells). The
+stage itself was not run again, so no repaired database and no extracted
+figure after the repair exists from these runs.
 
 .. list-table::
    :header-rows: 1
