@@ -14,9 +14,9 @@ Antenna repair in the route stage, run route-6
 
 Route-5a had repaired antennas after detailed routing and stopped at once
 in the second detailed route (DRT-0352). The repair's incremental global
-route runs without ``-allow_congestion`` unless it is asked for, so on a die
-that keeps an overflow it saves its guides marked congested, and the
-detailed router refuses every guide so marked. The guides of route-5's own
+route ran without ``-allow_congestion``, and on a die that keeps an
+overflow its saved guides then carry the congested mark, which the detailed
+router refuses. With the option given, no round of route-6 stopped. The guides of route-5's own
 database carry no such mark (0 of 540,988). The route stage now repairs on
 the global routes before detailed routing, and again after each detailed
 route, every time with ``-allow_congestion``.
