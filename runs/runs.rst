@@ -463,6 +463,64 @@ Runs
      - +0.234 ss, +0.016 ff
      -
      -
+   * - route-6
+     - 73c444e, on cts-6 (``BUILD=build/route6``)
+     - global route, repair, antenna repair on the global routes, 20
+       detailed-route passes, three antenna rounds with a detailed route
+       each, extraction
+     - -1.196 (flow)
+     - -83.0 (flow)
+     - -0.081 ff (flow)
+     - 873
+     - 860 router violations, 0 antenna nets (flow check)
+     - 660,383 (55,452 cells, 40,171 taps and 7,755 diodes, before fill)
+   * - route-eco-1
+     - 73c444e with the extraction in the repair session, on route-5
+     - extraction, repair; stopped in the detailed route (DRT-1010)
+     - -1.579 before the repair, -0.264 after it (estimate)
+     - -285.4 before, -0.68 after (estimate)
+     - +0.001 ff before, +0.031 ff after (estimate)
+     -
+     - not reached
+     -
+   * - route-eco-2
+     - 73c444e without the second ``repair_design``, on route-5
+     - extraction, repair, reroute (20 passes), antenna repair; stopped
+       by hand in the antenna round's detailed route
+     - -1.579 before the repair, -0.264 after it (estimate)
+     - -285.4 before, -0.68 after (estimate)
+     - +0.001 ff before, +0.031 ff after (estimate)
+     -
+     - 136 router violations after the reroute, 799 antenna nets
+     -
+   * - route-eco-3
+     - 838d405, on route-5
+     - extraction, repair, reroute (20 passes), antenna repair; stopped
+       by hand in the antenna round's detailed route
+     - -1.579 before the repair, -0.264 after it (estimate)
+     - -285.4 before, -0.68 after (estimate)
+     - +0.001 ff before, +0.031 ff after (estimate)
+     -
+     - 132 router violations after the reroute, 808 antenna nets
+     -
+   * - route-eco-4
+     - 838d405, on route-6
+     - extraction, repair; stopped by hand in the first detailed route
+     - -1.728 before the repair, -0.064 after it (estimate)
+     - -333.0 before, -0.06 after (estimate)
+     - -0.014 ff before, +0.030 ff after (estimate)
+     -
+     - not reached
+     -
+   * - route-eco-5
+     - 7d5c732, on route-6 (``ROUTE_ECO_ANTENNA_ROUNDS=1``)
+     - extraction, repair, reroute (20 passes), one antenna round;
+       stopped in the fill step (DPL-0033, padding check)
+     - -1.728 before the repair, -0.064 after it (estimate)
+     - -333.0 before, -0.06 after (estimate)
+     - -0.014 ff before, +0.030 ff after (estimate)
+     -
+     - 436 router violations and 6 antenna nets after the antenna round
      -
 
 Run place-1 was repeated by ``bash .ci/run`` in a clean clone of commit
@@ -523,4 +581,7 @@ pin-access study behind place-10 in *Pin access of turned SRAM macros at
 detailed routing* (``runs/pin_access_1.rst``). Runs cts-7 and route-7 are
 recorded in *Third full route on the frozen RTL* (``runs/route_7.rst``). The kit-update ECO runs are recorded in
 *Kit-update ECO on route-5* (``runs/eco_1.rst``). Their WNS and TNS are
-setup at ss_100C_1v60 with the kit update's raised capacitance.
+setup at ss_100C_1v60 with the kit update's raised capacitance. Runs route-6 and route-eco-1 to route-eco-5
+are recorded in *Antenna repair in routing and post-route repair*
+(``runs/route_eco_1.rst``), where the figures of the route-eco runs are
+at ss with the sign-off extraction rules, before and after the repair.
