@@ -522,6 +522,16 @@ Runs
      -
      - 436 router violations and 6 antenna nets after the antenna round
      -
+   * - route-8
+     - 55ff48b, on cts-8
+     - global route, antenna repair, repair, detailed route, three antenna
+       rounds, extraction
+     - -0.761 (flow)
+     - -54.9 (flow)
+     - -0.056 ff (flow)
+     - 366
+     - 58 router violations (one clock net over bank 7), 0 antenna nets
+     -
 
 Run place-1 was repeated by ``bash .ci/run`` in a clean clone of commit
 860e532 (flow step 2,692 s, whole script about 50 minutes, 5 passed, 0
@@ -579,7 +589,9 @@ sign-off* (``runs/route_1.rst``). The studies behind place-8 and cts-6 are in
 arrangements for the 45% outline* (``runs/outline_1.rst``), and the
 pin-access study behind place-10 in *Pin access of turned SRAM macros at
 detailed routing* (``runs/pin_access_1.rst``). Runs cts-7 and route-7 are
-recorded in *Third full route on the frozen RTL* (``runs/route_7.rst``). The kit-update ECO runs are recorded in
+recorded in *Third full route on the frozen RTL* (``runs/route_7.rst``), and
+runs place-11 to route-8 in *First route of the event-path RTL*
+(``runs/route_8.rst``). The kit-update ECO runs are recorded in
 *Kit-update ECO on route-5* (``runs/eco_1.rst``). Their WNS and TNS are
 setup at ss_100C_1v60 with the kit update's raised capacitance. Runs route-6 and route-eco-1 to route-eco-5
 are recorded in *Antenna repair in routing and post-route repair*

@@ -29,15 +29,20 @@ routed: the best overflowed by 71,966 in the global-route estimate
 outline goal is listed as a miss. On that floorplan the frozen RTL routed
 with no router violation and one antenna net left (route-7,
 `runs/route_7.rst`), with setup 2.219 ns short at ss on the burst-table
-path that the event paths remove. The event-path RTL places with -0.037 ns
-(place-11) and is through the clock tree with +0.010 ns (cts-8). The last
-full sign-off run, signoff-3, is on the earlier route-5. Every miss is
+path that the event paths remove. The event-path RTL then routed with 58
+router violations, all on one clock net that an antenna round's reroute
+took over bank 7, no antenna net, and setup 0.761 ns short at ss on the
+flow's extraction (route-8, `runs/route_8.rst`). The post-route repair
+stage (`make route-eco`) and the kit-update ECO level (`make eco`) are
+written and were tried on route-5's database; neither has yet given a
+closed database. The last full sign-off run, signoff-3, is on the earlier
+route-5. Every miss is
 listed in `signoff/pending`.
 
 ## Targets and results
 
-Runs synth-6, place-11 and cts-8 are on the event-path RTL. Runs synth-4 to
-route-7 and sign-off runs signoff-2 and signoff-3 are on the RTL of commit
+Runs synth-6, place-11, cts-8 and route-8 are on the event-path RTL. Runs
+synth-4 to route-7 and sign-off runs signoff-2 and signoff-3 are on the RTL of commit
 0a48db9.
 
 | Target | Limit | Measured | Run |
@@ -57,10 +62,10 @@ route-7 and sign-off runs signoff-2 and signoff-3 are on the RTL of commit
 | Setup at ss_100C_1v60, placed, ideal clocks | -0.65 ns (trial bound) | -0.037 ns | run place-11 |
 | Clock insertion and skew at ss, after the tree | 3.6 ns, 0.7 ns | 3.419 to 3.667 ns, 0.248 ns (placement parasitics) | run cts-8 |
 | Clock slew at tt, after the tree | 150 ps | 148 ps, no pin over (placement parasitics) | run cts-8 |
-| Global-route overflow after the tree | 0 | 340 | run route-7 (873 in route-5) |
-| Detailed-route violations | 0 | 0 | run route-7 (135 in route-5) |
-| Antennas | none | 1 net (flow check) | run route-7 (804 nets in signoff-2) |
-| Setup and hold, extracted, every corner and mode | 0 ns | setup -2.219 ns at ss, hold -0.101 ns at ff (flow extraction); -1.579 ns and met in sign-off | route-7; signoff-2 on route-5 |
+| Global-route overflow after the tree | 0 | 366 | run route-8 (340 in route-7, 873 in route-5) |
+| Detailed-route violations | 0 | 58, on one clock net over bank 7 | run route-8 (0 in route-7, 135 in route-5) |
+| Antennas | none | 0 nets (flow check) | run route-8 (1 in route-7, 804 nets in signoff-2) |
+| Setup and hold, extracted, every corner and mode | 0 ns | setup -0.761 ns at ss, hold -0.056 ns at ff (flow extraction); -1.579 ns and met in sign-off | route-8; signoff-2 on route-5 |
 | Slew, capacitance | Liberty and SDC limits | 3,082 slew and 407 capacitance pins over at ss | signoff-2 on route-5 |
 | Clock insertion and skew at ss, routed | 3.6 ns, 0.7 ns | 3.229 to 3.984 ns, 0.756 ns (extracted); tt and ff pass | `scripts/check_clock_tree.py` on route-5 |
 | Slew at every driven SRAM input, ss | 0.15 ns | 0.099 ns, routed | `scripts/check_sram_slew.py` on route-5 |
@@ -72,7 +77,7 @@ route-7 and sign-off runs signoff-2 and signoff-3 are on the RTL of commit
 
 Figures that rest on the SRAM Liberty are estimates, since the macro has a
 typical view only. Run records are in `runs/` (this pass in
-`runs/route_7.rst`, `runs/outline_1.rst`, `runs/pin_access_1.rst`,
+`runs/route_8.rst`, `runs/route_7.rst`, `runs/outline_1.rst`, `runs/pin_access_1.rst`,
 `runs/route_eco_1.rst` and `runs/eco_1.rst`; the second full pass in
 `runs/route_5.rst`), open items in `signoff/pending`.
 
