@@ -52,29 +52,6 @@ proc slack_summary {stage} {
   return $lines
 }
 
-proc electrical_summary {stage} {
-  global reports
-  set lines {}
-  foreach corner {slow fast} {
-    set file $reports/eco_${stage}_electrical_$corner.rpt
-    report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators > $file
-    set count [dict create slew 0 capacitance 0 fanout 0]
-    set check ""
-    set report [open $file]
-    foreach line [split [read $report] \n] {
-      regexp {^max (slew|capacitance|fanout)} $line -> check
-      if {[string match *VIOLATED* $line]} {
-        dict incr count $check
-      }
-    }
-    close $report
-    lappend lines [format "%-8s %-5s pins over slew %5d, capacitance %5d, fanout %5d" $stage $corner \
-      [dict get $count slew] [dict get $count capacitance] [dict get $count fanout]]
-  }
-  puts [join $lines \n]
-  return $lines
-}
-
 set geometry [open $build_dir/frozen_geometry.txt w]
 puts $geometry [join [fixed_geometry] \n]
 close $geometry
@@ -197,7 +174,7 @@ estimate_parasitics -placement
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 set replaced_slack [slack_summary replaced]
-set replaced_electrical [electrical_summary replaced]
+set replaced_electrical [electrical_summary replaced $reports/eco_ {slow fast}]
 
 # repair at the raised capacitance
 # Buffer removal is left out, since it crashed the resizer on this database.
@@ -205,7 +182,7 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02
 set repaired_slack [slack_summary repaired]
-set repaired_electrical [electrical_summary repaired]
+set repaired_electrical [electrical_summary repaired $reports/eco_ {slow fast}]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $banned} {

@@ -134,3 +134,26 @@ proc finish_incremental_route {log args} {
   }
   return [dict create cells $cells nets $rerouted violations [drt::detailed_route_num_drvs]]
 }
+
+# slew, capacitance and fanout violators by corner, one report a corner
+proc electrical_summary {stage prefix corners} {
+  set lines {}
+  foreach corner $corners {
+    set file ${prefix}${stage}_electrical_$corner.rpt
+    report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators > $file
+    set count [dict create slew 0 capacitance 0 fanout 0]
+    set check ""
+    set report [open $file]
+    foreach line [split [read $report] \n] {
+      regexp {^max (slew|capacitance|fanout)} $line -> check
+      if {[string match *VIOLATED* $line]} {
+        dict incr count $check
+      }
+    }
+    close $report
+    lappend lines [format "%-8s %-7s pins over slew %5d, capacitance %5d, fanout %5d" $stage $corner \
+      [dict get $count slew] [dict get $count capacitance] [dict get $count fanout]]
+  }
+  puts [join $lines \n]
+  return $lines
+}

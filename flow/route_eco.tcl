@@ -29,29 +29,6 @@ proc slack_summary {stage} {
   return $lines
 }
 
-proc electrical_summary {stage} {
-  global reports
-  set lines {}
-  foreach corner {slow typical fast} {
-    set file $reports/5_2_eco_${stage}_electrical_$corner.rpt
-    report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators > $file
-    set count [dict create slew 0 capacitance 0 fanout 0]
-    set check ""
-    set report [open $file]
-    foreach line [split [read $report] \n] {
-      regexp {^max (slew|capacitance|fanout)} $line -> check
-      if {[string match *VIOLATED* $line]} {
-        dict incr count $check
-      }
-    }
-    close $report
-    lappend lines [format "%-6s %-7s pins over slew %5d, capacitance %5d, fanout %5d" $stage $corner \
-      [dict get $count slew] [dict get $count capacitance] [dict get $count fanout]]
-  }
-  puts [join $lines \n]
-  return $lines
-}
-
 proc cell_area {} {
   set area 0.0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -119,7 +96,7 @@ foreach corner {slow typical fast} {
   read_spef -corner $corner $build_dir/5_route_$corner.spef
 }
 set routed_slack [slack_summary routed]
-set routed_electrical [electrical_summary routed]
+set routed_electrical [electrical_summary routed $reports/5_2_eco_ {slow typical fast}]
 report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3 > $reports/5_2_eco_routed_setup.rpt
 
 # repair
@@ -221,7 +198,7 @@ write_db $build_dir/5_2_eco.odb
 
 extract_corners 5_2_eco
 set eco_slack [slack_summary eco]
-set eco_electrical [electrical_summary eco]
+set eco_electrical [electrical_summary eco $reports/5_2_eco_ {slow typical fast}]
 
 set report [open $reports/5_2_eco.rpt w]
 puts $report [format "cells added             %d (%d diodes)" $added $diodes]
