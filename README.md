@@ -26,7 +26,8 @@ study showed that a turned macro's pins route clean once they sit on met3
 tracks with met4 kept out between them (`runs/pin_access_1.rst`). None
 routed: the best overflowed by 71,966 in the global-route estimate
 (`runs/outline_1.rst`), so the die stays the two-column stack and the
-outline goal is listed as a miss. On that floorplan the frozen RTL routed
+outline goal is listed as a miss. On that floorplan the RTL of commit
+0a48db9 routed
 with no router violation and one antenna net left (route-7,
 `runs/route_7.rst`), with setup 2.219 ns short at ss on the burst-table
 path that the event paths remove. The event-path RTL then routed with 58
@@ -36,8 +37,7 @@ flow's extraction (route-8, `runs/route_8.rst`). The post-route repair
 stage (`make route-eco`) and the kit-update ECO level (`make eco`) are
 written and were tried on route-5's database; neither has yet given a
 closed database. The last full sign-off run, signoff-3, is on the earlier
-route-5. Every miss is
-listed in `signoff/pending`.
+route-5. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -92,6 +92,7 @@ typical view only. Run records are in `runs/` (this pass in
 | `formal/` | Murphi models of the burst-buffer protocol |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
+| `eco/` | the kit-update ECO level's scripts |
 | `scripts/` | own checks, the banned-cell report and the layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, verification plan, design review, protocol check |
