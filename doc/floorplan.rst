@@ -9,8 +9,10 @@ The west strip above the plan SRAM holds the ingress lanes next to their pins,
 with the burst table and the launch scheduler in a band between the upper and
 the lower four lanes. The decoder ports fill the east strip, and the APB
 slave and crossing sit in the south channel. Every figure below is computed
-by the floorplan script from the netlist and the LEF views. The values are
-those of run place-8 (49,068 cells, 7,044 flops).
+by the floorplan script from the netlist and the LEF views. The macro-stack
+values are those of run place-11 (event-path RTL, 35,671 cells, 7,131
+flops). The region and clock-tree tables are still those of runs place-8 and
+cts-6 on the earlier netlist.
 
 Macro stack
 -----------
@@ -149,27 +151,28 @@ The aspect ratio may not exceed 1.25.
    * - Item
      - Value
    * - Die
-     - 2648.22 x 2173.28 um, aspect 1.219
+     - 2484.00 x 2173.28 um, aspect 1.143
    * - Core
-     - (11.04, 10.88) to (2637.18, 2162.40) um
+     - (11.04, 10.88) to (2472.96, 2162.40) um
    * - Cell area with scan flops
-     - 470,271 um2
+     - 393,171 um2
    * - Taps
-     - 40,171 cells, 50,262 um2
+     - 35,371 cells, 44,256 um2
    * - Row area
-     - 2,993,410 um2
+     - 2,640,087 um2
    * - Start utilization
-     - 17.39 %
+     - 16.57 %
    * - Set by
      - the macro stack with its channels
 
-The figures are those of the frozen netlist (run synth-4, floorplan of run
-place-8). The stack with channels sized for routing sets the die, and the
-cells fill it to 17.39%, far below the 45% target. A die sized for 45% (1963.74 x
-1974.72 um, run place-2) did not route: its global route overflowed by
-202,266, and by 190,140 on the present netlist (``runs/floorplan_2.rst``).
-The wiring of the burst table, whose 16 descriptors are each written from all
-eight lanes, and the lane buses to the write crossbar need the channel area.
+The figures are those of the event-path netlist (run synth-6, floorplan of
+run place-11). The stack with channels sized for routing sets the die, and
+the cells fill it to 16.57%, far below the 45% target. A die sized for 45%
+(1963.74 x 1974.72 um, run place-2) did not route: its global route
+overflowed by 202,266 (``runs/floorplan_2.rst``). Three arrangements with
+turned banks at the 45% outline overflowed by 71,966 and more
+(*Macro arrangements for the 45% outline*), because the same wire needs
+about 73% of the routing resource that is left around nine macros there.
 
 Placement regions
 -----------------

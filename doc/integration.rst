@@ -1,8 +1,8 @@
 rcs2_combiner integration notes
 ===============================
 
-The block is one hard macro, ``rcs2_combiner``, 2648.22 by 2173.28 um on
-sky130hd (floorplan of run place-8, frozen netlist). Its ports and registers are given in the interface description
+The block is one hard macro, ``rcs2_combiner``, 2484.00 by 2173.28 um on
+sky130hd (floorplan of run place-11, event-path RTL; not yet frozen). Its ports and registers are given in the interface description
 (*rcs2_combiner interface*). These notes list what the chip must provide
 around it.
 

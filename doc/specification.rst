@@ -1042,9 +1042,11 @@ rows with 60 um between them are about 1,854 um tall, which the core holds.
 
 This outline has not been routed. A die close to it (1,963.74 x 1,974.72 um,
 run place-2, on an earlier netlist) overflowed in global routing by
-202,266, so the floorplan in use is 2,648.22 x 2,173.28 um at a starting
-utilization of 17.39% (run place-8), with channels sized for their wiring
-(*rcs2_combiner floorplan*, Die size).
+202,266, and three arrangements with turned banks at this outline overflowed
+by 71,966 and more (*Macro arrangements for the 45% outline*), so the
+floorplan in use is 2,484.00 x 2,173.28 um at a starting utilization of
+16.57% (run place-11), with channels sized for their wiring (*rcs2_combiner
+floorplan*, Die size).
 
 Cells by unit
 -------------
