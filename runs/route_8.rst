@@ -66,3 +66,50 @@ Not run
 
 The post-route repair stage, finish, the sign-off command and the own
 checks were not run on route-8.
+
+Sign-off run signoff-4
+----------------------
+
+After ``make finish`` (final database and GDS of route-8), the sign-off
+command ran its routing, antenna, slack, electrical and clocks checks on it
+(``signoff run signoff/rcs2_combiner.toml --only
+routing,antenna,slack,electrical,clocks``, from the work tree of commit
+55ff48b, so the lock was not compared). The verdict was FAIL, because the
+antenna check passed under a pending row and the clock slew failed without
+one::
+
+    OPEN  electrical   9 of 19 items passed
+    OPEN  slack        42 of 45 items passed
+    FAIL  antenna      1 of 2 items passed (nothing fails under the pending row)
+    FAIL  clocks       14 of 16 items passed
+    OPEN  routing      4 of 7 items passed
+    figures: wire_length_um=3.6488e+06 period_ns=13.02 setup_slack_ns=-1.227 hold_slack_ns=-0.01577
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-2 (route-5)
+     - signoff-4 (route-8)
+   * - Setup at ss
+     - -1.579 ns, 713 endpoints
+     - -1.227 ns, 317 endpoints (lane 6 ``end_req`` to
+       ``bank_wr_data[25]``)
+   * - Hold at ff
+     - met
+     - -0.016 ns, 6 endpoints inside decoder port 0's FIFO (scan input)
+   * - Slew and capacitance at ss
+     - 3,082 and 407 pins
+     - 4,570 and 288 pins (worst slew 3.187 ns at antenna diodes)
+   * - Antennas
+     - 804 nets
+     - none
+   * - Routing
+     - 134 violations at the plan SRAM's faces
+     - 17 shorts and 2 supply shorts, all on ``clk_hub_54_out`` over bank 7
+   * - Clock slew at tt
+     - met
+     - 152.58 ps on one of 7,131 pins (``u_plan/lookup_entry[6]``), against
+       150 ps
+
+DRC, LVS and the other checks were not run on route-8.

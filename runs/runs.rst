@@ -532,6 +532,15 @@ Runs
      - 366
      - 58 router violations (one clock net over bank 7), 0 antenna nets
      -
+   * - signoff-4
+     - 55ff48b, on route-8 after ``make finish``
+     - sign-off checks routing, antenna, slack, electrical and clocks
+     - -1.227 (sign-off)
+     - -162 (sign-off)
+     - -0.016 ff (sign-off)
+     -
+     - 17 shorts and 2 supply shorts on one clock net; antennas none
+     -
 
 Run place-1 was repeated by ``bash .ci/run`` in a clean clone of commit
 860e532 (flow step 2,692 s, whole script about 50 minutes, 5 passed, 0

@@ -33,7 +33,8 @@ with no router violation and one antenna net left (route-7,
 path that the event paths remove. The event-path RTL then routed with 58
 router violations, all on one clock net that an antenna round's reroute
 took over bank 7, no antenna net, and setup 0.761 ns short at ss on the
-flow's extraction (route-8, `runs/route_8.rst`). The post-route repair
+flow's extraction (route-8, `runs/route_8.rst`), 1.227 ns short in the
+sign-off command's timing check (signoff-4, five checks only). The post-route repair
 stage (`make route-eco`) and the kit-update ECO level (`make eco`) are
 written and were tried on route-5's database; neither has yet given a
 closed database. The last full sign-off run, signoff-3, is on the earlier
@@ -61,12 +62,12 @@ synth-4 to route-7 and sign-off runs signoff-2 and signoff-3 are on the RTL of c
 | Aspect ratio | 1.25 | 1.143 | run place-11 |
 | Setup at ss_100C_1v60, placed, ideal clocks | -0.65 ns (trial bound) | -0.037 ns | run place-11 |
 | Clock insertion and skew at ss, after the tree | 3.6 ns, 0.7 ns | 3.419 to 3.667 ns, 0.248 ns (placement parasitics) | run cts-8 |
-| Clock slew at tt, after the tree | 150 ps | 148 ps, no pin over (placement parasitics) | run cts-8 |
+| Clock slew at tt, after the tree | 150 ps | 148 ps, no pin over (placement parasitics); 152.58 ps on one pin routed | run cts-8; signoff-4 on route-8 |
 | Global-route overflow after the tree | 0 | 366 | run route-8 (340 in route-7, 873 in route-5) |
-| Detailed-route violations | 0 | 58, on one clock net over bank 7 | run route-8 (0 in route-7, 135 in route-5) |
-| Antennas | none | 0 nets (flow check) | run route-8 (1 in route-7, 804 nets in signoff-2) |
-| Setup and hold, extracted, every corner and mode | 0 ns | setup -0.761 ns at ss, hold -0.056 ns at ff (flow extraction); -1.579 ns and met in sign-off | route-8; signoff-2 on route-5 |
-| Slew, capacitance | Liberty and SDC limits | 3,082 slew and 407 capacitance pins over at ss | signoff-2 on route-5 |
+| Detailed-route violations | 0 | 58 in the router, 17 shorts and 2 supply shorts in sign-off, all on one clock net over bank 7 | route-8 and signoff-4 (0 in route-7, 135 in route-5) |
+| Antennas | none | none | signoff-4 on route-8 (804 nets in signoff-2 on route-5) |
+| Setup and hold, extracted, every corner and mode | 0 ns | setup -1.227 ns at ss (317 endpoints), hold -0.016 ns at ff (6 scan inputs) | signoff-4 on route-8 |
+| Slew, capacitance | Liberty and SDC limits | 4,570 slew and 288 capacitance pins over at ss | signoff-4 on route-8 |
 | Clock insertion and skew at ss, routed | 3.6 ns, 0.7 ns | 3.229 to 3.984 ns, 0.756 ns (extracted); tt and ff pass | `scripts/check_clock_tree.py` on route-5 |
 | Slew at every driven SRAM input, ss | 0.15 ns | 0.099 ns, routed | `scripts/check_sram_slew.py` on route-5 |
 | Function, equivalence, crossings, gate-level simulation, structure, IR drop, power, LVS | pass | pass | signoff-2 on route-5 |
