@@ -112,4 +112,6 @@ one::
      - 152.58 ps on one of 7,131 pins (``u_plan/lookup_entry[6]``), against
        150 ps
 
-DRC, LVS and the other checks were not run on route-8.
+DRC, LVS and the other checks were not run on route-8. ``scripts/layout_picture.py``
+drew ``runs/route_8.png`` from the GDS; the clock net crosses bank 7 as the
+vertical line at its east end.

@@ -10,7 +10,7 @@ decoder ports, which deliver one depunctured duo-binary couple a cycle. The
 block is built on sky130hd (sky130A) with nine
 `sky130_sram_2kbyte_1rw1r_32x512_8` macros, at 76.8 MHz, with APB at 25 MHz.
 
-<img src="runs/route_5.png" width="320" alt="routed block, run route-5">
+<img src="runs/route_8.png" width="320" alt="routed block, run route-8">
 
 The block is not signed off. After the first full pass the RTL was changed
 for wiring and latency (design review rows 14 to 22): claims, completions
