@@ -113,5 +113,5 @@ one::
        150 ps
 
 DRC, LVS and the other checks were not run on route-8. ``scripts/layout_picture.py``
-drew ``runs/route_8.png`` from the GDS; the clock net crosses bank 7 as the
-vertical line at its east end.
+drew ``runs/route_8.png`` from the GDS; the clock net crosses bank 7 (north-east) as the
+vertical line over it.
