@@ -82,19 +82,38 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 start_incremental_route
 
 # banned cells
-# XOR, XNOR and delay cells take a permitted cell with the same pins. A
-# delay cell becomes a metal-delay cell of about its delay, which the hold
-# repair below then trims.
+# Each banned instance is rebuilt from permitted cells inside its own
+# footprint where it fits, so that no other cell moves and the reroute stays
+# at the replaced cells' pins. A drive-2 XOR is 2.76 um wider than the
+# drive-1 cell, and growing 3,511 of them pushed 2,296 replacements away
+# from their nets on route-8 (runs eco-3 to eco-7 of "Kit-update ECO on
+# route-8"), whose reroute never ended clean. So:
+# - xor2_1 (7 sites) becomes nor2_1 and a21oi_1 (3 and 4 sites):
+#   Y = !((A & B) | !(A | B)) = A ^ B.
+# - xnor2_1 (7 sites) becomes nand2_1 and o21ai_1 (3 and 4 sites):
+#   Y = !((A | B) & !(A & B)) = !(A ^ B).
+# - a mux4 (18 sites for mux4_2) becomes two first-stage mux2i_1 on S0 and an
+#   output mux2i_1 on S1 (24 sites). The two inversions cancel:
+#   !(S1 ? !(S0 ? A3 : A2) : !(S0 ? A1 : A0)) = S1 ? (S0 ? A3 : A2) : (S0 ? A1 : A0).
+#   The six sites past the footprint are found by legalization, with every
+#   unchanged cell locked.
+# - the other banned cells, which the frozen database does not hold, take a
+#   permitted cell with the same pins. A delay cell becomes a metal-delay
+#   cell of about its delay, which the hold repair then trims.
+# The output cell keeps the instance's name. Internal nets are named apart
+# from the cells, since a Verilog netlist cannot give a cell and a wire one
+# name.
 set swaps {
-  xor2_1 xor2_2 xnor2_1 xnor2_2 xor3_1 xor3_2
+  xor3_1 xor3_2
   dlygate4sd1_1 dlymetal6s2s_1 dlygate4sd2_1 dlymetal6s4s_1 dlygate4sd3_1 dlymetal6s6s_1
   clkdlybuf4s15_1 clkbuf_1 clkdlybuf4s15_2 clkbuf_2 clkdlybuf4s18_1 clkbuf_1 clkdlybuf4s18_2 clkbuf_2
   clkdlybuf4s25_1 clkbuf_1 clkdlybuf4s25_2 clkbuf_2 clkdlybuf4s50_1 clkbuf_1 clkdlybuf4s50_2 clkbuf_2
 }
-set mux_outputs {mux4_1 mux2_1 mux4_2 mux2_2 mux4_4 mux2_4}
+set gate_splits {xor2_1 {nor2_1 a21oi_1 X} xnor2_1 {nand2_1 o21ai_1 Y}}
+set mux_splits {mux4_1 mux2i_1 mux4_2 mux2i_1 mux4_4 mux2i_2}
 foreach name $banned {
   set short [string range $name [string length $prefix] end]
-  if {![dict exists $swaps $short] && ![dict exists $mux_outputs $short]} {
+  if {![dict exists $swaps $short] && ![dict exists $gate_splits $short] && ![dict exists $mux_splits $short]} {
     fail "no replacement for banned cell $name"
   }
 }
@@ -115,41 +134,63 @@ proc new_net {name} {
   return [odb::dbNet_create $block $name]
 }
 
-# A mux4 becomes two first-stage mux2 cells on S0 and an output mux2 on S1,
-# which keeps the instance's name and takes a drive like the mux4's. Their
-# nets are named apart from the cells, since a Verilog netlist cannot give a
-# cell and a wire one name.
-proc split_mux4 {inst output_master} {
+# Cells given as {name master {pin net ...}} are created side by side from
+# the removed instance's origin, in its orientation.
+proc place_in_footprint {location orient cells} {
   set block [ord::get_db_block]
-  set name [$inst getName]
-  set nets [dict create]
-  foreach pin {A0 A1 A2 A3 S0 S1 X} {
-    dict set nets $pin [[$inst findITerm $pin] getNet]
-  }
-  set location [$inst getLocation]
-  set orient [$inst getOrient]
-  odb::dbInst_destroy $inst
-
-  set low_net [new_net ${name}_low_output]
-  set high_net [new_net ${name}_high_output]
-  set cells [list \
-    ${name}_low mux2_1 [list A0 [dict get $nets A0] A1 [dict get $nets A1] S [dict get $nets S0] X $low_net] \
-    ${name}_high mux2_1 [list A0 [dict get $nets A2] A1 [dict get $nets A3] S [dict get $nets S0] X $high_net] \
-    $name $output_master [list A0 $low_net A1 $high_net S [dict get $nets S1] X [dict get $nets X]]]
+  lassign $location x y
   foreach {cell master_name pins} $cells {
     if {[$block findInst $cell] ne "NULL"} {
       fail "instance $cell exists already"
     }
-    set mux [odb::dbInst_create $block [master $master_name] $cell]
+    set master [master $master_name]
+    set inst [odb::dbInst_create $block $master $cell]
     foreach {pin net} $pins {
       if {$net ne "NULL"} {
-        [$mux findITerm $pin] connect $net
+        [$inst findITerm $pin] connect $net
       }
     }
-    $mux setLocation {*}$location
-    $mux setOrient $orient
-    $mux setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr x [$master getWidth]
   }
+}
+
+proc instance_nets {inst pins} {
+  set nets [dict create]
+  foreach pin $pins {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  return $nets
+}
+
+# XOR and XNOR: a NOR (NAND) of the inputs, then an AOI (OAI) of both
+# inputs and that term.
+proc split_gate {inst first second output} {
+  set name [$inst getName]
+  set nets [instance_nets $inst [list A B $output]]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  odb::dbInst_destroy $inst
+  set term [new_net ${name}_term_output]
+  place_in_footprint $location $orient [list \
+    ${name}_term $first [list A [dict get $nets A] B [dict get $nets B] Y $term] \
+    $name $second [list A1 [dict get $nets A] A2 [dict get $nets B] B1 $term Y [dict get $nets $output]]]
+}
+
+proc split_mux4 {inst cell} {
+  set name [$inst getName]
+  set nets [instance_nets $inst {A0 A1 A2 A3 S0 S1 X}]
+  set location [$inst getLocation]
+  set orient [$inst getOrient]
+  odb::dbInst_destroy $inst
+  set low_net [new_net ${name}_low_output]
+  set high_net [new_net ${name}_high_output]
+  place_in_footprint $location $orient [list \
+    ${name}_low mux2i_1 [list A0 [dict get $nets A0] A1 [dict get $nets A1] S [dict get $nets S0] Y $low_net] \
+    $name $cell [list A0 $low_net A1 $high_net S [dict get $nets S1] Y [dict get $nets X]] \
+    ${name}_high mux2i_1 [list A0 [dict get $nets A2] A1 [dict get $nets A3] S [dict get $nets S0] Y $high_net]]
 }
 
 set replaced [dict create]
@@ -160,14 +201,16 @@ foreach inst [$block getInsts] {
   }
   set short [string range $name [string length $prefix] end]
   dict incr replaced $short
-  if {[dict exists $mux_outputs $short]} {
-    split_mux4 $inst [dict get $mux_outputs $short]
-    continue
+  if {[dict exists $gate_splits $short]} {
+    split_gate $inst {*}[dict get $gate_splits $short]
+  } elseif {[dict exists $mux_splits $short]} {
+    split_mux4 $inst [dict get $mux_splits $short]
+  } else {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [master [dict get $swaps $short]]
+    $inst setDoNotTouch $held
   }
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster [master [dict get $swaps $short]]
-  $inst setDoNotTouch $held
 }
 # parasitics
 # Unchanged nets keep the frozen database's wires, extracted with the
@@ -183,10 +226,25 @@ set before_slack [slack_summary before]
 set before_electrical [electrical_summary before $reports/eco_${stage}_ {slow fast}]
 
 # repair at the raised capacitance
+# The replace stage only replaces, since the repair's new and larger cells
+# need room and reroutes of their own, and its repair before the reroute
+# (runs eco-3 to eco-7) was undone by the reroute's detours. The repair
+# stage repairs on the routed replacement's extracted parasitics.
+# ECO_REPLACE_REPAIR=1 repairs in the replace stage as well, and
+# ECO_REPAIR=0 leaves the repair stage without repair.
 # Buffer removal is left out, since it crashed the resizer on this database.
-repair_design
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.02
+proc env_flag {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return [expr {!!$::env($name)}]
+  }
+  return $default
+}
+set repair [expr {$stage eq "repair" ? [env_flag ECO_REPAIR 1] : [env_flag ECO_REPLACE_REPAIR 0]}]
+if {$repair} {
+  repair_design
+  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.02
+}
 set repaired_slack [slack_summary repaired]
 set repaired_electrical [electrical_summary repaired $reports/eco_${stage}_ {slow fast}]
 
@@ -196,47 +254,28 @@ foreach inst [$block getInsts] {
   }
 }
 
-# antennas
-# The repair stage gives each net that breaks an antenna rule a diode
-# beside every gate that it drives, and routes it with the other changed
-# nets. The frozen database has no antenna net (run route-8), so every
-# such net is the ECO's own.
-set diodes 0
-if {$stage eq "repair"} {
-  check_antennas -report_file $reports/eco_repair_antenna_first.rpt
-  set antenna_nets {}
-  set report [open $reports/eco_repair_antenna_first.rpt]
-  foreach line [split [read $report] \n] {
-    if {[regexp {^\s*Net:?\s+(\S+)} $line -> net_name]} {
-      set net [$block findNet $net_name]
-      if {$net eq "NULL"} {
-        fail "antenna report names net $net_name, which the database lacks"
-      }
-      lappend antenna_nets $net
-    }
-  }
-  close $report
-  set antenna_nets [lsort -unique $antenna_nets]
-  foreach net $antenna_nets {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
-        continue
-      }
-      set sink [$iterm getInst]
-      set diode [odb::dbInst_create $block [master diode_2] eco_antenna_$diodes]
-      [$diode findITerm DIODE] connect $net
-      $diode setLocation {*}[$sink getLocation]
-      $diode setPlacementStatus PLACED
-      incr diodes
-    }
-  }
-  global_connect
+# placement and routing of what changed
+set route_args [list -output_drc $reports/eco_${stage}_drc.rpt -verbose 1 -droute_end_iter 19]
+if {[llength [changed_cells]] == 0 && [llength [changed_nets]] == 0} {
+  puts "nothing changed, so nothing is rerouted"
+  set reroute [dict create cells 0 nets 0 guided 0 bounded 0 violations 0]
+} else {
+  place_changed_cells
+  set reroute [reroute_changed_nets $build_dir/logs/eco_${stage}_route.log {*}$route_args]
 }
 
-# placement and routing of what changed
-place_changed_cells
-set route_args [list -output_drc $reports/eco_${stage}_drc.rpt -verbose 1 -droute_end_iter 19]
-set reroute [reroute_changed_nets $build_dir/logs/eco_${stage}_route.log {*}$route_args]
+# antennas
+# The rounds of the route stage run on the rerouted database: each gate on
+# a net that breaks a rule gets k diodes in round k with every other cell
+# locked, and only those nets are routed again (flow/antenna_rounds.tcl),
+# up to ECO_ANTENNA_ROUNDS rounds (three when unset).
+set antenna_round_limit 3
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+  set antenna_round_limit $::env(ECO_ANTENNA_ROUNDS)
+}
+set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]]
+source flow/antenna_rounds.tcl
+set diodes [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]] - $diodes_before}]
 check_antennas -report_file $reports/eco_${stage}_antenna.rpt
 set antenna_left [ant::antenna_violation_count]
 
@@ -251,8 +290,8 @@ puts $report [format "banned cells replaced   %d (%s)" [tcl::mathop::+ 0 {*}[dic
 puts $report [format "cells new or changed    %d" [dict get $reroute cells]]
 puts $report [format "nets rerouted           %d" [dict get $reroute nets]]
 puts $report [format "guided over their pins  %d new nets without global route, %d nets on a detour" [dict get $reroute guided] [dict get $reroute bounded]]
-puts $report [format "router violations       %d" [dict get $reroute violations]]
-puts $report [format "antenna diodes          %d" $diodes]
+puts $report [format "router violations       %d after the reroute, %d after the antenna rounds" [dict get $reroute violations] [drt::detailed_route_num_drvs]]
+puts $report [format "antenna diodes          %d in %d rounds" $diodes $antenna_rounds]
 puts $report [format "antenna nets after      %d" $antenna_left]
 puts $report [format "run time                %d s" [expr {[clock seconds] - $started}]]
 puts $report [join [concat $before_slack $before_electrical $repaired_slack $repaired_electrical] \n]
