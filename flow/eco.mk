@@ -6,7 +6,7 @@ ECO_FROZEN ?= $(BUILD)/final.odb
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_VIEWS := $(ECO_BUILD)/views
 ECO_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-ECO_MODEL_SDC := $(ECO_VIEWS)/model/func.sdc $(ECO_VIEWS)/model/common.sdc
+ECO_VIEW_SPEFS := $(foreach corner,$(ECO_CORNERS),$(ECO_VIEWS)/$(DESIGN)_$(corner).spef)
 ECO_SPEF_SLOW := $(ECO_BUILD)/frozen/ss_100C_1v60.spef
 ECO_SPEF_FAST := $(ECO_BUILD)/frozen/ff_n40C_1v95.spef
 
@@ -15,7 +15,7 @@ ECO_SPEF_FAST := $(ECO_BUILD)/frozen/ff_n40C_1v95.spef
 eco: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds eco-views eco-counts
 
 eco-views: $(ECO_VIEWS)/$(DESIGN).gds $(ECO_VIEWS)/$(DESIGN).lef $(ECO_VIEWS)/$(DESIGN).v \
-  $(addprefix $(ECO_VIEWS)/,$(notdir $(CONSTRAINTS))) \
+  $(foreach mode,$(VIEW_MODES),$(ECO_VIEWS)/$(mode).sdc) \
   $(foreach corner,$(ECO_CORNERS),$(ECO_VIEWS)/$(DESIGN)_$(corner).lib $(ECO_VIEWS)/$(DESIGN)_$(corner).spef)
 
 # frozen database at the raised capacitance
@@ -89,15 +89,21 @@ $(ECO_VIEWS)/$(DESIGN).v: $(ECO_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_VIEWS)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# constraints by mode, written with their reference pins resolved against
+# the ECO's netlist and parasitics and read back, as at the frozen level
+define eco_mode_constraints
+$(ECO_VIEWS)/$(1).sdc: flow/views.tcl $(ECO_VIEWS)/$(DESIGN).v $(ECO_VIEW_SPEFS) $(KIT_UPDATE_VIEWS) $(KIT)/$(SRAM).lib \
+  $(TECH_LEFS) constraints/$(1).sdc constraints/common.sdc
+	@mkdir -p $(ECO_BUILD)/logs
+	BUILD_DIR=$(ECO_BUILD) VIEW_CELL_LIB_DIR=$(KIT_UPDATE)/lib VIEW_MODE=$(1) openroad -no_init -exit flow/views.tcl \
+	  > $(ECO_BUILD)/logs/eco_sdc_$(1).log 2>&1 || { tail -n 40 $(ECO_BUILD)/logs/eco_sdc_$(1).log; exit 1; }
+	BUILD_DIR=$(ECO_BUILD) VIEW_CELL_LIB_DIR=$(KIT_UPDATE)/lib VIEW_MODE=$(1) VIEW_SDC_CHECK=1 openroad -no_init -exit flow/views.tcl \
+	  > $(ECO_BUILD)/logs/eco_sdc_$(1)_check.log 2>&1 || { tail -n 40 $(ECO_BUILD)/logs/eco_sdc_$(1)_check.log; exit 1; }
+	@grep -E '^[a-z]{2}_[^ ]+: setup' $(ECO_BUILD)/logs/eco_sdc_$(1)_check.log | sed 's/^/$(1) /'
+endef
+$(foreach mode,$(VIEW_MODES),$(eval $(call eco_mode_constraints,$(mode))))
 
-$(ECO_VIEWS)/model/func.sdc: constraints/func.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(ECO_VIEWS)/model/common.sdc: constraints/common.sdc
+$(ECO_VIEWS)/model/func.sdc: $(ECO_VIEWS)/func.sdc
 	@mkdir -p $(@D)
 	sed '/^set_driving_cell /d' $< > $@
 	@if grep -q set_driving_cell $@ || cmp -s $< $@; then echo "$@: set_driving_cell not removed as expected" >&2; exit 1; fi
@@ -109,7 +115,8 @@ $(ECO_VIEWS)/$(DESIGN).lef: flow/views.tcl $(ECO_BUILD)/final.odb $(ECO_BUILD)/f
 
 # Each corner is extracted with the updated rules and timed with the full
 # SDC, which gives the slack after the ECO. The timing model is then written
-# in a second session from the same parasitics and the model SDC.
+# in a session of its own for each corner, as at the frozen level, from the
+# hand-off netlist, the same parasitics and the model SDC.
 define eco_corner_views
 $(ECO_VIEWS)/$(DESIGN)_$(1).spef: eco/corner.tcl $(ECO_BUILD)/final.odb $(KIT_UPDATE_VIEWS) $(KIT)/$(SRAM).lib $(CONSTRAINTS)
 	@mkdir -p $(ECO_VIEWS) $(ECO_BUILD)/logs
@@ -118,10 +125,11 @@ $(ECO_VIEWS)/$(DESIGN)_$(1).spef: eco/corner.tcl $(ECO_BUILD)/final.odb $(KIT_UP
 	  > $(ECO_BUILD)/logs/eco_$(1).log 2>&1 || { tail -n 40 $(ECO_BUILD)/logs/eco_$(1).log; exit 1; }
 	@cat $(ECO_BUILD)/reports/eco_$(1).rpt
 
-$(ECO_VIEWS)/$(DESIGN)_$(1).lib: $(ECO_VIEWS)/$(DESIGN)_$(1).spef $(ECO_MODEL_SDC)
-	ECO_DATABASE=$(ECO_BUILD)/final.odb ECO_CORNER=$(1) ECO_SPEF=$$< ECO_READ_SPEF=1 \
-	  ECO_SDC=$(ECO_VIEWS)/model/func.sdc ECO_MODEL=$$@ openroad -no_init -exit eco/corner.tcl \
+$(ECO_VIEWS)/$(DESIGN)_$(1).lib: flow/views.tcl $(ECO_VIEWS)/$(DESIGN).v $(ECO_VIEWS)/$(DESIGN)_$(1).spef $(ECO_VIEWS)/model/func.sdc \
+  $(KIT_UPDATE_VIEWS) $(KIT)/$(SRAM).lib $(TECH_LEFS)
+	BUILD_DIR=$(ECO_BUILD) VIEW_CELL_LIB_DIR=$(KIT_UPDATE)/lib VIEW_MODEL=$(1) openroad -no_init -exit flow/views.tcl \
 	  > $(ECO_BUILD)/logs/eco_model_$(1).log 2>&1 || { tail -n 40 $(ECO_BUILD)/logs/eco_model_$(1).log; exit 1; }
+	@grep -E '^worst slack' $(ECO_BUILD)/logs/eco_model_$(1).log | sed 's/^/$(1): /'
 endef
 $(foreach corner,$(ECO_CORNERS),$(eval $(call eco_corner_views,$(corner))))
 

@@ -2,7 +2,12 @@ set design rcs2_combiner
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design"}]
 set views $build_dir/views
 set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+# The ECO level gives the updated kit's Liberty (VIEW_CELL_LIB_DIR), whose
+# banned cells are marked dont_use.
 set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+if {[info exists ::env(VIEW_CELL_LIB_DIR)] && $::env(VIEW_CELL_LIB_DIR) ne ""} {
+  set cell_lib_dir $::env(VIEW_CELL_LIB_DIR)
+}
 set sram_name sky130_sram_2kbyte_1rw1r_32x512_8
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 file mkdir $views

@@ -12,7 +12,6 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 REPO = Path(os.path.abspath(__file__)).parents[1]
-DESIGN = "rcs2_combiner"
 STAGES = ["final.odb", "5_route.odb", "4_cts.odb", "3_place.odb"]
 CORNERS = {"ss_100C_1v60": "slow", "tt_025C_1v80": "typical", "ff_n40C_1v95": "fast"}
 CLOCKS = ["clk", "apb_pclk"]
@@ -43,8 +42,10 @@ def find_spef(database, corner):
     if not database.name.startswith("final"):
         return None
     # Sign-off's own extraction comes first, since the views are extracted
-    # with nominal rules at every corner.
-    folders = [REPO / "build/signoff" / DESIGN / "parasitics", database.parent / "views"]
+    # with nominal rules at every corner. Each level's sign-off run is named
+    # after its build folder (build/rcs2_combiner, build/rcs2_combiner_eco),
+    # so a level never takes the other level's parasitics.
+    folders = [REPO / "build/signoff" / database.parent.name / "parasitics", database.parent / "views"]
     for folder in folders:
         for spef in sorted(folder.glob("*.spef")):
             if corner in spef.name or spef.stem == CORNERS[corner]:
