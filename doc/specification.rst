@@ -1123,24 +1123,31 @@ so it can hold banned cells. The ECO level ``rcs2_combiner_eco`` is made by
 ``make eco`` from the frozen routed database, whose RTL and scripts stay as
 they are. The ECO script takes these steps:
 
-1. Every banned instance is replaced by permitted cells of the same
-   function. An XOR2, XNOR2 or XOR3 takes the drive-2 cell, a
-   ``dlygate4sd`` cell the ``dlymetal6s`` cell of about its delay and a
-   ``clkdlybuf4s`` cell the ``clkbuf`` of its drive, each by a change of
-   master. A mux4 becomes two mux2 cells on S0 and an output mux2 on S1 of
-   the mux4's drive, which keeps the instance's name.
-2. Slew, capacitance and fanout are repaired, then setup at ss and hold at
-   ss and ff, on the frozen wires extracted with the updated rules and with
-   the raised layer RC for new and changed nets.
-3. Only new and resized cells are legalized, with every other cell locked,
+1. Every banned instance is rebuilt from permitted cells with the same
+   logic function, inside its own footprint where the cells fit, so that
+   no other cell moves. A drive-1 XOR2 (seven sites) becomes a NOR2 of its
+   inputs and an AOI21 of both inputs and that term (three and four sites),
+   since ``!((A & B) | !(A | B))`` is ``A ^ B``, and a drive-1 XNOR2 a
+   NAND2 and an OAI21 in the same way. A mux4 becomes two ``mux2i`` cells
+   on S0 and an output ``mux2i`` on S1, whose two inversions cancel
+   (24 sites against the ``mux4_2``'s 18). The output cell keeps the
+   instance's name. An XOR3 takes the drive-2 cell, a ``dlygate4sd`` cell
+   the ``dlymetal6s`` cell of about its delay and a ``clkdlybuf4s`` cell the
+   ``clkbuf`` of its drive, each by a change of master. The first form of
+   the ECO gave each XOR2 and XNOR2 the drive-2 cell, 2.76 um wider, which
+   moved over 2,000 replacements away from their nets and left a reroute
+   that never ended clean.
+2. Only new and changed cells are legalized, with every other cell locked,
    and only the nets whose pins changed or moved are routed again. Their
    global routes are made incrementally, and a net whose guides detour
    past its pins' box is given its frozen guides and that box instead.
-4. The routed replacement is extracted with the updated rules, and a second
-   repair of setup, hold, slew and capacitance runs on those parasitics.
-   Each net that breaks an antenna rule gets diodes at the gates it drives,
-   and the nets that this stage changes are routed again.
-5. Fill and decap are placed again and the supplies connected. The script
+   Antennas are repaired after the detailed route in rounds, as in the
+   route stage.
+3. The routed replacement is extracted with the updated rules, and setup
+   at ss, hold at ss and ff, slew and capacitance are repaired on those
+   parasitics. The cells that this repair adds or resizes are legalized and
+   their nets routed again in the same way, with antenna rounds after.
+4. Fill and decap are placed again and the supplies connected. The script
    fails if the outline, rows, pins, macros or supply grid differ from the
    frozen database's.
 
@@ -1155,7 +1162,11 @@ instances of a database and of a netlist by cell, and for a placed database
 it gives the expected size of the ECO: how many banned cells have the free
 sites beside them to grow in place, how many must move to free sites
 elsewhere while the other cells stay locked, and how many neighbours would
-move if they were pushed aside instead. On the placed event-path design
-(run place-11) 1,761 of 3,926 banned cells can grow in place, 2,165 must
-move, and pushing neighbours aside would move 4,876 other instances (13.93%,
-over the 5% limit), so the ECO keeps the other cells locked.
+move if they were pushed aside instead. With the replacements of step 1,
+the finished database of route-10 holds 3,905 banned cells, of which 3,661
+fit in place and 244 must move to free sites; pushing neighbours aside
+instead would move 2,161 other instances (4.64%), and the replacements add
+4,315 cells (``scripts/report_banned_cells.py --estimate`` on that
+database). The ECO keeps the other cells locked. With the drive-2
+replacements of the first form, the placed event-path design (run
+place-11) had 1,761 of 3,926 banned cells with room to grow in place.

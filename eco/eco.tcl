@@ -74,12 +74,27 @@ foreach inst [$block getInsts] {
 }
 puts "removed $fill_count fill and decap cells"
 
+# reroute
+# ECO_REROUTE=changed (the default) routes only the nets whose pins changed
+# or moved, with an incremental global route, and gives a net that the
+# global route sends more than 20 gcells past its pins the box of its pins
+# (flow/incremental_route.tcl, as the post-route repair). ECO_REROUTE=full
+# routes every net again on the replaced placement (eco/reroute.tcl). The
+# global route takes the route stage's layer adjustments, so that it sees
+# the capacity that the detailed router finds.
+set reroute_mode changed
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
+  set reroute_mode $::env(ECO_REROUTE)
+}
+if {$reroute_mode ni {changed full}} {
+  fail "ECO_REROUTE is $reroute_mode, not changed or full"
+}
 set_routing_layers -signal met1-met4 -clock met3-met4
-# The changed nets are routed globally on the layers' full capacity, which
-# shortened the detours of run eco-1.
-set_global_routing_layer_adjustment met1-met4 0.0
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3-met4 0.10
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-start_incremental_route
+start_incremental_route [expr {$reroute_mode eq "changed"}]
 
 # banned cells
 # Each banned instance is rebuilt from permitted cells inside its own
@@ -255,13 +270,21 @@ foreach inst [$block getInsts] {
 }
 
 # placement and routing of what changed
-set route_args [list -output_drc $reports/eco_${stage}_drc.rpt -verbose 1 -droute_end_iter 19]
+set route_iterations 19
+if {[info exists ::env(ECO_ROUTE_ITERATIONS)] && $::env(ECO_ROUTE_ITERATIONS) ne ""} {
+  set route_iterations $::env(ECO_ROUTE_ITERATIONS)
+}
+set route_args [list -output_drc $reports/eco_${stage}_drc.rpt -verbose 1 -droute_end_iter $route_iterations]
 if {[llength [changed_cells]] == 0 && [llength [changed_nets]] == 0} {
   puts "nothing changed, so nothing is rerouted"
-  set reroute [dict create cells 0 nets 0 guided 0 bounded 0 violations 0]
+  set reroute [dict create cells 0 nets 0 detours 0 violations 0]
 } else {
   place_changed_cells
-  set reroute [reroute_changed_nets $build_dir/logs/eco_${stage}_route.log {*}$route_args]
+  if {$reroute_mode eq "full"} {
+    set reroute [reroute_all_nets $build_dir/logs/eco_${stage}_route.log {*}$route_args]
+  } else {
+    set reroute [finish_incremental_route $build_dir/logs/eco_${stage}_route.log {*}$route_args]
+  }
 }
 
 # antennas
@@ -289,7 +312,7 @@ puts $report [format "input database          %s" $input_db]
 puts $report [format "banned cells replaced   %d (%s)" [tcl::mathop::+ 0 {*}[dict values $replaced]] $replaced]
 puts $report [format "cells new or changed    %d" [dict get $reroute cells]]
 puts $report [format "nets rerouted           %d" [dict get $reroute nets]]
-puts $report [format "guided over their pins  %d new nets without global route, %d nets on a detour" [dict get $reroute guided] [dict get $reroute bounded]]
+puts $report [format "reroute                 %s, %d nets given their pins' box for a detour" $reroute_mode [dict get $reroute detours]]
 puts $report [format "router violations       %d after the reroute, %d after the antenna rounds" [dict get $reroute violations] [drt::detailed_route_num_drvs]]
 puts $report [format "antenna diodes          %d in %d rounds" $diodes $antenna_rounds]
 puts $report [format "antenna nets after      %d" $antenna_left]

@@ -179,3 +179,56 @@ proc reroute_changed_nets {log args} {
   }
   return [dict create cells $cells nets $rerouted guided $guided bounded $bounded violations [drt::detailed_route_num_drvs]]
 }
+
+# Full reroute (ECO_REROUTE=full): every signal and clock net loses its
+# wires and guides and is routed again on the replaced placement as the
+# route stage routes it: global routing with the trunks on the default rule
+# and the route stage's layer adjustments, the trunks' rule given back for
+# detailed routing. Unchanged cells keep their places, so only wires differ
+# from the frozen database.
+proc reroute_all_nets {log args} {
+  set block [ord::get_db_block]
+  set cells [llength [changed_cells]]
+  set nets {}
+  set ruled {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    lappend nets $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    $net clearGuides
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ruled [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+  tee -file $log.grt [list global_route -allow_congestion -congestion_iterations 10 -verbose]
+  foreach entry $ruled {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+  }
+  set rerouted [llength $nets]
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -file $log.$attempt [list detailed_route {*}$args]} message]} {
+      break
+    }
+    set file [open $log.$attempt]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    if {$attempt == 3 || [llength $pins] == 0} {
+      error "detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm [string map [list "\\\[" "\[" "\\\]" "\]"] $pin]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+      }
+    }
+  }
+  return [dict create cells $cells nets $rerouted detours 0 violations [drt::detailed_route_num_drvs]]
+}

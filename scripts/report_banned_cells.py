@@ -47,13 +47,14 @@ class InputError(Exception):
 Instance = collections.namedtuple("Instance", "master place")
 Layout = collections.namedtuple("Layout", "widths rows cells")
 
-# The ECO's replacements (eco/eco.tcl): a change of master for XOR, XNOR and
-# delay cells, and three mux2 cells for a mux4.
+# The ECO's replacements (eco/eco.tcl): a NOR (NAND) and an AOI (OAI) in
+# the footprint of a drive-1 XOR (XNOR), three mux2i cells for a mux4, and a
+# change of master for XOR3 and delay cells.
 SWAPS = {
-    "xor2_1": ["xor2_2"], "xnor2_1": ["xnor2_2"], "xor3_1": ["xor3_2"],
+    "xor2_1": ["nor2_1", "a21oi_1"], "xnor2_1": ["nand2_1", "o21ai_1"], "xor3_1": ["xor3_2"],
     "dlygate4sd1_1": ["dlymetal6s2s_1"], "dlygate4sd2_1": ["dlymetal6s4s_1"], "dlygate4sd3_1": ["dlymetal6s6s_1"],
-    "mux4_1": ["mux2_1", "mux2_1", "mux2_1"], "mux4_2": ["mux2_1", "mux2_1", "mux2_2"],
-    "mux4_4": ["mux2_1", "mux2_1", "mux2_4"],
+    "mux4_1": ["mux2i_1", "mux2i_1", "mux2i_1"], "mux4_2": ["mux2i_1", "mux2i_1", "mux2i_1"],
+    "mux4_4": ["mux2i_1", "mux2i_1", "mux2i_2"],
 }
 for delay in ("15", "18", "25", "50"):
     for drive in ("1", "2"):
