@@ -112,20 +112,28 @@ handoff: views eco-views
 
 # Both levels are rebuilt to GDS with their views, and each gets the sign-off
 # command and the own checks. Every step runs even when an earlier one fails,
-# and the target fails when any of them does. The ECO level's own checks run
-# ahead of the frozen level's sign-off run, because the clock-tree and
-# SRAM-slew checks take the frozen level's sign-off parasitics whenever those
-# are newer than the database that they check.
+# and the target fails when any of them does. The clock-tree and SRAM-slew
+# checks of each level take that level's own sign-off parasitics when they
+# are newer than its database, so each level's sign-off run comes before
+# its own checks.
 SIGNOFF_MISSES := build/signoff_misses.txt
+
+# The command exits 0 on SIGNOFF OPEN as well, so its last line is read:
+# only SIGNOFF PASS counts as signed off.
+define signoff_verdict
+@signoff run signoff/$(1).toml > build/signoff_run_$(1).log 2>&1; status=$$?; tail -n 25 build/signoff_run_$(1).log; \
+if [ $$status -ne 0 ] || ! tail -n 1 build/signoff_run_$(1).log | grep -q '^SIGNOFF PASS'; then \
+  echo "$(1): signoff run ($$(tail -n 1 build/signoff_run_$(1).log))" >> $(SIGNOFF_MISSES); fi
+endef
 
 signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_MISSES)
 	$(MAKE) finish views || echo "$(DESIGN): build and views" >> $(SIGNOFF_MISSES)
 	$(MAKE) eco-views || echo "$(ECO_DESIGN): build and views" >> $(SIGNOFF_MISSES)
 	$(MAKE) eco-counts || echo "$(ECO_DESIGN): banned and changed instances" >> $(SIGNOFF_MISSES)
-	signoff run signoff/$(ECO_DESIGN).toml || echo "$(ECO_DESIGN): signoff run" >> $(SIGNOFF_MISSES)
+	$(call signoff_verdict,$(ECO_DESIGN))
 	$(MAKE) eco-checks || echo "$(ECO_DESIGN): own checks" >> $(SIGNOFF_MISSES)
-	signoff run signoff/$(DESIGN).toml || echo "$(DESIGN): signoff run" >> $(SIGNOFF_MISSES)
+	$(call signoff_verdict,$(DESIGN))
 	$(MAKE) checks || echo "$(DESIGN): own checks" >> $(SIGNOFF_MISSES)
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff failed in:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "make signoff: every level built, and the sign-off command and the own checks passed on each"

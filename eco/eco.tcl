@@ -75,19 +75,27 @@ foreach inst [$block getInsts] {
 puts "removed $fill_count fill and decap cells"
 
 # reroute
-# ECO_REROUTE=changed (the default) routes only the nets whose pins changed
-# or moved, with an incremental global route, and gives a net that the
-# global route sends more than 20 gcells past its pins the box of its pins
-# (flow/incremental_route.tcl, as the post-route repair). ECO_REROUTE=full
-# routes every net again on the replaced placement (eco/reroute.tcl). The
-# global route takes the route stage's layer adjustments, so that it sees
-# the capacity that the detailed router finds.
-set reroute_mode changed
-if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
-  set reroute_mode $::env(ECO_REROUTE)
+# ECO_REROUTE (replace stage) and ECO_REPAIR_REROUTE (repair stage) choose
+# how the edit is routed. "full" (the default of both) routes every net
+# again on the edited placement, as the route stage does (eco/reroute.tcl).
+# "changed" routes only the nets whose pins changed or moved, with an
+# incremental global route, and gives a net that the global route sends
+# more than 20 gcells past its pins the box of its pins
+# (flow/incremental_route.tcl, as the post-route repair). Incremental
+# reroutes of the replaced cells' nets did not converge: 16,315 router
+# violations after 19 passes in run eco-8, and about 18,600 after the
+# second pass in eco-9 (runs of "Kit-update ECO on route-10"). Either way
+# the global route takes the route stage's layer adjustments, so that it
+# sees the capacity that the detailed router finds.
+proc env_word {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
 }
+set reroute_mode [env_word [expr {$stage eq "replace" ? "ECO_REROUTE" : "ECO_REPAIR_REROUTE"}] full]
 if {$reroute_mode ni {changed full}} {
-  fail "ECO_REROUTE is $reroute_mode, not changed or full"
+  fail "reroute mode $reroute_mode is neither changed nor full"
 }
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_global_routing_layer_adjustment met1 0.45
@@ -255,10 +263,12 @@ proc env_flag {name default} {
   return $default
 }
 set repair [expr {$stage eq "repair" ? [env_flag ECO_REPAIR 1] : [env_flag ECO_REPLACE_REPAIR 0]}]
+# The margins cover the change of the repaired nets' wires in the reroute
+# after it, as the route stage's margins do.
 if {$repair} {
-  repair_design
-  repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
-  repair_timing -hold -hold_margin 0.02
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.2 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.05
 }
 set repaired_slack [slack_summary repaired]
 set repaired_electrical [electrical_summary repaired $reports/eco_${stage}_ {slow fast}]
