@@ -83,8 +83,9 @@ puts "removed $fill_count fill and decap cells"
 # more than 20 gcells past its pins the box of its pins
 # (flow/incremental_route.tcl, as the post-route repair). Incremental
 # reroutes of the replaced cells' nets did not converge: 16,315 router
-# violations after 19 passes in run eco-8, and about 18,600 after the
-# second pass in eco-9 (runs of "Kit-update ECO on route-10"). Either way
+# violations after 19 passes in run eco-8, and 18,641 at 90% of the first
+# pass in eco-9, which then stopped three times on a pin without access
+# (DRT-1231) (runs of "Kit-update ECO on route-10"). Either way
 # the global route takes the route stage's layer adjustments, so that it
 # sees the capacity that the detailed router finds.
 proc env_word {name default} {
