@@ -302,8 +302,9 @@ if {[llength [changed_cells]] == 0 && [llength [changed_nets]] == 0} {
 # The rounds of the route stage run on the rerouted database: each gate on
 # a net that breaks a rule gets k diodes in round k with every other cell
 # locked, and only those nets are routed again (flow/antenna_rounds.tcl),
-# up to ECO_ANTENNA_ROUNDS rounds (three when unset).
-set antenna_round_limit 3
+# up to ECO_ANTENNA_ROUNDS rounds (five when unset: the full reroute of run
+# eco-10 left 420 antenna nets, and three rounds 131, 105 and 75).
+set antenna_round_limit 5
 if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
   set antenna_round_limit $::env(ECO_ANTENNA_ROUNDS)
 }
