@@ -1137,16 +1137,25 @@ they are. The ECO script takes these steps:
    the ECO gave each XOR2 and XNOR2 the drive-2 cell, 2.76 um wider, which
    moved over 2,000 replacements away from their nets and left a reroute
    that never ended clean.
-2. Only new and changed cells are legalized, with every other cell locked,
-   and only the nets whose pins changed or moved are routed again. Their
-   global routes are made incrementally, and a net whose guides detour
-   past its pins' box is given its frozen guides and that box instead.
-   Antennas are repaired after the detailed route in rounds, as in the
-   route stage.
-3. The routed replacement is extracted with the updated rules, and setup
-   at ss, hold at ss and ff, slew and capacitance are repaired on those
-   parasitics. The cells that this repair adds or resizes are legalized and
-   their nets routed again in the same way, with antenna rounds after.
+2. Only new and changed cells are legalized, with every other cell locked.
+   Every net is then routed again on that placement as the route stage
+   routes it: a global route with the route stage's layer adjustments and
+   the clock trunks on the default rule, and a detailed route with the
+   trunks' rule given back. Antennas are repaired after the detailed route
+   in up to five rounds, each giving a violating gate k diodes in round k
+   with every other cell locked and routing only those nets again. A
+   reroute of only the nets whose pins changed or moved
+   (``ECO_REROUTE=changed``) is kept as an option, but on route-10 it did
+   not converge (16,315 router violations after 19 passes, and a pin
+   without access in another run); most of the 3,905 rebuilt cells sit in
+   the lanes' columns along the west edge, where those violations
+   gathered.
+3. The routed replacement is extracted with the updated rules, and slew and
+   capacitance (20% margin), setup at ss (0.2 ns margin) and hold at ss and
+   ff (0.05 ns margin) are repaired on those parasitics. The cells that
+   this repair adds or resizes are legalized with the others locked, and
+   every net is routed again with the antenna rounds after, as in step 2
+   (``ECO_REPAIR_REROUTE``; ``ECO_REPAIR=0`` leaves the repair out).
 4. Fill and decap are placed again and the supplies connected. The script
    fails if the outline, rows, pins, macros or supply grid differ from the
    frozen database's.

@@ -650,6 +650,54 @@ Runs
      -
      - 2,965 router violations; 3,664,101 um of wire (pass 15)
      -
+   * - eco-8
+     - 213f094, banned cells rebuilt in their footprints on route-10, the
+       changed nets rerouted on full layer capacity, 7 threads
+     - replacement, reroute; stopped after its detailed route
+     - -1.474 at ss before any repair (placement estimates for the changed
+       nets)
+     - -110.6
+     - -0.006 ff
+     -
+     - 16,315 router violations after 19 passes
+     -
+   * - eco-9
+     - 3c86ab4, as eco-8 with the post-route repair's incremental reroute
+       (``ECO_REROUTE=changed``), 6 threads
+     - stopped on DRT-1231 in all three attempts of the detailed route
+     - as eco-8
+     - as eco-8
+     - as eco-8
+     -
+     - 18,641 at 90% of the first pass
+     -
+   * - eco-10
+     - 3c86ab4, as eco-8 with every net routed again
+       (``ECO_REROUTE=full``), 8 threads
+     - replacement and full reroute (``eco_routed.odb``)
+     - -6.161 at ss, extracted with the updated rules
+     - -822.7
+     - -0.106 ff
+     - 473
+     - 0 router violations; 75 antenna nets after three rounds
+     -
+   * - eco-11
+     - c1634b7 (``make eco`` at 8 threads from eco-10's routed
+       replacement), repair on the extracted parasitics, full reroute,
+       five antenna rounds
+     - ECO final database, GDS, views, counts
+     - -0.842 at ss, extracted with the updated rules (views)
+     - -21.8
+     - -0.003 ff
+     - 537
+     - 0 router violations; 22 antenna nets; 1.67% of the other instances
+       changed, 7,058 cells added
+     -
+
+The frozen level was rebuilt from a clean clone of commit d82f1c6 with
+``make finish views`` at eight threads (4,645 s from synthesis to the
+views); its ``final.def``, ``final.v``, netlist and LEF view are identical
+to route-10's, so route-10 repeats from committed files.
 
 Run place-1 was repeated by ``bash .ci/run`` in a clean clone of commit
 860e532 (flow step 2,692 s, whole script about 50 minutes, 5 passed, 0

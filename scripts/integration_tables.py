@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Usage: scripts/integration_tables.py VIEWS_DIR RUN [--update DOC.rst]"""
+"""Usage: scripts/integration_tables.py VIEWS_DIR RUN [--update DOC.rst] [--level frozen|eco]"""
 
 import argparse
 import re
@@ -356,6 +356,9 @@ def main():
     parser.add_argument("views", type=Path)
     parser.add_argument("run")
     parser.add_argument("--update", type=Path)
+    parser.add_argument("--level", choices=["frozen", "eco"], default="frozen",
+                        help="eco writes only the ECO level's port budgets and timing model, since its pins, "
+                             "outline and supply straps are the frozen level's")
     arguments = parser.parse_args()
 
     lef = arguments.views / f"{DESIGN}.lef"
@@ -368,6 +371,8 @@ def main():
         "port budgets": budget_table(arguments.views, arguments.run),
         "timing model": model_table(arguments.views, arguments.run),
     }
+    if arguments.level == "eco":
+        tables = {f"eco {name}": tables[name] for name in ("port budgets", "timing model")}
     print(f"{lef}: {width:g} x {height:g} um, {count} signal pins, obstructions on {', '.join(obstructed)}",
           file=sys.stderr)
     if arguments.update:

@@ -40,9 +40,13 @@ scan input, 1,339 pins are over the slew limit at ss (the worst at antenna
 diodes), and 5 nets break an antenna rule. The post-route repair stage (`make route-eco`) repairs setup
 to about +0.1 ns on its estimates, but its reroute of the changed nets
 through the crossbar's congestion has not yet ended clean
-(`runs/route_eco_1.rst`). The kit-update ECO level (`make eco`) is written
-and was tried on route-5 and on route-8's real banned cells, where its
-reroute of the replacements has not yet ended clean (`runs/eco_2.rst`).
+(`runs/route_eco_1.rst`). The kit-update ECO level (`make eco`) rebuilds each of the
+3,905 banned cells from permitted cells inside its own footprint, repairs
+timing at the raised capacitance and routes every net again; run eco-11 on
+route-10 left no banned cell, changed 1.67% of the other instances (779
+resized, 7,058 cells added) and routed with no router violation, with
+setup -0.842 ns at ss at the raised capacitance (`runs/eco_3.rst`).
+ECO-SIGNOFF-SENTENCE
 Every miss is listed in
 `signoff/pending`.
 
@@ -84,14 +88,15 @@ signoff-2 and signoff-3 are on the RTL of commit 0a48db9.
 | Function, equivalence, crossings, gate-level simulation, structure, IR drop, power, LVS | pass | pass; static drop 0.83 mV (0.05%), power 125.9 mW | signoff-7 on route-10 |
 | DRC | clean | clean (density not checked) | signoff-7 on route-10 |
 | Scan shift through every chain, reset with four-state simulation (own checks) | pass | pass, 9 chains of 7,131 flops | `make checks` on route-10 |
-| Kit-update ECO: banned cells left, changed instances | 0, 5% | 0 and 1.95% with 397 cells added, on route-5 with 74 banned cells planted; on route-8's 3,921 banned cells the reroute ended at 2,965 router violations and setup -1.137 ns at ss with the updated rules, so no ECO database was written | runs eco-1 and eco-2; eco-3 to eco-7 (`runs/eco_2.rst`) |
-| Floorplan and scan targets (own check) | pass | pass | `scripts/check_floorplan.py`, run place-11 |
+| Kit-update ECO: banned cells left, changed instances | 0, 5% | 0 and 1.67% (779 resized) with 7,058 cells added | run eco-11 on route-10, `make eco-counts` (`runs/eco_3.rst`) |
+| Kit-update ECO: routing, setup and hold at the raised capacitance | 0 violations, 0 ns | 0 router violations; setup -0.842 ns at ss, hold -0.003 ns at ff (views of eco-11) | run eco-11 |
+ECO-TABLE-ROWS| Floorplan and scan targets (own check) | pass | pass | `scripts/check_floorplan.py`, run place-11 |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass | `signoff run --early`, run place-11 |
 
 Figures that rest on the SRAM Liberty are estimates, since the macro has a
 typical view only. Run records are in `runs/` (this pass in
 `runs/route_9.rst`, `runs/route_8.rst`, `runs/route_7.rst`, `runs/outline_1.rst`, `runs/pin_access_1.rst`,
-`runs/route_eco_1.rst` and `runs/eco_1.rst`; the second full pass in
+`runs/route_eco_1.rst`, `runs/eco_1.rst`, `runs/eco_2.rst` and `runs/eco_3.rst`; the second full pass in
 `runs/route_5.rst`), open items in `signoff/pending`.
 
 ## Layout of the repository
@@ -120,7 +125,7 @@ typical view only. Run records are in `runs/` (this pass in
 | `make floorplan`, `make place` | floorplan with grid and placement regions, placement with scan stitching, SRAM input drivers and setup repair |
 | `make cts`, `make route` | clock tree with repair, global route with repair and antenna repair, detailed routing with antenna rounds (`ROUTE_OVERFLOW_LIMIT`, 1,000 by default, lets a stated overflow through, `ROUTE_ITERATIONS`, 19 by default, is the detailed router's last pass, `ROUTE_ANTENNA_ROUNDS`, 3 by default, limits the antenna rounds after detailed routing) |
 | `make route-eco` | post-route repair of slew, capacitance, setup and hold on the extracted routed database, with an incremental reroute of what it changed |
-| `make eco` | the kit-update ECO level `rcs2_combiner_eco` on the routed database, with its GDS, views and counts |
+| `make eco` | the kit-update ECO level `rcs2_combiner_eco` on the final database: banned cells rebuilt in their footprints, repair at the raised capacitance, every net routed again after the replacement and after the repair (`ECO_REROUTE`, `ECO_REPAIR_REROUTE`: `full` by default or `changed`; `ECO_REPAIR=0` leaves the repair out; `ECO_ANTENNA_ROUNDS`, 5 by default), with its GDS, views and counts |
 | `make finish`, `make views` | fill, final database, GDS, and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
 | `make handoff` | the hand-off views of both levels (`views` and the ECO level's `eco-views`) |
 | `make checks` | own checks: clock insertion and skew with the SRAM pins, SRAM input slew, scan shift through every chain, reset with four-state simulation |
