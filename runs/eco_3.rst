@@ -223,10 +223,81 @@ crossbar's grant logic into ``u_write_xbar/bank_wr_data[25]``, the path
 class of the frozen level's miss (-0.948 ns in signoff-7 at the installed
 capacitance), and ends in a ``mux2_1`` with a 2.0 ns transition.
 
-SIGNOFF-RESULTS
+Sign-off runs
+-------------
+
+``signoff run signoff/rcs2_combiner_eco.toml --record`` in full, both modes,
+every corner, on eco-11's database (commit 93aa6df with the ECO level's
+pending rows). Signoff-8 ended::
+
+    SIGNOFF FAIL rcs2_combiner_eco (not signed off): 24 passed; failed: clocks; open: mutants, antenna, slack, electrical, goals
+
+since the clock slew miss had no pending row yet. With the row listed,
+signoff-9 ended::
+
+    SIGNOFF OPEN rcs2_combiner_eco (not signed off): 24 passed; open: mutants, antenna, slack, clocks, electrical, goals
+
+Both gave the same items. Passed: lock, design, size, structure, crossings,
+bench, parasitics, grid, equivalence, corners, macros, placement, frozen
+(``placement: frozen.except allows 4341 changes``), coverage, constrained,
+exceptions, sdc, gate-level simulation, power (127.3 mW), routing, static
+drop (0.831 mV, 0.046%), rtl, LVS and DRC (density not checked). Open::
+
+    fail nets: 22 nets break an antenna rule: u_write_xbar/_1312_ on met4 at u_write_xbar/_4689_/A1 (ratio 5766.34, at most 5564.60), ...
+    fail slew/func/ss_100C_1v60: 482 pins over; worst u_burst_table/_2546_/B 3.437 ns (at most 1.5), ANTENNA_ROUND1_421/DIODE 3.437 ns (at most 1.5)
+    fail capacitance/func/ss_100C_1v60: 9 pins over; worst u_lane[5].u_lane/end_buffer[2]$_DFFE_PN0N_/Q 246.3 fF (at most 163)
+    fail setup/func/ss_100C_1v60: -0.84187 ns (at least 0), u_lane[1].u_lane/fifo_read_pointer[1]$_DFF_PN0_/Q to u_write_xbar/bank_wr_data[25]$_DFFE_PP_/D; 132 of 14846 endpoints miss
+    fail hold/func/ff_n40C_1v95: -0.003436 ns (at least 0), u_lane[0].u_lane/summary_short$_DFF_PN0_/Q to u_lane[0].u_lane/event_short$_DFF_PN0_/D; 2 of 14838 endpoints miss
+    fail slew/func/tt_025C_1v80: 197.89 ps (at most 150), u_plan/lookup_entry[6]$_DFF_P_/CLK; 1 of 7131 pins over
+    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+
+and the die-area goal. Every class but the clock slew is one that the
+frozen level carries (signoff-7 on route-10): the ECO's setup miss is
+0.106 ns smaller than the frozen level's at the installed capacitance, its
+slew misses fewer (482 against 1,339 pins at ss), and its antenna nets more
+(22 against 5). The clock slew miss is the ECO's own: the leaf net
+``clkleaf_201_out`` runs from its ``clkbuf_16`` at (63.9, 571.2) um past
+the plan SRAM to sinks up to (483.5, 731.7) um, and the full reroute made
+it longer than route-10's, which passed. The ECO's repair leaves clock nets
+alone, and no clock-net step was written.
+
+Own checks
+----------
+
+The commands of ``make eco-checks`` (commit 93aa6df) on eco-11's final
+database, the clock-tree and SRAM-slew checks with the parasitics of the
+ECO's sign-off run::
+
+    CLOCK TREE FAIL insertion 4.128 ns (limit 3.6), skew 0.767 ns (limit 0.7), 3 corners, final.odb; clk at ss_100C_1v60
+    SRAM SLEW PASS worst 0.096 ns (limit 0.15), 0 of 469 driven pins over, ss_100C_1v60, final.odb
+    SCAN SHIFT PASS (9 chains, 7131 flops, 1762 shifts, 67 s, final.v)
+    RESET X PASS (7 outputs, 2 netlists (rcs2_combiner.v, final.v), 11 s)
+
+At ss the ``clk`` insertion is 3.362 to 4.128 ns (route-10: 3.328 to 3.964
+ns) and the skew 0.767 ns (route-10: 0.636 ns); tt (1.905 to 2.402 ns,
+0.498 ns) and ff (1.283 to 1.629 ns, 0.346 ns) pass, as do both corners'
+``apb_pclk``. The targets were run as commands rather than through make,
+because make would first have rewritten the kit update's copies and so
+rebuilt the ECO's views; an earlier ``make eco-checks`` in the same folder
+began to finish the database again and, stopped, had its ``final.odb``
+deleted by make. The database was written again by ``eco/finish.tcl``
+from the same ``eco_repaired.odb`` (``final.def`` and ``final.v``
+identical to the first), about a minute later, while signoff-8 ran its
+DRC; signoff-9 ran wholly on the rewritten database and gave the same
+items as signoff-8.
 
 Failed and not run
 ------------------
+
+No clock-net step was written, so the ECO's own clock slew miss stands.
+``make signoff`` from a clean checkout, which rebuilds both levels and
+this ECO with them, was not run, so eco-11 is not yet repeated from
+committed files in one command. Its replace stage is eco-10's, run with
+commit 3c86ab4 and ``ECO_REROUTE=full`` (the default from commit a084718),
+with three antenna rounds; commit c1634b7 raised the rounds of both stages
+to five, so ``make eco`` at that commit and later runs two rounds more in
+the replace stage than eco-10 did, and its database will differ from
+eco-11's.
 
 Eco-12, the repair stage without repair (``ECO_REPAIR=0``) on eco-10's
 database, was started as a fall-back and stopped in its antenna

@@ -693,6 +693,18 @@ Runs
      - 0 router violations; 22 antenna nets; 1.67% of the other instances
        changed, 7,058 cells added
      -
+   * - signoff-8, signoff-9
+     - 93aa6df (signoff-9 with the ECO level's clock row listed), on eco-11,
+       ``--record``
+     - the sign-off command in full on ``rcs2_combiner_eco``
+     - -0.842 (sign-off)
+     - -21.8 (sign-off)
+     - -0.003 ff (sign-off)
+     -
+     - signoff-8 SIGNOFF FAIL (clocks), signoff-9 SIGNOFF OPEN: mutants,
+       antenna (22 nets), slack, clocks (197.89 ps at tt), electrical, goals;
+       routing, DRC, LVS, frozen layout clean
+     -
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the

@@ -46,14 +46,29 @@ timing at the raised capacitance and routes every net again; run eco-11 on
 route-10 left no banned cell, changed 1.67% of the other instances (779
 resized, 7,058 cells added) and routed with no router violation, with
 setup -0.842 ns at ss at the raised capacitance (`runs/eco_3.rst`).
-ECO-SIGNOFF-SENTENCE
+The full sign-off run signoff-9 on it, with `--record`, is SIGNOFF OPEN:
+routing, DRC, LVS, the frozen-layout check, power (127.3 mW) and static
+drop (0.83 mV) pass, and it carries the frozen level's misses (setup
+-0.842 ns at ss, hold -0.003 ns at ff, 22 antenna nets, 482 slew pins at
+ss, mutants, die area) and one of its own: a clock leaf that its full
+reroute lengthened gives 197.89 ps of clock slew at tt on one register
+(limit 150 ps). Its layout is in `runs/eco_11.png`. Release 1.0 has not
+been made.
 Every miss is listed in
 `signoff/pending`.
 
 ## Targets and results
 
 Runs synth-6, place-11, cts-8 and route-8 to route-10 and sign-off runs
-signoff-4 to signoff-7 are on the event-path RTL (frozen at commit ac07afb).
+signoff-4 to signoff-7 are on the event-path RTL (frozen at commit ac07afb). The kit-update ECO
+level, run eco-11, is `make eco` of commit c1634b7 at eight threads on
+route-10's final database, started from the routed replacement of run
+eco-10 (the replace stage of commit 3c86ab4 with `ECO_REROUTE=full`, the
+default from commit a084718 on, and three antenna rounds, where the
+present scripts run five, so a rebuild will differ); signoff-8 and signoff-9 on it are
+`signoff run signoff/rcs2_combiner_eco.toml --record` in full, from commit
+93aa6df with the pending rows of the ECO level added, and its own checks
+are the commands of `make eco-checks` of that commit.
 Synthesis to the clock tree (synth-6 to cts-8) was made by `make cts` of
 commit 55ff48b, route-10 by the route stage of commit a5074df on cts-8's
 database at eight threads, its finish, GDS and views by those of commit
@@ -90,7 +105,9 @@ signoff-2 and signoff-3 are on the RTL of commit 0a48db9.
 | Scan shift through every chain, reset with four-state simulation (own checks) | pass | pass, 9 chains of 7,131 flops | `make checks` on route-10 |
 | Kit-update ECO: banned cells left, changed instances | 0, 5% | 0 and 1.67% (779 resized) with 7,058 cells added | run eco-11 on route-10, `make eco-counts` (`runs/eco_3.rst`) |
 | Kit-update ECO: routing, setup and hold at the raised capacitance | 0 violations, 0 ns | 0 router violations; setup -0.842 ns at ss, hold -0.003 ns at ff (views of eco-11) | run eco-11 |
-ECO-TABLE-ROWS| Floorplan and scan targets (own check) | pass | pass | `scripts/check_floorplan.py`, run place-11 |
+| Kit-update ECO: sign-off run | SIGNOFF PASS | SIGNOFF OPEN: mutants, antenna (22 nets), slack, clocks (clock slew 197.89 ps at tt on one pin), electrical (482 slew, 9 capacitance pins at ss), goals; routing, DRC, LVS, frozen layout, power 127.3 mW, static drop 0.83 mV pass | signoff-9 on eco-11 (signoff-8 the same, SIGNOFF FAIL before the clock row was listed) |
+| Kit-update ECO: clock insertion and skew at ss, routed | 3.6 ns, 0.7 ns | 3.362 to 4.128 ns, 0.767 ns; tt and ff pass; SRAM input slew 0.096 ns, scan shift and reset checks pass | own checks of `make eco-checks` on eco-11 |
+| Floorplan and scan targets (own check) | pass | pass | `scripts/check_floorplan.py`, run place-11 |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass | `signoff run --early`, run place-11 |
 
 Figures that rest on the SRAM Liberty are estimates, since the macro has a
@@ -131,7 +148,7 @@ typical view only. Run records are in `runs/` (this pass in
 | `make checks` | own checks: clock insertion and skew with the SRAM pins, SRAM input slew, scan shift through every chain, reset with four-state simulation |
 | `make check-floorplan` | own check of floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | both levels rebuilt to GDS with their views, the sign-off command and the own checks on each, failing where any fails |
+| `make signoff` | both levels rebuilt to GDS with their views, the sign-off command and the own checks on each, failing where any fails (a level whose verdict is not SIGNOFF PASS fails) |
 | `make kit-update`, `make banned-report` | the kit update's view copies, and banned cells by cell in a database |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make proof` | the SymbiYosys proof on the lane (needs `sby` and z3) |
