@@ -48,13 +48,14 @@ resized, 7,058 cells added) and routed with no router violation, with
 setup -0.842 ns at ss at the raised capacitance (`runs/eco_3.rst`).
 The full sign-off run signoff-9 on it, with `--record`, is SIGNOFF OPEN:
 routing, DRC, LVS, the frozen-layout check, power (127.3 mW) and static
-drop (0.83 mV) pass, and it carries the frozen level's misses (setup
--0.842 ns at ss, hold -0.003 ns at ff, 22 antenna nets, 482 slew pins at
-ss, mutants, die area) and one of its own: a clock leaf that its full
-reroute lengthened gives 197.89 ps of clock slew at tt on one register
-(limit 150 ps). Its layout is in `runs/eco_11.png`. Release 1.0 has not
-been made.
-Every miss is listed in
+drop (0.83 mV) pass. Its misses are of the classes that the frozen level
+misses too (setup -0.842 ns at ss, hold -0.003 ns at ff, 22 antenna nets,
+482 slew pins at ss, mutants, die area), but for one of its own: a clock
+leaf that its full reroute lengthened gives 197.89 ps of clock slew at tt
+on one register (limit 150 ps). The own clock check adds a skew miss at ss
+(0.767 ns against 0.7 ns) to the insertion miss (4.128 ns). Its layout is
+in `runs/eco_11.png`. Release 1.0 has not been made; only `SIGNOFF PASS`
+of the `signoff` command counts as signed off. Every miss is listed in
 `signoff/pending`.
 
 ## Targets and results
