@@ -186,13 +186,31 @@ proc reroute_changed_nets {log args} {
 # and the route stage's layer adjustments, the trunks' rule given back for
 # detailed routing. Unchanged cells keep their places, so only wires differ
 # from the frozen database.
+# ECO_KEEP_CLOCK_WIRES=1 leaves the wires of every clock net whose pins did
+# not change as they are, since the full reroute of run eco-11 lengthened a
+# clock leaf that the frozen level had routed within the slew limit. Off by
+# default: run eco-13 tries it.
 proc reroute_all_nets {log args} {
   set block [ord::get_db_block]
   set cells [llength [changed_cells]]
+  set keep [dict create]
+  if {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES) eq "1"} {
+    set changed [dict create]
+    foreach net [changed_nets] {
+      dict set changed [$net getName] 1
+    }
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]
+          && [$net getWire] ne "NULL"} {
+        dict set keep [$net getName] 1
+      }
+    }
+    puts "reroute_all_nets: wires of [dict size $keep] unchanged clock nets kept"
+  }
   set nets {}
   set ruled {}
   foreach net [$block getNets] {
-    if {[$net isSpecial]} {
+    if {[$net isSpecial] || [dict exists $keep [$net getName]]} {
       continue
     }
     lappend nets $net
