@@ -290,6 +290,15 @@ Failed and not run
 ------------------
 
 No clock-net step was written, so the ECO's own clock slew miss stands.
+Commit b85708d adds ``ECO_KEEP_CLOCK_WIRES=1``, off by default, which
+leaves the wires of the unchanged clock nets out of the full reroute (1,656
+nets), so that the frozen level's clock routing, which passed the slew
+check, would stay. Run eco-13 tried it on the replace stage (six threads,
+``eco/eco.tcl`` run directly in a separate folder): its detailed route went
+from 37,383 violations after the first pass to 16,440, 13,840, 2,621 and
+809, and the run was still routing when it had to end, so whether the
+router keeps those wires, and what they give at the raised capacitance,
+is not known.
 ``make signoff`` from a clean checkout, which rebuilds both levels and
 this ECO with them, was not run, so eco-11 is not yet repeated from
 committed files in one command. Its replace stage is eco-10's, run with
