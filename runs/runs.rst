@@ -705,6 +705,15 @@ Runs
        antenna (22 nets), slack, clocks (197.89 ps at tt), electrical, goals;
        routing, DRC, LVS, frozen layout clean
      -
+   * - eco-13
+     - b85708d, as eco-10 with ``ECO_KEEP_CLOCK_WIRES=1``, six threads
+     - detailed route of the replace stage, unfinished
+     - as eco-8 before the reroute
+     -
+     -
+     -
+     - 809 router violations after the fifth pass
+     -
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the
