@@ -177,24 +177,28 @@ proc reroute_changed_nets {log args} {
     destroy_wires $blocked
     incr rerouted [llength $blocked]
   }
-  return [dict create cells $cells nets $rerouted guided $guided bounded $bounded violations [drt::detailed_route_num_drvs]]
+  return [dict create cells $cells nets $rerouted guided $guided bounded $bounded kept 0 violations [drt::detailed_route_num_drvs]]
 }
 
-# Full reroute (ECO_REROUTE=full): every signal and clock net loses its
-# wires and guides and is routed again on the replaced placement as the
+# Full reroute (ECO_REROUTE=full): every signal net, and every clock net
+# whose pins changed, loses its wires and guides and is routed again on the replaced placement as the
 # route stage routes it: global routing with the trunks on the default rule
 # and the route stage's layer adjustments, the trunks' rule given back for
 # detailed routing. Unchanged cells keep their places, so only wires differ
 # from the frozen database.
-# ECO_KEEP_CLOCK_WIRES=1 leaves the wires of every clock net whose pins did
-# not change as they are, since the full reroute of run eco-11 lengthened a
-# clock leaf that the frozen level had routed within the slew limit. Off by
-# default: run eco-13 tries it.
+# The wires of every clock net whose pins did not change stay as they are
+# (ECO_KEEP_CLOCK_WIRES=0 reroutes them too). The full reroute of run eco-11
+# routed those nets again like the rest, and clock leaf clkleaf_201_out went
+# from 385 um of met3 and 161 um of met4 to 393 um of met1 and 162 um of met2
+# (360 to 913 ohm in the sign-off extraction at tt), which took its one
+# register's clock slew from 147.27 ps at the frozen level to 197.89 ps
+# against the 150 ps limit. The global router leaves nets that keep their
+# wires alone (run eco-13: 45,811 nets routed against 47,467 in eco-10).
 proc reroute_all_nets {log args} {
   set block [ord::get_db_block]
   set cells [llength [changed_cells]]
   set keep [dict create]
-  if {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES) eq "1"} {
+  if {![info exists ::env(ECO_KEEP_CLOCK_WIRES)] || $::env(ECO_KEEP_CLOCK_WIRES) ne "0"} {
     set changed [dict create]
     foreach net [changed_nets] {
       dict set changed [$net getName] 1
@@ -248,5 +252,5 @@ proc reroute_all_nets {log args} {
       }
     }
   }
-  return [dict create cells $cells nets $rerouted detours 0 violations [drt::detailed_route_num_drvs]]
+  return [dict create cells $cells nets $rerouted detours 0 kept [dict size $keep] violations [drt::detailed_route_num_drvs]]
 }
