@@ -28,9 +28,8 @@ all: place
 # stamp is rewritten only then, so a touched but unchanged file redoes nothing.
 define write_stamp
 @mkdir -p $(@D)
-@sha256sum $(1) > $@.new
-@echo "tool: $(2)" >> $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@sha256sum $(1) > $@.$$$$.new; echo "tool: $(2)" >> $@.$$$$.new; \
+if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 content-hash:
@@ -112,28 +111,48 @@ handoff: views eco-views
 
 # Both levels are rebuilt to GDS with their views, and each gets the sign-off
 # command and the own checks. Every step runs even when an earlier one fails,
-# and the target fails when any of them does. The clock-tree and SRAM-slew
-# checks of each level take that level's own sign-off parasitics when they
-# are newer than its database, so each level's sign-off run comes before
-# its own checks.
+# and the target fails when any of them does. The frozen level is built
+# first, since the ECO starts from its database; then the two levels go on
+# side by side (make -j2): the frozen level's sign-off run and checks while
+# the ECO level is built, and the ECO level's own after it. The clock-tree
+# and SRAM-slew checks of each level take that level's own sign-off
+# parasitics when they are newer than its database, so each level's sign-off
+# run comes before its own checks. `make release` does the same and then runs
+# the command with --release on each level (build/signoff_release/NAME).
 SIGNOFF_MISSES := build/signoff_misses.txt
+SIGNOFF_RELEASE ?= 0
 
 # The command exits 0 on SIGNOFF OPEN as well, so its last line is read:
-# only SIGNOFF PASS counts as signed off.
+# only SIGNOFF PASS counts as signed off. Arguments: configuration name,
+# log name, further options.
 define signoff_verdict
-@signoff run signoff/$(1).toml > build/signoff_run_$(1).log 2>&1; status=$$?; tail -n 25 build/signoff_run_$(1).log; \
-if [ $$status -ne 0 ] || ! tail -n 1 build/signoff_run_$(1).log | grep -q '^SIGNOFF PASS'; then \
-  echo "$(1): signoff run ($$(tail -n 1 build/signoff_run_$(1).log))" >> $(SIGNOFF_MISSES); fi
+signoff run signoff/$(1).toml $(3) > build/signoff_run_$(2).log 2>&1; status=$$?; tail -n 25 build/signoff_run_$(2).log; \
+if [ $$status -ne 0 ] || ! tail -n 1 build/signoff_run_$(2).log | grep -q '^SIGNOFF PASS'; then \
+  echo "$(2): signoff run ($$(tail -n 1 build/signoff_run_$(2).log))" >> $(SIGNOFF_MISSES); fi
 endef
+
+.PHONY: release signoff-frozen-level signoff-eco-level
 
 signoff:
 	@mkdir -p build && rm -f $(SIGNOFF_MISSES)
 	$(MAKE) finish views || echo "$(DESIGN): build and views" >> $(SIGNOFF_MISSES)
-	$(MAKE) eco-views || echo "$(ECO_DESIGN): build and views" >> $(SIGNOFF_MISSES)
-	$(MAKE) eco-counts || echo "$(ECO_DESIGN): banned and changed instances" >> $(SIGNOFF_MISSES)
-	$(call signoff_verdict,$(ECO_DESIGN))
-	$(MAKE) eco-checks || echo "$(ECO_DESIGN): own checks" >> $(SIGNOFF_MISSES)
-	$(call signoff_verdict,$(DESIGN))
-	$(MAKE) checks || echo "$(DESIGN): own checks" >> $(SIGNOFF_MISSES)
+	$(MAKE) -j2 --output-sync=target signoff-frozen-level signoff-eco-level
 	@if [ -s $(SIGNOFF_MISSES) ]; then echo "make signoff failed in:"; cat $(SIGNOFF_MISSES); exit 1; fi
 	@echo "make signoff: every level built, and the sign-off command and the own checks passed on each"
+
+release:
+	$(MAKE) signoff SIGNOFF_RELEASE=1
+
+# One branch a level; neither fails, so that the other goes on, and each
+# writes what failed to $(SIGNOFF_MISSES).
+signoff-frozen-level:
+	@$(call signoff_verdict,$(DESIGN),$(DESIGN))
+	$(MAKE) checks || echo "$(DESIGN): own checks" >> $(SIGNOFF_MISSES)
+	@if [ "$(SIGNOFF_RELEASE)" = 1 ]; then $(call signoff_verdict,$(DESIGN),$(DESIGN)_release,--release --out build/signoff_release/$(DESIGN)); fi
+
+signoff-eco-level:
+	$(MAKE) eco-views || echo "$(ECO_DESIGN): build and views" >> $(SIGNOFF_MISSES)
+	$(MAKE) eco-counts || echo "$(ECO_DESIGN): banned and changed instances" >> $(SIGNOFF_MISSES)
+	@$(call signoff_verdict,$(ECO_DESIGN),$(ECO_DESIGN))
+	$(MAKE) eco-checks || echo "$(ECO_DESIGN): own checks" >> $(SIGNOFF_MISSES)
+	@if [ "$(SIGNOFF_RELEASE)" = 1 ]; then $(call signoff_verdict,$(ECO_DESIGN),$(ECO_DESIGN)_release,--release --out build/signoff_release/$(ECO_DESIGN)); fi
