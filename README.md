@@ -143,13 +143,14 @@ typical view only. Run records are in `runs/` (this pass in
 | `make floorplan`, `make place` | floorplan with grid and placement regions, placement with scan stitching, SRAM input drivers and setup repair |
 | `make cts`, `make route` | clock tree with repair, global route with repair and antenna repair, detailed routing with antenna rounds (`ROUTE_OVERFLOW_LIMIT`, 1,000 by default, lets a stated overflow through, `ROUTE_ITERATIONS`, 19 by default, is the detailed router's last pass, `ROUTE_ANTENNA_ROUNDS`, 3 by default, limits the antenna rounds after detailed routing) |
 | `make route-eco` | post-route repair of slew, capacitance, setup and hold on the extracted routed database, with an incremental reroute of what it changed |
-| `make eco` | the kit-update ECO level `rcs2_combiner_eco` on the final database: banned cells rebuilt in their footprints, repair at the raised capacitance, every net routed again after the replacement and after the repair (`ECO_REROUTE`, `ECO_REPAIR_REROUTE`: `full` by default or `changed`; `ECO_REPAIR=0` leaves the repair out; `ECO_ANTENNA_ROUNDS`, 5 by default), with its GDS, views and counts |
+| `make eco` | the kit-update ECO level `rcs2_combiner_eco` on the final database: banned cells rebuilt in their footprints, repair at the raised capacitance, every net routed again after the replacement and after the repair but for the clock nets whose pins did not change, which keep their wires (`ECO_KEEP_CLOCK_WIRES=0` reroutes them too; `ECO_REROUTE`, `ECO_REPAIR_REROUTE`: `full` by default or `changed`; `ECO_REPAIR=0` leaves the repair out; `ECO_ANTENNA_ROUNDS`, 5 by default), with its GDS, views and counts |
 | `make finish`, `make views` | fill, final database, GDS, and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
 | `make handoff` | the hand-off views of both levels (`views` and the ECO level's `eco-views`) |
 | `make checks` | own checks: clock insertion and skew with the SRAM pins, SRAM input slew, scan shift through every chain, reset with four-state simulation |
 | `make check-floorplan` | own check of floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make signoff` | both levels rebuilt to GDS with their views, the sign-off command and the own checks on each, failing where any fails (a level whose verdict is not SIGNOFF PASS fails) |
+| `make signoff` | both levels rebuilt to GDS with their views, the sign-off command and the own checks on each, failing where any fails (a level whose verdict is not SIGNOFF PASS fails); once the frozen level is built, its sign-off run and checks go on while the ECO level is built (logs `build/signoff_run_NAME.log`, misses in `build/signoff_misses.txt`) |
+| `make release` | `make signoff`, then `signoff run --release` on each level (`build/signoff_release/NAME`) |
 | `make kit-update`, `make banned-report` | the kit update's view copies, and banned cells by cell in a database |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make proof` | the SymbiYosys proof on the lane (needs `sby` and z3) |
