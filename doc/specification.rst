@@ -1141,7 +1141,11 @@ they are. The ECO script takes these steps:
    Every net is then routed again on that placement as the route stage
    routes it: a global route with the route stage's layer adjustments and
    the clock trunks on the default rule, and a detailed route with the
-   trunks' rule given back. Antennas are repaired after the detailed route
+   trunks' rule given back. Clock nets whose pins did not change keep
+   their wires (``ECO_KEEP_CLOCK_WIRES=0`` routes them again too): routed
+   again, clock leaf ``clkleaf_201_out`` went from met3 and met4 to met1
+   and met2 and gave its register 197.89 ps of clock slew at tt against
+   150 ps (run eco-11). Antennas are repaired after the detailed route
    in up to five rounds, each giving a violating gate k diodes in round k
    with every other cell locked and routing only those nets again. A
    reroute of only the nets whose pins changed or moved
@@ -1154,7 +1158,7 @@ they are. The ECO script takes these steps:
    capacitance (20% margin), setup at ss (0.2 ns margin) and hold at ss and
    ff (0.05 ns margin) are repaired on those parasitics. The cells that
    this repair adds or resizes are legalized with the others locked, and
-   every net is routed again with the antenna rounds after, as in step 2
+   the nets are routed again with the antenna rounds after, as in step 2
    (``ECO_REPAIR_REROUTE``; ``ECO_REPAIR=0`` leaves the repair out).
 4. Fill and decap are placed again and the supplies connected. The script
    fails if the outline, rows, pins, macros or supply grid differ from the
