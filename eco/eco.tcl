@@ -325,7 +325,7 @@ puts $report [format "banned cells replaced   %d (%s)" [tcl::mathop::+ 0 {*}[dic
 puts $report [format "cells new or changed    %d" [dict get $reroute cells]]
 puts $report [format "nets rerouted           %d" [dict get $reroute nets]]
 puts $report [format "reroute                 %s, %d nets given their pins' box for a detour" $reroute_mode [dict get $reroute detours]]
-puts $report [format "clock nets kept         %d, with their wires as before the reroute" [expr {[dict exists $reroute kept] ? [dict get $reroute kept] : 0}]]
+puts $report [format "clock nets in own guides %d, their pins unchanged" [expr {[dict exists $reroute kept] ? [dict get $reroute kept] : 0}]]
 puts $report [format "router violations       %d after the reroute, %d after the antenna rounds" [dict get $reroute violations] [drt::detailed_route_num_drvs]]
 puts $report [format "antenna diodes          %d in %d rounds" $diodes $antenna_rounds]
 puts $report [format "antenna nets after      %d" $antenna_left]

@@ -180,41 +180,43 @@ proc reroute_changed_nets {log args} {
   return [dict create cells $cells nets $rerouted guided $guided bounded $bounded kept 0 violations [drt::detailed_route_num_drvs]]
 }
 
-# Full reroute (ECO_REROUTE=full): every signal net, and every clock net
-# whose pins changed, loses its wires and guides and is routed again on the replaced placement as the
+# Full reroute (ECO_REROUTE=full): every signal and clock net loses its
+# wires and guides and is routed again on the replaced placement as the
 # route stage routes it: global routing with the trunks on the default rule
 # and the route stage's layer adjustments, the trunks' rule given back for
 # detailed routing. Unchanged cells keep their places, so only wires differ
 # from the frozen database.
-# The wires of every clock net whose pins did not change stay as they are
-# (ECO_KEEP_CLOCK_WIRES=0 reroutes them too). The full reroute of run eco-11
-# routed those nets again like the rest, and clock leaf clkleaf_201_out went
-# from 385 um of met3 and 161 um of met4 to 393 um of met1 and 162 um of met2
-# (360 to 913 ohm in the sign-off extraction at tt), which took its one
-# register's clock slew from 147.27 ps at the frozen level to 197.89 ps
-# against the 150 ps limit. The global router leaves nets that keep their
-# wires alone (run eco-13: 45,811 nets routed against 47,467 in eco-10).
+# A clock net whose pins did not change is routed again inside the guides
+# it had before the reroute, which for the replace stage are the frozen
+# level's (ECO_FROZEN_CLOCK_GUIDES=0 gives it the global router's). The
+# global router keeps its layer range for clock nets off the leaves, so in
+# run eco-11 it took leaf clkleaf_201_out from met3 and met4 to met1 and
+# met2 (360 to 913 ohm in the sign-off extraction at tt), and the leaf's one
+# register saw 197.89 ps of clock slew at tt against 150 ps (147.27 ps at
+# the frozen level). Keeping those nets' wires instead (run eco-14) left
+# 359 of them with other wires than before, and the detailed router,
+# reporting no violation, dropped the 843 um of met4 that joined
+# clk_trunk_repeater_29_out's two pins.
 proc reroute_all_nets {log args} {
   set block [ord::get_db_block]
   set cells [llength [changed_cells]]
-  set keep [dict create]
-  if {![info exists ::env(ECO_KEEP_CLOCK_WIRES)] || $::env(ECO_KEEP_CLOCK_WIRES) ne "0"} {
+  set frozen_guides [dict create]
+  if {![info exists ::env(ECO_FROZEN_CLOCK_GUIDES)] || $::env(ECO_FROZEN_CLOCK_GUIDES) ne "0"} {
     set changed [dict create]
     foreach net [changed_nets] {
       dict set changed [$net getName] 1
     }
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]
-          && [$net getWire] ne "NULL"} {
-        dict set keep [$net getName] 1
+          && [llength [$net getGuides]] > 0} {
+        dict set frozen_guides [$net getName] [guide_list $net]
       }
     }
-    puts "reroute_all_nets: wires of [dict size $keep] unchanged clock nets kept"
   }
   set nets {}
   set ruled {}
   foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $keep [$net getName]]} {
+    if {[$net isSpecial]} {
       continue
     }
     lappend nets $net
@@ -234,6 +236,18 @@ proc reroute_all_nets {log args} {
     lassign $entry net rule
     $net setNonDefaultRule $rule
   }
+
+  # clock nets back in their own guides
+  dict for {name guides} $frozen_guides {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach guide $guides {
+      lassign $guide layer via x0 y0 x1 y1
+      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+  }
+  puts "reroute_all_nets: [dict size $frozen_guides] unchanged clock nets routed in their own guides"
+
   set rerouted [llength $nets]
   for {set attempt 1} {1} {incr attempt} {
     if {![catch {tee -file $log.$attempt [list detailed_route {*}$args]} message]} {
@@ -252,5 +266,5 @@ proc reroute_all_nets {log args} {
       }
     }
   }
-  return [dict create cells $cells nets $rerouted detours 0 kept [dict size $keep] violations [drt::detailed_route_num_drvs]]
+  return [dict create cells $cells nets $rerouted detours 0 kept [dict size $frozen_guides] violations [drt::detailed_route_num_drvs]]
 }
