@@ -121,12 +121,14 @@ handoff: views eco-views
 # the command with --release on each level (build/signoff_release/NAME).
 SIGNOFF_MISSES := build/signoff_misses.txt
 SIGNOFF_RELEASE ?= 0
+# cores for each sign-off run (the command's own default when empty)
+SIGNOFF_JOBS ?=
 
 # The command exits 0 on SIGNOFF OPEN as well, so its last line is read:
 # only SIGNOFF PASS counts as signed off. Arguments: configuration name,
 # log name, further options.
 define signoff_verdict
-signoff run signoff/$(1).toml $(3) > build/signoff_run_$(2).log 2>&1; status=$$?; tail -n 25 build/signoff_run_$(2).log; \
+signoff run signoff/$(1).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(3) > build/signoff_run_$(2).log 2>&1; status=$$?; tail -n 25 build/signoff_run_$(2).log; \
 if [ $$status -ne 0 ] || ! tail -n 1 build/signoff_run_$(2).log | grep -q '^SIGNOFF PASS'; then \
   echo "$(2): signoff run ($$(tail -n 1 build/signoff_run_$(2).log))" >> $(SIGNOFF_MISSES); fi
 endef
