@@ -1,0 +1,71 @@
+Kit-update ECO: clock nets in the full reroute
+==============================================
+
+Run eco-11 (*Kit-update ECO on route-10*) signed off as SIGNOFF OPEN with
+one class that the frozen level does not carry: clock slew at tt on
+``u_plan/lookup_entry[6]$_DFF_P_/CLK``, 197.89 ps against 150 ps, where
+signoff-7 gave 147.27 ps on the same pin. That pin is the one register of
+leaf ``clkleaf_201_out``, a ``clkbuf_16`` at (63.9, 571.2) um whose net runs
+about 450 um to the register at (469.5, 733.1) um, with 18 antenna diodes.
+The sign-off runs' own databases and tt extractions give::
+
+                         route-10 (signoff-7)   eco-11 (signoff-9)
+    routed length        573.9 um               592.5 um
+    met1 / met2          30.6 / 1.0 um          392.9 / 161.6 um
+    met3 / met4          385.2 / 160.8 um       41.7 / 0 um
+    wire capacitance     0.114 pF               0.122 pF
+    net resistance       360 ohm                913 ohm
+    slew at the driver   145.5 ps               146.2 ps
+    slew at the register 147.3 ps               197.9 ps
+
+So the driver is unchanged and the miss is the wire. The ECO's full reroute
+gives every net to the global router again, and the global router applies
+``set_routing_layers -clock met3-met4`` only to clock nets without register
+pins, so a leaf takes the signal range, met1 to met4. Over all 1,656 clock
+nets the two databases hold about the same met1 and met2 length (113,592
+and 116,027 um); this leaf is the one that went over the limit.
+
+Eco-14: clock wires kept
+------------------------
+
+Commit a4b6be0 made ``ECO_KEEP_CLOCK_WIRES=1`` (written for trial run
+eco-13) the default: every clock net whose pins did not change keeps its
+wires through the full reroute. ``make eco`` at eight threads on route-10's
+final database (``-o build/rcs2_combiner/final.odb``) gave in its replace
+stage::
+
+    banned cells replaced   3905 (xnor2_1 2593 xor2_1 902 mux4_2 410)
+    cells new or changed    8220
+    clock nets kept         1656, with their wires as before the reroute
+    router violations       0 after the reroute, 0 after the antenna rounds
+    antenna diodes          1598 in 5 rounds
+    antenna nets after      35
+    run time                4152 s
+
+The global router routed 45,811 nets (47,467 in eco-10), leaving the kept
+nets out, with an overflow of 155 (473 in eco-10). The detailed router went
+from 37,383 violations to 16,440, 13,840, 2,621, 809, 370 and 0 after pass
+13; the first five passes repeat eco-13's at six threads.
+
+The routed replacement was then compared with route-10 net by net. Only
+1,297 of the 1,656 kept clock nets had their frozen length, and some of the
+others had lost wire that joined their pins: ``clk_trunk_repeater_29_out``,
+a trunk net on the trunk rule whose two pins lie 851 um apart in y, went from 865.0 um to 22.5 um, its
+843 um of met4 from (683.1, 19.8) to (683.1, 863.6) um gone, with its
+pin-access vias redrawn at the driver. The detailed router had reported no
+violation, so the open went unseen by the stage. The run was stopped in
+its repair stage and the option was withdrawn. The routed parasitics of
+the replacement had given setup -5.480 ns and hold -0.484 ns at ss and
+hold -0.340 ns at ff.
+
+Clock nets in their own guides
+------------------------------
+
+From commit 9d0b82c every clock net whose pins did not change loses its
+wires like the rest but is given back the guides that it had before the
+reroute (in the replace stage the frozen level's) after the global route,
+so that the detailed router draws it again inside the corridor in which
+route-10 had drawn it. ``clkleaf_201_out``'s frozen guides lie on met3 (407
+um) and met4 (172 um), with 69 um of met1 and 14 um of met2 at its pins.
+``ECO_FROZEN_CLOCK_GUIDES=0`` gives those nets the global router's guides
+as in eco-11.
