@@ -714,6 +714,17 @@ Runs
      -
      - 809 router violations after the fifth pass
      -
+   * - eco-14
+     - a4b6be0 (``make eco`` at 8 threads on route-10, clock nets' wires
+       kept), stopped in the repair stage
+     - replacement and full reroute (``eco_routed.odb``)
+     - -5.480 at ss, extracted with the updated rules
+     - -692.5
+     - -0.484 ss, -0.340 ff
+     - 155
+     - 0 router violations, 35 antenna nets; clock nets left open
+       (``clk_trunk_repeater_29_out``), unseen by the router
+     -
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the
