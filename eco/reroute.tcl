@@ -237,13 +237,20 @@ proc reroute_all_nets {log args} {
     $net setNonDefaultRule $rule
   }
 
-  # clock nets back in their own guides
+  # clock nets back in their own guides, one gcell wider
+  # Inside the guides as they were, the router left a met1 short between
+  # trunk clk_trunk_repeater_81_out and VDD after 19 passes (run eco-15).
+  set lines [[$block getGCellGrid] getGridX]
+  set pitch [expr {[lindex $lines 1] - [lindex $lines 0]}]
+  set die [$block getDieArea]
   dict for {name guides} $frozen_guides {
     set net [$block findNet $name]
     $net clearGuides
     foreach guide $guides {
       lassign $guide layer via x0 y0 x1 y1
-      odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      set box [odb::new_Rect [expr {max($x0 - $pitch, [$die xMin])}] [expr {max($y0 - $pitch, [$die yMin])}] \
+        [expr {min($x1 + $pitch, [$die xMax])}] [expr {min($y1 + $pitch, [$die yMax])}]]
+      odb::dbGuide_create $net $layer $via $box 0
     }
   }
   puts "reroute_all_nets: [dict size $frozen_guides] unchanged clock nets routed in their own guides"
