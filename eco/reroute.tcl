@@ -201,14 +201,20 @@ proc reroute_all_nets {log args} {
   set block [ord::get_db_block]
   set cells [llength [changed_cells]]
   set frozen_guides [dict create]
-  if {![info exists ::env(ECO_FROZEN_CLOCK_GUIDES)] || $::env(ECO_FROZEN_CLOCK_GUIDES) ne "0"} {
+  # ECO_FROZEN_CLOCK_GUIDES=leaves leaves the trunks, the nets on a
+  # non-default rule, to the global router, which keeps them on met3-met4
+  set which [expr {[info exists ::env(ECO_FROZEN_CLOCK_GUIDES)] ? $::env(ECO_FROZEN_CLOCK_GUIDES) : 1}]
+  if {$which ni {0 1 leaves}} {
+    error "ECO_FROZEN_CLOCK_GUIDES is $which, not 0, 1 or leaves"
+  }
+  if {$which ne "0"} {
     set changed [dict create]
     foreach net [changed_nets] {
       dict set changed [$net getName] 1
     }
     foreach net [$block getNets] {
       if {![$net isSpecial] && [$net getSigType] eq "CLOCK" && ![dict exists $changed [$net getName]]
-          && [llength [$net getGuides]] > 0} {
+          && [llength [$net getGuides]] > 0 && ($which eq "1" || [$net getNonDefaultRule] eq "NULL")} {
         dict set frozen_guides [$net getName] [guide_list $net]
       }
     }
