@@ -69,3 +69,23 @@ route-10 had drawn it. ``clkleaf_201_out``'s frozen guides lie on met3 (407
 um) and met4 (172 um), with 69 um of met1 and 14 um of met2 at its pins.
 ``ECO_FROZEN_CLOCK_GUIDES=0`` gives those nets the global router's guides
 as in eco-11.
+
+Eco-15 (commit 9d0b82c, ``make eco`` at eight threads) ran the replace
+stage so. The global route repeated eco-10's (47,467 nets, overflow 473),
+and all 1,656 clock nets took their frozen guides back. The detailed router
+went from 42,487 violations to 15,854, 14,491, 3,236, 716, 277 and 10 after
+pass 12, and kept one from pass 14 to pass 19::
+
+    violation type: Short
+        srcs: net:VDD net:clk_trunk_repeater_81_out
+        bbox = (665.7800, 1139.4400) - (665.9200, 1139.9200) on Layer met1
+
+a trunk on its rule against a supply rail, inside a guide that route-10 had
+routed clean. The first antenna round's detailed route ended with two. The
+run was stopped in its second antenna round, and from commit 7a366e0 each
+of those guides is widened by one gcell (6.9 um) on its own layer, which
+leaves a leaf its met3 and met4 corridor and gives the router room beside
+the rails. As a fall-back, ``ECO_FROZEN_CLOCK_GUIDES=leaves`` (commit
+b6f294c) gives the guides back only to the clock nets off the trunk rule
+and leaves the trunks to the global router, which holds them to met3 and
+met4.

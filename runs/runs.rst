@@ -725,6 +725,19 @@ Runs
      - 0 router violations, 35 antenna nets; clock nets left open
        (``clk_trunk_repeater_29_out``), unseen by the router
      -
+   * - eco-15
+     - 9d0b82c (``make eco`` at 8 threads on route-10, unchanged clock nets
+       in their frozen guides), stopped in the replace stage's antenna
+       rounds
+     - detailed route of the replace stage
+     -
+     -
+     -
+     - 473
+     - 1 router violation after 19 passes (met1 short, trunk
+       ``clk_trunk_repeater_81_out`` and VDD), 2 after the first antenna
+       round
+     -
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the
