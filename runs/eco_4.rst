@@ -89,3 +89,57 @@ the rails. As a fall-back, ``ECO_FROZEN_CLOCK_GUIDES=leaves`` (commit
 b6f294c) gives the guides back only to the clock nets off the trunk rule
 and leaves the trunks to the global router, which holds them to met3 and
 met4.
+
+Eco-16 and eco-17: the replace stage
+------------------------------------
+
+Both ran ``make eco`` of commit b6f294c at eight threads side by side on
+route-10's final database, eco-16 with the default (every unchanged clock
+net in its own guides, one gcell wider) and eco-17 with
+``ECO_FROZEN_CLOCK_GUIDES=leaves`` (the 166 trunks left to the global
+router). Their replace stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-10 (eco-11's replacement)
+     - eco-16
+     - eco-17
+   * - clock nets in their own guides
+     - none
+     - 1,656
+     - 1,490
+   * - router violations after each pass
+     - 40,986, 15,304, 14,200 ... 0
+     - 45,736, 16,525, 15,091, 2,971 ... 8, 0 after pass 14
+     - 41,712, 15,235, 14,056, 2,861 ... 4, 0 after pass 12
+   * - antenna nets left after the rounds
+     - 75 (three rounds)
+     - 37 (five rounds, 1,667 diodes)
+     - 38 (five rounds, 1,651 diodes)
+   * - setup at ss, routed, updated rules
+     - -6.161 ns
+     - -4.989 ns
+     - -4.825 ns
+   * - hold at ff
+     - -0.106 ns
+     - +0.004 ns
+     - -0.016 ns at ss
+   * - ``clkleaf_201_out`` on met3 / met4
+     - (eco-11: 41.7 / 0 um)
+     - 385.3 / 136.1 um
+     - 383.5 / 136.1 um
+   * - clock wire, all clock nets
+     - (eco-11: 294,342 um)
+     - 290,252 um
+     - not measured
+   * - run time
+     - 3,319 s
+     - 4,481 s
+     - 5,046 s
+
+Route-10 holds 290,830 um of clock wire; eco-16's longest growth of a
+clock net is 151 um (``clk_trunk_repeater_57_out``), where eco-11 had
+doubled ``clk_trunk_repeater_75_out`` (1,552 to 3,253 um). Eco-17 was
+stopped at the start of its repair stage to give eco-16 the cores.
