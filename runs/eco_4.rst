@@ -125,7 +125,7 @@ router). Their replace stages:
    * - hold at ff
      - -0.106 ns
      - +0.004 ns
-     - -0.016 ns at ss
+     - -0.114 ns
    * - ``clkleaf_201_out`` on met3 / met4
      - (eco-11: 41.7 / 0 um)
      - 385.3 / 136.1 um
