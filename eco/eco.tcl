@@ -311,6 +311,22 @@ if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
 set diodes_before [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]]
 source flow/antenna_rounds.tcl
 set diodes [expr {[llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] *__diode_*]] - $diodes_before}]
+
+# last router violations, up to ECO_VIOLATION_ROUNDS rounds
+# Off when unset: on eco-16's repaired database the one round tried so far
+# stopped on DRT-1231 at another pin (runs/eco_4.rst).
+set violation_round_limit 0
+if {[info exists ::env(ECO_VIOLATION_ROUNDS)]} {
+  set violation_round_limit $::env(ECO_VIOLATION_ROUNDS)
+}
+set violation_report $reports/eco_${stage}_drc.rpt
+if {[dict get $reroute nets] > 0} {
+  set violations_before_rounds [drt::detailed_route_num_drvs]
+} else {
+  set violations_before_rounds 0
+  set violation_round_limit 0
+}
+source eco/violation_rounds.tcl
 check_antennas -report_file $reports/eco_${stage}_antenna.rpt
 set antenna_left [ant::antenna_violation_count]
 
@@ -326,7 +342,7 @@ puts $report [format "cells new or changed    %d" [dict get $reroute cells]]
 puts $report [format "nets rerouted           %d" [dict get $reroute nets]]
 puts $report [format "reroute                 %s, %d nets given their pins' box for a detour" $reroute_mode [dict get $reroute detours]]
 puts $report [format "clock nets in own guides %d, their pins unchanged" [expr {[dict exists $reroute kept] ? [dict get $reroute kept] : 0}]]
-puts $report [format "router violations       %d after the reroute, %d after the antenna rounds" [dict get $reroute violations] [drt::detailed_route_num_drvs]]
+puts $report [format "router violations       %d after the reroute, %d after the antenna rounds, %d after %d violation rounds" [dict get $reroute violations] $violations_before_rounds [expr {[dict get $reroute nets] > 0 ? [drt::detailed_route_num_drvs] : 0}] $violation_rounds]
 puts $report [format "antenna diodes          %d in %d rounds" $diodes $antenna_rounds]
 puts $report [format "antenna nets after      %d" $antenna_left]
 puts $report [format "run time                %d s" [expr {[clock seconds] - $started}]]

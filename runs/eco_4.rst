@@ -143,3 +143,28 @@ Route-10 holds 290,830 um of clock wire; eco-16's longest growth of a
 clock net is 151 um (``clk_trunk_repeater_57_out``), where eco-11 had
 doubled ``clk_trunk_repeater_75_out`` (1,552 to 3,253 um). Eco-17 was
 stopped at the start of its repair stage to give eco-16 the cores.
+
+Eco-16: the repair stage
+------------------------
+
+The repair on the routed replacement's parasitics resized 908 and then 256
+instances and inserted 365, 105 and 33 (hold) buffers, and ended at
++0.043 ns setup at ss and +0.050 ns hold at ff on its own estimates (eco-11:
++0.066 ns). Its full reroute gave 1,587 unchanged clock nets their own
+guides back (69 had a moved or resized pin). The detailed router went from
+46,537 violations to 17,009, 15,158, 3,440, 1,086, then slowly to 22, 14,
+11, 2 and 1 after pass 19::
+
+    violation type: Short
+        srcs: net:u_write_xbar/_3432_ net:VSS
+        bbox = (656.1450, 1136.7200) - (656.2850, 1137.2000) on Layer met1
+
+at the access of pin ``B1`` of ``u_write_xbar/_7205_`` (an ``a222oi_1``
+that the ECO left in place) against the rail on the row edge at y = 1136.96
+um, 10 um from eco-15's short. The detailed routes of the antenna rounds
+left 2, 3 and 4 violations after the first, second and fourth rounds. Each
+round routes only the nets that got a diode, which is the likely reason
+that none of them took up the short.
+A step that routes the nets of the last violations again with guides one
+gcell wider around each (``eco/violation_rounds.tcl``) was written after
+this run; see below.

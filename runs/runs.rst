@@ -738,6 +738,18 @@ Runs
        ``clk_trunk_repeater_81_out`` and VDD), 2 after the first antenna
        round
      -
+   * - eco-16
+     - b6f294c (``make eco`` at 8 threads on route-10, unchanged clock nets
+       in their own guides one gcell wider)
+     - ECO final database (the repair stage's reroute with one short)
+     - -4.989 at ss after the replacement; +0.043 repaired (estimate)
+     - -734.0 after the replacement
+     - +0.004 ff after the replacement; +0.050 repaired (estimate)
+     - 473, 0 router violations after the replace stage
+     - 1 router violation after the repair's reroute, 6 after its antenna
+       rounds (met1 shorts of ``u_write_xbar/_3432_`` to VSS); 15 antenna
+       nets
+     -
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the
