@@ -188,7 +188,7 @@ proc reroute_changed_nets {log args} {
 # from the frozen database.
 # A clock net whose pins did not change is routed again inside the guides
 # it had before the reroute, which for the replace stage are the frozen
-# level's (ECO_FROZEN_CLOCK_GUIDES=0 gives it the global router's). The
+# level's, with ECO_FROZEN_CLOCK_GUIDES=1 (or leaves, below). The
 # global router keeps its layer range for clock nets off the leaves, so in
 # run eco-11 it took leaf clkleaf_201_out from met3 and met4 to met1 and
 # met2 (360 to 913 ohm in the sign-off extraction at tt), and the leaf's one
@@ -203,7 +203,10 @@ proc reroute_all_nets {log args} {
   set frozen_guides [dict create]
   # ECO_FROZEN_CLOCK_GUIDES=leaves leaves the trunks, the nets on a
   # non-default rule, to the global router, which keeps them on met3-met4
-  set which [expr {[info exists ::env(ECO_FROZEN_CLOCK_GUIDES)] ? $::env(ECO_FROZEN_CLOCK_GUIDES) : 1}]
+  # Off when unset: in run eco-16 the replace stage kept clkleaf_201_out on
+  # met3 and met4 this way, but the repair stage's reroute put it on met1
+  # and met2 again (209.1 ps at tt) and left a short at a crossbar pin.
+  set which [expr {[info exists ::env(ECO_FROZEN_CLOCK_GUIDES)] ? $::env(ECO_FROZEN_CLOCK_GUIDES) : 0}]
   if {$which ni {0 1 leaves}} {
     error "ECO_FROZEN_CLOCK_GUIDES is $which, not 0, 1 or leaves"
   }

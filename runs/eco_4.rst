@@ -168,3 +168,36 @@ that none of them took up the short.
 A step that routes the nets of the last violations again with guides one
 gcell wider around each (``eco/violation_rounds.tcl``) was written after
 this run; see below.
+
+Eco-16: the result
+------------------
+
+``signoff run signoff/rcs2_combiner_eco.toml`` in full on eco-16's final
+database (commit 24a2c38's tree, without ``--record``, so the record kept
+eco-11's figures) gave SIGNOFF FAIL: failed routing (the met1 short of
+``u_write_xbar/_3432_`` to VSS at (656.85, 1136.96) um), LVS (the same
+short) and record (6,716 excepted endpoints against 6,746 recorded); open
+mutants, antenna (15 nets), slack (setup -0.884 ns at ss on 263 endpoints,
+lane 0's FIFO write pointer into ``bank_wr_data``), clocks, electrical (393
+slew and 13 capacitance pins at ss) and goals; DRC, the frozen-layout
+check, power and static drop passed. The clock slew at tt on
+``u_plan/lookup_entry[6]$_DFF_P_/CLK`` was 209.1 ps, and a port register's
+clock (``u_lane[1].u_lane/in_eob``) was 0.507 ns from the mean against
+0.5 ns. In the final database ``clkleaf_201_out`` lies on met1 (413.6 um)
+and met2 (159.7 um) again, though it kept 18 guides through the repair
+stage; why the repair stage's detailed route left those guides was not
+traced.
+
+The violation round was tried on eco-16's repaired database in a session
+of its own (``eco/violation_rounds.tcl`` with eight threads): with the
+short's net routed again inside widened guides, the detailed router
+stopped three times on ``DRT-1231`` at pin
+``u_port[0].u_port/cur_desc[10]$_DFFE_PN0P_/RESET_B``, since that session
+computes pin access afresh, so its effect on the short is not known.
+
+Eco-11 therefore stays the ECO database with a sign-off run (signoff-9,
+SIGNOFF OPEN). The frozen guides (``ECO_FROZEN_CLOCK_GUIDES=1`` or
+``leaves``) and the violation rounds (``ECO_VIOLATION_ROUNDS``) stay in the
+scripts as options, off by default, so that ``make eco`` routes as eco-11
+did. Not run: the own checks and the views' read-back on eco-16, and eco-17
+past its replace stage.
