@@ -173,8 +173,9 @@ Eco-16: the result
 ------------------
 
 ``signoff run signoff/rcs2_combiner_eco.toml`` in full on eco-16's final
-database (commit 24a2c38's tree, without ``--record``, so the record kept
-eco-11's figures) gave SIGNOFF FAIL: failed routing (the met1 short of
+database (the work tree at commit 002107f, whose uncommitted edits touched
+only ``eco/``, ``runs/`` and the README, without ``--record``, so the record
+kept eco-11's figures) gave SIGNOFF FAIL: failed routing (the met1 short of
 ``u_write_xbar/_3432_`` to VSS at (656.85, 1136.96) um), LVS (the same
 short) and record (6,716 excepted endpoints against 6,746 recorded); open
 mutants, antenna (15 nets), slack (setup -0.884 ns at ss on 263 endpoints,

@@ -750,6 +750,18 @@ Runs
        rounds (met1 shorts of ``u_write_xbar/_3432_`` to VSS); 15 antenna
        nets
      -
+   * - signoff-10
+     - 002107f work tree (edits to ``eco/``, ``runs/``, README only), on
+       eco-16, without ``--record``
+     - the sign-off command in full on ``rcs2_combiner_eco``
+     - -0.884 (sign-off)
+     -
+     -
+     -
+     - SIGNOFF FAIL: routing and LVS (one met1 short to VSS), record;
+       open: clocks (209.1 ps at tt), slack, antenna (15 nets), electrical,
+       mutants, goals; DRC, frozen layout pass
+     -
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the

@@ -55,12 +55,14 @@ leaf that its full reroute lengthened gives 197.89 ps of clock slew at tt
 on one register (limit 150 ps). The own clock check adds a skew miss at ss
 (0.767 ns against 0.7 ns) to the insertion miss (4.128 ns). Its layout is
 in `runs/eco_11.png`. The clock-slew miss comes from that leaf's reroute on
-met1 and met2 (913 against 360 ohm), so the ECO's reroutes now give every
-clock net whose pins did not change its own guides back, one gcell wider
-(`runs/eco_4.rst`). Run eco-16 with those scripts kept the leaf on met3 and
-met4 but ended its repair stage's reroute with one met1 short to VSS at a
-crossbar pin, six router violation marks on that net after its antenna
-rounds, so eco-11 stays the ECO database with a sign-off run. Release 1.0 has not been made; only `SIGNOFF PASS`
+met1 and met2 (913 against 360 ohm). `ECO_FROZEN_CLOCK_GUIDES=1` gives
+every clock net whose pins did not change its own guides back, one gcell
+wider, in the ECO's reroutes (`runs/eco_4.rst`). Run eco-16 with that option kept the leaf on met3 and
+met4 through its replace stage, but its repair stage's reroute put it back
+on met1 and met2 (209.1 ps at tt) and left one met1 short to VSS at a
+crossbar pin, so its sign-off run (signoff-10) is SIGNOFF FAIL on routing
+and LVS. The option is off by default again, and eco-11 stays the ECO
+database with a sign-off run. Release 1.0 has not been made; only `SIGNOFF PASS`
 of the `signoff` command counts as signed off. Every miss is listed in
 `signoff/pending`.
 
