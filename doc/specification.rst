@@ -1141,11 +1141,12 @@ they are. The ECO script takes these steps:
    Every net is then routed again on that placement as the route stage
    routes it: a global route with the route stage's layer adjustments and
    the clock trunks on the default rule, and a detailed route with the
-   trunks' rule given back. Clock nets whose pins did not change keep
-   their wires (``ECO_KEEP_CLOCK_WIRES=0`` routes them again too): routed
-   again, clock leaf ``clkleaf_201_out`` went from met3 and met4 to met1
-   and met2 and gave its register 197.89 ps of clock slew at tt against
-   150 ps (run eco-11). Antennas are repaired after the detailed route
+   trunks' rule given back. Routed again so, clock leaf
+   ``clkleaf_201_out`` went from met3 and met4 to met1 and met2 and gave
+   its register 197.89 ps of clock slew at tt against 150 ps (run eco-11).
+   Giving the unchanged clock nets their own guides back
+   (``ECO_FROZEN_CLOCK_GUIDES=1``) has not yet held that leaf through the
+   repair stage (run eco-16). Antennas are repaired after the detailed route
    in up to five rounds, each giving a violating gate k diodes in round k
    with every other cell locked and routing only those nets again. A
    reroute of only the nets whose pins changed or moved

@@ -151,7 +151,7 @@ typical view only. Run records are in `runs/` (this pass in
 | `make floorplan`, `make place` | floorplan with grid and placement regions, placement with scan stitching, SRAM input drivers and setup repair |
 | `make cts`, `make route` | clock tree with repair, global route with repair and antenna repair, detailed routing with antenna rounds (`ROUTE_OVERFLOW_LIMIT`, 1,000 by default, lets a stated overflow through, `ROUTE_ITERATIONS`, 19 by default, is the detailed router's last pass, `ROUTE_ANTENNA_ROUNDS`, 3 by default, limits the antenna rounds after detailed routing) |
 | `make route-eco` | post-route repair of slew, capacitance, setup and hold on the extracted routed database, with an incremental reroute of what it changed |
-| `make eco` | the kit-update ECO level `rcs2_combiner_eco` on the final database: banned cells rebuilt in their footprints, repair at the raised capacitance, every net routed again after the replacement and after the repair but for the clock nets whose pins did not change, which keep their wires (`ECO_KEEP_CLOCK_WIRES=0` reroutes them too; `ECO_REROUTE`, `ECO_REPAIR_REROUTE`: `full` by default or `changed`; `ECO_REPAIR=0` leaves the repair out; `ECO_ANTENNA_ROUNDS`, 5 by default), with its GDS, views and counts |
+| `make eco` | the kit-update ECO level `rcs2_combiner_eco` on the final database: banned cells rebuilt in their footprints, repair at the raised capacitance, every net routed again after the replacement and after the repair (`ECO_REROUTE`, `ECO_REPAIR_REROUTE`: `full` by default or `changed`; `ECO_FROZEN_CLOCK_GUIDES=1` or `leaves` routes unchanged clock nets in their own guides; `ECO_VIOLATION_ROUNDS=N` routes the nets of the last router violations again; `ECO_REPAIR=0` leaves the repair out; `ECO_ANTENNA_ROUNDS`, 5 by default), with its GDS, views and counts |
 | `make finish`, `make views` | fill, final database, GDS, and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
 | `make handoff` | the hand-off views of both levels (`views` and the ECO level's `eco-views`) |
 | `make checks` | own checks: clock insertion and skew with the SRAM pins, SRAM input slew, scan shift through every chain, reset with four-state simulation |
