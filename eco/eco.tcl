@@ -20,6 +20,7 @@ read_db $input_db
 source flow/incremental_route.tcl
 source eco/geometry.tcl
 source eco/reroute.tcl
+source eco/clock_layers.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -298,6 +299,16 @@ if {[llength [changed_cells]] == 0 && [llength [changed_nets]] == 0} {
   }
 }
 
+# clock nets back on the frozen level's layers (eco/clock_layers.tcl), in
+# the repair stage, whose wires are the level's
+set clock_layer_limit [env_word ECO_CLOCK_LOW_LAYER_UM 100]
+set clock_layers {0 {}}
+set clock_violations 0
+if {$stage eq "repair" && $clock_layer_limit ne "none" && [dict get $reroute nets] > 0} {
+  set clock_layers [clock_layers_back $frozen_db $clock_layer_limit $build_dir/logs/eco_${stage}_clocks.log {*}$route_args]
+  set clock_violations [drt::detailed_route_num_drvs]
+}
+
 # antennas
 # The rounds of the route stage run on the rerouted database: each gate on
 # a net that breaks a rule gets k diodes in round k with every other cell
@@ -342,7 +353,13 @@ puts $report [format "cells new or changed    %d" [dict get $reroute cells]]
 puts $report [format "nets rerouted           %d" [dict get $reroute nets]]
 puts $report [format "reroute                 %s, %d nets given their pins' box for a detour" $reroute_mode [dict get $reroute detours]]
 puts $report [format "clock nets in own guides %d, their pins unchanged" [expr {[dict exists $reroute kept] ? [dict get $reroute kept] : 0}]]
-puts $report [format "router violations       %d after the reroute, %d after the antenna rounds, %d after %d violation rounds" [dict get $reroute violations] $violations_before_rounds [expr {[dict get $reroute nets] > 0 ? [drt::detailed_route_num_drvs] : 0}] $violation_rounds]
+lassign $clock_layers clock_checked clock_rerouted
+puts $report [format "clock nets on frozen layers %d of %d unchanged ones routed again in their frozen guides (%s um limit on li1 to met2)" [llength $clock_rerouted] $clock_checked $clock_layer_limit]
+foreach entry $clock_rerouted {
+  lassign $entry name before rerouted
+  puts $report "  $name: frozen [format_lengths $before]; rerouted [format_lengths $rerouted]; now [format_lengths [layer_lengths [$block findNet $name]]]"
+}
+puts $report [format "router violations       %d after the reroute, %d after the clock nets' reroute, %d after the antenna rounds, %d after %d violation rounds" [dict get $reroute violations] $clock_violations $violations_before_rounds [expr {[dict get $reroute nets] > 0 ? [drt::detailed_route_num_drvs] : 0}] $violation_rounds]
 puts $report [format "antenna diodes          %d in %d rounds" $diodes $antenna_rounds]
 puts $report [format "antenna nets after      %d" $antenna_left]
 puts $report [format "run time                %d s" [expr {[clock seconds] - $started}]]

@@ -31,7 +31,7 @@ endef
 $(foreach corner,$(ECO_CORNERS),$(eval $(call eco_frozen_corner,$(corner))))
 
 # replacement, repair and reroute
-eco_inputs := eco/eco.tcl eco/geometry.tcl eco/reroute.tcl eco/violation_rounds.tcl flow/incremental_route.tcl flow/antenna_rounds.tcl $(CONSTRAINTS) $(KIT_UPDATE_VIEWS) \
+eco_inputs := eco/eco.tcl eco/geometry.tcl eco/reroute.tcl eco/clock_layers.tcl eco/violation_rounds.tcl flow/incremental_route.tcl flow/antenna_rounds.tcl $(CONSTRAINTS) $(KIT_UPDATE_VIEWS) \
   $(KIT)/$(SRAM).lib $(ECO_FROZEN) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST)
 
 $(ECO_STAMPS)/eco.sha256: $(eco_inputs) content-hash
