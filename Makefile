@@ -117,8 +117,8 @@ handoff: views eco-views
 # the ECO level is built, and the ECO level's own after it. The clock-tree
 # and SRAM-slew checks of each level take that level's own sign-off
 # parasitics when they are newer than its database, so each level's sign-off
-# run comes before its own checks. `make release` does the same and then runs
-# the command with --release on each level (build/signoff_release/NAME).
+# run comes before its own checks. `make release` does the same and runs the
+# command with --release on each level as well (build/signoff_release/NAME).
 SIGNOFF_MISSES := build/signoff_misses.txt
 SIGNOFF_RELEASE ?= 0
 # cores for each sign-off run (the command's own default when empty)
@@ -131,6 +131,17 @@ define signoff_verdict
 signoff run signoff/$(1).toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(3) > build/signoff_run_$(2).log 2>&1; status=$$?; tail -n 25 build/signoff_run_$(2).log; \
 if [ $$status -ne 0 ] || ! tail -n 1 build/signoff_run_$(2).log | grep -q '^SIGNOFF PASS'; then \
   echo "$(2): signoff run ($$(tail -n 1 build/signoff_run_$(2).log))" >> $(SIGNOFF_MISSES); fi
+endef
+
+# With SIGNOFF_RELEASE=1 the run with --release goes side by side with the
+# level's plain run, since each is about 21 minutes (signoff-9), most of it
+# the DRC; its output is shown after the plain run's. Argument: configuration
+# name.
+define signoff_runs
+if [ "$(SIGNOFF_RELEASE)" = 1 ]; then { $(call signoff_verdict,$(1),$(1)_release,--release --out build/signoff_release/$(1)); } \
+  > build/signoff_release_$(1).out 2>&1 & fi; \
+$(call signoff_verdict,$(1),$(1)); wait; \
+if [ "$(SIGNOFF_RELEASE)" = 1 ]; then cat build/signoff_release_$(1).out; fi
 endef
 
 .PHONY: release signoff-frozen-level signoff-eco-level
@@ -148,13 +159,11 @@ release:
 # One branch a level; neither fails, so that the other goes on, and each
 # writes what failed to $(SIGNOFF_MISSES).
 signoff-frozen-level:
-	@$(call signoff_verdict,$(DESIGN),$(DESIGN))
+	@$(call signoff_runs,$(DESIGN))
 	$(MAKE) checks || echo "$(DESIGN): own checks" >> $(SIGNOFF_MISSES)
-	@if [ "$(SIGNOFF_RELEASE)" = 1 ]; then $(call signoff_verdict,$(DESIGN),$(DESIGN)_release,--release --out build/signoff_release/$(DESIGN)); fi
 
 signoff-eco-level:
 	$(MAKE) eco-views || echo "$(ECO_DESIGN): build and views" >> $(SIGNOFF_MISSES)
 	$(MAKE) eco-counts || echo "$(ECO_DESIGN): banned and changed instances" >> $(SIGNOFF_MISSES)
-	@$(call signoff_verdict,$(ECO_DESIGN),$(ECO_DESIGN))
+	@$(call signoff_runs,$(ECO_DESIGN))
 	$(MAKE) eco-checks || echo "$(ECO_DESIGN): own checks" >> $(SIGNOFF_MISSES)
-	@if [ "$(SIGNOFF_RELEASE)" = 1 ]; then $(call signoff_verdict,$(ECO_DESIGN),$(ECO_DESIGN)_release,--release --out build/signoff_release/$(ECO_DESIGN)); fi
