@@ -1144,9 +1144,9 @@ they are. The ECO script takes these steps:
    trunks' rule given back. Routed again so, clock leaf
    ``clkleaf_201_out`` went from met3 and met4 to met1 and met2 and gave
    its register 197.89 ps of clock slew at tt against 150 ps (run eco-11).
-   Giving the unchanged clock nets their own guides back
-   (``ECO_FROZEN_CLOCK_GUIDES=1``) has not yet held that leaf through the
-   repair stage (run eco-16). Antennas are repaired after the detailed route
+   Giving the unchanged clock nets their own guides back inside the
+   reroute (``ECO_FROZEN_CLOCK_GUIDES=1``, off by default) did not hold
+   that leaf through the repair stage (run eco-16). Antennas are repaired after the detailed route
    in up to five rounds, each giving a violating gate k diodes in round k
    with every other cell locked and routing only those nets again. A
    reroute of only the nets whose pins changed or moved
@@ -1159,8 +1159,14 @@ they are. The ECO script takes these steps:
    capacitance (20% margin), setup at ss (0.2 ns margin) and hold at ss and
    ff (0.05 ns margin) are repaired on those parasitics. The cells that
    this repair adds or resizes are legalized with the others locked, and
-   the nets are routed again with the antenna rounds after, as in step 2
-   (``ECO_REPAIR_REROUTE``; ``ECO_REPAIR=0`` leaves the repair out).
+   the nets are routed again as in step 2 (``ECO_REPAIR_REROUTE``;
+   ``ECO_REPAIR=0`` leaves the repair out). Then, in the same session, each
+   clock net whose pins and cells are the frozen level's and whose wires on
+   li1, met1 and met2 grew by more than 100 um over the frozen level's
+   (``ECO_CLOCK_LOW_LAYER_UM``) loses its wires and is routed again inside
+   its frozen guides, one gcell wider, with every other net kept (27 nets
+   in run eco-18, which put ``clkleaf_201_out`` back on met3 and met4 and
+   gave its register 148.95 ps at tt). The antenna rounds follow.
 4. Fill and decap are placed again and the supplies connected. The script
    fails if the outline, rows, pins, macros or supply grid differ from the
    frozen database's.

@@ -196,9 +196,78 @@ stopped three times on ``DRT-1231`` at pin
 ``u_port[0].u_port/cur_desc[10]$_DFFE_PN0P_/RESET_B``, since that session
 computes pin access afresh, so its effect on the short is not known.
 
-Eco-11 therefore stays the ECO database with a sign-off run (signoff-9,
-SIGNOFF OPEN). The frozen guides (``ECO_FROZEN_CLOCK_GUIDES=1`` or
-``leaves``) and the violation rounds (``ECO_VIOLATION_ROUNDS``) stay in the
-scripts as options, off by default, so that ``make eco`` routes as eco-11
-did. Not run: the own checks and the views' read-back on eco-16, and eco-17
-past its replace stage.
+After eco-16, eco-11 stayed the ECO database with a sign-off run
+(signoff-9, SIGNOFF OPEN). The frozen guides (``ECO_FROZEN_CLOCK_GUIDES=1``
+or ``leaves``) and the violation rounds (``ECO_VIOLATION_ROUNDS``) stay in
+the scripts as options, off by default. Not run: the own checks and the
+views' read-back on eco-16, and eco-17 past its replace stage.
+
+Clock nets routed again after the full reroute
+----------------------------------------------
+
+The frozen guides given back inside the full reroute did not hold because
+the global route of that reroute, run first, routes the leaf on met1 and
+met2 and gives the met3 and met4 capacity along its frozen guides to other
+nets; the detailed router then leaves the guides where they are full. So
+from commit 2642701 the repair stage first routes every net as eco-11 did
+(the frozen guides off), and then, in the same session and before its
+antenna rounds, takes out the wires of each clock net whose pins and cells
+are the frozen level's and whose wires on li1, met1 and met2 are longer
+than at the frozen level by more than 100 um (``ECO_CLOCK_LOW_LAYER_UM``),
+gives it its frozen guides one gcell wider, and runs the detailed router
+with every other net kept (``eco/clock_layers.tcl``). Measured on eco-11's
+repaired database against route-10 (``openroad -python`` on both
+databases), 27 of the 1,656 clock nets were over that bound: four leaves,
+``clkleaf_201_out`` first (+523 um), and 23 trunks (up to +388 um).
+
+Run clock-layers-1 tried the step in a session of its own on eco-11's
+repaired database (eight threads): the detailed router stopped three times
+with ``DRT-1231`` at ``u_lane[4].u_lane/summary_words[8]$_DFF_PN0_/RESET_B``,
+one of the four pins that the router's pin access leaves without an access
+point in every session of the repair stage, here reached once the first
+pass, with 1,764 to 4,737 violations, took up its reset net. Inside the
+repair stage's session the same step ran clean, hence its place there.
+
+Eco-18 is ``make eco`` of commit 2642701 at eight threads with
+``-o build/rcs2_combiner/final.odb -o build/rcs2_combiner_eco/eco_routed.odb
+-o build/rcs2_combiner_eco/frozen_geometry.txt``: its repair stage and all
+after it on eco-11's routed replacement (eco-10's replace stage, with three
+antenna rounds where the present scripts run five). Up to the main detailed
+route its log repeats eco-11's line for line (41,259, 15,300, 14,655 and
+3,089 violations after the first four passes, repair to +0.066 ns at ss).
+Its repair report::
+
+    clock nets on frozen layers 27 of 1607 unchanged ones routed again in their frozen guides (100 um limit on li1 to met2)
+      clkleaf_201_out: frozen met1 30.6, met2 1.0, met3 385.2, met4 160.8; rerouted met1 392.9, met2 161.6, met3 41.7; now met1 32.1, met2 26.9, met3 385.6, met4 141.7
+      clkleaf_199_out: frozen met1 9.6, met2 127.9, met3 178.5, met4 157.4; rerouted met1 198.1, met2 284.6, met3 9.5; now met1 24.3, met2 133.7, met3 172.6, met4 157.9
+      clk_trunk_repeater_48_out: frozen met1 3.6, met2 0.9, met3 1169.3; rerouted met1 116.9, met2 23.8, met3 1025.8; now met1 886.5, met2 13.0, met3 158.8
+      clk_trunk_repeater_75_out: frozen met1 15.8, met2 5.5, met3 1313.2, met4 254.8; rerouted met1 93.4, met2 47.0, met3 2154.0, met4 1134.5; now met1 1051.6, met2 217.6, met3 253.6, met4 115.9
+      (23 more)
+    router violations       0 after the reroute, 0 after the clock nets' reroute, 0 after the antenna rounds, 0 after 0 violation rounds
+    antenna diodes          956 in 5 rounds
+    antenna nets after      23
+    run time                5000 s
+
+The clock nets' detailed route took six passes (271, 78, 2, 2, 2, 0
+violations). The leaves went back to met3 and met4. Of the 23 trunks, 7
+came back near their frozen layers, 5 moved toward them, and 11 ended with
+more wire on met1 or met2 than the full reroute had given them, the most
+``clk_trunk_repeater_75_out`` (1,051.6 um of met1) and
+``clk_trunk_repeater_48_out`` (886.5 um): on the trunks' double-width rule
+the router found no room on met3 inside their guides, which the repair's
+reroute had filled. The worst clock slew of the run below is still the
+leaf's.
+
+Signoff-11 is ``signoff run signoff/rcs2_combiner_eco.toml --record -j 4``
+in full on eco-18 (the work tree of commit 1509d04 with the ECO's
+``rcs2_combiner_eco:clocks`` pending row taken out): SIGNOFF OPEN on
+mutants, antenna (23 nets), slack (setup -0.822 ns at ss on 125 endpoints,
+hold -0.021 ns at ff on four scan inputs), electrical (482 slew and 9
+capacitance pins at ss) and goals, the classes that the frozen level
+carries, with clocks, routing, DRC, LVS, the frozen-layout check, power
+(127.2 mW) and static drop (0.831 mV) passed, 2,058 s. The clock slew at tt
+on ``u_plan/lookup_entry[6]$_DFF_P_/CLK`` is 148.95 ps against 150 ps
+(197.89 ps in signoff-9, 147.27 ps at the frozen level), 1 ps inside the
+limit; the port registers' clock spread is at most 0.379 ns from the mean
+at ss against 0.5 ns. The own clock-tree check gives ``clk`` insertion
+3.367 to 4.098 ns and skew 0.731 ns at ss (eco-11: 4.128 and 0.767 ns).

@@ -762,6 +762,40 @@ Runs
        open: clocks (209.1 ps at tt), slack, antenna (15 nets), electrical,
        mutants, goals; DRC, frozen layout pass
      -
+   * - clock-layers-1
+     - 2642701's ``eco/clock_layers.tcl`` in a session of its own on
+       eco-11's repaired database, eight threads
+     - detailed route of 27 clock nets in their frozen guides, stopped
+     -
+     -
+     -
+     -
+     - stopped three times on DRT-1231 (a reset pin of lane 4 without an
+       access point)
+     -
+   * - eco-18
+     - 2642701 (``make eco`` at 8 threads from the repair stage on, on
+       eco-11's routed replacement)
+     - ECO final database, views, own checks
+     - -0.822 (views, ss)
+     - -21.8
+     - -0.021 ff (views)
+     -
+     - 0 router violations; 27 clock nets routed again in their frozen
+       guides; 23 antenna nets
+     -
+   * - signoff-11
+     - 1509d04 work tree (the ECO's clocks pending row taken out), on
+       eco-18, ``--record -j 4``
+     - the sign-off command in full on ``rcs2_combiner_eco``
+     - -0.822 (sign-off)
+     - -21.8 (sign-off)
+     - -0.021 ff (sign-off)
+     -
+     - SIGNOFF OPEN: mutants, antenna (23 nets), slack, electrical (482
+       slew, 9 capacitance pins at ss), goals; clocks (148.95 ps at tt),
+       routing, DRC, LVS, frozen layout, power, static drop pass
+     -
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the
@@ -829,8 +863,11 @@ runs place-11 to route-8 in *First route of the event-path RTL*
 (``runs/route_8.rst``), runs route-9, route-10, signoff-6 and signoff-7 in *Route stage with
 sign-off margins and own antenna rounds, run route-9* (``runs/route_9.rst``),
 with signoff-5. The kit-update ECO runs are recorded in
-*Kit-update ECO on route-5* (``runs/eco_1.rst``) and *Kit-update ECO on
-route-8* (``runs/eco_2.rst``). Their WNS and TNS are
+*Kit-update ECO on route-5* (``runs/eco_1.rst``), *Kit-update ECO on
+route-8* (``runs/eco_2.rst``), *Kit-update ECO on route-10*
+(``runs/eco_3.rst``) and *Kit-update ECO: clock nets in the full reroute*
+(``runs/eco_4.rst``, runs eco-13 to eco-18, clock-layers-1, signoff-10 and
+signoff-11). Their WNS and TNS are
 setup at ss_100C_1v60 with the kit update's raised capacitance. Runs route-6 and route-eco-1 to route-eco-8
 are recorded in *Antenna repair in routing and post-route repair*
 (``runs/route_eco_1.rst``), where the figures of the route-eco runs are

@@ -18,16 +18,16 @@ rcs2_combiner,wire_length_um,3.67417e+06
 rcs2_combiner_eco,bench_couple_gaps,0
 rcs2_combiner_eco,bench_launch_latency_max,12
 rcs2_combiner_eco,bench_lost_symbols,0
-rcs2_combiner_eco,cell_area_um2,540796
+rcs2_combiner_eco,cell_area_um2,540819
 rcs2_combiner_eco,core_area_um2,5.29687e+06
 rcs2_combiner_eco,die_area_um2,5.39843e+06
 rcs2_combiner_eco,excepted_endpoints,6746
 rcs2_combiner_eco,exceptions,16
-rcs2_combiner_eco,hold_slack_ns,-0.003436
+rcs2_combiner_eco,hold_slack_ns,-0.020743
 rcs2_combiner_eco,max_delays_ns,53.02
 rcs2_combiner_eco,period_ns,13.02
-rcs2_combiner_eco,power_mw,127.302
-rcs2_combiner_eco,setup_slack_ns,-0.841867
+rcs2_combiner_eco,power_mw,127.239
+rcs2_combiner_eco,setup_slack_ns,-0.821931
 rcs2_combiner_eco,synth_cells,35671
 rcs2_combiner_eco,timed_endpoints,36346
-rcs2_combiner_eco,wire_length_um,3.73784e+06
+rcs2_combiner_eco,wire_length_um,3.73624e+06

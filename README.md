@@ -42,42 +42,38 @@ to about +0.1 ns on its estimates, but its reroute of the changed nets
 through the crossbar's congestion has not yet ended clean
 (`runs/route_eco_1.rst`). The kit-update ECO level (`make eco`) rebuilds each of the
 3,905 banned cells from permitted cells inside its own footprint, repairs
-timing at the raised capacitance and routes every net again; run eco-11 on
-route-10 left no banned cell, changed 1.67% of the other instances (779
-resized, 7,058 cells added) and routed with no router violation, with
-setup -0.842 ns at ss at the raised capacitance (`runs/eco_3.rst`).
-The full sign-off run signoff-9 on it, with `--record`, is SIGNOFF OPEN:
-routing, DRC, LVS, the frozen-layout check, power (127.3 mW) and static
-drop (0.83 mV) pass. Its misses are of the classes that the frozen level
-misses too (setup -0.842 ns at ss, hold -0.003 ns at ff, 22 antenna nets,
-482 slew pins at ss, mutants, die area), but for one of its own: a clock
-leaf that its full reroute lengthened gives 197.89 ps of clock slew at tt
-on one register (limit 150 ps). The own clock check adds a skew miss at ss
-(0.767 ns against 0.7 ns) to the insertion miss (4.128 ns). Its layout is
-in `runs/eco_11.png`. The clock-slew miss comes from that leaf's reroute on
-met1 and met2 (913 against 360 ohm). `ECO_FROZEN_CLOCK_GUIDES=1` gives
-every clock net whose pins did not change its own guides back, one gcell
-wider, in the ECO's reroutes (`runs/eco_4.rst`). Run eco-16 with that option kept the leaf on met3 and
-met4 through its replace stage, but its repair stage's reroute put it back
-on met1 and met2 (209.1 ps at tt) and left one met1 short to VSS at a
-crossbar pin, so its sign-off run (signoff-10) is SIGNOFF FAIL on routing
-and LVS. The option is off by default again, and eco-11 stays the ECO
-database with a sign-off run. Release 1.0 has not been made; only `SIGNOFF PASS`
-of the `signoff` command counts as signed off. Every miss is listed in
-`signoff/pending`.
+timing at the raised capacitance and routes every net again; clock nets
+that this reroute puts on met1 and met2 are then routed again in their
+frozen guides. Run eco-18 on route-10 left no banned cell, changed 1.67% of
+the other instances (779 resized, 7,067 cells added) and routed with no
+router violation, with setup -0.822 ns at ss at the raised capacitance
+(`runs/eco_4.rst`). The full sign-off run signoff-11 on it, with
+`--record`, is SIGNOFF OPEN on the classes that the frozen level misses
+too: setup -0.822 ns at ss, hold -0.021 ns at ff, 23 antenna nets, 482
+slew pins at ss, mutants and die area. Routing, DRC, LVS, the
+frozen-layout check, clocks (clock slew 148.95 ps at tt against 150 ps),
+power (127.2 mW) and static drop (0.83 mV) pass. Run eco-11 before it
+missed the clock slew (197.89 ps at tt) on a leaf that the full reroute had
+moved from met3 and met4 to met1 and met2; three other ways to keep the
+clock nets' layers through the reroute (runs eco-14 to eco-17) are
+recorded in `runs/eco_4.rst`. The own clock check of the ECO level gives
+insertion 4.098 ns and skew 0.731 ns at ss (limits 3.6 and 0.7 ns). Its
+layout is in `runs/eco_18.png`. Release 1.0 has not been made; only
+`SIGNOFF PASS` of the `signoff` command counts as signed off. Every miss is
+listed in `signoff/pending`.
 
 ## Targets and results
 
 Runs synth-6, place-11, cts-8 and route-8 to route-10 and sign-off runs
 signoff-4 to signoff-7 are on the event-path RTL (frozen at commit ac07afb). The kit-update ECO
-level, run eco-11, is `make eco` of commit c1634b7 at eight threads on
-route-10's final database, started from the routed replacement of run
-eco-10 (the replace stage of commit 3c86ab4 with `ECO_REROUTE=full`, the
-default from commit a084718 on, and three antenna rounds, where the
-present scripts run five, so a rebuild will differ); signoff-8 and signoff-9 on it are
-`signoff run signoff/rcs2_combiner_eco.toml --record` in full, from commit
-93aa6df with the pending rows of the ECO level added, and its own checks
-are the commands of `make eco-checks` of that commit.
+level, run eco-18, is `make eco` of commit 2642701 at eight threads on
+route-10's final database from its repair stage on, started from the routed
+replacement of runs eco-10 and eco-11 (the replace stage of commit 3c86ab4
+with `ECO_REROUTE=full` and three antenna rounds, where the present
+scripts run five, so a rebuild from the replace stage will differ);
+signoff-11 on it is `signoff run signoff/rcs2_combiner_eco.toml --record`
+in full from the work tree of commit 1509d04 with the ECO's clock pending
+row taken out, and its own checks are the commands of `make eco-checks`.
 Synthesis to the clock tree (synth-6 to cts-8) was made by `make cts` of
 commit 55ff48b, route-10 by the route stage of commit a5074df on cts-8's
 database at eight threads, its finish, GDS and views by those of commit
@@ -112,17 +108,17 @@ signoff-2 and signoff-3 are on the RTL of commit 0a48db9.
 | Function, equivalence, crossings, gate-level simulation, structure, IR drop, power, LVS | pass | pass; static drop 0.83 mV (0.05%), power 125.9 mW | signoff-7 on route-10 |
 | DRC | clean | clean (density not checked) | signoff-7 on route-10 |
 | Scan shift through every chain, reset with four-state simulation (own checks) | pass | pass, 9 chains of 7,131 flops | `make checks` on route-10 |
-| Kit-update ECO: banned cells left, changed instances | 0, 5% | 0 and 1.67% (779 resized) with 7,058 cells added | run eco-11 on route-10, `make eco-counts` (`runs/eco_3.rst`) |
-| Kit-update ECO: routing, setup and hold at the raised capacitance | 0 violations, 0 ns | 0 router violations; setup -0.842 ns at ss, hold -0.003 ns at ff (views of eco-11) | run eco-11 |
-| Kit-update ECO: sign-off run | SIGNOFF PASS | SIGNOFF OPEN: mutants, antenna (22 nets), slack, clocks (clock slew 197.89 ps at tt on one pin), electrical (482 slew, 9 capacitance pins at ss), goals; routing, DRC, LVS, frozen layout, power 127.3 mW, static drop 0.83 mV pass | signoff-9 on eco-11 (signoff-8 the same, SIGNOFF FAIL before the clock row was listed) |
-| Kit-update ECO: clock insertion and skew at ss, routed | 3.6 ns, 0.7 ns | 3.362 to 4.128 ns, 0.767 ns; tt and ff pass; SRAM input slew 0.096 ns, scan shift and reset checks pass | own checks of `make eco-checks` on eco-11 |
+| Kit-update ECO: banned cells left, changed instances | 0, 5% | 0 and 1.67% (779 resized) with 7,067 cells added | run eco-18 on route-10, `make eco-counts` (`runs/eco_4.rst`) |
+| Kit-update ECO: routing, setup and hold at the raised capacitance | 0 violations, 0 ns | 0 router violations; setup -0.822 ns at ss, hold -0.021 ns at ff (views of eco-18) | run eco-18 |
+| Kit-update ECO: sign-off run | SIGNOFF PASS | SIGNOFF OPEN: mutants, antenna (23 nets), slack, electrical (482 slew, 9 capacitance pins at ss), goals, the frozen level's classes; routing, DRC, LVS, frozen layout, clocks (148.95 ps at tt), power 127.2 mW, static drop 0.83 mV pass | signoff-11 on eco-18 (signoff-9 on eco-11: clocks open too, 197.89 ps) |
+| Kit-update ECO: clock insertion and skew at ss, routed | 3.6 ns, 0.7 ns | 3.367 to 4.098 ns, 0.731 ns; tt and ff pass; SRAM input slew 0.096 ns, scan shift and reset checks pass | own checks of `make eco-checks` on eco-18 |
 | Floorplan and scan targets (own check) | pass | pass | `scripts/check_floorplan.py`, run place-11 |
 | Early sign-off (sdc, constrained, exceptions, taps) | pass | pass | `signoff run --early`, run place-11 |
 
 Figures that rest on the SRAM Liberty are estimates, since the macro has a
 typical view only. Run records are in `runs/` (this pass in
 `runs/route_9.rst`, `runs/route_8.rst`, `runs/route_7.rst`, `runs/outline_1.rst`, `runs/pin_access_1.rst`,
-`runs/route_eco_1.rst`, `runs/eco_1.rst`, `runs/eco_2.rst` and `runs/eco_3.rst`; the second full pass in
+`runs/route_eco_1.rst`, `runs/eco_1.rst` to `runs/eco_4.rst`; the second full pass in
 `runs/route_5.rst`), open items in `signoff/pending`.
 
 ## Layout of the repository
@@ -151,14 +147,14 @@ typical view only. Run records are in `runs/` (this pass in
 | `make floorplan`, `make place` | floorplan with grid and placement regions, placement with scan stitching, SRAM input drivers and setup repair |
 | `make cts`, `make route` | clock tree with repair, global route with repair and antenna repair, detailed routing with antenna rounds (`ROUTE_OVERFLOW_LIMIT`, 1,000 by default, lets a stated overflow through, `ROUTE_ITERATIONS`, 19 by default, is the detailed router's last pass, `ROUTE_ANTENNA_ROUNDS`, 3 by default, limits the antenna rounds after detailed routing) |
 | `make route-eco` | post-route repair of slew, capacitance, setup and hold on the extracted routed database, with an incremental reroute of what it changed |
-| `make eco` | the kit-update ECO level `rcs2_combiner_eco` on the final database: banned cells rebuilt in their footprints, repair at the raised capacitance, every net routed again after the replacement and after the repair (`ECO_REROUTE`, `ECO_REPAIR_REROUTE`: `full` by default or `changed`; `ECO_FROZEN_CLOCK_GUIDES=1` or `leaves` routes unchanged clock nets in their own guides; `ECO_VIOLATION_ROUNDS=N` routes the nets of the last router violations again; `ECO_REPAIR=0` leaves the repair out; `ECO_ANTENNA_ROUNDS`, 5 by default), with its GDS, views and counts |
+| `make eco` | the kit-update ECO level `rcs2_combiner_eco` on the final database: banned cells rebuilt in their footprints, repair at the raised capacitance, every net routed again after the replacement and after the repair (`ECO_REROUTE`, `ECO_REPAIR_REROUTE`: `full` by default or `changed`; `ECO_FROZEN_CLOCK_GUIDES=1` or `leaves` routes unchanged clock nets in their own guides; `ECO_VIOLATION_ROUNDS=N` routes the nets of the last router violations again; `ECO_REPAIR=0` leaves the repair out; `ECO_ANTENNA_ROUNDS`, 5 by default; `ECO_CLOCK_LOW_LAYER_UM`, 100 by default or `none`, the growth on li1 to met2 past which the repair stage routes an unchanged clock net again in its frozen guides), with its GDS, views and counts |
 | `make finish`, `make views` | fill, final database, GDS, and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
 | `make handoff` | the hand-off views of both levels (`views` and the ECO level's `eco-views`) |
 | `make checks` | own checks: clock insertion and skew with the SRAM pins, SRAM input slew, scan shift through every chain, reset with four-state simulation |
 | `make check-floorplan` | own check of floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 | `make signoff` | both levels rebuilt to GDS with their views, the sign-off command and the own checks on each, failing where any fails (a level whose verdict is not SIGNOFF PASS fails); once the frozen level is built, its sign-off run and checks go on while the ECO level is built (logs `build/signoff_run_NAME.log`, misses in `build/signoff_misses.txt`) |
-| `make release` | `make signoff`, then `signoff run --release` on each level (`build/signoff_release/NAME`) |
+| `make release` | `make signoff` with `signoff run --release` on each level beside its plain run (`build/signoff_release/NAME`) |
 | `make kit-update`, `make banned-report` | the kit update's view copies, and banned cells by cell in a database |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make proof` | the SymbiYosys proof on the lane (needs `sby` and z3) |
