@@ -1146,9 +1146,12 @@ they are. The ECO script takes these steps:
    its register 197.89 ps of clock slew at tt against 150 ps (run eco-11).
    Giving the unchanged clock nets their own guides back inside the
    reroute (``ECO_FROZEN_CLOCK_GUIDES=1``, off by default) did not hold
-   that leaf through the repair stage (run eco-16). Antennas are repaired after the detailed route
-   in up to five rounds, each giving a violating gate k diodes in round k
-   with every other cell locked and routing only those nets again. A
+   that leaf through the repair stage (run eco-16). Antennas are repaired
+   after the detailed route in up to three rounds here (five in step 3),
+   each giving a violating gate k diodes in round k with every other cell
+   locked and routing only those nets again; on a replacement of five
+   rounds the repair stage's reroute ended with three router violations
+   (run release-1), on eco-10's of three with none (eco-11, eco-18). A
    reroute of only the nets whose pins changed or moved
    (``ECO_REROUTE=changed``) is kept as an option, but on route-10 it did
    not converge (16,315 router violations after 19 passes, and a pin

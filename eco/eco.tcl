@@ -313,9 +313,14 @@ if {$stage eq "repair" && $clock_layer_limit ne "none" && [dict get $reroute net
 # The rounds of the route stage run on the rerouted database: each gate on
 # a net that breaks a rule gets k diodes in round k with every other cell
 # locked, and only those nets are routed again (flow/antenna_rounds.tcl),
-# up to ECO_ANTENNA_ROUNDS rounds (five when unset: the full reroute of run
-# eco-10 left 420 antenna nets, and three rounds 131, 105 and 75).
-set antenna_round_limit 5
+# up to ECO_ANTENNA_ROUNDS rounds. When unset, the repair stage runs five
+# (after the full reroute of run eco-10, three rounds left 420 antenna nets
+# at 131, 105 and 75), and the replace stage three, as in eco-10: its
+# rounds only seed the repair stage, which routes every net again and
+# repairs the antennas after that, and on the replacement of five rounds
+# (run release-1) the repair stage's reroute ended with a router violation
+# after 19 passes, where on eco-10's it ended clean (runs eco-11 and eco-18).
+set antenna_round_limit [expr {$stage eq "replace" ? 3 : 5}]
 if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
   set antenna_round_limit $::env(ECO_ANTENNA_ROUNDS)
 }

@@ -271,3 +271,52 @@ on ``u_plan/lookup_entry[6]$_DFF_P_/CLK`` is 148.95 ps against 150 ps
 limit; the port registers' clock spread is at most 0.379 ns from the mean
 at ss against 0.5 ns. The own clock-tree check gives ``clk`` insertion
 3.367 to 4.098 ns and skew 0.731 ns at ss (eco-11: 4.128 and 0.767 ns).
+
+Release run release-1: the ECO level from a clean clone
+-------------------------------------------------------
+
+Run release-1 was ``make release SIGNOFF_JOBS=4`` in a clean clone of
+commit 1509d04 with an empty build folder, started at 14:39 UTC. The frozen
+level was rebuilt from synthesis to its views in 87 minutes, and its
+``final.odb`` has route-10's sha256 (the third rebuild that repeats it).
+Its plain sign-off run gave SIGNOFF OPEN on mutants, antenna, slack,
+electrical and goals with the record check passed, the run with
+``--release`` SIGNOFF FAIL on the same five, and its own checks failed on
+``clk`` insertion at ss (3.964 ns, skew 0.636 ns), with SRAM input slew
+(0.095 ns), scan shift (9 chains, 7,131 flops) and the reset check passed,
+as on route-10.
+
+The ECO level was built from the frozen database with every stage of the
+present scripts. Its replace stage repeated eco-10's log line for line
+through eco-10's three antenna rounds (40,986 to 0 router violations in the
+main route, 524, 268 and the same diodes in the rounds), then ran the two
+further rounds of the present default (1,698 diodes in five rounds, 39
+antenna nets left, 4,530 s). On that replacement the repair stage repaired
+as before (+0.066 ns at ss on its estimate), but its full reroute ended
+with one router violation after 19 passes, its clock nets' reroute (25
+nets) with two, and the antenna rounds with three, all the same met3
+spacing between trunk ``clk_trunk_repeater_84_out`` and VDD at (662.79,
+1111.76) um, within 30 um of eco-15's and eco-16's shorts (4,777 s). The
+run was stopped there, before the ECO level's finish and sign-off runs, so
+release 1.0 was not made from it.
+
+So the ECO's outcome turns on the replacement that seeds its repair stage:
+on eco-10's (three rounds) the repair stage's reroute ended clean twice
+(eco-11, eco-18), on release-1's (five rounds) with three violations. From
+the next commit the replace stage runs three antenna rounds by default, as
+eco-10 did, and the repair stage five; ``ECO_ANTENNA_ROUNDS`` still sets
+both. Run eco-19 checks that the replace stage so repeats eco-10's routed
+replacement from route-10's database.
+
+Eco-19 is the replace stage of commit 2642701 with
+``ECO_ANTENNA_ROUNDS=3`` at eight threads on route-10's final database
+(rebuilt identically by release-1), run by hand with the command of
+``make eco``'s replace rule: 0 router violations, 1,113 diodes in three
+rounds, 75 antenna nets left, 3,189 s, and its ``eco_routed.odb`` and
+``frozen_geometry.txt`` have the sha256 of eco-10's. With the three rounds
+as the replace stage's default, ``make eco`` from the frozen database thus
+reaches the repair stage with eco-18's input; eco-18's repair stage had
+repeated eco-11's log line for line up to its clock nets' reroute. The
+repair stage and the stages after it were not run again from eco-19, so
+that ``make eco`` from a clean checkout gives eco-18's database is expected
+from these two repeats, not shown.

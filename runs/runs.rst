@@ -796,6 +796,33 @@ Runs
        slew, 9 capacitance pins at ss), goals; clocks (148.95 ps at tt),
        routing, DRC, LVS, frozen layout, power, static drop pass
      -
+   * - release-1
+     - 1509d04, ``make release SIGNOFF_JOBS=4`` in a clean clone, eight
+       threads; stopped after the ECO's repair stage
+     - frozen level rebuilt with views, sign-off runs and own checks; ECO
+       level to its repair stage
+     - frozen: -0.948 (sign-off); ECO: +0.066 repaired (estimate)
+     -
+     - frozen: -0.014 ff (sign-off)
+     -
+     - frozen ``final.odb`` identical to route-10's; plain run SIGNOFF OPEN
+       (record passed), ``--release`` SIGNOFF FAIL (mutants, antenna,
+       slack, electrical, goals), own checks fail on clock insertion; ECO
+       repair stage: 1, 2 and 3 router violations (met3 spacing of
+       ``clk_trunk_repeater_84_out`` to VDD)
+     -
+   * - eco-19
+     - 2642701 replace stage with ``ECO_ANTENNA_ROUNDS=3`` (the default from
+       the next commit), eight threads, on route-10's database
+     - routed replacement (``eco_routed.odb``)
+     - -1.474 at ss before the replacement (frozen wires, updated rules)
+     -
+     -
+     -
+     - 0 router violations; 75 antenna nets after three rounds (1,113
+       diodes), 3,189 s; ``eco_routed.odb`` byte-identical to eco-10's
+       (sha256)
+     -
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the

@@ -58,9 +58,21 @@ moved from met3 and met4 to met1 and met2; three other ways to keep the
 clock nets' layers through the reroute (runs eco-14 to eco-17) are
 recorded in `runs/eco_4.rst`. The own clock check of the ECO level gives
 insertion 4.098 ns and skew 0.731 ns at ss (limits 3.6 and 0.7 ns). Its
-layout is in `runs/eco_18.png`. Release 1.0 has not been made; only
-`SIGNOFF PASS` of the `signoff` command counts as signed off. Every miss is
-listed in `signoff/pending`.
+layout is in `runs/eco_18.png`.
+
+Release 1.0 has not been made. Run release-1, `make release` in a clean
+clone of commit 1509d04, rebuilt the frozen level identical to route-10
+(SIGNOFF OPEN on its listed classes, record passed), but the ECO level
+that it built from the frozen database with the replace stage's five
+antenna rounds ended its repair stage with three router violations (a
+clock trunk's met3 spacing to VDD), where eco-18, on eco-10's replacement
+of three rounds, ended with none; it was stopped before the ECO level's
+sign-off (`runs/eco_4.rst`). The replace stage now runs three rounds by
+default, and run eco-19 repeated eco-10's routed replacement byte for
+byte from route-10's database, so `make eco` now starts its repair stage
+from eco-18's input; that stage and the ones after it were not run again
+from it. Only `SIGNOFF PASS` of the `signoff`
+command counts as signed off. Every miss is listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -69,8 +81,8 @@ signoff-4 to signoff-7 are on the event-path RTL (frozen at commit ac07afb). The
 level, run eco-18, is `make eco` of commit 2642701 at eight threads on
 route-10's final database from its repair stage on, started from the routed
 replacement of runs eco-10 and eco-11 (the replace stage of commit 3c86ab4
-with `ECO_REROUTE=full` and three antenna rounds, where the present
-scripts run five, so a rebuild from the replace stage will differ);
+with `ECO_REROUTE=full` and three antenna rounds, which the present replace
+stage repeats byte for byte, run eco-19);
 signoff-11 on it is `signoff run signoff/rcs2_combiner_eco.toml --record`
 in full from the work tree of commit 1509d04 with the ECO's clock pending
 row taken out, and its own checks are the commands of `make eco-checks`.
@@ -147,7 +159,7 @@ typical view only. Run records are in `runs/` (this pass in
 | `make floorplan`, `make place` | floorplan with grid and placement regions, placement with scan stitching, SRAM input drivers and setup repair |
 | `make cts`, `make route` | clock tree with repair, global route with repair and antenna repair, detailed routing with antenna rounds (`ROUTE_OVERFLOW_LIMIT`, 1,000 by default, lets a stated overflow through, `ROUTE_ITERATIONS`, 19 by default, is the detailed router's last pass, `ROUTE_ANTENNA_ROUNDS`, 3 by default, limits the antenna rounds after detailed routing) |
 | `make route-eco` | post-route repair of slew, capacitance, setup and hold on the extracted routed database, with an incremental reroute of what it changed |
-| `make eco` | the kit-update ECO level `rcs2_combiner_eco` on the final database: banned cells rebuilt in their footprints, repair at the raised capacitance, every net routed again after the replacement and after the repair (`ECO_REROUTE`, `ECO_REPAIR_REROUTE`: `full` by default or `changed`; `ECO_FROZEN_CLOCK_GUIDES=1` or `leaves` routes unchanged clock nets in their own guides; `ECO_VIOLATION_ROUNDS=N` routes the nets of the last router violations again; `ECO_REPAIR=0` leaves the repair out; `ECO_ANTENNA_ROUNDS`, 5 by default; `ECO_CLOCK_LOW_LAYER_UM`, 100 by default or `none`, the growth on li1 to met2 past which the repair stage routes an unchanged clock net again in its frozen guides), with its GDS, views and counts |
+| `make eco` | the kit-update ECO level `rcs2_combiner_eco` on the final database: banned cells rebuilt in their footprints, repair at the raised capacitance, every net routed again after the replacement and after the repair (`ECO_REROUTE`, `ECO_REPAIR_REROUTE`: `full` by default or `changed`; `ECO_FROZEN_CLOCK_GUIDES=1` or `leaves` routes unchanged clock nets in their own guides; `ECO_VIOLATION_ROUNDS=N` routes the nets of the last router violations again; `ECO_REPAIR=0` leaves the repair out; `ECO_ANTENNA_ROUNDS`, 3 in the replace stage and 5 in the repair stage by default; `ECO_CLOCK_LOW_LAYER_UM`, 100 by default or `none`, the growth on li1 to met2 past which the repair stage routes an unchanged clock net again in its frozen guides), with its GDS, views and counts |
 | `make finish`, `make views` | fill, final database, GDS, and the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
 | `make handoff` | the hand-off views of both levels (`views` and the ECO level's `eco-views`) |
 | `make checks` | own checks: clock insertion and skew with the SRAM pins, SRAM input slew, scan shift through every chain, reset with four-state simulation |
