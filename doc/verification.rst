@@ -129,8 +129,10 @@ waits for its claim (specification, *Pipeline and latency*).
      - ``apb``
      - every register, write-one-to-clear, counter clear, unmapped
        addresses, plan writes and reads during traffic, lookups that meet a
-       write of the same entry; 64 random transfers back to back with
-       ``apb_psel`` held high between them
+       write of the same entry; one-symbol bursts swept across a plan write
+       of their own entry, whose first couple must come 19 cycles after the
+       symbol, or 20 when the lookup waits for the write; 64 random
+       transfers back to back with ``apb_psel`` held high between them
    * - ``reset_core``
      - ``reset_core``
      - core reset alone in mid-traffic and in each cycle of a plan write and
@@ -152,7 +154,8 @@ waits for its claim (specification, *Pipeline and latency*).
      - ``stalls``
      - random and long ``dec_ready`` stalls; a port draining a tail while
        the other is idle; a decoder that stalls after taking a burst
-       (design review, finding 2)
+       (design review, finding 2); two read ties in a row on each bank,
+       which must go to different ports (see *Mutants*)
    * - ``review``
      - ``review``
      - aligned last words on one bank (finding 1), two lanes' last words on
@@ -189,10 +192,11 @@ waits for its claim (specification, *Pipeline and latency*).
        path's round robin left apart from the lookup's so that claims
        released by lookups and by aborts meet
 
-The twelve runs took 20.7 s together, from 0.10 s (``rates``) to 6.03 s
-(``reset_core``), in the bench check of ``signoff run
-signoff/rcs2_combiner.toml --only lock,design,bench,coverage,mutants`` (the
-simulator's wall time in each run's log). The sign-off bench allows 40 s.
+The twelve runs took 18.2 s together, from 0.09 s (``review``) to 5.94 s
+(``reset_min``), in the bench check of ``signoff run
+signoff/rcs2_combiner.toml --only lock,design,bench,coverage,mutants`` on
+commit 27d829b (the simulator's wall time in each run's log). The sign-off
+bench allows 40 s.
 
 Protocol models
 ---------------
@@ -242,7 +246,8 @@ Coverage
 
 The figures of this section and the next come from one run,
 ``signoff run signoff/rcs2_combiner.toml --only
-lock,design,bench,coverage,mutants``, on the twelve runs of the table.
+lock,design,bench,coverage,mutants`` on commit 27d829b, on the twelve runs
+of the table.
 
 .. list-table::
    :header-rows: 1
@@ -277,13 +282,14 @@ held-abort sweep.
 Mutants
 -------
 
-The mutants check caught 25 of 30 mutants drawn over all modules, one
-more being proved equivalent, against a bar of 26, so the check fails. In
-the control logic it caught 18 of 20 (one proved equivalent, one
-set aside by the command's rule for RAM pins) against a bar of 14. The
-numbers below are those of that run's ``mutants/mutants.csv``. Every
-survivor was also run with the five event-path vector sets alone, and none
-of them failed.
+The mutants check caught 27 of 30 mutants drawn over all modules, one more
+being proved equivalent, against a bar of 26. In the control logic it caught
+18 of 20 (one proved equivalent, one set aside by the command's rule for RAM
+pins) against a bar of 14. The numbers below are those of that run's
+``mutants/mutants.csv``. The same check on the testbench before the
+one-symbol sweep of ``apb`` and the read ties of ``stalls`` caught 25 of 30.
+Each of the two tests was first seen to fail on a copy of the RTL with its
+mutation applied and to pass on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -292,22 +298,30 @@ of them failed.
      - Change
      - Verdict
    * - 3
-     - ``read_xbar``: ``!last_tie_second[k]`` inverted, so port 1 wins
-       every tie instead of alternating
-     - Reachable and not caught. A tie needs both ports on one bank with
-       equal counts of held and in-flight words. Two bursts that start
-       together are picked a cycle apart, so the port picked first always
-       holds one word more, and elsewhere the read that loses waits one
-       cycle inside the prefetch margin (specification, *Read-side
-       throughput*), so no couple, gap or latency at the ports changes. No
-       test was found that shows the order of a tie.
+     - ``read_xbar``: ``!last_tie_second[k]`` inverted for bank 5, so port 1
+       wins every tie on that bank instead of alternating
+     - Caught by ``stalls``. A tie needs both ports on one bank with equal
+       counts of held and in-flight words, and a read that loses shows at
+       the ports only while its burst waits for its first two words. The
+       run parks port 0 with ``dec_ready`` low on a burst of three couples
+       in one word, which stays held while its first two couples fill the
+       output and skid registers. Bursts of carriers k - 1 and k then end a
+       cycle apart and go to port 1 and, a cycle later, to port 0, so the
+       second read of the first burst and the first read of the second ask
+       for bank k with one word held each. The first burst's first couple
+       comes 12 cycles after its last symbol when port 1 wins the tie and 13
+       when it loses, and two such ties in a row must give both. The pair
+       is made on every bank, since the mutant changes bank 5 alone, where
+       it gives 12 twice.
    * - 9
      - ``apb_cdc``: ``busy`` stuck at 0 in ``access_req``
-     - Reachable and not caught. The core then repeats an access while it
-       is busy, so a register write or read takes effect one ``clk`` cycle
-       later, with the same answer and the same ``apb_pready``. The
-       interface gives an access as a few core cycles long, not its
-       cycle, so no test from the specification can tell the two apart.
+     - Caught by ``apb``. The core repeats an access until it has answered
+       it. A register access then takes effect one cycle later with the same
+       answer, which the interface leaves free, but a plan write is issued
+       three times, and a lookup of its entry waits up to three cycles
+       instead of one. A one-symbol burst shows every cycle of that wait in
+       its first couple, which came 22 cycles after the symbol instead of 19
+       or 20.
    * - 19
      - ``read_xbar``: ``capture_bank`` never reset
      - Not reachable. The bank tag is loaded at every edge and used only
@@ -335,5 +349,5 @@ of them failed.
        (control)
      - not analysed
 
-These verdicts are arguments from the specification, not proofs. The
-command did not prove any of the seven equivalent.
+The verdicts for 19, 20 and 29 are arguments from the specification, not
+proofs. The command did not prove any of the five survivors equivalent.

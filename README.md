@@ -100,7 +100,7 @@ signoff-2 and signoff-3 are on the RTL of commit 0a48db9.
 | Latency from last symbol to first couple, uncontended | 12 cycles | 12 for bursts of 3 symbols and more; 19 and 26 (1 symbol), 11 and 16 (2 symbols) on a lone and a last-served lane | same; bench runs `lane7_latency` and `workload` |
 | Testbench runs | all pass | 12 of 12 in the sign-off bench, 15 of 15 in `make bench` | signoff-7 for the sign-off bench; `make bench` on the event-path RTL (commit 9e6c8b7) |
 | Line and branch coverage | 90% | 100% (834 of 834 lines, 306 of 306 branches), with three exclusions that give their reasons | same |
-| Mutants caught, all modules | 26 of 30 | 25 of 30, one more proved equivalent; the five survivors have no test that shows them (listed) | signoff-7 |
+| Mutants caught, all modules | 26 of 30 | 27 of 30, one more proved equivalent; no legal input reaches the three survivors (listed) | `signoff run --only lock,design,bench,coverage,mutants` on commit 27d829b (signoff-7: 25 of 30) |
 | Mutants caught, control logic | 14 of 20 | 18 of 20 | same |
 | Lane's claim never waits beside its own abort (`make proof`) | proved | proved by k-induction | event-path RTL |
 | Cells (synthesized) | 108,000 ceiling (1.5 times 72,000), about 36,000 planned | 35,671 | run synth-6 |
