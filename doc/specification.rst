@@ -1151,7 +1151,8 @@ they are. The ECO script takes these steps:
    each giving a violating gate k diodes in round k with every other cell
    locked and routing only those nets again; on a replacement of five
    rounds the repair stage's reroute ended with three router violations
-   (run release-1), on eco-10's of three with none (eco-11, eco-18). A
+   (run release-1), on eco-10's of three with none (eco-11, eco-18 and
+   release-2). A
    reroute of only the nets whose pins changed or moved
    (``ECO_REROUTE=changed``) is kept as an option, but on route-10 it did
    not converge (16,315 router violations after 19 passes, and a pin

@@ -823,6 +823,20 @@ Runs
        diodes), 3,189 s; ``eco_routed.odb`` byte-identical to eco-10's
        (sha256)
      -
+   * - release-2
+     - 4d4acfd, ``make release SIGNOFF_JOBS=4`` in a clean clone, eight
+       threads (release 1.0)
+     - both levels rebuilt with views, counts, sign-off runs (plain and
+       ``--release``) and own checks
+     - frozen: -0.948; ECO: -0.822 (sign-off)
+     -
+     - frozen: -0.014 ff; ECO: -0.021 ff (sign-off)
+     -
+     - frozen ``final.odb`` identical to route-10's, ECO ``final.odb`` to
+       eco-18's; plain runs SIGNOFF OPEN, ``--release`` SIGNOFF FAIL, own
+       clock checks fail, every figure as signoff-7 and signoff-11
+       (``runs/release_2.rst``)
+     - 540,819 (ECO)
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the
@@ -894,7 +908,8 @@ with signoff-5. The kit-update ECO runs are recorded in
 route-8* (``runs/eco_2.rst``), *Kit-update ECO on route-10*
 (``runs/eco_3.rst``) and *Kit-update ECO: clock nets in the full reroute*
 (``runs/eco_4.rst``, runs eco-13 to eco-18, clock-layers-1, signoff-10 and
-signoff-11). Their WNS and TNS are
+signoff-11), and the run of release 1.0 in *Release run release-2:
+release 1.0* (``runs/release_2.rst``). Their WNS and TNS are
 setup at ss_100C_1v60 with the kit update's raised capacitance. Runs route-6 and route-eco-1 to route-eco-8
 are recorded in *Antenna repair in routing and post-route repair*
 (``runs/route_eco_1.rst``), where the figures of the route-eco runs are

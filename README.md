@@ -12,7 +12,53 @@ block is built on sky130hd (sky130A) with nine
 
 <img src="runs/route_10.png" width="320" alt="routed block, run route-10">
 
-The block is not signed off. After the first full pass the RTL was changed
+## Release 1.0
+
+Release 1.0 is commit 4d4acfd. Run release-2, `make release
+SIGNOFF_JOBS=4` in a clean clone of that commit with an empty build
+folder, rebuilt both levels from the committed files to GDS and their
+hand-off views, ran the sign-off command on each, plain and with
+`--release`, and ran the own checks on each. Its record is
+`runs/release_2.rst`, and the release notes in `doc/` are *rcs2_combiner
+release 1.0*.
+
+Neither level is signed off. Only `SIGNOFF PASS` of the `signoff` command
+counts as signed off, and every miss stands in `signoff/pending` with its
+figure and cause.
+
+| Level | `signoff run` | `signoff run --release` | Own checks |
+|---|---|---|---|
+| `rcs2_combiner`, the frozen level on the kit as installed | SIGNOFF OPEN on mutants, antenna, slack, electrical and goals, 25 checks passed | SIGNOFF FAIL on the same five | `clk` insertion 3.964 ns at ss against 3.6 ns fails; skew 0.636 ns, SRAM input slew, scan shift and reset pass |
+| `rcs2_combiner_eco`, the kit-update ECO level | SIGNOFF OPEN on mutants, antenna, slack, electrical and goals, 26 checks passed (the frozen-layout check among them) | SIGNOFF FAIL on the same five | `clk` insertion 4.098 ns and skew 0.731 ns at ss against 3.6 and 0.7 ns fail; SRAM input slew, scan shift and reset pass; no banned cell, 1.67% of the other instances changed |
+
+| Miss | Frozen level | ECO level |
+|---|---|---|
+| Setup at ss | -0.948 ns on 87 endpoints, from a lane's `end_req` through the write crossbar's grant logic | -0.822 ns on 125 endpoints, the same path class |
+| Hold at ff | -0.014 ns on 1 scan input | -0.021 ns on 4 scan inputs |
+| Antenna rule | 5 nets | 23 nets |
+| Slew and capacitance at ss | 1,339 and 53 pins over | 482 and 9 pins over |
+| `clk` insertion and skew at ss (own check) | 3.964 ns, skew 0.636 ns | 4.098 ns, skew 0.731 ns |
+| Mutants caught | 25 of 30 against 26 | 25 of 30 (same RTL and testbench) |
+| Die area (45% outline) | 5,398,428 um2 against 3,811,000 um2 | the same outline |
+
+Routing, DRC, LVS, clock slew, power and static drop pass on both levels,
+and the ECO level passes the frozen-layout check as well. Release-2's
+frozen database is identical to route-10's (sha256 of `final.odb`) and its
+ECO database to eco-18's, and every sign-off figure of release-2 equals
+that of signoff-7 on route-10 and of signoff-11 on eco-18, so the figures
+below stand for release 1.0.
+
+Since the release, two testbench tests catch two more mutants, the read
+tie between the decoder ports (run `stalls`) and an APB access repeated
+while the core is busy (run `apb`). The mutants check then catches 27 of
+30 against 26 and passes (`signoff run signoff/rcs2_combiner.toml --only
+lock,design,bench,coverage,mutants` on commit 27d829b), and the mutants
+rows are gone from `signoff/pending`. The design and its layout did not
+change, and the release's runs, at commit 4d4acfd, caught 25.
+
+## How the levels were made
+
+After the first full pass the RTL was changed
 for wiring and latency (design review rows 14 to 22): claims, completions
 and aborts reach the burst table on registered, arbitrated event paths, the
 plan lookup returns buffer and enable ahead of the length figures, and the
@@ -60,24 +106,20 @@ recorded in `runs/eco_4.rst`. The own clock check of the ECO level gives
 insertion 4.098 ns and skew 0.731 ns at ss (limits 3.6 and 0.7 ns). Its
 layout is in `runs/eco_18.png`.
 
-Release 1.0 has not been made. Run release-1, `make release` in a clean
-clone of commit 1509d04, rebuilt the frozen level identical to route-10
-(SIGNOFF OPEN on its listed classes, record passed), but the ECO level
-that it built from the frozen database with the replace stage's five
-antenna rounds ended its repair stage with three router violations (a
-clock trunk's met3 spacing to VDD), where eco-18, on eco-10's replacement
-of three rounds, ended with none; it was stopped before the ECO level's
-sign-off (`runs/eco_4.rst`). The replace stage now runs three rounds by
-default, and run eco-19 repeated eco-10's routed replacement byte for
-byte from route-10's database, so `make eco` now starts its repair stage
-from eco-18's input; that stage and the ones after it were not run again
-from it. Only `SIGNOFF PASS` of the `signoff`
-command counts as signed off. Every miss is listed in `signoff/pending`.
+Run release-1, `make release` of commit 1509d04, rebuilt the frozen level
+identically, but its ECO ended the repair stage with three router
+violations (a clock trunk's met3 spacing to VDD), because its replace stage
+ran five antenna rounds. From commit 4d4acfd the replace stage runs three
+by default, with which run eco-19 repeated eco-10's routed replacement
+byte for byte and release-2 the whole of eco-18 (`runs/eco_4.rst`,
+`runs/release_2.rst`).
 
 ## Targets and results
 
-Runs synth-6, place-11, cts-8 and route-8 to route-10 and sign-off runs
-signoff-4 to signoff-7 are on the event-path RTL (frozen at commit ac07afb). The kit-update ECO
+Release-2, the run of release 1.0, repeated route-10, eco-18, signoff-7,
+signoff-11 and their own checks figure for figure, so the figures below
+are release 1.0's as well. Runs synth-6, place-11, cts-8 and route-8 to
+route-10 and sign-off runs signoff-4 to signoff-7 are on the event-path RTL (frozen at commit ac07afb). The kit-update ECO
 level, run eco-18, is `make eco` of commit 2642701 at eight threads on
 route-10's final database from its repair stage on, started from the routed
 replacement of runs eco-10 and eco-11 (the replace stage of commit 3c86ab4
@@ -147,7 +189,7 @@ typical view only. Run records are in `runs/` (this pass in
 | `eco/` | the kit-update ECO level's scripts |
 | `scripts/` | own checks, the banned-cell report and the layout picture |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | specification, interface, verification plan, design review, protocol check |
+| `doc/` | specification, interface, verification plan, design review, protocol check, integration notes, release notes |
 | `runs/` | run table, run records and pictures |
 
 ## Use
