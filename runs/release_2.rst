@@ -75,6 +75,39 @@ record check passed. The own checks (``make eco-checks``) gave::
     SCAN SHIFT PASS (9 chains, 7131 flops, 1762 shifts, 100 s, final.v)
     RESET X PASS (7 outputs, 2 netlists (rcs2_combiner.v, final.v), 14 s)
 
+Worst paths
+-----------
+
+The worst setup and hold path of each corner and mode, from the four
+sign-off runs' timing reports, are in ``runs/release_2_frozen_func_paths.txt``,
+``runs/release_2_frozen_shift_paths.txt``, ``runs/release_2_eco_func_paths.txt``
+and ``runs/release_2_eco_shift_paths.txt`` (written by
+``scripts/worst_paths.py``). In mode func:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Frozen setup (ns)
+     - Frozen hold (ns)
+     - ECO setup (ns)
+     - ECO hold (ns)
+   * - ss_100C_1v60
+     - -0.948
+     - 0.307
+     - -0.822
+     - 0.315
+   * - tt_025C_1v80
+     - 3.613
+     - 0.064
+     - 3.441
+     - 0.031
+   * - ff_n40C_1v95
+     - 4.545
+     - -0.014
+     - 4.478
+     - -0.021
+
 Against the README
 ------------------
 
