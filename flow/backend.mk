@@ -37,7 +37,8 @@ $(STAMPS)/route.sha256: $(route_inputs) content-hash
 # ROUTE_ITERATIONS stops it after pass 19 (passes count from 0). Antennas
 # are repaired on the global routes before and after the timing repair, and
 # after detailed routing up to ROUTE_ANTENNA_ROUNDS times, each round with a
-# detailed route of its own.
+# detailed route of its own. The repairs at global route read Steiner-tree
+# estimates unless ROUTE_REPAIR_PARASITICS=global_routing.
 ROUTE_OVERFLOW_LIMIT ?= 0
 ROUTE_ITERATIONS ?= 19
 ROUTE_ANTENNA_ROUNDS ?= 3
@@ -49,6 +50,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.sha256
 	  $(if $(ROUTE_RULED_OVERFLOW_LIMIT),ROUTE_RULED_OVERFLOW_LIMIT=$(ROUTE_RULED_OVERFLOW_LIMIT)) \
 	  $(if $(ROUTE_STOP_BEFORE_DETAILED),ROUTE_STOP_BEFORE_DETAILED=$(ROUTE_STOP_BEFORE_DETAILED)) \
 	  $(if $(ROUTE_FROM_GLOBAL),ROUTE_FROM_GLOBAL=$(ROUTE_FROM_GLOBAL)) \
+	  $(if $(ROUTE_REPAIR_PARASITICS),ROUTE_REPAIR_PARASITICS=$(ROUTE_REPAIR_PARASITICS)) \
 	  openroad -no_init -exit flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/logs/5_route.log; exit 1; }
 	@cat $(BUILD)/reports/5_route.rpt

@@ -196,7 +196,38 @@ if {$from_global} {
   estimate_parasitics -global_routing
   set diode_slack [slack_summary diodes]
 
-  # repair with global-route parasitics
+  # repair parasitics
+  # The repair on global-route parasitics made the router route the nets of
+  # each move again, carrying the congestion history of the whole route
+  # (route-12's repair took two hours, route-13's had not printed its first
+  # setup line after 30 minutes, its stack in
+  # grt::Graph2D::updateCongestionHistory). By default the repair therefore
+  # reads Steiner-tree estimates with the fitted layer RC, which cost no
+  # routing, and the global-route estimate is taken after each repair for
+  # the record; ROUTE_REPAIR_PARASITICS=global_routing repairs on the global
+  # routes as before. What the estimates miss is left to the post-route
+  # repair on the extracted wires (make route-eco).
+  set repair_parasitics placement
+  if {[info exists ::env(ROUTE_REPAIR_PARASITICS)]} {
+    set repair_parasitics $::env(ROUTE_REPAIR_PARASITICS)
+  }
+  if {$repair_parasitics ni {placement global_routing}} {
+    fail "ROUTE_REPAIR_PARASITICS must be placement or global_routing, not $repair_parasitics"
+  }
+  proc repair_estimate {} {
+    global repair_parasitics
+    estimate_parasitics -placement
+    if {$repair_parasitics eq "global_routing"} {
+      estimate_parasitics -global_routing
+    }
+  }
+  proc record_estimate {} {
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+  }
+  repair_estimate
+
+  # repair
   # The margins cover the difference between these estimates and the
   # sign-off extraction. On route-8 the repair ended at -0.223 ns setup at ss,
   # the flow's extraction gave -0.761 ns and sign-off -1.227 ns; sign-off's
@@ -209,7 +240,7 @@ if {$from_global} {
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_iterations 5
-  estimate_parasitics -global_routing
+  repair_estimate
   set electrical_slack [slack_summary electrical]
 
   repair_timing -setup -setup_margin 0.5 -repair_tns 100
@@ -220,7 +251,7 @@ if {$from_global} {
   check_placement -verbose
   global_connect
   set repair_cells [expr {[llength [$block getInsts]] - $cells_before_repair - $first_diodes}]
-  estimate_parasitics -global_routing
+  record_estimate
   set repaired_slack [slack_summary repaired]
   set antenna_repair [antenna_nets $reports/5_1_grt_antenna_repair.rpt]
 
@@ -242,11 +273,12 @@ if {$from_global} {
   # nor2_8 in the crossbar drove 481 fF at 2.63 ns through the wire to its
   # diodes. The repair therefore runs once more with the diodes in place.
   set cells_before_final [llength [$block getInsts]]
+  repair_estimate
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_iterations 5
-  estimate_parasitics -global_routing
+  repair_estimate
   repair_timing -setup -setup_margin 0.5 -repair_tns 100
   repair_timing -hold -hold_margin 0.10
   global_route -start_incremental
@@ -255,7 +287,7 @@ if {$from_global} {
   check_placement -verbose
   global_connect
   set final_cells [expr {[llength [$block getInsts]] - $cells_before_final}]
-  estimate_parasitics -global_routing
+  record_estimate
   set final_slack [slack_summary final]
   set antenna_final [antenna_nets $reports/5_1_grt_antenna_final.rpt]
   set estimate_setup [slow_setup]
@@ -280,6 +312,7 @@ if {$from_global} {
   }
   set report_lines [list $overflow_line \
     [format "clock trunk rules       %s" $trunk_rules] \
+    [format "repair parasitics       %s" [expr {$repair_parasitics eq "placement" ? "placement (Steiner trees, fitted layer RC)" : "global routes"}]] \
     [format "antenna nets, global    %d before diodes, %d after them, %d after repair, %d after the second diodes, %d after the last repair" \
       $antenna_before $antenna_diodes $antenna_repair $antenna_second $antenna_final] \
     [format "antenna diodes, global  %d before repair, %d after it" $first_diodes $second_diodes] \
