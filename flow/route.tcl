@@ -236,16 +236,16 @@ if {$from_global} {
   # covers route-8's -0.056 ns at ff after a repair that had left +0.021 ns.
   set slew_margin 20
   set cap_margin 20
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_iterations 5
   repair_estimate
   set electrical_slack [slack_summary electrical]
 
+  global_route -start_incremental
   repair_timing -setup -setup_margin 0.5 -repair_tns 100
   repair_timing -hold -hold_margin 0.10
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_iterations 5
   check_placement -verbose
@@ -274,14 +274,14 @@ if {$from_global} {
   # diodes. The repair therefore runs once more with the diodes in place.
   set cells_before_final [llength [$block getInsts]]
   repair_estimate
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   global_route -start_incremental
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_iterations 5
   repair_estimate
+  global_route -start_incremental
   repair_timing -setup -setup_margin 0.5 -repair_tns 100
   repair_timing -hold -hold_margin 0.10
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_iterations 5
   check_placement -verbose
