@@ -461,6 +461,11 @@ proc climb_path {x0 y0 x1 y1} {
 }
 
 # nearest point of a path, as distance along it and distance from it
+# The point is the one that gives the shortest wire from the path's start,
+# along the path and then across to the hub, and the closest among those.
+# The closest point alone put the tap of the latest hub of cts-14 on the far
+# end of its trunk, 430 um north of the hub, so its clock ran past the hub
+# and came back.
 proc nearest_on_path {path x y} {
   set best ""
   set walked 0
@@ -471,7 +476,9 @@ proc nearest_on_path {path x y} {
     set foot_y [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
     set lateral [expr {abs($x - $foot_x) + abs($y - $foot_y)}]
     set along [expr {$walked + abs($foot_x - $x0) + abs($foot_y - $y0)}]
-    if {$best eq "" || $lateral < [lindex $best 1]} {
+    set reach [expr {$along + $lateral}]
+    if {$best eq "" || $reach < [lindex $best 0] + [lindex $best 1]
+        || ($reach == [lindex $best 0] + [lindex $best 1] && $lateral < [lindex $best 1])} {
       set best [list $along $lateral]
     }
     set walked [expr {$walked + abs($x1 - $x0) + abs($y1 - $y0)}]
