@@ -647,6 +647,7 @@ foreach sector [lsort -integer [dict keys $sectors]] {
   set stage_load 0.0
   set load_limit $root_load_limit
   set last_along 0
+  set last_tap [lindex [lsort -integer -index 0 $taps] end]
   foreach tap [lsort -integer -index 0 $taps] {
     lassign $tap along lateral members
     set kind [expr {$lateral > $branch_reach ? "branch" : ([llength $members] == 1 && $lateral <= $tap_reach ? "direct" : "tap")}]
@@ -666,12 +667,20 @@ foreach sector [lsort -integer [dict keys $sectors]] {
       } else {
         set tap_load $repeater_input
       }
-      if {!($along - $stage_start > $trunk_step || ($along > $stage_start && $stage_load + ($along - $stage_start) * $wire_capacitance + $tap_load > $load_limit))} {
+      # The hub at a trunk's far end that would need a clkbuf_16 to keep the
+      # edge gets one more repeater halfway from the last one instead, so
+      # that it can be a clkinv_16. On cts-15 the clkbuf_16 hub at the end
+      # of the north-west trunk took 0.48 ns at 0.17 pF.
+      set end_repeater [expr {$tap eq $last_tap && $kind eq "direct" && !$inverted && $along > $stage_start && $along > $last_along}]
+      if {!($end_repeater || $along - $stage_start > $trunk_step || ($along > $stage_start && $stage_load + ($along - $stage_start) * $wire_capacitance + $tap_load > $load_limit))} {
         break
       }
       # The repeater goes where the stage's load reaches its limit, but not
       # behind the stage's last tap.
       set reach [expr {$stage_start + max(0, int(($load_limit - $stage_load - $repeater_input) / $wire_capacitance))}]
+      if {$end_repeater} {
+        set reach [expr {min($reach, ($stage_start + $along) / 2)}]
+      }
       set stage_start [expr {min($stage_start + $trunk_step, $along, max($last_along, $reach))}]
       lassign [point_along $path $stage_start] x y
       set net [add_clock_buffer [next_name clk_trunk_repeater] $repeater_master $x $y $net]
@@ -976,7 +985,35 @@ foreach name $candidates {
   }
   incr split_mids
 }
-puts [format "faster taps: %d, split taps: %d, split mids: %d" $faster_taps $split_taps $split_mids]
+
+# leaf slew
+# A clkbuf_8 leaf whose registers see more than leaf_slew_limit at tt on
+# placement estimates becomes a clkbuf_16. Routing raises the clock-pin slew
+# above these estimates, so the limit stands 20 ps under sign-off's 150 ps.
+# On cts-15 three leaves of 15 and 16 registers read 0.136 to 0.146 ns.
+set leaf_slew_limit 0.130
+estimate_parasitics -placement
+set typical_scene [sta::find_scenes typical]
+set upsized_leaves 0
+set candidates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkleaf_} [$inst getName]] || [[$inst getMaster] getName] ne [$leaf_master getName]} {
+    continue
+  }
+  set worst_slew 0.0
+  foreach load [clock_loads [[$inst findITerm X] getNet]] {
+    set vertex [lindex [[sta::find_pin [$load getName]] vertices] 0]
+    set worst_slew [expr {max($worst_slew, [$vertex slew_scenes_string rise $typical_scene max 0 4], [$vertex slew_scenes_string fall $typical_scene max 0 4])}]
+  }
+  if {$worst_slew > $leaf_slew_limit} {
+    lappend candidates [$inst getName]
+  }
+}
+foreach name $candidates {
+  replace_clock_cell [$block findInst $name] $trunk_master
+  incr upsized_leaves
+}
+puts [format "faster taps: %d, split taps: %d, split mids: %d, upsized leaves: %d" $faster_taps $split_taps $split_mids $upsized_leaves]
 
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
@@ -1076,7 +1113,7 @@ foreach quadrant [lsort [dict keys $quadrant_sinks]] {
 puts $report [format "SRAM clock pins      %d" $macro_sinks]
 puts $report [format "gated nets           %d" $gated_nets]
 puts $report [format "cells added, tree    %d (%d of them leaf buffers, %d mids, %d delay stages)" $tree_cells $leaf_buffers [llength $mids] $delay_stages]
-puts $report [format "faster taps          %d with their hubs, %d taps and %d mids split" $faster_taps $split_taps $split_mids]
+puts $report [format "faster taps          %d with their hubs, %d taps and %d mids split, %d leaves upsized for slew" $faster_taps $split_taps $split_mids $upsized_leaves]
 puts $report [format "cells added, repair  %d" $repair_cells]
 puts $report [join [concat $tree_slack [slack_summary placed]] \n]
 close $report
