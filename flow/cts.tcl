@@ -302,8 +302,15 @@ foreach inst [$block getInsts] {
     }
     move_beside $inst [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]
     lassign [term_location [$inst findITerm GCLK]] x y
-    foreach group [cluster $entries $gate_group_span $leaf_count] {
-      set driver [add_clock_buffer [next_name clkleaf] $trunk_master $x $y $gated_net]
+    # A gate with more than four groups drives clkbuf_8 leaves, whose inputs
+    # are half a clkbuf_16's. The plan's figures gate of cts-15b drove eight
+    # clkbuf_16 (0.070 pF) in 0.56 ns on the latest branch. The leaf-slew step
+    # below makes a clkbuf_8 that is too slow for its registers a clkbuf_16
+    # again.
+    set groups [cluster $entries $gate_group_span $leaf_count]
+    set gated_leaf [expr {[llength $groups] > 4 ? $leaf_master : $trunk_master}]
+    foreach group $groups {
+      set driver [add_clock_buffer [next_name clkleaf] $gated_leaf $x $y $gated_net]
       foreach entry $group {
         [lindex $entry 0] disconnect
         [lindex $entry 0] connect $driver
@@ -954,37 +961,9 @@ foreach name $candidates {
   incr split_taps
 }
 
-# A mid of four or more leaves whose branches end within mid_window of the
-# latest sink is split the same way, since once the taps were split the
-# latest sink sat behind a mid of eight leaves that came 0.3 ns after the
-# earliest branch of its hub.
-set mid_window 0.10
-estimate_parasitics -placement
-set arrival [register_arrivals]
-set span [dict create]
-set latest [latest_arrival]
-set split_mids 0
-set candidates {}
-foreach inst [$block getInsts] {
-  if {[regexp {^clk_mid_} [$inst getName]] && [llength [clock_loads [[$inst findITerm X] getNet]]] >= 4
-      && [lindex [subtree_span [$inst findITerm A]] 1] >= $latest - $mid_window} {
-    lappend candidates [$inst getName]
-  }
-}
-foreach name $candidates {
-  set inst [$block findInst $name]
-  set entries {}
-  foreach leaf_pin [clock_loads [[$inst findITerm X] getNet]] {
-    lappend entries [sink_entry $leaf_pin]
-  }
-  lassign [term_location [$inst findITerm A]] x y
-  set twin [add_clock_buffer [next_name clk_mid] $trunk_master $x $y [[$inst findITerm A] getNet]]
-  foreach entry [lindex [cluster $entries 1e15 [expr {([llength $entries] + 1) / 2}]] 1] {
-    [lindex $entry 0] disconnect
-    [lindex $entry 0] connect $twin
-  }
-  incr split_mids
-}
+# Mids of the latest branches are not split. With the gates' lighter leaves
+# the split took 18 mids, whose twins loaded the hubs above them, and the
+# latest sink came 0.02 ns later than with no split.
 
 # leaf slew
 # A clkbuf_8 leaf whose registers see more than leaf_slew_limit at tt on
@@ -1013,7 +992,7 @@ foreach name $candidates {
   replace_clock_cell [$block findInst $name] $trunk_master
   incr upsized_leaves
 }
-puts [format "faster taps: %d, split taps: %d, split mids: %d, upsized leaves: %d" $faster_taps $split_taps $split_mids $upsized_leaves]
+puts [format "faster taps: %d, split taps: %d, upsized leaves: %d" $faster_taps $split_taps $upsized_leaves]
 
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
@@ -1113,7 +1092,7 @@ foreach quadrant [lsort [dict keys $quadrant_sinks]] {
 puts $report [format "SRAM clock pins      %d" $macro_sinks]
 puts $report [format "gated nets           %d" $gated_nets]
 puts $report [format "cells added, tree    %d (%d of them leaf buffers, %d mids, %d delay stages)" $tree_cells $leaf_buffers [llength $mids] $delay_stages]
-puts $report [format "faster taps          %d with their hubs, %d taps and %d mids split, %d leaves upsized for slew" $faster_taps $split_taps $split_mids $upsized_leaves]
+puts $report [format "faster taps          %d with their hubs, %d taps split, %d leaves upsized for slew" $faster_taps $split_taps $upsized_leaves]
 puts $report [format "cells added, repair  %d" $repair_cells]
 puts $report [join [concat $tree_slack [slack_summary placed]] \n]
 close $report
