@@ -1068,6 +1068,37 @@ Runs
        trunk rules
      - not run
      -
+   * - cts-15
+     - ffa69c3, ``make cts`` at four threads on place-14: hubs tap their
+       trunk at the point of shortest wire from the pin
+     - clock tree
+     - +0.070 (after the tree's repair)
+     - 0
+     - +0.045 ff
+     - not run
+     -
+     - insertion 3.533 ns at ss on placement parasitics, skew 0.339 ns
+   * - cts-15b
+     - 843d519, as cts-15 with a repeater ahead of a trunk's end hub and
+       clkbuf_16 leaves for clock-pin slew
+     - clock tree
+     - +0.051 (after the tree's repair)
+     - 0
+     - +0.044 ff
+     - not run
+     -
+     - insertion 3.522 ns at ss, skew 0.328 ns, clock-pin slew 0.129 ns
+       at tt
+   * - cts-15c
+     - dc07063, as cts-15b with clkbuf_8 leaves behind gates of more than
+       four groups and no mid split
+     - clock tree
+     - +0.024 (after the tree's repair)
+     - 0
+     - +0.033 ff
+     - not run
+     -
+     - insertion 3.500 ns at ss, skew 0.408 ns, 1,144 tree cells
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the
@@ -1159,4 +1190,5 @@ route-11a and route-11b), *Clock tree with shared trunks, run cts-11*
 with shared trunks and a zero-overflow start, runs place-13, cts-13 and
 route-12* (``runs/route_12.rst``), and *Kit-update ECO: last round on the
 updated kit's extraction, run eco-20* (``runs/eco_5.rst``), whose figures
-are on the updated kit.
+are on the updated kit. Runs cts-15 to cts-15c are recorded in *Latest
+branches of the south-east corner tree, runs cts-15 to cts-15c*.
