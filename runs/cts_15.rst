@@ -44,7 +44,13 @@ puts clkbuf_16 back where the registers need it. The mid split of the
 latest branches was dropped at the same time. With the lighter gates it
 took 18 mids, and their twins loaded the hubs of the branches that it was
 meant to speed up, 3.496 ns with the split against 3.477 ns without
-(commit dc07063, run cts-15c).
+(commit dc07063, run cts-15c). The stage of commit 913a486, whose script
+differs only in a comment, wrote the same two reports, figure for figure.
+The own clock check on cts-15c's ``4_cts.odb`` (placement estimates, no
+derates) passed at all three corners::
+
+    pass  ss_100C_1v60 clk: insertion 3.092 to 3.500 ns, skew 0.408 ns over 7059 register and SRAM pins (gate 115 at 2.222 to 2.749, register 7041 at 3.092 to 3.500, sram 18 at 3.104 to 3.299); tree of 1135 buffers, 115 gates
+    CLOCK TREE PASS insertion 3.500 ns (limit 3.6), skew 0.408 ns (limit 0.7), 3 corners, 4_cts.odb
 
 Results
 -------
