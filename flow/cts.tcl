@@ -302,8 +302,15 @@ foreach inst [$block getInsts] {
     }
     move_beside $inst [expr {$x / [llength $entries]}] [expr {$y / [llength $entries]}]
     lassign [term_location [$inst findITerm GCLK]] x y
-    foreach group [cluster $entries $gate_group_span $leaf_count] {
-      set driver [add_clock_buffer [next_name clkleaf] $trunk_master $x $y $gated_net]
+    # A gate with more than four groups drives clkbuf_8 leaves, whose inputs
+    # are half a clkbuf_16's. The plan's figures gate of cts-15b drove eight
+    # clkbuf_16 (0.070 pF) in 0.56 ns on the latest branch. The leaf-slew step
+    # below makes a clkbuf_8 that is too slow for its registers a clkbuf_16
+    # again.
+    set groups [cluster $entries $gate_group_span $leaf_count]
+    set gated_leaf [expr {[llength $groups] > 4 ? $leaf_master : $trunk_master}]
+    foreach group $groups {
+      set driver [add_clock_buffer [next_name clkleaf] $gated_leaf $x $y $gated_net]
       foreach entry $group {
         [lindex $entry 0] disconnect
         [lindex $entry 0] connect $driver
@@ -461,6 +468,11 @@ proc climb_path {x0 y0 x1 y1} {
 }
 
 # nearest point of a path, as distance along it and distance from it
+# The point is the one that gives the shortest wire from the path's start,
+# along the path and then across to the hub, and the closest among those.
+# The closest point alone put the tap of the latest hub of cts-14 on the far
+# end of its trunk, 430 um north of the hub, so its clock ran past the hub
+# and came back.
 proc nearest_on_path {path x y} {
   set best ""
   set walked 0
@@ -471,7 +483,9 @@ proc nearest_on_path {path x y} {
     set foot_y [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
     set lateral [expr {abs($x - $foot_x) + abs($y - $foot_y)}]
     set along [expr {$walked + abs($foot_x - $x0) + abs($foot_y - $y0)}]
-    if {$best eq "" || $lateral < [lindex $best 1]} {
+    set reach [expr {$along + $lateral}]
+    if {$best eq "" || $reach < [lindex $best 0] + [lindex $best 1]
+        || ($reach == [lindex $best 0] + [lindex $best 1] && $lateral < [lindex $best 1])} {
       set best [list $along $lateral]
     }
     set walked [expr {$walked + abs($x1 - $x0) + abs($y1 - $y0)}]
@@ -528,7 +542,10 @@ proc input_capacitance {master} {
 # and taps together, which keeps the trunk's slew near 0.3 ns at the slow
 # corner. A root is a clkbuf_16, which slows with load about half again as
 # much as a clkinv_16, so its first stage is kept lighter. Wire load is
-# estimated at the mean capacitance of met3 and met4 in the flow's layer RC.
+# estimated at 0.18 fF/um, under the 0.205 fF/um of met3 and met4 in the
+# fitted layer RC, so stages carry up to 0.32 pF. With the fitted figure the
+# shorter stages took more repeaters and the latest sink of cts-15 came
+# 0.29 ns later.
 set trunk_step [expr {1100 * $dbu}]
 set stage_load_limit 0.28
 set root_load_limit 0.15
@@ -640,6 +657,7 @@ foreach sector [lsort -integer [dict keys $sectors]] {
   set stage_load 0.0
   set load_limit $root_load_limit
   set last_along 0
+  set last_tap [lindex [lsort -integer -index 0 $taps] end]
   foreach tap [lsort -integer -index 0 $taps] {
     lassign $tap along lateral members
     set kind [expr {$lateral > $branch_reach ? "branch" : ([llength $members] == 1 && $lateral <= $tap_reach ? "direct" : "tap")}]
@@ -659,12 +677,20 @@ foreach sector [lsort -integer [dict keys $sectors]] {
       } else {
         set tap_load $repeater_input
       }
-      if {!($along - $stage_start > $trunk_step || ($along > $stage_start && $stage_load + ($along - $stage_start) * $wire_capacitance + $tap_load > $load_limit))} {
+      # The hub at a trunk's far end that would need a clkbuf_16 to keep the
+      # edge gets one more repeater halfway from the last one instead, so
+      # that it can be a clkinv_16. On cts-15 the clkbuf_16 hub at the end
+      # of the north-west trunk took 0.48 ns at 0.17 pF.
+      set end_repeater [expr {$tap eq $last_tap && $kind eq "direct" && !$inverted && $along > $stage_start && $along > $last_along}]
+      if {!($end_repeater || $along - $stage_start > $trunk_step || ($along > $stage_start && $stage_load + ($along - $stage_start) * $wire_capacitance + $tap_load > $load_limit))} {
         break
       }
       # The repeater goes where the stage's load reaches its limit, but not
       # behind the stage's last tap.
       set reach [expr {$stage_start + max(0, int(($load_limit - $stage_load - $repeater_input) / $wire_capacitance))}]
+      if {$end_repeater} {
+        set reach [expr {min($reach, ($stage_start + $along) / 2)}]
+      }
       set stage_start [expr {min($stage_start + $trunk_step, $along, max($last_along, $reach))}]
       lassign [point_along $path $stage_start] x y
       set net [add_clock_buffer [next_name clk_trunk_repeater] $repeater_master $x $y $net]
@@ -938,38 +964,38 @@ foreach name $candidates {
   incr split_taps
 }
 
-# A mid of four or more leaves whose branches end within mid_window of the
-# latest sink is split the same way, since once the taps were split the
-# latest sink sat behind a mid of eight leaves that came 0.3 ns after the
-# earliest branch of its hub.
-set mid_window 0.10
+# Mids of the latest branches are not split. With the gates' lighter leaves
+# the split took 18 mids, whose twins loaded the hubs above them, and the
+# latest sink came 0.02 ns later than with no split.
+
+# leaf slew
+# A clkbuf_8 leaf whose registers see more than leaf_slew_limit at tt on
+# placement estimates becomes a clkbuf_16. Routing raises the clock-pin slew
+# above these estimates, so the limit stands 20 ps under sign-off's 150 ps.
+# On cts-15 three leaves of 15 and 16 registers read 0.136 to 0.146 ns.
+set leaf_slew_limit 0.130
 estimate_parasitics -placement
-set arrival [register_arrivals]
-set span [dict create]
-set latest [latest_arrival]
-set split_mids 0
+set typical_scene [sta::find_scenes typical]
+set upsized_leaves 0
 set candidates {}
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_mid_} [$inst getName]] && [llength [clock_loads [[$inst findITerm X] getNet]]] >= 4
-      && [lindex [subtree_span [$inst findITerm A]] 1] >= $latest - $mid_window} {
+  if {![regexp {^clkleaf_} [$inst getName]] || [[$inst getMaster] getName] ne [$leaf_master getName]} {
+    continue
+  }
+  set worst_slew 0.0
+  foreach load [clock_loads [[$inst findITerm X] getNet]] {
+    set vertex [lindex [[sta::find_pin [$load getName]] vertices] 0]
+    set worst_slew [expr {max($worst_slew, [$vertex slew_scenes_string rise $typical_scene max 0 4], [$vertex slew_scenes_string fall $typical_scene max 0 4])}]
+  }
+  if {$worst_slew > $leaf_slew_limit} {
     lappend candidates [$inst getName]
   }
 }
 foreach name $candidates {
-  set inst [$block findInst $name]
-  set entries {}
-  foreach leaf_pin [clock_loads [[$inst findITerm X] getNet]] {
-    lappend entries [sink_entry $leaf_pin]
-  }
-  lassign [term_location [$inst findITerm A]] x y
-  set twin [add_clock_buffer [next_name clk_mid] $trunk_master $x $y [[$inst findITerm A] getNet]]
-  foreach entry [lindex [cluster $entries 1e15 [expr {([llength $entries] + 1) / 2}]] 1] {
-    [lindex $entry 0] disconnect
-    [lindex $entry 0] connect $twin
-  }
-  incr split_mids
+  replace_clock_cell [$block findInst $name] $trunk_master
+  incr upsized_leaves
 }
-puts [format "faster taps: %d, split taps: %d, split mids: %d" $faster_taps $split_taps $split_mids]
+puts [format "faster taps: %d, split taps: %d, upsized leaves: %d" $faster_taps $split_taps $upsized_leaves]
 
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
@@ -1069,7 +1095,7 @@ foreach quadrant [lsort [dict keys $quadrant_sinks]] {
 puts $report [format "SRAM clock pins      %d" $macro_sinks]
 puts $report [format "gated nets           %d" $gated_nets]
 puts $report [format "cells added, tree    %d (%d of them leaf buffers, %d mids, %d delay stages)" $tree_cells $leaf_buffers [llength $mids] $delay_stages]
-puts $report [format "faster taps          %d with their hubs, %d taps and %d mids split" $faster_taps $split_taps $split_mids]
+puts $report [format "faster taps          %d with their hubs, %d taps split, %d leaves upsized for slew" $faster_taps $split_taps $upsized_leaves]
 puts $report [format "cells added, repair  %d" $repair_cells]
 puts $report [join [concat $tree_slack [slack_summary placed]] \n]
 close $report
