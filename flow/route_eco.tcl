@@ -92,7 +92,20 @@ repair_timing -hold -hold_margin 0.03
 # run route-eco-2, 31 pins were over the slew limit at ss again, so the
 # electrical repair runs once more.
 repair_design -slew_margin 10 -cap_margin 10
+
+# legalization
+# Abutted to unchanged cells, the repair's cells left four pins without an
+# access point, and the reroute of run route-eco-9 stopped on DRT-1231 at
+# u_lane[1].u_lane/wr_row[4]'s RESET_B three times. New and resized cells
+# are therefore kept a site clear of their neighbours.
+set repair_cells [changed_cells]
+foreach inst $repair_cells {
+  dpl::set_padding_inst $inst 1 1
+}
 place_changed_cells
+foreach inst $repair_cells {
+  dpl::set_padding_inst $inst 0 0
+}
 set repaired_slack [slack_summary repaired]
 
 # reroute
