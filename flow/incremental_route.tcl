@@ -214,10 +214,14 @@ proc finish_incremental_route {log args} {
     if {$attempt == 3 || [llength $pins] == 0} {
       error "detailed route failed: $message"
     }
+    # The router prints the database's own names, brackets escaped.
     set blocked {}
     foreach {line pin} $pins {
-      set iterm [[ord::get_db_block] findITerm [string map [list "\\\[" "\[" "\\\]" "\]"] $pin]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set iterm [[ord::get_db_block] findITerm $pin]
+      if {$iterm eq "NULL"} {
+        error "detailed route failed on $pin, which is not in the database: $message"
+      }
+      if {[$iterm getNet] ne "NULL"} {
         lappend blocked [$iterm getNet]
       }
     }

@@ -81,6 +81,12 @@ set_global_routing_layer_adjustment met3-met4 0.10
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 start_incremental_route
 
+# Registers keep their size and place. The reroutes of runs route-eco-9 and
+# route-eco-10 stopped on DRT-1231 at a register's RESET_B pin, the second
+# with the repair's cells kept a site clear of their neighbours.
+set registers [all_registers -cells]
+set_dont_touch $registers
+
 repair_design -slew_margin 10 -cap_margin 10
 
 # The buffer-removal move of the setup repair crashes on this database
@@ -106,6 +112,7 @@ place_changed_cells
 foreach inst $repair_cells {
   dpl::set_padding_inst $inst 0 0
 }
+unset_dont_touch $registers
 set repaired_slack [slack_summary repaired]
 
 # reroute
