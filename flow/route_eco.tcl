@@ -81,11 +81,15 @@ set_global_routing_layer_adjustment met3-met4 0.10
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 start_incremental_route
 
-# Registers keep their size and place. The reroutes of runs route-eco-9 and
-# route-eco-10 stopped on DRT-1231 at a register's RESET_B pin, the second
-# with the repair's cells kept a site clear of their neighbours.
-set registers [all_registers -cells]
-set_dont_touch $registers
+# Registers keep their size, and so their place. The reroutes of runs
+# route-eco-9 and route-eco-10 stopped on DRT-1231 at a register's RESET_B
+# pin, the second with the repair's cells kept a site clear of their
+# neighbours. Made dont_touch, registers also refuse the buffers ahead of
+# their inputs (RSZ-3006, route-eco-11), so their masters are left out of
+# the repair instead.
+set register_masters [lsort -unique [lmap cell [all_registers -cells] {get_property $cell ref_name}]]
+set register_lib_cells [get_lib_cells [lmap master $register_masters {string cat */ $master}]]
+set_dont_use $register_lib_cells
 
 repair_design -slew_margin 10 -cap_margin 10
 
@@ -112,7 +116,7 @@ place_changed_cells
 foreach inst $repair_cells {
   dpl::set_padding_inst $inst 0 0
 }
-unset_dont_touch $registers
+unset_dont_use $register_lib_cells
 set repaired_slack [slack_summary repaired]
 
 # reroute
