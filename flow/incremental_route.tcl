@@ -191,7 +191,9 @@ proc straighten_detours {nets} {
 
 # The detailed router can stop with DRT-1231 on a pin that has lost its
 # access point beside a new cell, also on a net that the edit did not touch.
-# That net loses its wires as well and the route is run again.
+# That net loses its wires as well and the route is run again. It names one
+# pin a stop, and the reroutes of route-eco-12 and route-eco-13 met a new
+# RESET_B pin in each of their first attempts, so up to ten are made.
 proc finish_incremental_route {log args} {
   global incremental_global_route
   set nets [changed_nets]
@@ -211,7 +213,7 @@ proc finish_incremental_route {log args} {
     set file [open $log.$attempt]
     set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
     close $file
-    if {$attempt == 3 || [llength $pins] == 0} {
+    if {$attempt == 10 || [llength $pins] == 0} {
       error "detailed route failed: $message"
     }
     # The router prints the database's own names, brackets escaped.
