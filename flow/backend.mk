@@ -37,8 +37,8 @@ $(STAMPS)/route.sha256: $(route_inputs) content-hash
 # ROUTE_ITERATIONS stops it after pass 19 (passes count from 0). Antennas
 # are repaired on the global routes before and after the timing repair, and
 # after detailed routing up to ROUTE_ANTENNA_ROUNDS times, each round with a
-# detailed route of its own. The repairs at global route read Steiner-tree
-# estimates unless ROUTE_REPAIR_PARASITICS=global_routing.
+# detailed route of its own. The repairs at global route read the global
+# routes, or Steiner trees with ROUTE_REPAIR_PARASITICS=placement.
 ROUTE_OVERFLOW_LIMIT ?= 0
 ROUTE_ITERATIONS ?= 19
 ROUTE_ANTENNA_ROUNDS ?= 3

@@ -197,17 +197,12 @@ if {$from_global} {
   set diode_slack [slack_summary diodes]
 
   # repair parasitics
-  # The repair on global-route parasitics made the router route the nets of
-  # each move again, carrying the congestion history of the whole route
-  # (route-12's repair took two hours, route-13's had not printed its first
-  # setup line after 30 minutes, its stack in
-  # grt::Graph2D::updateCongestionHistory). By default the repair therefore
-  # reads Steiner-tree estimates with the fitted layer RC, which cost no
-  # routing, and the global-route estimate is taken after each repair for
-  # the record; ROUTE_REPAIR_PARASITICS=global_routing repairs on the global
-  # routes as before. What the estimates miss is left to the post-route
-  # repair on the extracted wires (make route-eco).
-  set repair_parasitics placement
+  # The repair reads the global routes, which see the detours around the
+  # bank columns. On Steiner trees (ROUTE_REPAIR_PARASITICS=placement), which
+  # cost no routing, route-14 took 17 minutes against route-14g's 47 but
+  # entered detailed routing at -6.227 ns against -3.249 ns in the estimate
+  # and -4.831 ns against -2.359 ns extracted.
+  set repair_parasitics global_routing
   if {[info exists ::env(ROUTE_REPAIR_PARASITICS)]} {
     set repair_parasitics $::env(ROUTE_REPAIR_PARASITICS)
   }
