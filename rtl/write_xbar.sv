@@ -34,9 +34,9 @@ module write_xbar #(
     logic [N-1:0] last_request;
     logic [N-1:0] upper_request;
     logic [N-1:0] upper_mask;
-    logic [N-1:0] last_pick;
-    logic [N-1:0] upper_pick;
-    logic [N-1:0] lower_pick;
+    logic [N-1:0] lower_lanes;
+    logic         any_last;
+    logic         any_upper;
     logic [N-1:0] pick;
     logic         granted;
     logic         write_next;
@@ -50,18 +50,23 @@ module write_xbar #(
 
     assign upper_request = bank_request[k] & upper_mask;
 
-    // lowest set bit of each candidate vector
-    assign last_pick = last_request & ~(last_request - 1'b1);
-    assign upper_pick = upper_request & ~(upper_request - 1'b1);
-    assign lower_pick = bank_request[k] & ~(bank_request[k] - 1'b1);
+    assign any_last = last_request != '0;
+    assign any_upper = upper_request != '0;
 
+    // Each pick bit is written out from the other lanes' requests rather than
+    // taken as the lowest set bit of the winning class, which keeps the
+    // request-to-data path shallow. Last words come first, then the lanes
+    // above the one served last, then the rest, lowest carrier first in each.
     always_comb begin
-      if (last_request != '0) begin
-        pick = last_pick;
-      end else if (upper_request != '0) begin
-        pick = upper_pick;
-      end else begin
-        pick = lower_pick;
+      for (int c = 0; c < N; c++) begin
+        lower_lanes = N'((1 << c) - 1);
+        if (wr_last[c]) begin
+          pick[c] = bank_request[k][c] && ((last_request & lower_lanes) == '0);
+        end else if (upper_mask[c]) begin
+          pick[c] = bank_request[k][c] && !any_last && ((upper_request & lower_lanes) == '0);
+        end else begin
+          pick[c] = bank_request[k][c] && !any_last && !any_upper && ((bank_request[k] & lower_lanes) == '0);
+        end
       end
     end
 
@@ -99,12 +104,12 @@ module write_xbar #(
     end
     // verilator lint_on SYNCASYNCNET
 
-    // row and data carry no reset because they only matter with the enable
+    // Row and data load in every cycle and carry no reset. The macro reads
+    // them only with bank_wr_en, and a load enable would put its mux on the
+    // lane-to-bank path.
     always_ff @(posedge clk) begin
-      if (write_next) begin
-        bank_wr_row[9*k +: 9] <= row_next;
-        bank_wr_data[32*k +: 32] <= data_next;
-      end
+      bank_wr_row[9*k +: 9] <= row_next;
+      bank_wr_data[32*k +: 32] <= data_next;
     end
   end
 
