@@ -358,3 +358,62 @@ release 1.0.
        the diodes in place, then detailed routing.
      - runs route-11a (EST-0104), route-11 (antenna nets 853, 26, 85, 4),
        and the route stage's antenna counts of each later run
+
+Write crossbar restructure
+--------------------------
+
+The lane-to-crossbar class stayed short after the layout work of the second
+closure round. Its worst path runs from a lane's FIFO read pointer through
+the crossbar's arbitration, the pick's fanout and the winner's-field select
+into a bank write register, and ends on that register's load-enable mux
+(mux2_1, 0.875 ns in route-12). The post-route repair on route-14g's
+extraction with sign-off's rules left it at -1.543 ns at ss (run
+route-eco-15). The write crossbar was therefore restructured in the RTL
+(synth-7), with every behaviour at the ports, the 12-cycle latency, the
+testbench and the lane proof unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Change
+     - Case
+     - Covered by
+   * - ``bank_wr_row`` and ``bank_wr_data`` load in every cycle, without a
+       reset
+     - Only the bank's port 0 reads them, ``csb0`` is the inverse of
+       ``bank_wr_en`` and ``web0`` is tied low, so a value loaded while no
+       lane is granted cannot be written. The enable mux and the
+       ``write_next`` fanout leave the path.
+     - Miter of the new crossbar against the frozen one (abc pdr): grants
+       and ``bank_wr_en`` equal in every cycle, row and data equal whenever
+       written, with two planted faults failing it. Run xbar-xstate-1
+       (four-state, idle lanes driving X): no unknown grant or enable,
+       313,809 writes without error.
+   * - Each pick bit decoded from the requests directly
+     - Last words first, then the lanes above the one served last, then the
+       rest, lowest carrier first in each, exactly as before, also from
+       states that only a scan load leaves.
+     - Run xbar-pick-1, every bank, every one-hot ``last_served``, all 256
+       request and 256 last-word patterns (4,194,304 vectors, no mismatch,
+       two wrong variants fail). Run xbar-free-1, an SBY miter with
+       ``last_served`` free, proved at 6, 7 and 8 carriers.
+   * - The design as a whole
+     - Port behaviour, latency, coverage and mutants.
+     - ``make bench`` (12 runs), signoff-xbar-2 (design, bench, coverage
+       with 100% of lines and branches, mutants 27 of 30 and 17 of 20),
+       ``make proof``, and run xbar-starts-1 (48 of 48 runs pass from three
+       random starts and from all ones).
+
+A review of the change by an engineer who had no part in it ran the pick,
+free-state, four-state, start and lint runs named above, read the macro
+models and the readers of the pin registers, and found no change of
+behaviour at the ports. The open points it left are these. Mutant 97 of the
+new form survives the locked testbench and is not equivalent (its verdict
+is in the verification document, *Mutants*). The review's own gate-level
+runs did not work on either netlist, so no gate-level result of the review
+stands, and sign-off's gatesim, equivalence and structure checks of the
+change run only with its first routed database. The row and data registers
+and the macros' ``addr0`` and ``din0`` pins now toggle with every request,
+and the effect on power was not measured.
+

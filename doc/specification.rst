@@ -363,7 +363,9 @@ truncated burst, or an abort) takes its bank's slot like a word but writes
 nothing. An abort marker is served among the ordinary words, so it never
 delays a completing burst. The granted entry is
 loaded into the bank write register, placed against the bank's port-0 pins,
-and the macro writes it at the next edge. All writes are whole words, so
+and the macro writes it at the next edge. The row and data registers load
+in every cycle, with zero when no lane is granted, and only the write enable
+makes the macro take them. All writes are whole words, so
 ``wmask0`` is tied high.
 
 The total write load is at most N / 20 words per cycle, so lane FIFOs stay
@@ -816,7 +818,9 @@ no register that drives an SRAM pin, and no logic feeding one, changes
 between edges. An SRAM access loaded before the reset is either completed by
 the macro at the next edge or removed at that edge with ``csb`` inactive,
 never half applied. The SRAM pin registers also reset synchronously, with
-``csb0`` and ``csb1`` held inactive during reset.
+``csb0`` and ``csb1`` held inactive during reset. The banks' write row and
+data registers have no reset, since the macro reads them only while
+``csb0`` is active.
 
 .. list-table::
    :header-rows: 1
@@ -1054,9 +1058,12 @@ Cells by unit
 The counts are ``cells_by_unit.txt`` of ``make synth``, standard cells before
 scan insertion. Run synth-4 is the first frozen RTL (commit 0a48db9) with
 the kit update's banned cells left out of mapping, synth-5 the same RTL on
-the kit as installed, and synth-6 the RTL of this specification on the kit
-as installed. The RTL of this specification is frozen at commit ac07afb,
-the last commit that changes ``rtl/``, and synth-6 is its netlist.
+the kit as installed, and synth-6 the RTL frozen at commit ac07afb on the kit
+as installed. Synth-7 is the RTL of this specification, in which the write
+crossbar's row and data registers load in every cycle and its pick is
+decoded per lane (*rcs2_combiner design review*, the write crossbar
+restructure), and its netlist is the one that the second closure round lays
+out.
 
 .. list-table::
    :header-rows: 1
@@ -1065,38 +1072,47 @@ the last commit that changes ``rtl/``, and synth-6 is its netlist.
      - synth-4
      - synth-5
      - synth-6
+     - synth-7
    * - ``ingress_lane`` (8)
      - 30,160
      - 26,002
      - 20,320
+     - 20,177
    * - ``burst_table``
      - 6,937
      - 6,930
      - 3,132
+     - 3,234
    * - ``plan_table``
      - 447
      - 423
      - 1,400
+     - 1,397
    * - ``write_xbar``
      - 4,085
      - 4,085
      - 4,169
+     - 3,438
    * - ``decoder_port`` (2)
      - 4,097
      - 3,958
+     - 3,969
      - 3,969
    * - other units
      - 3,342
      - 2,667
      - 2,681
+     - 2,681
    * - total
      - 49,068
      - 44,065
      - 35,671
+     - 34,896
    * - cell area (um2)
      - 426,177
      - 394,722
      - 348,531
+     - 342,631
 
 On the kit as installed the mapper uses the drive-1 XOR cells and ``mux4``
 again, which take 5,003 cells out of the frozen RTL. The event paths then

@@ -285,8 +285,12 @@ Mutants
 The mutants check caught 27 of 30 mutants drawn over all modules, one more
 being proved equivalent, against a bar of 26. In the control logic it caught
 18 of 20 (one proved equivalent, one set aside by the command's rule for RAM
-pins) against a bar of 14. The numbers below are those of that run's
-``mutants/mutants.csv``. The same check on the testbench before the
+pins) against a bar of 14. On the RTL of synth-7, with the restructured
+write crossbar, the same check (``signoff run --only
+design,bench,coverage,mutants``, run signoff-xbar-2) caught 27 of 30 and 17
+of 20. The draw follows the RTL, so the control mutants are numbered anew
+there. The numbers below are those of the later run's
+``mutants/mutants.csv``, and 98 and 106 are the earlier run's 96 and 104. The same check on the testbench before the
 one-symbol sweep of ``apb`` and the read ties of ``stalls`` caught 25 of 30.
 Each of the two tests was first seen to fail on a copy of the RTL with its
 mutation applied and to pass on the RTL.
@@ -340,14 +344,26 @@ mutation applied and to pass on the RTL.
        earliest, so a record always holds its figures before its last word
        can be offered (specification, *Time-slot plan* and *Pipeline and
        latency*).
-   * - 96
+   * - 97
+     - ``write_xbar``: bank 0's pick of lane 4 among the lanes above the one
+       served last stuck at 0 (control)
+     - Survives, and is not equivalent. Lane 4's ordinary word waits on
+       bank 0 until another lane's last word moves ``last_served`` past it,
+       one cycle in run xbar-bubble-1, and no symbol is lost. The
+       testbench's lanes mostly reach a bank in descending carrier order,
+       so lane 4 seldom finds bank 0 last served by a lower carrier, and the
+       one-cycle delay of an ordinary word does not reach the ports'
+       timing checks. Whether a legal input shows it at the ports was not
+       settled. A run with lanes offset by one word slot would catch it,
+       and the testbench is locked in this round.
+   * - 98
      - ``apb_cdc``: the request of an access pending during a core reset
        stuck at 0 (control)
      - not analysed
-   * - 104
+   * - 106
      - ``ingress_lane``: ``keep[0]`` stuck at 1 in the allocation index
        (control)
      - not analysed
 
 The verdicts for 19, 20 and 29 are arguments from the specification, not
-proofs. The command did not prove any of the five survivors equivalent.
+proofs. The command did not prove any of the six survivors equivalent.

@@ -53,10 +53,8 @@ module write_xbar #(
     assign any_last = last_request != '0;
     assign any_upper = upper_request != '0;
 
-    // Each pick bit is written out from the other lanes' requests rather than
-    // taken as the lowest set bit of the winning class, which keeps the
-    // request-to-data path shallow. Last words come first, then the lanes
-    // above the one served last, then the rest, lowest carrier first in each.
+    // Each pick bit is decoded from the requests directly, which keeps the
+    // request-to-data path shallow.
     always_comb begin
       for (int c = 0; c < N; c++) begin
         lower_lanes = N'((1 << c) - 1);
