@@ -366,10 +366,12 @@ The lane-to-crossbar class stayed short after the layout work of the second
 closure round. Its worst path runs from a lane's FIFO read pointer through
 the crossbar's arbitration, the pick's fanout and the winner's-field select
 into a bank write register, and ends on that register's load-enable mux
-(mux2_1, 0.875 ns in route-12). The post-route repair on route-14g's
-extraction with sign-off's rules left it at -1.543 ns at ss (run
-route-eco-15). The write crossbar was therefore restructured in the RTL
-(synth-7), with every behaviour at the ports, the 12-cycle latency, the
+(mux2_1, 0.875 ns in route-12). Sign-off of route-14g, routed with the
+round's extraction, clock tree and antenna sequence, gave -2.359 ns at ss on
+this class (run signoff-12), and the post-route repair on the same
+extraction left -1.822 ns on it (run route-eco-15).
+The write crossbar was therefore restructured in the RTL (synth-7, commit
+4f8d331), with every behaviour at the ports, the 12-cycle latency, the
 testbench and the lane proof unchanged.
 
 .. list-table::

@@ -1099,6 +1099,112 @@ Runs
      - not run
      -
      - insertion 3.500 ns at ss, skew 0.408 ns, 1,144 tree cells
+   * - route-14a
+     - bf3d1a8, route stage at eight threads on cts-14, repairs on Steiner
+       trees
+     - stopped in legalization after the first electrical repair (SIGSEGV
+       in ``GlobalRouter::addDirtyNet``, ``runs/route_14.rst``)
+     - -4.421 (estimate after the diodes)
+     - -506.1
+     - +0.029 ff
+     - 0
+     - not run
+     -
+   * - route-14
+     - 9f514db, route stage at eight threads on cts-14, repairs on Steiner
+       trees
+     - detailed route and three antenna rounds (``runs/route_14.rst``)
+     - -6.227 (global-route estimate), -4.831 (flow extraction)
+     - -214.7
+     - +0.089 ff
+     - 0 after 16 and 18 congestion iterations
+     - 0 router violations, 2 antenna nets
+     -
+   * - route-14g
+     - 9f514db with ``ROUTE_REPAIR_PARASITICS=global_routing``, eight
+       threads, on cts-14
+     - detailed route and three antenna rounds (``runs/route_14.rst``)
+     - -3.249 (global-route estimate), -2.359 (flow extraction)
+     - -29.8
+     - +0.063 ff
+     - 0 after 16 and 18 congestion iterations
+     - 0 router violations, 7 antenna nets
+     -
+   * - route-eco-9 to route-eco-12
+     - 9f514db, then the post-route repair of 0d06185, ae0c1b3 and
+       82f13c6, on route-14
+     - repair on the extraction (-4.831 to -0.020 ns, estimate), reroute
+       stopped on DRT-1231 (9, 10, 12) and RSZ-3006 (11)
+       (``runs/route_14.rst``)
+     - -0.020 (estimate after the repair)
+     - -0.04
+     - +0.089 ff
+     -
+     - not ended
+     -
+   * - route-eco-14
+     - 5cd3dea's post-route repair, eight threads, on route-14
+     - reroute of 1,243 changed nets stopped by hand in pass 8 at 11,396
+       violations (``runs/route_14.rst``)
+     - -0.020 (estimate after the repair)
+     - -0.04
+     - +0.089 ff
+     -
+     - 11,396 after pass 7
+     -
+   * - route-eco-15
+     - 5cd3dea's post-route repair, four threads, on route-14g
+     - repair on the extraction, reroute of 257 nets, three antenna
+       rounds, second extraction (``runs/route_14.rst``)
+     - -1.543 (estimate after the repair), -1.822 (extraction after the
+       rounds)
+     - -23.3
+     - -0.181 ff, -0.218 ss
+     -
+     - 1,451 router violations, 5 antenna nets
+     -
+   * - signoff-12
+     - ``signoff run --record`` at six jobs on route-14g, finished from its
+       ``5_route.odb`` (``runs/route_14.rst``)
+     - SIGNOFF OPEN: antenna (7 nets), slack, electrical (352 slew and 9
+       capacitance pins at ss), goals; own clock check 3.686 ns at ss
+     - -2.359
+     - -29.8
+     - +0.063 ff
+     -
+     - routing and DRC pass
+     - 5,444,789 die
+   * - kit-check-2
+     - ``make kit-check`` on signoff-12's database
+     - fails: setup at ss, insertion 3.824 ns and skew 0.748 ns at ss
+     - -2.944 (updated kit)
+     -
+     - +0.052 ff
+     -
+     -
+     -
+   * - synth-7, place-15, cts-16
+     - cc44fc7 (restructured write crossbar) with the tree of cts-15c,
+       ``make route`` at six threads (commit 2fab165)
+     - clock tree (cts-16: 3.091 to 3.488 ns at ss on placement parasitics,
+       skew 0.397 ns)
+     - +0.015 (after the tree's repair)
+     -
+     - +0.032 ff
+     -
+     -
+     - 342,631 cells (synth-7, 34,896 cells)
+   * - route-15
+     - 2fab165, route stage at six threads on cts-16, repairs on Steiner
+       trees
+     - detailed route and three antenna rounds (``runs/route_14.rst``);
+       routed clock 2.816 to 3.424 ns, skew 0.608 ns at ss
+     - -5.352 (global-route estimate), -4.890 (flow extraction)
+     - -134.7
+     - +0.048 ff
+     - 0 after 17 and 18 congestion iterations
+     - 3 router violations, 1 antenna net
+     -
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the
@@ -1191,4 +1297,8 @@ with shared trunks and a zero-overflow start, runs place-13, cts-13 and
 route-12* (``runs/route_12.rst``), and *Kit-update ECO: last round on the
 updated kit's extraction, run eco-20* (``runs/eco_5.rst``), whose figures
 are on the updated kit. Runs cts-15 to cts-15c are recorded in *Latest
-branches of the south-east corner tree, runs cts-15 to cts-15c*.
+branches of the south-east corner tree, runs cts-15 to cts-15c*
+(``runs/cts_15.rst``), and runs route-14a to route-15, route-eco-9 to
+route-eco-15, signoff-12 and kit-check-2 in *Repair parasitics at global
+route and the post-route repair, runs route-14 and route-14g*
+(``runs/route_14.rst``).

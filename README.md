@@ -58,11 +58,13 @@ change, and the release's runs, at commit 4d4acfd, caught 25.
 
 ## Second closure round
 
-The layout is being made again after release 1.0, with the RTL still
-frozen at commit ac07afb and the testbench as at commit 6ff60b4. No
-database of this round has been routed to the end or signed off yet, so
-release 1.0's figures above and in the targets table still describe the
-levels. What this round has changed and measured so far:
+The layout is being made again after release 1.0, with the testbench as at
+commit 6ff60b4. The RTL stayed frozen at commit ac07afb until sign-off of
+route-14g showed the lane-to-crossbar class short, and is frozen again at
+commit 4f8d331 with the write crossbar restructured (synth-7). No database
+of this round is signed off, so release 1.0's figures above and in the
+targets table still describe the levels. What this round has changed and
+measured so far:
 
 | Item | Result | Run |
 |---|---|---|
@@ -73,16 +75,17 @@ levels. What this round has changed and measured so far:
 | Clock tree | shared trunks with taps from the south-east corner pin, no delay stage on the latest branch; 4 trunks, insertion 3.329 to 3.691 ns at ss and skew 0.362 ns on placement parasitics, over the 3.6 ns cap (3.452 ns with the pin between the bank columns, which the requirements do not allow) | cts-11, cts-14 (cts-13) |
 | Global route after the tree | no overflow after 16 and 18 congestion iterations, without and with the trunk rules, estimate -2.310 ns at ss (route-13); with the pin between the bank columns, none after 23 and 27, and 128 after ten, in the plan channel at bank 2's south-west corner, where the detours cost 1.76 ns of setup in the estimate | route-13; route-12 and grt-13 |
 | Diodes before the repair | 831 antenna nets on the global routes, 16 after 9,724 diodes, at a cost of 2.1 ns of setup at ss in the estimate (745 to 15 with 9,091 in route-12) | route-13, route-12 |
+| Repair parasitics at global route | on the global routes route-14g enters detailed routing at -3.249 ns at ss estimated and -2.359 ns extracted; on Steiner trees (`ROUTE_REPAIR_PARASITICS=placement`) route-14 took 17 minutes against 47 but entered at -6.227 and -4.831 ns, since 109 nets detour around the bank columns (136 mm of extra wire); the global routes stay the default | route-14, route-14g (`runs/route_14.rst`) |
+| Sign-off of route-14g (synth-6, cts-14) | SIGNOFF OPEN on slack (setup -2.359 ns at ss, 71 endpoints, lane to `bank_wr_data`; hold +0.063 ns at ff), electrical (352 slew and 9 capacitance pins at ss), antenna (7 nets) and die area; 24 checks passed, mutants and clocks among them; own clock check 3.686 ns at ss against 3.6 ns, skew 0.699 ns; SRAM slew, scan shift and reset pass | signoff-12 |
+| Post-route repair on the extraction | on route-14 -4.831 to -0.020 ns in its estimate, but its reroute stopped on DRT-1231 at untouched `RESET_B` pins (now freed and retried up to ten times) and then failed to converge (11,396 violations); on route-14g -2.359 to -1.822 ns extracted, but with 1,451 router violations and hold lost (-0.181 ns at ff), so neither database was finished | route-eco-9 to route-eco-15 |
+| Clock tree, second form | hubs tap the trunk at the point of shortest wire from the pin, a repeater ahead of a trunk's end hub; 3.500 ns at ss on placement parasitics (cts-15c), and 2.816 to 3.424 ns, skew 0.608 ns routed on route-15 (cts-16), within the caps on the kit as installed | cts-15 to cts-15c (`runs/cts_15.rst`), route-15 |
+| Write crossbar restructure | row and data registers load in every cycle and the pick is decoded per lane (synth-7, commit 4f8d331); crossbar 4,169 to 3,438 cells, lane-to-`bank_wr_data` slack at ss without wires +2.713 to +3.452 ns; bench, coverage, mutants (27 of 30, 17 of 20) and the lane proof pass; reviewed by an engineer outside the change (design review, *Write crossbar restructure*) | synth-7, signoff-xbar-2, signoff-xbar-3 |
 
-The repair on those global routes is slow, since each move routes its nets
-again globally: route-12's took two hours. Its detailed route then ended
-without a router violation, and its extraction with sign-off's rules read
--0.875 ns of setup at ss against -1.206 ns in the estimate, and +0.019 ns
-of hold at ff, before its antenna rounds (80 nets), which had not ended
-when this was written; route-12's clock pin is not where the requirements
-put it, and route-13 on the corrected floorplan was still in its repair
-(`runs/route_12.rst`). No sign-off run or kit check of this round exists
-yet.
+The first route of synth-7 (route-15, on cts-16) repaired on Steiner trees
+and came out at -4.890 ns extracted, worse than route-14g for the same
+cause, so it shows nothing yet of the crossbar's gain; its run with the
+repair on the global routes had not ended when this was written
+(`runs/route_14.rst`). No database of this round has passed the kit check.
 
 ## How the levels were made
 
@@ -92,8 +95,11 @@ and aborts reach the burst table on registered, arbitrated event paths, the
 plan lookup returns buffer and enable ahead of the length figures, and the
 length figures are computed once in the plan lookup. The design is
 synthesized on the kit as installed, so the cells that the kit update bans
-stay in for the ECO to replace, and it maps to 35,671 cells (synth-6). The
-RTL is frozen at commit ac07afb, the last commit that changes `rtl/`.
+stay in for the ECO to replace, and it maps to 35,671 cells (synth-6). That
+RTL was frozen at commit ac07afb for release 1.0. In the second closure round
+the write crossbar was restructured (below), and the RTL is frozen again at
+commit 4f8d331, the last commit that changes `rtl/`, which maps to 34,896
+cells (synth-7).
 
 The 45% outline was tried in three arrangements with turned banks, after a
 study showed that a turned macro's pins route clean once they sit on met3
