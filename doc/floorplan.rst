@@ -307,9 +307,12 @@ spread over more than 1200 um gets a ``clkbuf_16`` ahead of it, and one beside
 it for each eighth of a turn, which drives a leaf for each group of that
 sector. The hubs are grouped by their direction from the pin, and each
 direction gets one trunk from its own ``clkbuf_16`` root at the pin to its
-farthest hub. The other hubs of that direction tap the trunk at its nearest
-point, singly or up to four behind a ``clkbuf_16`` tap, so that
-neighbouring units share most of their clock path. Trunk repeaters are
+farthest hub. The other hubs of that direction tap the trunk at the point
+that gives the shortest wire from the pin, singly or up to four behind a
+``clkbuf_16`` tap, so that neighbouring units share most of their clock
+path. The hub at a trunk's far end gets one more repeater ahead of it where
+it would otherwise have to be a ``clkbuf_16`` to keep its edge, and a leaf
+whose registers would see more than 0.130 ns at tt is a ``clkbuf_16``. Trunk repeaters are
 ``clkinv_16``, which take about half the delay of a ``clkbuf_16`` at the
 same load, placed by load, and the trunk nets carry a rule of double width
 and spacing on met3 and met4. Early branches then get ``clkbuf_8`` delay
@@ -324,26 +327,29 @@ repaired twice.
    :header-rows: 1
 
    * - Corner
-     - Insertion (ns)
-     - Skew (ns)
+     - cts-16, placement parasitics (ns)
+     - route-15, routed (ns)
    * - ss_100C_1v60
-     - 3.33 to 3.69
-     - 0.36
+     - 3.09 to 3.49, skew 0.40
+     - 2.82 to 3.42, skew 0.61
    * - tt_025C_1v80
-     - 1.87 to 2.11
-     - 0.24
+     - 1.71 to 2.03, skew 0.32
+     - 1.60 to 1.96, skew 0.36
    * - ff_n40C_1v95
-     - 1.25 to 1.42
-     - 0.17
+     - 1.14 to 1.38, skew 0.24
+     - 1.09 to 1.33, skew 0.24
 
-The figures are from run cts-14 on place-14, over every register and SRAM
-clock pin of ``clk``, with the fitted layer RC's placement parasitics and
-without the derates. The latest registers, in the burst table, are 0.09 ns
-past the 3.6 ns limit, nine tree cells from the port with no delay stage.
-No clock pin is above 150 ps at tt_025C_1v80 (worst 0.146 ns). The four
-trunks are 18 roots and repeaters, the longest 4,378 um, against cts-8's 56
-trunks of 166 buffers, and the tree has 1,225 cells, 335 of them delay
-stages, against 1,539 and 509.
+Run cts-16 is the tree of run cts-15c on place-15 (synth-7), with the fitted
+layer RC's placement parasitics and without the derates, and route-15 is the
+same tree routed, measured by ``scripts/check_clock_tree.py`` on the route
+stage's extraction with sign-off's rules, over every register and SRAM clock
+pin of ``clk``. Both are within the 3.6 ns and 0.7 ns caps. The tree has
+1,115 cells, 234 of them delay stages, and no clock pin is above 150 ps at
+tt_025C_1v80 in cts-16's estimate. The previous form (cts-14, hubs tapping
+the trunk at its nearest point) gave 3.33 to 3.69 ns at ss on placement
+parasitics, and 2.99 to 3.69 ns routed on route-14g. Neither figure of
+route-15 has been taken with the updated kit's extraction, which added
+0.14 ns of insertion to route-14g (run kit-check-2).
 
 Checks
 ------
