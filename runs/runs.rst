@@ -1205,6 +1205,26 @@ Runs
      - 0 after 17 and 18 congestion iterations
      - 3 router violations, 1 antenna net
      -
+   * - grt-16
+     - global route of cts-16 with ten congestion iterations, four threads
+     - global route (``runs/route_14.rst``)
+     - -3.581 (global-route estimate)
+     - -421.7
+     -
+     - 122 (met2 57, met4 34, met3 28), at the write channel's west mouth
+     -
+     -
+   * - fp-6
+     - branch fp6: write channel four gcells wider, ``make cts`` and the
+       global route of grt-16 at four threads
+     - global route (``runs/route_14.rst``); tree 4.071 to 4.459 ns at ss on
+       placement parasitics
+     - -3.781 (global-route estimate)
+     - -460.7
+     -
+     - 188 (met3 111, met4 70)
+     -
+     - 5,523,329 die
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the
@@ -1299,6 +1319,6 @@ updated kit's extraction, run eco-20* (``runs/eco_5.rst``), whose figures
 are on the updated kit. Runs cts-15 to cts-15c are recorded in *Latest
 branches of the south-east corner tree, runs cts-15 to cts-15c*
 (``runs/cts_15.rst``), and runs route-14a to route-15, route-eco-9 to
-route-eco-15, signoff-12 and kit-check-2 in *Repair parasitics at global
+route-eco-15, signoff-12, kit-check-2, grt-16 and fp-6 in *Repair parasitics at global
 route and the post-route repair, runs route-14 and route-14g*
 (``runs/route_14.rst``).
