@@ -259,8 +259,8 @@ Write channel study, runs grt-16 and fp-6
 
 The global route of cts-16 with ten congestion iterations (run grt-16, the
 route stage's settings at four threads) overflows by 122 (met2 57, met4 34,
-met3 28), and 76 of its 89 markers lie between x 500 and 800 um and y 1,000
-and 1,200 um, at the west mouth of the middle write channel, 82 of them
+met3 28), and 81 of its 89 markers lie between x 500 and 800 um and y 1,000
+and 1,200 um, at the west mouth of the middle write channel, and 75 of all
 vertical congestion among the crossbar's cells and the lanes' ``wr_data``
 nets. Run fp-6 widened the write channel by four gcells more (branch fp6,
 die 2,449.50 x 2,254.88 um against 2,467.44 x 2,200.48 um) and placed,
