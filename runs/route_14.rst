@@ -260,9 +260,9 @@ Write channel study, runs grt-16 and fp-6
 The global route of cts-16 with ten congestion iterations (run grt-16, the
 route stage's settings at four threads) overflows by 122 (met2 57, met4 34,
 met3 28), and 81 of its 89 markers lie between x 500 and 800 um and y 1,000
-and 1,200 um, at the west mouth of the middle write channel, and 75 of all
-vertical congestion among the crossbar's cells and the lanes' ``wr_data``
-nets. Run fp-6 widened the write channel by four gcells more (branch fp6,
+and 1,200 um, at the west mouth of the middle write channel. Of the 89, 75
+are vertical congestion, among the crossbar's cells and the lanes'
+``wr_data`` nets. Run fp-6 widened the write channel by four gcells more (branch fp6,
 die 2,449.50 x 2,254.88 um against 2,467.44 x 2,200.48 um) and placed,
 built the tree and routed globally in the same way. It overflowed by 188
 (met3 111, met4 70), and its tree put the north-west lanes behind a trunk
