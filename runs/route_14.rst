@@ -251,8 +251,18 @@ violations and 1 antenna net after its rounds, and -4.890 ns extracted
 crossbar that takes 7.18 ns, so route-15 says nothing yet of the crossbar's
 gain. Its tree, measured by ``scripts/check_clock_tree.py`` on the route
 stage's extraction with sign-off's rules, passes at every corner: 2.816 to
-3.424 ns at ss, skew 0.608 ns. Route-15 was started again with the repair
-on the global routes (route-15g).
+3.424 ns at ss, skew 0.608 ns.
+
+Route-15g is route-15 again with the repair on the global routes. After its
+first setup repair the global-route estimate read -0.922 ns (TNS -18.4 ns)
+where route-14g had read -2.453 ns (TNS -123.1 ns), which is the first sign
+of the crossbar's gain after placement. The second diodes and the last
+repair took it to -4.075 ns (TNS -28.6 ns), and the flow's extraction after
+detailed routing (4 router violations, 1 antenna net) read -3.723 ns at ss
+(TNS -25.3 ns) and +0.065 ns of hold at ff. Its worst path runs through a
+``buf_1`` in the crossbar that drives a lane's write data over a long wire
+in 6.98 ns, a cell that no repair sized up. Route-15g was not finished or
+signed off.
 
 Write channel study, runs grt-16 and fp-6
 -----------------------------------------

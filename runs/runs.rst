@@ -1205,6 +1205,17 @@ Runs
      - 0 after 17 and 18 congestion iterations
      - 3 router violations, 1 antenna net
      -
+   * - route-15g
+     - 2fab165 with ``ROUTE_REPAIR_PARASITICS=global_routing``, six threads,
+       on cts-16
+     - detailed route and three antenna rounds (``runs/route_14.rst``)
+     - -0.922 (estimate after the first repair), -4.075 (global-route
+       estimate at the end), -3.723 (flow extraction)
+     - -25.3
+     - +0.065 ff
+     - 0 after 17 and 18 congestion iterations
+     - 4 router violations, 1 antenna net
+     -
    * - grt-16
      - global route of cts-16 with ten congestion iterations, four threads
      - global route (``runs/route_14.rst``)

@@ -82,10 +82,12 @@ measured so far:
 | Write crossbar restructure | row and data registers load in every cycle and the pick is decoded per lane (synth-7, commit 4f8d331); crossbar 4,169 to 3,438 cells, lane-to-`bank_wr_data` slack at ss without wires +2.713 to +3.452 ns; bench, coverage, mutants (27 of 30, 17 of 20) and the lane proof pass; reviewed by an engineer outside the change (design review, *Write crossbar restructure*) | synth-7, signoff-xbar-2, signoff-xbar-3 |
 
 The first route of synth-7 (route-15, on cts-16) repaired on Steiner trees
-and came out at -4.890 ns extracted, worse than route-14g for the same
-cause, so it shows nothing yet of the crossbar's gain; its run with the
-repair on the global routes had not ended when this was written
-(`runs/route_14.rst`). No database of this round has passed the kit check.
+and came out at -4.890 ns extracted. With the repair on the global routes
+(route-15g) its estimate after the first setup repair read -0.922 ns against
+route-14g's -2.453 ns, but after the second diodes and the last repair it
+ended at -3.723 ns extracted (TNS -25.3 ns), its worst path through one
+unsized `buf_1` in the crossbar (`runs/route_14.rst`). No database of this
+round has passed the kit check.
 
 ## How the levels were made
 
