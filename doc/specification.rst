@@ -556,9 +556,15 @@ Launch scheduler
 
 A decoder port is *free* once its read side has issued the last word read of
 its current burst and that burst has reached the gearbox, so bursts follow
-back to back and a port holds at most two bursts. In every cycle in which a
-port is free and a buffer is ready, the scheduler picks the oldest ready
-buffer and gives it to one free port. It picks at most one burst a cycle.
+back to back. While ``dec_ready`` stays high, a port holds at most two
+bursts. While its decoder stalls, the output and skid registers can hold the
+last couples of bursts that have left the gearbox, and the port then holds
+up to three bursts, or four when the skid register holds a burst of one
+couple. A port that holds two bursts takes another only when the burst in
+its gearbox reads eight words or fewer, because the reads of a longer one
+wait for room in the prefetch FIFO. In every cycle in which a port is free
+and a buffer is ready, the scheduler picks the oldest ready buffer and gives
+it to one free port. It picks at most one burst a cycle.
 
 A completion in the burst table's completion register counts as ready in the cycle
 before the buffer's state says so. It is younger than every buffer already
