@@ -821,12 +821,11 @@ core therefore enters reset at the second rising edge of ``clk`` that samples
 ``rst_n`` low, and leaves it at the second rising edge that samples
 ``rst_n`` high. Every core register resets from this synchronized reset, so
 no register that drives an SRAM pin, and no logic feeding one, changes
-between edges. An SRAM access loaded before the reset is either completed by
-the macro at the next edge or removed at that edge with ``csb`` inactive,
-never half applied. The SRAM pin registers also reset synchronously, with
-``csb0`` and ``csb1`` held inactive during reset. The banks' write row and
-data registers have no reset, since the macro reads them only while
-``csb0`` is active.
+between edges. An SRAM access that is in the pin registers when the reset
+takes effect is completed by the macro at the next edge. The SRAM pin
+registers also reset synchronously, with ``csb0`` and ``csb1`` held inactive
+during reset. The banks' write row and data registers have no reset, since
+the macro reads them only while ``csb0`` is active.
 
 .. list-table::
    :header-rows: 1
@@ -837,11 +836,11 @@ data registers have no reset, since the macro reads them only while
      - All core state is cleared: lanes idle, every buffer free, decoder
        ports empty with ``dec_valid`` low, counters, status and interrupt
        enable cleared, ``apb_irq`` low. Bursts in flight are lost. The plan
-       SRAM keeps every entry; a plan write that the core had loaded into the
-       pin registers when reset took effect is either written whole or not at
-       all. An APB access that the core has not completed ends with
-       ``apb_pslverr`` high, and every access during the core reset ends with
-       ``apb_pslverr`` high and has no effect.
+       SRAM keeps every entry. A plan write that the core had loaded into the
+       pin registers when the reset took effect is written by the macro and
+       ends with ``apb_pslverr`` low. An APB access that the core has not
+       completed ends with ``apb_pslverr`` high, and every access during the
+       core reset ends with ``apb_pslverr`` high and has no effect.
    * - ``apb_presetn`` alone
      - The APB slave and the APB half of the handshake are cleared and
        ``apb_pready`` stays low. A request that the core has already taken is
