@@ -125,7 +125,8 @@ table (free to filling). The burst ends with the symbol that carries
 A dropped burst keeps the lane *in a burst* until its ``ing_eob`` (or an
 ``ing_sob``), so its symbols are not counted as stray. A burst aborted
 before or in the cycle in which its plan entry returns counts as aborted and
-not as a disabled-entry drop.
+not as a disabled-entry drop. Truncated, short and long are counted only for
+a burst that completes into its buffer.
 
 The burst needs ``L(C, r)`` stored LLRs for ``C`` couples at code rate ``r``
 (see *Code rates*). With ``S`` symbols stored (the symbols received, at most
