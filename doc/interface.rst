@@ -339,7 +339,7 @@ Requests that meet
    * - Event sets a STATUS bit, APB write clears it
      - the bit stays set
    * - Event counts, APB write clears the counter
-     - the counter becomes 1
+     - the counter becomes the number of events counted in that cycle
    * - Lookup of plan entry e, APB write of entry e
      - the lookup waits one cycle and returns the new entry
    * - Lookup of entry e, APB read of entry e
