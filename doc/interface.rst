@@ -391,3 +391,6 @@ Requests that meet
      - one pick a cycle, oldest burst, port by the scheduler's preference
    * - APB access while the core is in reset
      - ends with ``apb_pslverr``, no effect
+
+After a core reset every round robin starts at carrier 0, and the first tie
+on each bank goes to port 0.
