@@ -324,9 +324,9 @@ Registers
      - plan entry e = ``paddr[10:2]``, see the specification
 
 Reserved bits read as zero and ignore writes. Counters saturate at
-0xFFFF. ``apb_irq`` is high while
-``STATUS & IRQ_ENABLE`` is not zero, one ``clk`` cycle plus two to three
-``apb_pclk`` cycles after the core sets or clears it.
+0xFFFF. ``apb_irq`` is high while ``STATUS & IRQ_ENABLE`` is not zero. It
+changes one ``clk`` cycle plus one to two ``apb_pclk`` cycles after that
+value changes.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
