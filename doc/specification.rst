@@ -846,11 +846,13 @@ the macro reads them only while ``csb0`` is active.
        core reset ends with ``apb_pslverr`` high and has no effect.
    * - ``apb_presetn`` alone
      - The APB slave and the APB half of the handshake are cleared and
-       ``apb_pready`` stays low. A request that the core has already taken is
-       completed by the core, so a plan write is either done whole or not at
-       all. The core keeps running: traffic, counters and status are not
-       touched. After the reset, the first access waits for the handshake
-       of the last one to finish.
+       ``apb_pready`` stays low. ``apb_irq`` is low while the APB half is in
+       reset and follows ``STATUS & IRQ_ENABLE`` again from the second
+       ``apb_pclk`` edge after it leaves reset. A request that the core has
+       already taken is completed by the core, so a plan write is either
+       done whole or not at all. The core keeps running: traffic, counters
+       and status are not touched. After the reset, the first access waits
+       for the handshake of the last one to finish.
    * - Both
      - As both rows above.
 
