@@ -883,6 +883,10 @@ synchronizer. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
 gated: the lane input, product and pack registers, the lane FIFO storage, the
 descriptor storage, the read capture registers and the prefetch FIFO storage.
 
+The SRAM pin registers shift with the chains while the macros stay clocked,
+so the macros can take writes during shift. Plan entries are undefined after
+scan shift and must be written again.
+
 Unit interfaces
 ---------------
 
