@@ -264,8 +264,12 @@ clause 7.3 (turbo coding), with systematic couple A, B and parity LLRs Y1, W1
 (natural order encoder) and Y2, W2 (interleaved encoder). Puncturing keeps A
 and B in every couple, and keeps parity by a periodic pattern of ``P``
 couples. The patterns below follow the periodic form of that clause. The
-standard's own tables were not at hand when this table was set, so the table
-has not been checked against them; this is listed as an open item.
+lanes store the LLRs in the order in which they were transmitted, and the
+gearbox reads them in the stored order given after the table, which assumes
+that a burst is transmitted couple by couple. Neither the patterns nor this
+order have been checked against the clause, and both are listed as an open
+item. If the transmitted order differs, the gearbox pairs the wrong LLRs in
+every couple.
 
 .. list-table::
    :header-rows: 1
