@@ -110,14 +110,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.first_stage"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through its two-stage synchronizer"
+reason = "core reset, asserted and released through its two-stage synchronizer on clk, so it takes effect only while clk runs"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_presetn"]
 to = ["u_apb_reset.first_stage"]
 modes = ["func"]
-reason = "APB reset, asserted asynchronously and released through its two-stage synchronizer"
+reason = "APB reset, asserted and released through its two-stage synchronizer on apb_pclk, so it takes effect only while apb_pclk runs"
 
 [[crossing]]
 scheme = "synchroniser"
