@@ -324,9 +324,9 @@ Registers
      - plan entry e = ``paddr[10:2]``, see the specification
 
 Reserved bits read as zero and ignore writes. Counters saturate at
-0xFFFF. ``apb_irq`` is high while
-``STATUS & IRQ_ENABLE`` is not zero, one ``clk`` cycle plus two to three
-``apb_pclk`` cycles after the core sets or clears it.
+0xFFFF. ``apb_irq`` is high while ``STATUS & IRQ_ENABLE`` is not zero. It
+changes one ``clk`` cycle plus one to two ``apb_pclk`` cycles after that
+value changes.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
@@ -339,7 +339,7 @@ Requests that meet
    * - Event sets a STATUS bit, APB write clears it
      - the bit stays set
    * - Event counts, APB write clears the counter
-     - the counter becomes 1
+     - the counter becomes the number of events counted in that cycle
    * - Lookup of plan entry e, APB write of entry e
      - the lookup waits one cycle and returns the new entry
    * - Lookup of entry e, APB read of entry e
@@ -391,3 +391,6 @@ Requests that meet
      - one pick a cycle, oldest burst, port by the scheduler's preference
    * - APB access while the core is in reset
      - ends with ``apb_pslverr``, no effect
+
+After a core reset every round robin starts at carrier 0, and the first tie
+on each bank goes to port 0.

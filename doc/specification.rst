@@ -123,7 +123,10 @@ table (free to filling). The burst ends with the symbol that carries
      -
 
 A dropped burst keeps the lane *in a burst* until its ``ing_eob`` (or an
-``ing_sob``), so its symbols are not counted as stray.
+``ing_sob``), so its symbols are not counted as stray. A burst aborted
+before or in the cycle in which its plan entry returns counts as aborted and
+not as a disabled-entry drop. Truncated, short and long are counted only for
+a burst that completes into its buffer.
 
 The burst needs ``L(C, r)`` stored LLRs for ``C`` couples at code rate ``r``
 (see *Code rates*). With ``S`` symbols stored (the symbols received, at most
@@ -261,8 +264,12 @@ clause 7.3 (turbo coding), with systematic couple A, B and parity LLRs Y1, W1
 (natural order encoder) and Y2, W2 (interleaved encoder). Puncturing keeps A
 and B in every couple, and keeps parity by a periodic pattern of ``P``
 couples. The patterns below follow the periodic form of that clause. The
-standard's own tables were not at hand when this table was set, so the table
-has not been checked against them; this is listed as an open item.
+lanes store the LLRs in the order in which they were transmitted, and the
+gearbox reads them in the stored order given after the table, which assumes
+that a burst is transmitted couple by couple. Neither the patterns nor this
+order have been checked against the clause, and both are listed as an open
+item. If the transmitted order differs, the gearbox pairs the wrong LLRs in
+every couple.
 
 .. list-table::
    :header-rows: 1
@@ -556,9 +563,15 @@ Launch scheduler
 
 A decoder port is *free* once its read side has issued the last word read of
 its current burst and that burst has reached the gearbox, so bursts follow
-back to back and a port holds at most two bursts. In every cycle in which a
-port is free and a buffer is ready, the scheduler picks the oldest ready
-buffer and gives it to one free port. It picks at most one burst a cycle.
+back to back. While ``dec_ready`` stays high, a port holds at most two
+bursts. While its decoder stalls, the output and skid registers can hold the
+last couples of bursts that have left the gearbox, and the port then holds
+up to three bursts, or four when the skid register holds a burst of one
+couple. A port that holds two bursts takes another only when the burst in
+its gearbox reads eight words or fewer, because the reads of a longer one
+wait for room in the prefetch FIFO. In every cycle in which a port is free
+and a buffer is ready, the scheduler picks the oldest ready buffer and gives
+it to one free port. It picks at most one burst a cycle.
 
 A completion in the burst table's completion register counts as ready in the cycle
 before the buffer's state says so. It is younger than every buffer already
@@ -815,12 +828,11 @@ core therefore enters reset at the second rising edge of ``clk`` that samples
 ``rst_n`` low, and leaves it at the second rising edge that samples
 ``rst_n`` high. Every core register resets from this synchronized reset, so
 no register that drives an SRAM pin, and no logic feeding one, changes
-between edges. An SRAM access loaded before the reset is either completed by
-the macro at the next edge or removed at that edge with ``csb`` inactive,
-never half applied. The SRAM pin registers also reset synchronously, with
-``csb0`` and ``csb1`` held inactive during reset. The banks' write row and
-data registers have no reset, since the macro reads them only while
-``csb0`` is active.
+between edges. An SRAM access that is in the pin registers when the reset
+takes effect is completed by the macro at the next edge. The SRAM pin
+registers also reset synchronously, with ``csb0`` and ``csb1`` held inactive
+during reset. The banks' write row and data registers have no reset, since
+the macro reads them only while ``csb0`` is active.
 
 .. list-table::
    :header-rows: 1
@@ -831,18 +843,20 @@ data registers have no reset, since the macro reads them only while
      - All core state is cleared: lanes idle, every buffer free, decoder
        ports empty with ``dec_valid`` low, counters, status and interrupt
        enable cleared, ``apb_irq`` low. Bursts in flight are lost. The plan
-       SRAM keeps every entry; a plan write that the core had loaded into the
-       pin registers when reset took effect is either written whole or not at
-       all. An APB access that the core has not completed ends with
-       ``apb_pslverr`` high, and every access during the core reset ends with
-       ``apb_pslverr`` high and has no effect.
+       SRAM keeps every entry. A plan write that the core had loaded into the
+       pin registers when the reset took effect is written by the macro and
+       ends with ``apb_pslverr`` low. An APB access that the core has not
+       completed ends with ``apb_pslverr`` high, and every access during the
+       core reset ends with ``apb_pslverr`` high and has no effect.
    * - ``apb_presetn`` alone
      - The APB slave and the APB half of the handshake are cleared and
-       ``apb_pready`` stays low. A request that the core has already taken is
-       completed by the core, so a plan write is either done whole or not at
-       all. The core keeps running: traffic, counters and status are not
-       touched. After the reset, the first access waits for the handshake
-       of the last one to finish.
+       ``apb_pready`` stays low. ``apb_irq`` is low while the APB half is in
+       reset and follows ``STATUS & IRQ_ENABLE`` again from the second
+       ``apb_pclk`` edge after it leaves reset. A request that the core has
+       already taken is completed by the core, so a plan write is either
+       done whole or not at all. The core keeps running: traffic, counters
+       and status are not touched. After the reset, the first access waits
+       for the handshake of the last one to finish.
    * - Both
      - As both rows above.
 
@@ -872,6 +886,10 @@ synchronizer. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the
 16 bits or more that load on an enable less than half of the cycles are
 gated: the lane input, product and pack registers, the lane FIFO storage, the
 descriptor storage, the read capture registers and the prefetch FIFO storage.
+
+The SRAM pin registers shift with the chains while the macros stay clocked,
+so the macros can take writes during shift. Plan entries are undefined after
+scan shift and must be written again.
 
 Unit interfaces
 ---------------
