@@ -155,9 +155,9 @@ lane per cycle, and the stripe (below) keeps aligned lanes on different
 banks, so a word waits at most N - 1 cycles for its bank. Four entries
 cover both waits with margin.
 
-A lane keeps two burst records, the burst being written and the next one
-(see *Burst records*), and looks them up one at a time, oldest first. An
-``ing_sob`` that finds both records busy drops the new burst as an overrun,
+A lane keeps three burst records, the burst being written and the two after
+it (see *Burst records*), and looks them up one at a time, oldest first. An
+``ing_sob`` that finds every record busy drops the new burst as an overrun,
 and a word that finds the lane FIFO full is dropped. The FIFO cannot fill
 at one symbol in ten cycles. A burst aborted before its claim is answered
 has its queued words discarded.
@@ -496,21 +496,36 @@ cycle.
 Burst records
 ^^^^^^^^^^^^^
 
-A lane keeps two burst records. A record is taken at ``ing_sob`` and can be
-taken again from the cycle after the grant of the burst's last entry (the
-cycle in which its end event is raised), or at once when the burst is
-dropped or aborted before its claim is answered. With one burst every ten
-cycles, the record of burst k must be free by the cycle of the ``ing_sob``
-of burst k + 2, 20 cycles after its own. A burst of two symbols or more
-ends 10 cycles or more after its ``ing_sob`` and has its last entry granted
-within 9 cycles of its last symbol, inside that time. A one-symbol burst's
+A lane keeps three burst records, taken in order of arrival. A record is
+taken at ``ing_sob`` and can be taken again from the cycle after the grant of
+the burst's last entry (the cycle in which its end event is raised), or at
+once when the burst is dropped or aborted before its claim is answered. With
+one burst every ten cycles, the record of burst k must be free by the cycle
+of the ``ing_sob`` of burst k + 3, 30 cycles after its own. A burst of two
+symbols or more ends 10 cycles or more after its ``ing_sob`` and has its
+last entry granted within 9 cycles of its last symbol. A one-symbol burst's
 word is granted in cycle ``H + w``, where ``w`` is the wait for its bank, so
 its record is free again in cycle 11 on a lone lane and in cycle 18 on the
-lane served last of eight. A one-symbol burst whose lookup and claim waits
-give ``H + w`` above 19 (for example a lookup after seven others and a claim
-after three more) keeps its record past the next-but-one ``ing_sob``, and
-that burst is dropped as an overrun although its buffer may be free. This is
-listed with the latency of short bursts.
+lane served last of eight.
+
+The waits of a one-symbol burst can add up to more. Its lookup waits while
+the lane's previous lookup is still in the plan table, and its claim is
+raised only after the previous burst's last entry is granted. A claim raised
+in the cycle after another lane's claim was taken then waits behind each
+lane that follows in the round-robin order and raises its claim one cycle
+after the one before. In random legal traffic on all eight lanes
+(record-search-1) a one-symbol burst held its record for up to 22 cycles,
+and with two records the ``ing_sob`` two bursts later was dropped as an
+overrun. No bound on the hold under every legal input has been derived, so
+the 30 cycles that three records give are a margin over the longest hold
+seen, and the case stays listed as open.
+
+The entries of the records sit in the lane FIFO in record order. A burst
+dropped before its claim is answered leaves the FIFO from the read end when
+its record is the oldest and from the write end when it is the youngest. A
+disabled plan entry that returns for the middle one of three records is
+counted at once, and its burst is dropped when its record becomes the
+oldest.
 
 Protocol models
 ^^^^^^^^^^^^^^^

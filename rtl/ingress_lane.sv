@@ -97,29 +97,34 @@ module ingress_lane #(
     in_llr <= ing_llr;
   end
 
-  // burst records: the head owns the claim and the write context, the other one is younger
-  logic [1:0]       record_valid;
-  logic [1:0]       record_asked;
-  logic [1:0]       record_entry;
-  logic [1:0]       record_truncated;
-  logic [1:0][5:0]  record_slot;
-  logic [1:0][9:0]  record_couples;
-  logic [1:0][2:0]  record_rate;
-  logic [1:0][3:0]  record_buffer;
-  logic [1:0][9:0]  record_symbols;
-  logic [1:0][2:0]  record_entries;
-  logic [1:0]       record_figured;
-  logic [1:0][11:0] record_half;
-  logic [1:0][9:0]  record_words;
-  logic             head;
-  logic             tail;
+  // burst records, oldest first from the head: the head owns the claim and the write context
+  localparam int RECORDS = 3;
+
+  logic [RECORDS-1:0]       record_valid;
+  logic [RECORDS-1:0]       record_asked;
+  logic [RECORDS-1:0]       record_entry;
+  logic [RECORDS-1:0]       record_disabled;
+  logic [RECORDS-1:0]       record_truncated;
+  logic [RECORDS-1:0][5:0]  record_slot;
+  logic [RECORDS-1:0][9:0]  record_couples;
+  logic [RECORDS-1:0][2:0]  record_rate;
+  logic [RECORDS-1:0][3:0]  record_buffer;
+  logic [RECORDS-1:0][9:0]  record_symbols;
+  logic [RECORDS-1:0][2:0]  record_entries;
+  logic [RECORDS-1:0]       record_figured;
+  logic [RECORDS-1:0][11:0] record_half;
+  logic [RECORDS-1:0][9:0]  record_words;
+  logic [1:0]               record_count;
+  logic [1:0]               head;
+  logic [1:0]               second;
+  logic [1:0]               youngest;
 
   frame_state_t frame_state;
-  logic         frame_index;
+  logic [1:0]   frame_index;
 
   logic        lookup_busy;
   logic        lookup_stale;
-  logic        lookup_owner;
+  logic [1:0]  lookup_owner;
 
   logic        claim_wait;
   logic        claim_orphan;
@@ -127,7 +132,7 @@ module ingress_lane #(
 
   logic        figures_busy;
   logic        figures_stale;
-  logic        figures_owner;
+  logic [1:0]  figures_owner;
 
   logic        context_valid;
   logic [2:0]  context_bank;
@@ -154,7 +159,7 @@ module ingress_lane #(
   logic               product_valid;
   logic               product_odd;
   logic               product_last;
-  logic               product_index;
+  logic [1:0]         product_index;
   logic [3:0][9:0]    product;
   logic               product_clk;
   logic [15:0]        pack_low;
@@ -184,13 +189,18 @@ module ingress_lane #(
   logic       response;
   logic       deliver;
   logic       entry_disabled;
-  logic [1:0] abort_remove;
-  logic [1:0] drop_disabled;
-  logic [1:0] drop_overrun;
-  logic [1:0] remove;
-  logic [1:0] keep;
-  logic       head_after;
-  logic       allocate_index;
+  logic       defer_disabled;
+  logic       drop_deferred;
+  logic [RECORDS-1:0] abort_remove;
+  logic [RECORDS-1:0] drop_disabled;
+  logic [RECORDS-1:0] drop_overrun;
+  logic [RECORDS-1:0] remove;
+  logic [RECORDS-1:0] keep;
+  logic       remove_head;
+  logic       remove_youngest;
+  logic [1:0] count_after;
+  logic [1:0] head_after;
+  logic [1:0] allocate_index;
   logic       room;
   logic       claim_answer;
   logic       answer;
@@ -207,14 +217,20 @@ module ingress_lane #(
   logic       completion_marker;
   logic       word_push;
   logic       push;
-  logic       push_index;
+  logic [1:0] push_index;
   logic [33:0] push_entry;
   logic [2:0] discard_read;
   logic [2:0] discard_write;
   logic       lookup_raise;
-  logic       raise_index;
+  logic [1:0] raise_index;
 
-  assign tail = !head;
+  function automatic logic [1:0] ring_next(logic [1:0] index);
+    return (index == 2'(RECORDS - 1)) ? 2'd0 : index + 2'd1;
+  endfunction
+
+  assign second = ring_next(head);
+  assign youngest = (record_count == 2'd3) ? ring_next(second) : (record_count == 2'd2) ? second : head;
+
   // wr_grant only reaches a flip-flop here. The pop follows a cycle later, and the head is not offered in that cycle.
   assign pop = granted;
   assign retire = pop && head_last;
@@ -233,11 +249,19 @@ module ingress_lane #(
 
   assign deliver = response && !abort_remove[lookup_owner];
 
+  // A disabled entry of the middle record cannot leave the fifo from either
+  // end, so that record is marked and dropped once it is the head.
+  assign defer_disabled = deliver && entry_disabled && (lookup_owner != head) && (lookup_owner != youngest);
+  assign drop_deferred = record_valid[head] && record_disabled[head];
+
   always_comb begin
     drop_disabled = '0;
     drop_overrun = '0;
-    if (deliver && entry_disabled) begin
+    if (deliver && entry_disabled && !defer_disabled) begin
       drop_disabled[lookup_owner] = 1'b1;
+    end
+    if (drop_deferred) begin
+      drop_disabled[head] = 1'b1;
     end
     if (claim_answer && claim_fail && !abort_remove[head]) begin
       drop_overrun[head] = 1'b1;
@@ -257,26 +281,22 @@ module ingress_lane #(
 
   assign keep = record_valid & ~remove;
 
-  always_comb begin
-    if (keep[head]) begin
-      head_after = head;
-    end else if (keep[tail]) begin
-      head_after = tail;
-    end else begin
-      head_after = head;
-    end
-  end
-
-  assign allocate_index = keep[head_after] ? !head_after : head_after;
-  assign room = !(keep[0] && keep[1]);
+  // records leave only from the head and from the youngest end
+  assign remove_head = (record_count != 2'd0) && remove[head];
+  assign remove_youngest = (record_count >= 2'd2) && remove[youngest];
+  assign count_after = record_count - 2'(remove_head) - 2'(remove_youngest);
+  assign head_after = (remove_head && (count_after != 2'd0)) ? second : head;
+  assign allocate_index = (count_after == 2'd0) ? head_after
+                          : (count_after == 2'd1) ? ring_next(head_after) : ring_next(ring_next(head_after));
+  assign room = count_after != 2'(RECORDS);
 
   // unclaimed records leave the fifo from the end their entries sit at
-  assign discard_read = (remove[head] && !retire) ? record_entries[head] : 3'd0;
-  assign discard_write = (remove[tail] && record_valid[tail]) ? record_entries[tail] : 3'd0;
+  assign discard_read = (remove_head && !retire) ? record_entries[head] : 3'd0;
+  assign discard_write = remove_youngest ? record_entries[youngest] : 3'd0;
 
   // a claim never passes the lane's own abort
-  assign claim_issue = keep[head] && record_entry[head] && !context_valid && !claim_req && !claim_wait
-                       && !abort_pending && !(end_req && end_abort);
+  assign claim_issue = keep[head] && record_entry[head] && !record_disabled[head] && !context_valid && !claim_req
+                       && !claim_wait && !abort_pending && !(end_req && end_abort);
 
   assign figures_deliver = figures_valid && figures_busy && !figures_stale && keep[figures_owner];
 
@@ -326,8 +346,10 @@ module ingress_lane #(
     end
   end
 
-  assign lookup_raise = !lookup_req && !lookup_busy && (keep & record_valid & ~record_asked) != 2'b00;
-  assign raise_index = (keep[head] && !record_asked[head]) ? head : tail;
+  // lookups go oldest first, so the asked records lead the order
+  assign lookup_raise = !lookup_req && !lookup_busy && (keep & ~record_asked) != '0;
+  assign raise_index = (keep[head] && !record_asked[head]) ? head
+                       : (keep[second] && !record_asked[second]) ? second : ring_next(second);
 
   // control state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -335,6 +357,8 @@ module ingress_lane #(
       record_valid <= '0;
       record_asked <= '0;
       record_entry <= '0;
+      record_disabled <= '0;
+      record_count <= '0;
       record_truncated <= '0;
       record_slot <= '0;
       record_couples <= '0;
@@ -345,14 +369,14 @@ module ingress_lane #(
       record_figured <= '0;
       record_half <= '0;
       record_words <= '0;
-      head <= 1'b0;
+      head <= '0;
       frame_state <= FRAME_IDLE;
-      frame_index <= 1'b0;
+      frame_index <= '0;
       lookup_req <= 1'b0;
       lookup_slot <= '0;
       lookup_busy <= 1'b0;
       lookup_stale <= 1'b0;
-      lookup_owner <= 1'b0;
+      lookup_owner <= '0;
       claim_req <= 1'b0;
       claim_buffer <= '0;
       claim_fields <= '0;
@@ -365,7 +389,7 @@ module ingress_lane #(
       end_fields <= '0;
       figures_busy <= 1'b0;
       figures_stale <= 1'b0;
-      figures_owner <= 1'b0;
+      figures_owner <= '0;
       granted <= 1'b0;
       context_valid <= 1'b0;
       context_bank <= '0;
@@ -376,7 +400,7 @@ module ingress_lane #(
       product_valid <= 1'b0;
       product_odd <= 1'b0;
       product_last <= 1'b0;
-      product_index <= 1'b0;
+      product_index <= '0;
       event_overrun <= 1'b0;
       event_disabled <= 1'b0;
       event_abort <= 1'b0;
@@ -388,11 +412,12 @@ module ingress_lane #(
 
       // records
       record_valid <= keep;
+      record_count <= count_after + 2'(start && room);
       head <= head_after;
-      for (int r = 0; r < 2; r++) begin
-        if (push && (push_index == 1'(r))) begin
-          record_entries[r] <= record_entries[r] + 3'd1 - ((pop && (head == 1'(r))) ? 3'd1 : 3'd0);
-        end else if (pop && (head == 1'(r))) begin
+      for (int r = 0; r < RECORDS; r++) begin
+        if (push && (push_index == 2'(r))) begin
+          record_entries[r] <= record_entries[r] + 3'd1 - ((pop && (head == 2'(r))) ? 3'd1 : 3'd0);
+        end else if (pop && (head == 2'(r))) begin
           record_entries[r] <= record_entries[r] - 3'd1;
         end
       end
@@ -407,6 +432,9 @@ module ingress_lane #(
         record_half[figures_owner] <= figures_half;
         record_words[figures_owner] <= figures_words;
       end
+      if (defer_disabled) begin
+        record_disabled[lookup_owner] <= 1'b1;
+      end
       if (deliver) begin
         record_entry[lookup_owner] <= 1'b1;
         record_couples[lookup_owner] <= lookup_entry[9:0];
@@ -417,6 +445,7 @@ module ingress_lane #(
         record_valid[allocate_index] <= 1'b1;
         record_asked[allocate_index] <= 1'b0;
         record_entry[allocate_index] <= 1'b0;
+        record_disabled[allocate_index] <= 1'b0;
         record_truncated[allocate_index] <= 1'b0;
         record_figured[allocate_index] <= 1'b0;
         record_slot[allocate_index] <= in_slot;

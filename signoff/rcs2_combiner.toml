@@ -27,8 +27,7 @@ modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Lane branches that no legal ingress stream reaches. At one symbol in ten
-# cycles a lane holds at most two words before its claim is answered.
+# Lane branches that no run of the testbench reaches, each with its reason.
 [[coverage.exclude]]
 module = "ingress_lane"
 text = ["if (fifo_count[2]) begin"]
@@ -37,7 +36,7 @@ reason = "The lane FIFO never fills at one symbol in ten cycles. A lane holds at
 [[coverage.exclude]]
 module = "ingress_lane"
 text = ["end else if (room) begin"]
-reason = "An ing_sob finds both burst records busy only after a one-symbol burst whose lookup and claim waits add up to more than 19 cycles (specification, Burst records), a case that is listed with the short-burst latency and that no run of the testbench makes. The errors run sends the closest cases it has, three one-symbol bursts ten cycles apart on every lane at once, and a lane whose first lookup is served last of eight."
+reason = "An ing_sob finds every burst record busy only when three bursts of one lane still hold their records at the lane's next ing_sob, 30 cycles or more after the oldest one's. No run of the testbench reaches the branch, and the longest hold that random legal traffic gave is 22 cycles (specification, Burst records). No proof shows that legal input cannot reach it, so this exclusion is listed as open."
 
 [[coverage.exclude]]
 module = "ingress_lane"

@@ -62,8 +62,7 @@ modes = ["func"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# Lane branches that no legal ingress stream reaches. At one symbol in ten
-# cycles a lane holds at most two words before its claim is answered.
+# Lane branches that no run of the testbench reaches, each with its reason.
 [[coverage.exclude]]
 module = "ingress_lane"
 text = ["if (fifo_count[2]) begin"]
@@ -72,7 +71,7 @@ reason = "The lane FIFO never fills at one symbol in ten cycles. A lane holds at
 [[coverage.exclude]]
 module = "ingress_lane"
 text = ["end else if (room) begin"]
-reason = "An ing_sob never finds both burst records busy at one symbol in ten cycles, because the oldest of three bursts has written its last entry before the third one starts (specification, Lane FIFO depth). The errors run sends the closest cases, three one-symbol bursts ten cycles apart on every lane at once, and a lane whose first lookup is served last of eight."
+reason = "An ing_sob finds every burst record busy only when three bursts of one lane still hold their records at the lane's next ing_sob, 30 cycles or more after the oldest one's. No run of the testbench reaches the branch, and the longest hold that random legal traffic gave is 22 cycles (specification, Burst records). No proof shows that legal input cannot reach it, so this exclusion is listed as open."
 
 [[coverage.exclude]]
 module = "ingress_lane"
