@@ -174,14 +174,19 @@ waits for its claim (specification, *Pipeline and latency*).
        cycles alone, 26, 16 and 12 served last, 12 from four symbols), and
        the figures over 12 cycles are printed as misses of the requirement
    * - ``event_paths``
-     - ``all_complete``, ``abort_flood``, ``event_meet``
+     - ``all_complete``, ``abort_flood``, ``record_hold``, ``event_meet``
      - all eight lanes completing in one cycle six times, launched in
        carrier order with the two oldest on different ports; seven lanes
        aborting every ten cycles beside lane 7's bursts, with no symbol of
        lane 7 lost, 12 cycles from four symbols, and every abort counted;
-       99 completions that meet an abort and a claim within 12 cycles; then
-       claims swept across another lane's abort and a port's release of the
-       buffer that they name, which must turn from overrun to taken once;
+       each lane in turn sending four one-symbol bursts ten cycles apart,
+       the first looked up last of eight and the second claimed behind the
+       claims of the seven other lanes, so that its word is granted in cycle
+       20 or later and its record is still held when the burst two after it
+       starts, with every burst delivered and no overrun; 99 completions
+       that meet an abort and a claim within 12 cycles; then claims swept
+       across another lane's abort and a port's release of the buffer that
+       they name, which must turn from overrun to taken once;
        two abort storms on all eight lanes (random spacing, then aligned
        every ten cycles, 2,400 bursts each), after which every completed
        burst has been delivered, every abort counted, no claim was an
