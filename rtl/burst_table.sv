@@ -34,10 +34,10 @@ module burst_table #(
 
   logic [31:0]   state;
 
-  // claim path, round robin after the lane taken last
-  logic [N-1:0]  claim_last;
-  logic [N-1:0]  claim_upper;
+  // claim path, oldest first and lower carrier first within a cycle
+  logic [N-1:0]  claim_seen;
   logic [N-1:0]  claim_pick;
+  logic [N-1:0][N-1:0] claim_ahead;
   logic          claim_valid;
   logic [N-1:0]  claim_lane;
   logic [3:0]    claim_target;
@@ -47,13 +47,42 @@ module burst_table #(
   logic          claim_free;
   logic          claim_win;
 
-  assign claim_upper = claim_req & ~(claim_last | (claim_last - 1'b1));
+  // claim_ahead[i][j]: lane i goes ahead of lane j
+  for (genvar i = 0; i < N; i++) begin : g_claim_first
+    assign claim_ahead[i][i] = 1'b0;
+    for (genvar j = i + 1; j < N; j++) begin : g_pair
+      logic first;
+
+      always_comb begin
+        if (claim_seen[i] && claim_seen[j]) begin
+          claim_ahead[i][j] = first;
+        end else if (claim_seen[j]) begin
+          claim_ahead[i][j] = 1'b0;
+        end else begin
+          claim_ahead[i][j] = 1'b1;
+        end
+      end
+
+      assign claim_ahead[j][i] = !claim_ahead[i][j];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          first <= 1'b0;
+        end else begin
+          first <= claim_ahead[i][j];
+        end
+      end
+    end
+  end
 
   always_comb begin
-    if (claim_upper != '0) begin
-      claim_pick = claim_upper & ~(claim_upper - 1'b1);
-    end else begin
-      claim_pick = claim_req & ~(claim_req - 1'b1);
+    for (int i = 0; i < N; i++) begin
+      logic ahead;
+      ahead = 1'b0;
+      for (int j = 0; j < N; j++) begin
+        ahead = ahead || (claim_req[j] && claim_ahead[j][i]);
+      end
+      claim_pick[i] = claim_req[i] && !ahead;
     end
   end
 
@@ -70,13 +99,12 @@ module burst_table #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      claim_last <= {1'b1, {(N-1){1'b0}}};
+      claim_seen <= '0;
       claim_valid <= 1'b0;
       claim_lane <= '0;
     end else begin
-      if (claim_req != '0) begin
-        claim_last <= claim_pick;
-      end
+      // A withdrawn claim stays low for a cycle before the lane raises the next, so no age outlives it.
+      claim_seen <= claim_req & ~claim_pick;
       claim_valid <= claim_req != '0;
       claim_lane <= claim_pick;
     end
@@ -182,23 +210,53 @@ module burst_table #(
     end
   end
 
-  // abort path, round robin after the lane taken last
+  // abort path, oldest first and lower carrier first within a cycle
   logic [N-1:0]  abort_req;
-  logic [N-1:0]  abort_last;
-  logic [N-1:0]  abort_upper;
+  logic [N-1:0]  abort_seen;
   logic [N-1:0]  abort_pick;
+  logic [N-1:0][N-1:0] abort_ahead;
   logic          abort_valid;
   logic [3:0]    abort_buffer;
   logic [3:0]    abort_target_next;
 
   assign abort_req = end_req & end_abort;
-  assign abort_upper = abort_req & ~(abort_last | (abort_last - 1'b1));
+
+  // abort_ahead[i][j]: lane i goes ahead of lane j
+  for (genvar i = 0; i < N; i++) begin : g_abort_first
+    assign abort_ahead[i][i] = 1'b0;
+    for (genvar j = i + 1; j < N; j++) begin : g_pair
+      logic first;
+
+      always_comb begin
+        if (abort_seen[i] && abort_seen[j]) begin
+          abort_ahead[i][j] = first;
+        end else if (abort_seen[j]) begin
+          abort_ahead[i][j] = 1'b0;
+        end else begin
+          abort_ahead[i][j] = 1'b1;
+        end
+      end
+
+      assign abort_ahead[j][i] = !abort_ahead[i][j];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          first <= 1'b0;
+        end else begin
+          first <= abort_ahead[i][j];
+        end
+      end
+    end
+  end
 
   always_comb begin
-    if (abort_upper != '0) begin
-      abort_pick = abort_upper & ~(abort_upper - 1'b1);
-    end else begin
-      abort_pick = abort_req & ~(abort_req - 1'b1);
+    for (int i = 0; i < N; i++) begin
+      logic ahead;
+      ahead = 1'b0;
+      for (int j = 0; j < N; j++) begin
+        ahead = ahead || (abort_req[j] && abort_ahead[j][i]);
+      end
+      abort_pick[i] = abort_req[i] && !ahead;
     end
   end
 
@@ -211,12 +269,12 @@ module burst_table #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      abort_last <= {1'b1, {(N-1){1'b0}}};
+      abort_seen <= '0;
       abort_valid <= 1'b0;
       abort_buffer <= '0;
     end else begin
+      abort_seen <= abort_req & ~abort_pick;
       if (abort_req != '0) begin
-        abort_last <= abort_pick;
         abort_buffer <= abort_target_next;
       end
       abort_valid <= abort_req != '0;
