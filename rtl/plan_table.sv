@@ -24,9 +24,9 @@ module plan_table #(
 
   logic [N-1:0]  guard_hit;
   logic [N-1:0]  request;
-  logic [N-1:0]  upper_request;
+  logic [N-1:0]  seen;
   logic [N-1:0]  pick;
-  logic [N-1:0]  last_served;
+  logic [N-1:0][N-1:0] ahead_of;
   logic          picked;
   logic [8:0]    pick_index;
 
@@ -55,14 +55,42 @@ module plan_table #(
 
   assign request = lookup_req & ~guard_hit;
 
-  // round robin after the lane served last
-  assign upper_request = request & ~(last_served | (last_served - 1'b1));
+  // oldest first and lower carrier first within a cycle
+  for (genvar i = 0; i < N; i++) begin : g_first
+    assign ahead_of[i][i] = 1'b0;
+    for (genvar j = i + 1; j < N; j++) begin : g_pair
+      logic first;
+
+      always_comb begin
+        if (seen[i] && seen[j]) begin
+          ahead_of[i][j] = first;
+        end else if (seen[j]) begin
+          ahead_of[i][j] = 1'b0;
+        end else begin
+          ahead_of[i][j] = 1'b1;
+        end
+      end
+
+      assign ahead_of[j][i] = !ahead_of[i][j];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          first <= 1'b0;
+        end else begin
+          first <= ahead_of[i][j];
+        end
+      end
+    end
+  end
 
   always_comb begin
-    if (upper_request != '0) begin
-      pick = upper_request & ~(upper_request - 1'b1);
-    end else begin
-      pick = request & ~(request - 1'b1);
+    for (int i = 0; i < N; i++) begin
+      logic ahead;
+      ahead = 1'b0;
+      for (int j = 0; j < N; j++) begin
+        ahead = ahead || (request[j] && ahead_of[j][i]);
+      end
+      pick[i] = request[i] && !ahead;
     end
   end
 
@@ -76,11 +104,12 @@ module plan_table #(
     end
   end
 
+  // A lookup held by the guard counts as seen, so it keeps its age.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_served <= {1'b1, {(N-1){1'b0}}};
-    end else if (picked) begin
-      last_served <= pick;
+      seen <= '0;
+    end else begin
+      seen <= lookup_req & ~pick;
     end
   end
 
