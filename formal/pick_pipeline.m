@@ -92,11 +92,13 @@ var
   end_seen: array [lane_t] of boolean;
   end_first: lane_t;
   end_stage: end_register;
-  -- abort path: round robin
-  abort_last: lane_t;
+  -- abort path: oldest first, lane 0 first within a cycle
+  abort_seen: array [lane_t] of boolean;
+  abort_first: lane_t;
   abort_stage: end_register;
-  -- claim path: round robin
-  claim_last: lane_t;
+  -- claim path: oldest first, lane 0 first within a cycle
+  claim_seen: array [lane_t] of boolean;
+  claim_first: lane_t;
   claim_stage: claim_register;
   write_stage: array [lane_t] of write_record;
   memory: array [buffer_t] of array [word_t] of tag_t;
@@ -189,6 +191,22 @@ begin
   return i < j;
 end;
 
+function abort_before(i: lane_t; j: lane_t): boolean;
+begin
+  if abort_seen[i] & abort_seen[j] then return abort_first = i; end;
+  if abort_seen[i] then return true; end;
+  if abort_seen[j] then return false; end;
+  return i < j;
+end;
+
+function claim_before(i: lane_t; j: lane_t): boolean;
+begin
+  if claim_seen[i] & claim_seen[j] then return claim_first = i; end;
+  if claim_seen[i] then return true; end;
+  if claim_seen[j] then return false; end;
+  return i < j;
+end;
+
 function completion_waits(l: lane_t): boolean;
 begin
   return done[l].valid & !done[l].abort;
@@ -205,19 +223,13 @@ begin
     return forall j: lane_t do j = l | !completion_waits(j) | end_before(l, j) end;
   end;
   if !abort_waits(l) then return false; end;
-  if l = abort_last then
-    return forall j: lane_t do j = l | !abort_waits(j) end;
-  end;
-  return true;
+  return forall j: lane_t do j = l | !abort_waits(j) | abort_before(l, j) end;
 end;
 
 function claim_taken(l: lane_t): boolean;
 begin
   if !lanes[l].claim_req then return false; end;
-  if l = claim_last then
-    return forall j: lane_t do j = l | !lanes[j].claim_req end;
-  end;
-  return true;
+  return forall j: lane_t do j = l | !lanes[j].claim_req | claim_before(l, j) end;
 end;
 
 function oldest_candidate(): buffer_t;
@@ -318,6 +330,8 @@ begin
     lanes[l].claim_ok := false;
     lanes[l].claim_fail := false;
     end_seen[l] := false;
+    abort_seen[l] := false;
+    claim_seen[l] := false;
     done[l].valid := false;
     undefine done[l].abort;
     undefine done[l].buffer;
@@ -340,13 +354,13 @@ begin
   undefine end_stage.abort;
   undefine end_stage.buffer;
   undefine end_stage.epoch;
-  abort_last := LANES - 1;
+  undefine abort_first;
   abort_stage.valid := false;
   undefine abort_stage.lane;
   undefine abort_stage.abort;
   undefine abort_stage.buffer;
   undefine abort_stage.epoch;
-  claim_last := LANES - 1;
+  undefine claim_first;
   claim_stage.valid := false;
   undefine claim_stage.lane;
   undefine claim_stage.buffer;
@@ -384,6 +398,8 @@ ruleset loser: 0..PORTS; launch_port: port_t do
     taken_end: array [lane_t] of boolean;
     taken_claim: array [lane_t] of boolean;
     first_next: lane_t;
+    abort_first_next: lane_t;
+    claim_first_next: lane_t;
     answer_ok: array [lane_t] of boolean;
     answer_fail: array [lane_t] of boolean;
     answer_epoch: array [lane_t] of boolean;
@@ -448,6 +464,14 @@ ruleset loser: 0..PORTS; launch_port: port_t do
     undefine first_next;
     if completion_waits(0) & completion_waits(1) & !taken_end[0] & !taken_end[1] then
       first_next := (end_before(0, 1) ? 0 : 1);
+    end;
+    undefine abort_first_next;
+    if abort_waits(0) & abort_waits(1) & !taken_end[0] & !taken_end[1] then
+      abort_first_next := (abort_before(0, 1) ? 0 : 1);
+    end;
+    undefine claim_first_next;
+    if lanes[0].claim_req & lanes[1].claim_req & !taken_claim[0] & !taken_claim[1] then
+      claim_first_next := (claim_before(0, 1) ? 0 : 1);
     end;
 
     -- burst table
@@ -558,20 +582,30 @@ ruleset loser: 0..PORTS; launch_port: port_t do
         abort_stage.abort := true;
         abort_stage.buffer := done[l].buffer;
         abort_stage.epoch := done[l].epoch;
-        abort_last := l;
       end;
       if taken_claim[l] then
         claim_stage.valid := true;
         claim_stage.lane := l;
         claim_stage.buffer := lanes[l].buffer;
-        claim_last := l;
       end;
       end_seen[l] := completion_waits(l) & !taken_end[l];
+      abort_seen[l] := abort_waits(l) & !taken_end[l];
+      claim_seen[l] := lanes[l].claim_req & !taken_claim[l];
     end;
     if isundefined(first_next) then
       undefine end_first;
     else
       end_first := first_next;
+    end;
+    if isundefined(abort_first_next) then
+      undefine abort_first;
+    else
+      abort_first := abort_first_next;
+    end;
+    if isundefined(claim_first_next) then
+      undefine claim_first;
+    else
+      claim_first := claim_first_next;
     end;
 
     -- decoder ports
