@@ -345,10 +345,13 @@ Requests that meet
    * - Lookup of entry e, APB read of entry e
      - both return the stored entry
    * - Lookups from several lanes
-     - one a cycle, round robin after the lane served last
+     - one a cycle, oldest first by the cycle in which each lane raised its
+       lookup and lower carrier first within a cycle. A lookup held by an
+       APB write of its entry keeps its age.
    * - Claims of several lanes
-     - taken one a cycle, round robin after the lane taken last; a claim
-       waits at most seven cycles
+     - taken one a cycle, oldest first by the cycle in which each lane
+       raised its claim and lower carrier first within a cycle. A claim
+       waits at most seven cycles.
    * - Claims of one free buffer by two lanes
      - the claim taken first gets the buffer; the other is an overrun
    * - Words of several lanes for one bank
@@ -360,8 +363,9 @@ Requests that meet
        raised its completion, lower carrier first within a cycle; a
        completion waits only for older completions, at most seven cycles
    * - Aborts of several lanes
-     - taken one a cycle, round robin after the lane taken last, at most
-       seven cycles; aborts never delay a completion
+     - taken one a cycle, oldest first by the cycle in which each lane
+       raised its abort and lower carrier first within a cycle, at most
+       seven cycles. Aborts never delay a completion.
    * - Bursts of several lanes complete in one cycle
      - the lower carrier is older and launches first
    * - All eight lanes complete in one cycle
@@ -392,5 +396,6 @@ Requests that meet
    * - APB access while the core is in reset
      - ends with ``apb_pslverr``, no effect
 
-After a core reset every round robin starts at carrier 0, and the first tie
-on each bank goes to port 0.
+After a core reset no request is older than another, and the write
+crossbar's round robin on each bank starts at carrier 0. The first tie on
+each bank goes to port 0.

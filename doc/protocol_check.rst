@@ -101,13 +101,14 @@ specification.
        its answer; ``end_req`` with its abort flag and buffer, held until the
        end path takes it; words arrived and granted, and how the burst ends
    * - claim path
-     - claim register, round robin after the lane taken last; the claim is
+     - claim register, oldest first by the cycle in which each lane raised
+       its claim, lane 0 first within a cycle; the claim is
        judged at the next edge by the buffer state of that cycle
        (``claim_ok`` and state filling, or ``claim_fail``)
    * - end path
      - completion register, oldest first by the cycle in which each lane
-       raised its request, lane 0 first within a cycle; abort register,
-       round robin; each takes one request a cycle
+       raised its request, lane 0 first within a cycle; abort register, in
+       the same order; each takes one request a cycle
    * - burst table
      - buffer states, descriptors (lane and burst id), age matrix
    * - write crossbar
@@ -236,7 +237,7 @@ model``). It generates each verifier with ``rumur --threads 4``, compiles it
 with ``cc -O2 -mcx16 -lpthread``, runs it under a 300 s limit, and fails on a
 failed property, an unreached cover, a time-out or a missing tool. The
 figures below are from that command on the models as committed, and make
-took 154 s in all.
+took 116 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -249,12 +250,12 @@ took 154 s in all.
    * - Message model
      - 839,574
      - 6,836,164
-     - 43 s
+     - 51 s
      - No error found
    * - Pipeline model
-     - 5,085,696
-     - 8,162,676
-     - 103 s
+     - 2,356,029
+     - 3,787,101
+     - 51 s
      - No error found
 
 The pipeline model's state count includes the states between the input
@@ -308,7 +309,10 @@ Planted faults
 
 Each fault below is one changed line in a copy of a committed model, made
 and run under ``build/murphi/mutants`` with the same ``rumur`` and ``cc``
-options as ``make model`` (two threads each).
+options as ``make model`` (two threads each). The figures were taken
+before the claim and abort paths of the pipeline model took the oldest
+request first. Of these faults only the first was run again on the model
+as committed, and it fails with the same invariant.
 
 .. list-table::
    :header-rows: 1
@@ -380,6 +384,8 @@ stray symbols, truncated, short and long bursts, the bank number of each word,
 models has exactly two words. Bank conflicts are modelled as stalls rather
 than computed from bank numbers, which allows more stalls than the RTL can
 have. The third lane of the pipeline model is cut as given under *Model
-size*. At the pipeline model's size no two bursts are ready at once,
+size*. With two lanes, oldest first and round robin differ only for claims
+or aborts raised in one cycle, so the order among more lanes is covered by
+the testbench alone. At the pipeline model's size no two bursts are ready at once,
 because the completion register takes one completion a cycle and the pick
 takes it at once, so the launch order is checked by the message model only.

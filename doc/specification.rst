@@ -139,21 +139,21 @@ once as aborted and not as truncated, since it never completes.
 Lane FIFO depth
 ^^^^^^^^^^^^^^^
 
-A lane's claim is loaded into ``claim_req`` at edge 7 after its
-``ing_sob`` when nothing waits. Its lookup can wait up to eight cycles
-(seven other lanes and an APB write of the same entry), which gives edge
+A lane's claim is loaded into ``claim_req`` at edge 7 after its ``ing_sob``
+when nothing waits. Its lookup can wait up to eight cycles (older lookups of
+the seven other lanes and an APB write of the same entry), which gives edge
 15. When the ``ing_sob`` aborts a burst that holds a buffer, the claim also
-waits for that abort: the abort marker enters the FIFO at edge 1, is
-granted by cycle 8 (seven cycles for its bank), the abort is raised at edge
-9 and taken by cycle 16 (seven cycles on the abort path), and the claim is
-loaded at edge 18. The two waits run side by side, so the claim is loaded
-by edge 18, taken by cycle 25 (seven cycles on the claim path) and answered
-with ``claim_ok`` by edge 27, and the write context is loaded by edge 28.
-By then the lane holds at most two words of the burst (one symbol in ten
-cycles, two symbols a word). The write crossbar serves each bank from one
-lane per cycle, and the stripe (below) keeps aligned lanes on different
-banks, so a word waits at most N - 1 cycles for its bank. Four entries
-cover both waits with margin.
+waits for that abort: the abort marker enters the FIFO at edge 1, is granted
+by cycle 8 (seven cycles for its bank), the abort is raised at edge 9 and
+taken by cycle 16 (seven cycles on the abort path), and the claim is loaded
+at edge 18. The two waits run side by side, so the claim is loaded by edge
+18, taken by cycle 25 (seven cycles on the claim path) and answered with
+``claim_ok`` by edge 27, and the write context is loaded by edge 28. By then
+the lane holds at most two words of the burst (one symbol in ten cycles, two
+symbols a word). The write crossbar serves each bank from one lane per
+cycle, and the stripe (below) keeps aligned lanes on different banks, so a
+word waits at most N - 1 cycles for its bank. Four entries cover both waits
+with margin.
 
 A lane keeps three burst records, the burst being written and the two after
 it (see *Burst records*), and looks them up one at a time, oldest first. An
@@ -194,12 +194,13 @@ The plan SRAM holds 512 entries of 32 bits.
      - 1: the slot carries a burst
 
 The lanes look entries up on the macro's read-only port. Requests are served
-one per cycle, round robin over the requesting lanes starting after the last
-lane served. APB reads and writes the plan on the read-write port. A lookup
-of the entry that an APB write is writing in the same cycle waits one cycle,
-so it returns the new entry. A lookup of an entry whose write comes in a
-later cycle returns the old entry. The plan SRAM is not cleared by any reset,
-and its content after power-up is undefined until written.
+one per cycle, oldest first by the cycle in which the lane raised its
+request, and requests raised in one cycle lower carrier first. APB reads and
+writes the plan on the read-write port. A lookup of the entry that an APB
+write is writing in the same cycle waits one cycle, so it returns the new
+entry, and keeps its age while it waits. A lookup of an entry whose write
+comes in a later cycle returns the old entry. The plan SRAM is not cleared
+by any reset, and its content after power-up is undefined until written.
 
 A lookup returns in two parts. The entry itself (buffer, enable, couples and
 rate) reaches the lane at the third edge after the cycle in which its request
@@ -429,22 +430,25 @@ for the completion fields. The abort register writes no field.
      - Order
      - Action at the edge after the event is taken
    * - claim
-     - round robin, starting after the lane taken last
+     - oldest first, lower carrier first within a cycle
      - a free buffer becomes filling, takes the claim fields and the
        carrier, and the lane gets ``claim_ok``; any other state gives
        ``claim_fail`` (an overrun) and changes nothing
    * - completion
-     - oldest first, by the cycle in which the lane raised the event;
-       completions raised in one cycle lower carrier first
+     - oldest first, lower carrier first within a cycle
      - the buffer becomes ready and youngest in the age matrix, and takes
        the completion fields
    * - abort
-     - round robin, starting after the lane taken last
+     - oldest first, lower carrier first within a cycle
      - the buffer becomes free
 
-A completion waits only for older completions, never for an abort or a
-claim. Each lane has at most one event waiting on each path, so at most
-seven events are ahead of any event, and none waits more than seven cycles.
+The age of an event is the cycle in which its lane raised it. An event
+waits only for older events on its own path and for events of lower
+carriers raised in the same cycle, never for an event on another path. Each lane has at most one
+event waiting on each path, so at most seven events are ahead of any event,
+and none waits more than seven cycles. A withdrawn claim leaves no age
+behind, because the lane holds ``claim_req`` low for at least one cycle
+before it raises its next claim.
 Legal input can bring an abort and a claim from every lane every ten cycles
 (a burst start inside an open burst), 0.8 events a cycle on each path at
 eight lanes, within the one a cycle that each path takes.
@@ -510,15 +514,16 @@ lane served last of eight.
 
 The waits of a one-symbol burst can add up to more. Its lookup waits while
 the lane's previous lookup is still in the plan table, and its claim is
-raised only after the previous burst's last entry is granted. A claim raised
-in the cycle after another lane's claim was taken then waits behind each
-lane that follows in the round-robin order and raises its claim one cycle
-after the one before. In random legal traffic on all eight lanes
-(record-search-1) a one-symbol burst held its record for up to 22 cycles,
-and with two records the ``ing_sob`` two bursts later was dropped as an
-overrun. No bound on the hold under every legal input has been derived, so
-the 30 cycles that three records give are a margin over the longest hold
-seen, and the case stays listed as open.
+raised only after the previous burst's last entry is granted. Lookups and
+claims are served oldest first, so a request waits only for requests raised
+before it or in its own cycle by a lower carrier, and requests that other
+lanes raise in later cycles never pass it. In random legal traffic on all
+eight lanes, 100 runs of 10^6 cycles with the buffers of the plan drawn at
+random and 100 with two buffers a carrier, a one-symbol burst held its
+record for up to 19 cycles, and no ``ing_sob`` found every record busy.
+No bound on the hold under every legal input has been derived, so the 30
+cycles that three records give are a margin over the longest hold seen, and
+the case stays listed as open.
 
 The entries of the records sit in the lane FIFO in record order. A burst
 dropped before its claim is answered leaves the FIFO from the read end when
