@@ -121,7 +121,7 @@ waits for its claim (specification, *Pipeline and latency*).
        ``apb_irq``; aborts of every lane in every buffer at seven offsets
        from the burst start, each followed by a burst into the same buffer;
        lookup order, where lanes that start together name one free buffer
-       and only the first lane after the last one served gets it; three
+       and only the lowest of them gets it, whichever lane was served last; three
        one-symbol bursts ten cycles apart on every lane, the second disabled
        or aborted; a lane whose first lookup is served last of eight; a
        counter held at its ceiling of 0xFFFF and then cleared
@@ -174,16 +174,22 @@ waits for its claim (specification, *Pipeline and latency*).
        cycles alone, 26, 16 and 12 served last, 12 from four symbols), and
        the figures over 12 cycles are printed as misses of the requirement
    * - ``event_paths``
-     - ``all_complete``, ``abort_flood``, ``record_hold``, ``event_meet``
+     - ``all_complete``, ``abort_flood``, ``record_hold``,
+       ``record_chain``, ``event_meet``
      - all eight lanes completing in one cycle six times, launched in
        carrier order with the two oldest on different ports; seven lanes
        aborting every ten cycles beside lane 7's bursts, with no symbol of
        lane 7 lost, 12 cycles from four symbols, and every abort counted;
        each lane in turn sending four one-symbol bursts ten cycles apart,
-       the first looked up last of eight and the second claimed behind the
-       claims of the seven other lanes, so that its word is granted in cycle
-       20 or later and its record is still held when the burst two after it
-       starts, with every burst delivered and no overrun; 99 completions
+       the first looked up last of eight and the second claimed in the
+       cycle in which the seven other lanes begin to raise claims one a
+       cycle, with every burst delivered and no overrun (a round-robin
+       claim order held the second record 21 cycles, and two records
+       dropped the fourth burst); lane 3 sending one-symbol bursts ten
+       cycles apart while six lanes claim a held buffer every twelve cycles,
+       with every burst of lane 3 delivered (a round-robin claim order
+       held each record two cycles longer a round, and three records
+       dropped a burst); 99 completions
        that meet an abort and a claim within 12 cycles; then claims swept
        across another lane's abort and a port's release of the buffer that
        they name, which must turn from overrun to taken once;
@@ -193,9 +199,9 @@ waits for its claim (specification, *Pipeline and latency*).
        overrun and every buffer is free; an abort that meets its burst's
        claim answer while the lane's completion waits on the end path,
        whose buffer the next burst must get; and bursts on every lane
-       aborted while their claims wait on the claim path, with the abort
-       path's round robin left apart from the lookup's so that claims
-       released by lookups and by aborts meet
+       aborted while their claims wait on the claim path, with aborts and
+       lookups timed apart so that claims released by lookups and by
+       aborts meet
 
 The twelve runs took 18.2 s together, from 0.09 s (``review``) to 5.94 s
 (``reset_min``), in the bench check of ``signoff run
