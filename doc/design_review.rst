@@ -200,9 +200,8 @@ release 1.0.
        for the lane's own abort, never for its completion. A record is free
        from the cycle after its last entry's grant, and a burst aborted
        before its claim is taken withdraws the claim and frees its record.
-       A one-symbol burst whose lookup and claim waits exceed 19 cycles in
-       all can still cost the next-but-one burst; that case stays listed
-       with the short-burst latency.
+       The records that this leaves short are the subject of *Burst
+       records and event order* below.
      - runs ``event_paths`` (vector set ``abort_flood``, and the sweep of
        bursts aborted while their claims wait) and ``lane7_latency`` (vector
        set ``lane7_after_all``); pipeline model
@@ -424,4 +423,71 @@ stands, and sign-off's gatesim, equivalence and structure checks of the
 change run only with its first routed database. The row and data registers
 and the macros' ``addr0`` and ``din0`` pins now toggle with every request,
 and the effect on power was not measured.
+
+Burst records and event order
+-----------------------------
+
+A one-symbol burst holds its lane's burst record until its word is
+granted, after its lookup, its claim and its write context. With two
+records a lane dropped a burst whose buffer was free when that hold passed
+20 cycles, and the claim path's round robin made such holds with legal
+input. Each lane now keeps three records, and the lookup arbiter, the claim
+path and the abort path serve the oldest request first, as the completion
+path did. A review by an engineer who had no part in the change worked
+cases through the new record ring and the arbiters with a lane-alone bench
+of its own, a random search over the block at 6 to 8 carriers and the
+project's bench. It found no fault in the ring and reported the last three
+rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 30 26
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Each lane in turn sends four one-symbol bursts ten cycles apart. Its
+       first lookup is served last of eight, and the claim of its second
+       burst is raised in the cycle in which seven other lanes begin to
+       raise claims one a cycle. The round robin takes all seven first, the
+       second burst's word is granted in cycle 20, and with two records
+       the fourth burst is dropped as an overrun with its buffer free.
+     - serious
+     - Three records a lane, and claims served oldest first.
+     - vector set ``record_hold`` (run ``event_paths``), which fails on the
+       two-record round-robin RTL
+   * - Lane 3 sends one-symbol bursts ten cycles apart while six lanes
+       claim a held buffer every twelve cycles. Their claims meet lane 3's
+       in every round, so with round-robin claims each of its records is
+       held two cycles longer than the one before, and three records drop
+       a burst after nine rounds.
+     - serious
+     - Lookups, claims and aborts served oldest first, so requests raised
+       after a lane's own never pass it.
+     - vector set ``record_chain`` (run ``event_paths``), which fails on
+       the three-record round-robin RTL
+   * - Every path at its own longest wait at once (lookup 8 cycles, claim,
+       end and bank 7) holds a record up to 36 cycles, past the 30 that
+       three records cover.
+     - open
+     - No legal input of the whole block was found that makes these waits
+       meet, and no bound has been derived (pending row ``burst_records``).
+     - lane-alone bench of the review (not committed); probe
+       ``tests/record_search``
+   * - A disabled plan entry that returns for the middle one of three
+       records is dropped only when that record becomes the oldest.
+     - medium
+     - None needed: the review's lane-alone bench checked the ring, the
+       FIFO entry counts and both discards in about 110,000 such drops.
+     - no run of the project's bench holds three records, so that path is
+       not covered (verification plan, *Coverage*)
+   * - A word dropped at a full lane FIFO that is a burst's last word
+       leaves the head's write context to write the next burst's words into
+       its buffer.
+     - low
+     - None: the FIFO cannot fill at one symbol in ten cycles, as the
+       coverage exclusion of the full FIFO says, and the two-record RTL
+       behaves the same.
+     - lane-alone bench of the review, outside legal input (not committed)
 

@@ -1310,6 +1310,36 @@ Runs
      - 0 after 50 iterations
      - 4 router violations, 2 antenna nets
      -
+   * - synth-8
+     - 329bbda
+     - synthesis (three burst records a lane)
+     -
+     -
+     - not run
+     -
+     -
+     - 368,325 (36,987 cells)
+   * - route-18
+     - 329bbda, eight threads (place-18, cts-18 and the route stage)
+     - global route with its repairs, stopped in the third final repair
+       round (``runs/records_1.rst``); placed -0.043 ns, tree -0.512 ns with
+       insertion 2.959 to 3.686 ns at ss
+     - -3.307 after the tree, -2.171 after the second final round
+       (global-route estimate)
+     - -78.3
+     - +0.381 ss
+     - congested after every repair round (GRT-0115)
+     - not run
+     - 531,675 placed (19.24%)
+   * - synth-9
+     - 1bc2fd9 (oldest-first lookups, claims and aborts)
+     - synthesis
+     -
+     -
+     - not run
+     -
+     -
+     - 371,426 (37,262 cells)
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the
@@ -1409,4 +1439,7 @@ route and the post-route repair, runs route-14 and route-14g*
 (``runs/route_14.rst``), and probe round-2, runs pad-2 to pad-8,
 fplan-1, route-16 to route-16b, fplan-1a to fplan-1c, signoff-13,
 kit-check-3 and cts-17 in *The last repair in rounds and the plan table's
-fence, runs route-16 to fplan-1c* (``runs/route_16.rst``).
+fence, runs route-16 to fplan-1c* (``runs/route_16.rst``). Runs record-search-1 and
+record-search-2, synth-8, route-18 and synth-9 are recorded in *Burst
+records and event order, runs record-search-1 to route-19*
+(``runs/records_1.rst``).

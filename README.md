@@ -58,11 +58,14 @@ change, and the release's runs, at commit 4d4acfd, caught 25.
 
 ## Second closure round
 
-The layout is being made again after release 1.0, with the testbench as at
-commit 6ff60b4. The RTL stayed frozen at commit ac07afb until sign-off of
-route-14g showed the lane-to-crossbar class short, and is frozen again at
-commit 4f8d331 with the write crossbar restructured (synth-7). No database
-of this round is signed off, so release 1.0's figures above and in the
+The layout is being made again after release 1.0. The RTL stayed frozen at
+commit ac07afb until sign-off of route-14g showed the lane-to-crossbar class
+short, and was frozen again at commit 4f8d331 with the write crossbar
+restructured (synth-7). Fplan-1c was routed from that RTL. Since then the
+lanes keep three burst records and lookups, claims and aborts are served
+oldest first (synth-9), with the vector sets `record_hold` and
+`record_chain` added to the testbench, and that RTL has not been routed. No
+database of this round is signed off, so release 1.0's figures above and in the
 targets table still describe the levels. What this round has changed and
 measured so far:
 
@@ -84,6 +87,8 @@ measured so far:
 | Plan table fence | the plan table's logic, but for its SRAM's pin registers, is fenced in the plan channel at the plan SRAM's north-east corner, since its lookup-guard path had run up the lane strip and back in 32 stages; the tree's global-route estimate at ss went from -3.581 to -2.749 ns; padding the crossbar's cells instead raised the overflow (runs pad-2 to pad-8) | fplan-1 |
 | Route of fplan-1 | no router violation, no antenna net; setup at ss +0.500 ns estimated, +0.448 ns extracted by the flow and by sign-off, hold +0.082 ns at ff | fplan-1c |
 | Sign-off of fplan-1c | antenna and slack pass (their pending rows are gone); electrical open on 166 SRAM address and mask pins held to the Liberty's 0.04 ns, a `tool:` row (below); die area open; 25 checks passed; own checks pass SRAM slew (0.095 ns), scan shift and reset and fail the clock tree (4.106 ns at ss, skew 1.156 ns, one hub across bank 2); kit check: setup +0.067 ns at ss against +0.1 ns, hold +0.051 ns at ff, insertion 4.275 ns | signoff-13, kit-check-3 |
+| Burst records | two records dropped a burst with a free buffer after a one-symbol burst's record was held 21 cycles behind a train of claims (vector set `record_hold`); three records mended that set, but the round-robin claim path grew the hold two cycles a round (vector set `record_chain`, a drop after nine rounds); with three records and oldest-first lookups, claims and aborts both sets pass, as do the twelve bench runs, and no bound on the hold is derived (pending row `burst_records`) | record-search-1, record-search-2, `runs/records_1.rst` |
+| Route of synth-8 (three records, round robins) | global route after the tree -3.307 ns at ss, and the incremental global route congested after every repair round (-7.209 and -2.171 ns after the first two final rounds); stopped before detailed routing | route-18 |
 
 The first route of synth-7 (route-15, on cts-16) repaired on Steiner trees
 and came out at -4.890 ns extracted. With the repair on the global routes
@@ -118,9 +123,13 @@ length figures are computed once in the plan lookup. The design is
 synthesized on the kit as installed, so the cells that the kit update bans
 stay in for the ECO to replace, and it maps to 35,671 cells (synth-6). That
 RTL was frozen at commit ac07afb for release 1.0. In the second closure round
-the write crossbar was restructured (below), and the RTL is frozen again at
-commit 4f8d331, the last commit that changes `rtl/`, which maps to 34,896
-cells (synth-7).
+the write crossbar was restructured (below, commit 4f8d331, 34,896 cells,
+synth-7). After it, each lane went from two burst records to three (commit
+329bbda, synth-8), and the lookup arbiter, the claim path and the abort path
+went from round robin to oldest first (commits b5795ac and d45b6c1, 37,262
+cells, synth-9), so that no request raised after a lane's own passes it
+(specification, *Burst records* and *Event paths*; `runs/records_1.rst`).
+Neither of these two RTL changes has been routed yet.
 
 The 45% outline was tried in three arrangements with turned banks, after a
 study showed that a turned macro's pins route clean once they sit on met3
