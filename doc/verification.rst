@@ -255,9 +255,10 @@ unless that check finds the first property broken, which it does at step
 Coverage
 --------
 
-The figures of this section and the next come from one run,
+The figures of this section and the next come from run signoff-func-14,
 ``signoff run signoff/rcs2_combiner.toml --only
-lock,design,bench,coverage,mutants`` on commit 27d829b, on the twelve runs
+lock,design,bench,coverage,mutants`` on the RTL with three burst records and
+oldest-first lookups, claims and aborts (commit 2050f11), on the twelve runs
 of the table.
 
 .. list-table::
@@ -267,25 +268,31 @@ of the table.
      - Covered
      - Bar
    * - Lines
-     - 100% (834 of 834)
+     - 99.3% (883 of 889)
      - 90%
    * - Branches
-     - 100% (306 of 306)
+     - 98.8% (319 of 323)
      - 90%
 
-Three exclusions in ``signoff/rcs2_combiner.toml`` leave out five of 428
+Three exclusions in ``signoff/rcs2_combiner.toml`` leave out five of 461
 points in ``ingress_lane``, each with its reason: the full lane FIFO, an
-``ing_sob`` that finds both burst records busy, and a lookup request
-withdrawn before it is taken. Every other line and branch is reached. The
-lane's claim withdrawal (``claim_req`` while its burst is aborted before the
+``ing_sob`` that finds every burst record busy, and a lookup request
+withdrawn before it is taken. Not reached are the claim path's branch for two
+claims that both waited (no run makes two claims wait together), and in the
+lane the youngest of three records and the deferred drop of a disabled entry
+of the middle record (no run holds three records at once). On the RTL with
+two records and round robins (commit 27d829b) every line and branch was
+reached.
+
+The lane's claim withdrawal (``claim_req`` while its burst is aborted before the
 claim path takes it) is reached only by the claim-withdrawal sweep of
 ``event_paths``. A copy of the testbench that also watched the lanes' claim
 requests (not committed) found no withdrawal in the two abort storms, run
 there with 3,200 bursts each, and no cycle in which a claim waited on the
-claim path in twelve aligned storms with other lane phases. A claim waits
-only when two lanes raise claims in one cycle, and lookups and aborts,
-which release the claims, are each served one a cycle by round robin. The
-sweep leaves the two round robins apart, and that copy counted ten
+claim path in twelve aligned storms with other lane phases, on the RTL with
+round robins. A claim waits only when two lanes raise claims in one cycle,
+and lookups and aborts, which release the claims, are each served one a
+cycle. The sweep times the two paths apart, and that copy counted ten
 withdrawals in it. The abort held behind a
 waiting completion (``direct_abort`` with ``end_req``) is reached by the
 held-abort sweep.
@@ -293,8 +300,16 @@ held-abort sweep.
 Mutants
 -------
 
-The mutants check caught 27 of 30 mutants drawn over all modules, one more
-being proved equivalent, against a bar of 26. In the control logic it caught
+On the present RTL (run signoff-func-14) the mutants check caught 25 of 30
+over all modules against a bar of 26, and 14 of 20 in the control logic
+against 14, so the check fails and is listed in ``signoff/pending`` with its
+survivors. Two of them are in the new logic and no run reaches them: an age
+bit of the claim path's lane pair 0 and 4, and the deferred drop of the middle
+record. The rest of this section is on the earlier RTL.
+
+On the RTL with two records and round robins, the mutants check caught 27 of
+30 mutants drawn over all modules, one more being proved equivalent, against
+a bar of 26. In the control logic it caught
 18 of 20 (one proved equivalent, one set aside by the command's rule for RAM
 pins) against a bar of 14. On the RTL of synth-7, with the restructured
 write crossbar, the same check (``signoff run --only
