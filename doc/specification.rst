@@ -518,9 +518,13 @@ raised only after the previous burst's last entry is granted. Lookups and
 claims are served oldest first, so a request waits only for requests raised
 before it or in its own cycle by a lower carrier, and requests that other
 lanes raise in later cycles never pass it. In random legal traffic on all
-eight lanes, 100 runs of 10^6 cycles with the buffers of the plan drawn at
-random and 100 with two buffers a carrier, a one-symbol burst held its
-record for up to 19 cycles, and no ``ing_sob`` found every record busy.
+eight lanes (run record-search-3, 252 runs of 10^6 cycles, half with the
+plan's buffers drawn at random and half with two buffers a carrier) a
+one-symbol burst held its record for up to 19 cycles, and no ``ing_sob``
+found every record busy. With round-robin lookups, claims and aborts the
+same runs gave 21 cycles, and the vector sets ``record_hold`` and
+``record_chain`` built holds that dropped bursts with two records and with
+three.
 No bound on the hold under every legal input has been derived, so the 30
 cycles that three records give are a margin over the longest hold seen, and
 the case stays listed as open.

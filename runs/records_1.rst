@@ -49,8 +49,8 @@ Three records
 Commit 329bbda keeps three records a lane, in a ring that gives them up only
 from the oldest or the youngest end (a disabled entry of the middle record
 is dropped once that record is the oldest). ``record_hold`` passes on it,
-and record-search-2 on the same seeds (run record-search-2b) dropped no
-burst. The vector set ``record_chain`` then showed that the round robin
+and the seeds of record-search-2 on it (run record-search-2b) dropped no
+burst, with a longest hold of 25 cycles. The vector set ``record_chain`` then showed that the round robin
 still grows the hold without a bound. Six lanes claim a held buffer every
 twelve cycles, their claims meet lane 3's in every round, and each of lane
 3's records lives two cycles longer than the one before (17, 19 and so on
@@ -72,6 +72,21 @@ The pipeline model was changed to the same order and passes (*rcs2_combiner
 protocol check*). Synthesis (synth-9) gives 37,262 cells against 36,987 for
 the three-record RTL with round robins (synth-8), 299 flops in the plan
 table and 1,047 in the burst table.
+
+Run signoff-func-14 (``signoff run --only
+lock,design,bench,coverage,mutants`` on commit 2050f11) passed the bench
+(twelve runs) and coverage (883 of 889 lines, 319 of 323 branches) and
+failed the mutants check: 25 of 30 against 26, and 14 of 20 in the control
+logic against 14. The two new survivors are an age bit of the claim path's
+lane pair 0 and 4, which matters only when both lanes' claims wait at once,
+and the deferred drop of the middle record, which needs three records held.
+No bench run reaches either: coverage shows no two claims waiting together
+and no third record held. Better tests for them are the next work, and the
+check is listed in ``signoff/pending`` meanwhile.
+
+The probe on the present RTL (run record-search-3, seeds 1 to 126 with both
+plans, as record-search-1) dropped no burst, with a longest hold of 19
+cycles against 21 with round robins.
 
 No bound on the hold under every legal input has been derived. A lane-alone
 bench of the design review, in which every path waits its own longest time

@@ -1439,7 +1439,8 @@ route and the post-route repair, runs route-14 and route-14g*
 (``runs/route_14.rst``), and probe round-2, runs pad-2 to pad-8,
 fplan-1, route-16 to route-16b, fplan-1a to fplan-1c, signoff-13,
 kit-check-3 and cts-17 in *The last repair in rounds and the plan table's
-fence, runs route-16 to fplan-1c* (``runs/route_16.rst``). Runs record-search-1 and
-record-search-2, synth-8, route-18 and synth-9 are recorded in *Burst
+fence, runs route-16 to fplan-1c* (``runs/route_16.rst``). Runs record-search-1 to
+record-search-3, signoff-func-14, synth-8, route-18, synth-9 and route-19
+are recorded in *Burst
 records and event order, runs record-search-1 to route-19*
 (``runs/records_1.rst``).
