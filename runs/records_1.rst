@@ -111,10 +111,25 @@ the incremental global route congested::
 The worst path before the repair ran from lane 7's FIFO read pointer into a
 bank write register through an unsized ``buf_1`` on 6.15 ns of wire. The run
 was stopped in its third repair round, since the RTL had changed again and
-detailed routing would not start with overflow. Route-19 takes synth-9
-through placement, the tree and the global route (``make route
-ROUTE_STOP_BEFORE_DETAILED=1``) to judge the present RTL; its figures are
-in the run table.
+detailed routing would not start with overflow.
+
+Route-19 took synth-9 (37,262 cells) through the same flow (``make cts``,
+then ``make route ROUTE_STOP_BEFORE_DETAILED=1``) at eight threads.
+Placement ended at -0.157 ns at ss with ideal clocks and a utilization of
+19.31%. The tree (cts-19) added 1,375 cells, 413 of them delay stages
+against 196 in cts-18, and its insertion at ss with derates reads 3.588 to
+4.371 ns (skew 0.783 ns) against 2.959 to 3.686 ns, with setup -0.546 ns
+on placement parasitics. The global route with the trunk rules needed 31
+extra iterations, and it reached no overflow only by dropping the rule of
+four clock branch nets, so the stage stopped, as it must::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_branch_13_out
+    ERROR: global routing with the trunk rules overflows by 0 and drops 4 rules
+
+The later tree and the routing trouble of both runs come with about 2,300
+more cells than synth-7 in the same outline. The congestion map and the
+tree's latest branches have not been read yet; that is the first work on
+the layout of this RTL.
 
 Not done
 --------

@@ -1340,6 +1340,19 @@ Runs
      -
      -
      - 371,426 (37,262 cells)
+   * - route-19
+     - 1bc2fd9, eight threads (place-19, cts-19 and the route stage)
+     - global route after the tree; the stage stopped there, since the
+       route with the trunk rules reached no overflow only after 31 extra
+       iterations by dropping the rule of four clock branch nets
+       (``runs/records_1.rst``); placed -0.157 ns, tree -0.546 ns with
+       insertion 3.588 to 4.371 ns at ss
+     - -0.546 (tree, placement parasitics)
+     - -109.2
+     - -0.077 ss (tree)
+     - 0 after 31 extra iterations, 4 trunk rules dropped
+     - not run
+     - 536,643 placed (19.31%)
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the

@@ -89,6 +89,7 @@ measured so far:
 | Sign-off of fplan-1c | antenna and slack pass (their pending rows are gone); electrical open on 166 SRAM address and mask pins held to the Liberty's 0.04 ns, a `tool:` row (below); die area open; 25 checks passed; own checks pass SRAM slew (0.095 ns), scan shift and reset and fail the clock tree (4.106 ns at ss, skew 1.156 ns, one hub across bank 2); kit check: setup +0.067 ns at ss against +0.1 ns, hold +0.051 ns at ff, insertion 4.275 ns | signoff-13, kit-check-3 |
 | Burst records | two records dropped a burst with a free buffer after a one-symbol burst's record was held 21 cycles behind a train of claims (vector set `record_hold`); three records mended that set, but the round-robin claim path grew the hold two cycles a round (vector set `record_chain`, a drop after nine rounds); with three records and oldest-first lookups, claims and aborts both sets pass, as do the twelve bench runs, and no bound on the hold is derived (pending row `burst_records`) | record-search-1, record-search-2, `runs/records_1.rst` |
 | Route of synth-8 (three records, round robins) | global route after the tree -3.307 ns at ss, and the incremental global route congested after every repair round (-7.209 and -2.171 ns after the first two final rounds); stopped before detailed routing | route-18 |
+| Route of synth-9 (present RTL) | placed -0.157 ns at ss; tree insertion 3.588 to 4.371 ns with derates (413 delay stages against 196 in route-18's tree), setup -0.546 ns; the global route with the trunk rules reached no overflow only by dropping the rule of four clock branch nets after 31 extra iterations, so the stage stopped before its repairs | route-19 |
 | Function checks of the present RTL (three records, oldest-first lookups, claims and aborts) | bench 12 of 12 runs, with `record_hold` and `record_chain` in `event_paths`; coverage 99.3% of lines and 98.8% of branches; mutants 25 of 30 against 26 (listed, two survivors in the new logic that no run reaches) and 14 of 20 in the control logic; `make proof` and `make model` pass | signoff-func-14 |
 
 The first route of synth-7 (route-15, on cts-16) repaired on Steiner trees
