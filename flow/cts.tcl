@@ -449,7 +449,11 @@ proc point_along {path distance} {
   return [lindex $path end]
 }
 
-proc climb_path {x0 y0 x1 y1} {
+# Columns of equal length and blockage are told apart by the wire from the
+# trunk to the sector's other hubs. On cts-19 the first of them took the
+# north-west trunk up the die's west edge, so the hubs between the banks got
+# branches straight over the bank column, which lost their rule in routing.
+proc climb_path {x0 y0 x1 y1 {members {}}} {
   set candidates [list $x0 $x1]
   foreach gap [free_columns [expr {min($x0, $x1)}] [expr {max($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($y0, $y1)}]] {
     lappend candidates [expr {([lindex $gap 0] + [lindex $gap 1]) / 2}]
@@ -458,7 +462,15 @@ proc climb_path {x0 y0 x1 y1} {
   foreach climb_x $candidates {
     set length [expr {abs($climb_x - $x0) + abs($y1 - $y0) + abs($x1 - $climb_x)}]
     set blocked [expr {[blocked_length $x0 $y0 $climb_x $y0] + [blocked_length $climb_x $y0 $climb_x $y1] + [blocked_length $climb_x $y1 $x1 $y1]}]
-    set score [expr {$length + 10 * $blocked}]
+    set path [list [list $x0 $y0] [list $climb_x $y0] [list $climb_x $y1] [list $x1 $y1]]
+    set lateral 0
+    foreach hub $members {
+      lassign $hub - hub_x hub_y
+      lassign [nearest_on_path $path $hub_x $hub_y] - hub_lateral
+      set lateral [expr {$lateral + $hub_lateral}]
+    }
+    set score [expr {$length + 10 * $blocked + $lateral}]
+    puts [format "trunk to (%.0f, %.0f): climb at %.0f um, length %.0f, blocked %.0f, hub wire %.0f um" [microns $x1] [microns $y1] [microns $climb_x] [microns $length] [microns $blocked] [microns $lateral]]
     if {$best eq "" || $score < [lindex $best 0]} {
       set best [list $score $climb_x]
     }
@@ -613,7 +625,7 @@ foreach sector [lsort -integer [dict keys $sectors]] {
       set far [list $distance $hub_x $hub_y]
     }
   }
-  set path [climb_path $pin_x $pin_y [lindex $far 1] [lindex $far 2]]
+  set path [climb_path $pin_x $pin_y [lindex $far 1] [lindex $far 2] $members]
   set longest_trunk [expr {max($longest_trunk, [path_length $path])}]
 
   # taps
@@ -716,7 +728,12 @@ foreach sector [lsort -integer [dict keys $sectors]] {
       }
     } else {
       lassign [lindex $members 0] - hub_x hub_y
+      # the branch turns where it crosses fewer macros
       set branch_path [list [list $foot_x $foot_y] [list $hub_x $foot_y] [list $hub_x $hub_y]]
+      if {[blocked_length $foot_x $foot_y $foot_x $hub_y] + [blocked_length $foot_x $hub_y $hub_x $hub_y]
+          < [blocked_length $foot_x $foot_y $hub_x $foot_y] + [blocked_length $hub_x $foot_y $hub_x $hub_y]} {
+        set branch_path [list [list $foot_x $foot_y] [list $foot_x $hub_y] [list $hub_x $hub_y]]
+      }
       set segments [expr {max(1, int(ceil(double($lateral) / $trunk_step)))}]
       set branch_net $net
       for {set step 0} {$step < $segments} {incr step} {
