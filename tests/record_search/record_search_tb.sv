@@ -80,6 +80,13 @@ module record_search_tb;
   int gap_max;
   int aligned_percent;
 
+  // chain mode: one lane sends one-symbol bursts every ten cycles and the
+  // others start a burst every eleven, with rare gaps
+  int chain;
+  int victim;
+  int chain_period;
+  int jitter_percent;
+
   int next_allowed [N];
   bit open [N];
   int slot_count [N];
@@ -112,6 +119,15 @@ module record_search_tb;
     send_percent = 20 + $urandom % 80;
     gap_max = $urandom % 6;
     aligned_percent = $urandom % 100;
+    if (!$value$plusargs("chain=%d", chain))
+      chain = 0;
+    victim = 0;
+    chain_period = 11;
+    jitter_percent = 0;
+    if (chain) begin
+      victim = $urandom % N;
+      jitter_percent = $urandom % 3;
+    end
     ing_valid = '0;
     ing_sob = '0;
     ing_eob = '0;
@@ -124,6 +140,8 @@ module record_search_tb;
       open[c] = 1'b0;
       slot_count[c] = 0;
     end
+    if (chain)
+      next_allowed[victim] = $urandom % 10;
 
     repeat (8) @(posedge clk);
     rst_n = 1'b1;
@@ -143,7 +161,20 @@ module record_search_tb;
       for (int c = 0; c < N; c++) begin
         bit go;
         go = cycle >= next_allowed[c] && (aligned ? cycle % 10 == 0 : ($urandom % 100) < send_percent);
-        if (go) begin
+        if (chain)
+          go = cycle >= next_allowed[c];
+        if (go && chain) begin
+          ing_valid[c] = 1'b1;
+          ing_sob[c] = 1'b1;
+          ing_eob[c] = c == victim || ($urandom % 100) < eob_percent;
+          slot_count[c]++;
+          ing_slot[6*c +: 6] = 6'(slot_count[c]);
+          ing_scale[8*c +: 8] = 8'($urandom);
+          ing_llr[24*c +: 24] = 24'($urandom);
+          open[c] = !ing_eob[c];
+          next_allowed[c] = cycle + ((c == victim) ? 10 : chain_period)
+                            + ((($urandom % 100) < jitter_percent) ? 1 + $urandom % 3 : 0);
+        end else if (go) begin
           bit sob;
           bit eob;
           sob = !open[c] || ($urandom % 100) < abort_percent;
@@ -166,6 +197,8 @@ module record_search_tb;
       if (cycle >= cycles) begin
         $display("RECORD_SEARCH seed=%0d records=%0d drops=%0d hold_max=%0d lane=%0d fifo_drops=%0d claim_fails=%0d",
                  seed, R, record_drops, hold_max, hold_lane, fifo_drops, claim_fails);
+        if (chain)
+          $display("RECORD_CHAIN victim=%0d period=%0d jitter=%0d", victim, chain_period, jitter_percent);
         $finish;
       end
     end

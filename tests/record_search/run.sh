@@ -10,19 +10,20 @@ last=$4
 cycles=${5:-1000000}
 jobs=${6:-4}
 carriers=${CARRIERS:-8}
+chain=${CHAIN:-0}
 work=${WORK:-$root/build/record_search_$records}
 
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 files=$(cd "$root" && python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 mkdir -p "$work"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY=#0 \
-  +define+RECORDS="$records" +define+CARRIERS="$carriers" --top-module record_search_tb -Mdir "$work/obj" -j 4 \
+  +define+RECORDS="$records" +define+CARRIERS="$carriers" --top-module record_search_tb -Mdir "$work/obj" -j "$jobs" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $(for f in $files; do echo "$root/$f"; done) \
   "$root/tb/sram_model.v" "$here/record_search_tb.sv" > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
 
 # both plans: random buffers, then each carrier's two buffers
 for plan in 1 0; do
-  seq "$first" "$last" | xargs -P "$jobs" -I{} "$work/obj/Vrecord_search_tb" +seed={} +cycles="$cycles" +random_buffers=$plan \
+  seq "$first" "$last" | xargs -P "$jobs" -I{} "$work/obj/Vrecord_search_tb" +seed={} +cycles="$cycles" +random_buffers=$plan +chain="$chain" \
     | grep -E '^RECORD' | sed "s/^/plan=$plan /"
 done > "$work/results.txt"
 
