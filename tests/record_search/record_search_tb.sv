@@ -86,6 +86,8 @@ module record_search_tb;
   int victim;
   int chain_period;
   int jitter_percent;
+  int single_percent;
+  int phase;
 
   int next_allowed [N];
   bit open [N];
@@ -127,6 +129,10 @@ module record_search_tb;
     if (chain) begin
       victim = $urandom % N;
       jitter_percent = $urandom % 3;
+      void'($value$plusargs("victim=%d", victim));
+      void'($value$plusargs("period=%d", chain_period));
+      void'($value$plusargs("jitter=%d", jitter_percent));
+      single_percent = $test$plusargs("single") ? 100 : eob_percent;
     end
     ing_valid = '0;
     ing_sob = '0;
@@ -140,8 +146,11 @@ module record_search_tb;
       open[c] = 1'b0;
       slot_count[c] = 0;
     end
-    if (chain)
-      next_allowed[victim] = $urandom % 10;
+    if (chain) begin
+      phase = $urandom % 10;
+      void'($value$plusargs("phase=%d", phase));
+      next_allowed[victim] = phase;
+    end
 
     repeat (8) @(posedge clk);
     rst_n = 1'b1;
@@ -166,7 +175,7 @@ module record_search_tb;
         if (go && chain) begin
           ing_valid[c] = 1'b1;
           ing_sob[c] = 1'b1;
-          ing_eob[c] = c == victim || ($urandom % 100) < eob_percent;
+          ing_eob[c] = c == victim || ($urandom % 100) < single_percent;
           slot_count[c]++;
           ing_slot[6*c +: 6] = 6'(slot_count[c]);
           ing_scale[8*c +: 8] = 8'($urandom);
@@ -198,7 +207,8 @@ module record_search_tb;
         $display("RECORD_SEARCH seed=%0d records=%0d drops=%0d hold_max=%0d lane=%0d fifo_drops=%0d claim_fails=%0d",
                  seed, R, record_drops, hold_max, hold_lane, fifo_drops, claim_fails);
         if (chain)
-          $display("RECORD_CHAIN victim=%0d period=%0d jitter=%0d", victim, chain_period, jitter_percent);
+          $display("RECORD_CHAIN seed=%0d victim=%0d period=%0d jitter=%0d phase=%0d", seed, victim, chain_period, jitter_percent,
+                   phase);
         $finish;
       end
     end
