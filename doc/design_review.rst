@@ -436,8 +436,9 @@ path and the abort path serve the oldest request first, as the completion
 path did. A review by an engineer who had no part in the change worked
 cases through the new record ring and the arbiters with a lane-alone bench
 of its own, a random search over the block at 6 to 8 carriers and the
-project's bench. It found no fault in the ring and reported the last three
-rows.
+project's bench. It found no fault in the ring and reported the third to fifth
+rows. A later search of the whole block aimed at the lookup path found the
+last row.
 
 .. list-table::
    :header-rows: 1
@@ -482,6 +483,17 @@ rows.
        FIFO entry counts and both discards in about 110,000 such drops.
      - no run of the project's bench holds three records, so that path is
        not covered (verification plan, *Coverage*)
+   * - Lane 7 sends one-symbol bursts ten cycles apart while lanes 0 to 6
+       start a burst every twelve cycles from the same cycle. Each of lane
+       7's lookups is taken last of eight, and its next is raised five cycles
+       later, so each record is held two cycles longer than the one before,
+       and burst 10 finds every record busy.
+     - serious
+     - None yet. The lookup chain is the input that the previous open row
+       lacked.
+     - vector set ``lookup_chain`` (run ``lookup_chain``), which fails on
+       the present RTL; probe ``tests/record_search`` in chain mode (runs
+       record-search-4 and -5)
    * - A word dropped at a full lane FIFO that is a burst's last word
        leaves the head's write context to write the next burst's words into
        its buffer.

@@ -525,9 +525,18 @@ found every record busy. With round-robin lookups, claims and aborts the
 same runs gave 21 cycles, and the vector sets ``record_hold`` and
 ``record_chain`` built holds that dropped bursts with two records and with
 three.
-No bound on the hold under every legal input has been derived, so the 30
-cycles that three records give are a margin over the longest hold seen, and
-the case stays listed as open.
+
+The present RTL does not meet the 30 cycles under every legal input. A lane
+keeps one lookup in flight and raises the next one five cycles after the
+plan table takes the last, so two lookups of a lane are at least L + 5
+cycles apart, where L is the wait of the first. Lanes that start a burst
+every eleven or twelve cycles, with their lookups raised in the cycle of
+the lane's own, keep its lookups waiting six or seven cycles each time, and
+a lane that sends one-symbol bursts every ten cycles then falls one or two
+cycles further behind with each burst. In run record-search-4 (chain mode of
+the probe, 126 runs of 200,000 cycles) 102 runs dropped bursts for want of a
+record, and run record-search-5 held a record for up to 38 cycles. The
+vector set ``lookup_chain`` drops lane 7's eleventh burst. The case is open.
 
 The entries of the records sit in the lane FIFO in record order. A burst
 dropped before its claim is answered leaves the FIFO from the read end when

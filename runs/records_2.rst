@@ -1,0 +1,108 @@
+Burst records under a lookup chain, runs record-search-4 and record-search-5
+============================================================================
+
+The specification (*Burst records*) asks that a lane's record be free
+within 30 cycles of its own ``ing_sob``, so that three records keep up with
+one burst every ten cycles. Random traffic had held a one-symbol burst's
+record for at most 19 cycles (record-search-3). A search aimed at the waits
+of the lookup path found legal input that holds records past 30 cycles
+without a bound and drops bursts for want of a record on the present RTL
+(commit f27a9ef, unchanged).
+
+Cause
+-----
+
+A lane keeps one lookup in flight. When the plan table takes its request in
+cycle t, the entry returns at edge t + 3, ``lookup_busy`` falls at edge
+t + 4, and the next request is raised at edge t + 5. Two lookups of one lane
+are therefore at least L + 5 cycles apart, where L is the wait of the first
+in the lookup arbiter. The arbiter serves oldest first, so L is at most seven
+cycles plus one for an APB write of the entry, but nothing stops the other
+lanes from bringing that wait in every round. When lanes 0 to 6 start a
+burst every twelve cycles from the cycle in which lane 7 starts, their
+lookups are raised in the cycle of lane 7's, lane 7's lookup is taken last
+of eight, and its next one follows twelve cycles later. Lane 7's bursts
+come every ten cycles, so each of its records is held two cycles longer
+than the one before (18, 20 and so on). Burst 7 holds its record 32
+cycles, so burst 10, which starts 30 cycles after it, finds all three
+records busy and is dropped as an overrun, although its buffer is free. The other lanes keep pace,
+since their own lookups wait six cycles or less. With starts every eleven
+cycles any lane can be held, because six older lookups are enough to make
+its lookups eleven cycles apart.
+
+Runs
+----
+
+Chain mode of the probe ``tests/record_search`` (commits b1e22ba and
+f936e87) drives one lane with one-symbol bursts every ten cycles and the
+others with a burst start every eleven cycles, with rare gaps. Run
+record-search-4 is ``CHAIN=1 tests/record_search/run.sh . 3 1 63 200000 3``.
+Run record-search-5 fixed the lane (0, 3, 6 or 7) and the period (11, 12 or
+13) with no gaps, seeds 1 to 3, both plans, with and without one-symbol
+bursts on the other lanes, 50,000 cycles each::
+
+    record search: 3 records, 126 runs of 200000 cycles, 89073 bursts dropped for want of a record, longest hold of a one-symbol burst 35 cycles, 0 words dropped at a full FIFO
+    plan=0 RECORD_SEARCH seed=1 records=3 drops=832 hold_max=38 lane=7 fifo_drops=0 claim_fails=3300 RECORD_CHAIN seed=1 victim=7 period=12 jitter=0 phase=1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Traffic
+     - Runs with a burst dropped for want of a record
+     - Longest hold of a one-symbol burst (cycles)
+   * - record-search-3
+     - random, 252 runs of 10^6 cycles
+     - 0
+     - 19
+   * - record-search-4
+     - chain mode, period 11, gaps on up to 2% of starts, 126 runs
+     - 102 (89,073 bursts)
+     - 35
+   * - record-search-5
+     - chain mode, period 11
+     - 48 of 48
+     - 35
+   * - record-search-5
+     - chain mode, period 12
+     - 12 of 48 (lane 7 only)
+     - 38
+   * - record-search-5
+     - chain mode, period 13
+     - 0 of 48
+     - 18
+
+The longest hold, 38 cycles, came from seed 1 with each carrier's two
+buffers, lane 7 against starts every twelve cycles at phase 1 (the command
+in the probe's notes). That is two cycles more than the lookup chain alone
+gives, from claim or bank waits against the other lanes' traffic, which
+were not traced.
+
+Vector set
+----------
+
+The vector set ``lookup_chain`` is the input of the cause above: lane 7
+sends 16 one-symbol bursts ten cycles apart into 16 buffers, and lanes 0 to 6
+start a one-symbol burst on a disabled entry every twelve cycles from the
+same cycle. The reference model delivers all 16 bursts. Run
+``lookup_chain`` of the testbench fails on the present RTL at burst 10, as
+the cause predicts::
+
+    BENCH FAIL vectors: expected burst 02b97401 (carrier 7, slot 11, buffer 10) never started (run lookup_chain, part lookup_chain, cycle 9454, time 123416.580 ns)
+
+A directed bench of the same input, which is not kept, gave lane 7 holds
+of 18 to 36 cycles and its first drop at the start of burst 10. The run is
+not among the twelve of the sign-off configuration, because it must fail
+until the RTL changes. Run ``event_paths`` and the model tests still pass
+with the new set and generator (59 tests).
+
+Not done
+--------
+
+The RTL is unchanged, so no fix was tried. With a counterexample found, no
+bound on the hold was derived and no proof or model was added under
+``formal/``. The claim path has a similar chain on paper, since a lane's
+next claim waits for the grant of its previous burst's last entry, but
+record-search-5 at period 13, which would feed it, held no record longer
+than 18 cycles, so the claim chain was neither shown nor ruled out. The
+pending row ``burst_records`` still gives the figures of record-search-3.
