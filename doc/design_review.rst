@@ -491,7 +491,7 @@ last row.
      - serious
      - None yet. The lookup chain is the input that the previous open row
        lacked.
-     - vector set ``lookup_chain`` (run ``lookup_chain``), which fails on
+     - vector set ``lookup_chain`` (run ``event_paths``), which fails on
        the present RTL; probe ``tests/record_search`` in chain mode (runs
        record-search-4 and -5)
    * - A word dropped at a full lane FIFO that is a burst's last word

@@ -201,13 +201,11 @@ waits for its claim (specification, *Pipeline and latency*).
        whose buffer the next burst must get; and bursts on every lane
        aborted while their claims wait on the claim path, with aborts and
        lookups timed apart so that claims released by lookups and by
-       aborts meet
-   * - ``lookup_chain`` (not among the twelve)
-     - ``lookup_chain``
-     - lane 7 sending one-symbol bursts ten cycles apart while lanes 0 to 6
-       start a burst on a disabled entry every twelve cycles, with every
-       burst of lane 7 delivered; it fails on the present RTL, whose lane 7
-       drops its eleventh burst for want of a record
+       aborts meet; last, lane 7 sending one-symbol bursts ten cycles apart
+       while lanes 0 to 6 start a burst on a disabled entry every twelve
+       cycles, with every burst of lane 7 delivered (set ``lookup_chain``,
+       which fails on the present RTL, whose lane 7 drops its eleventh
+       burst for want of a record)
 
 The twelve runs took 18.2 s together, from 0.09 s (``review``) to 5.94 s
 (``reset_min``), in the bench check of ``signoff run

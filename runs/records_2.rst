@@ -91,10 +91,10 @@ the cause predicts::
     BENCH FAIL vectors: expected burst 02b97401 (carrier 7, slot 11, buffer 10) never started (run lookup_chain, part lookup_chain, cycle 9454, time 123416.580 ns)
 
 A directed bench of the same input, which is not kept, gave lane 7 holds
-of 18 to 36 cycles and its first drop at the start of burst 10. The run is
-not among the twelve of the sign-off configuration, because it must fail
-until the RTL changes. Run ``event_paths`` and the model tests still pass
-with the new set and generator (59 tests).
+of 18 to 36 cycles and its first drop at the start of burst 10. The model
+tests pass with the new set and generator (59 tests). The set is then played
+last in run ``event_paths``, so that the sign-off bench check reads the
+failure until the RTL changes; the check is listed in ``signoff/pending``.
 
 Not done
 --------
