@@ -80,6 +80,15 @@ module record_search_tb;
   int gap_max;
   int aligned_percent;
 
+  // chain mode: one lane sends one-symbol bursts every ten cycles and the
+  // others start a burst every eleven, with rare gaps
+  int chain;
+  int victim;
+  int chain_period;
+  int jitter_percent;
+  int single_percent;
+  int phase;
+
   int next_allowed [N];
   bit open [N];
   int slot_count [N];
@@ -112,6 +121,19 @@ module record_search_tb;
     send_percent = 20 + $urandom % 80;
     gap_max = $urandom % 6;
     aligned_percent = $urandom % 100;
+    if (!$value$plusargs("chain=%d", chain))
+      chain = 0;
+    victim = 0;
+    chain_period = 11;
+    jitter_percent = 0;
+    if (chain) begin
+      victim = $urandom % N;
+      jitter_percent = $urandom % 3;
+      void'($value$plusargs("victim=%d", victim));
+      void'($value$plusargs("period=%d", chain_period));
+      void'($value$plusargs("jitter=%d", jitter_percent));
+      single_percent = $test$plusargs("single") ? 100 : eob_percent;
+    end
     ing_valid = '0;
     ing_sob = '0;
     ing_eob = '0;
@@ -123,6 +145,11 @@ module record_search_tb;
       next_allowed[c] = 0;
       open[c] = 1'b0;
       slot_count[c] = 0;
+    end
+    if (chain) begin
+      phase = $urandom % 10;
+      void'($value$plusargs("phase=%d", phase));
+      next_allowed[victim] = phase;
     end
 
     repeat (8) @(posedge clk);
@@ -143,7 +170,20 @@ module record_search_tb;
       for (int c = 0; c < N; c++) begin
         bit go;
         go = cycle >= next_allowed[c] && (aligned ? cycle % 10 == 0 : ($urandom % 100) < send_percent);
-        if (go) begin
+        if (chain)
+          go = cycle >= next_allowed[c];
+        if (go && chain) begin
+          ing_valid[c] = 1'b1;
+          ing_sob[c] = 1'b1;
+          ing_eob[c] = c == victim || ($urandom % 100) < single_percent;
+          slot_count[c]++;
+          ing_slot[6*c +: 6] = 6'(slot_count[c]);
+          ing_scale[8*c +: 8] = 8'($urandom);
+          ing_llr[24*c +: 24] = 24'($urandom);
+          open[c] = !ing_eob[c];
+          next_allowed[c] = cycle + ((c == victim) ? 10 : chain_period)
+                            + ((($urandom % 100) < jitter_percent) ? 1 + $urandom % 3 : 0);
+        end else if (go) begin
           bit sob;
           bit eob;
           sob = !open[c] || ($urandom % 100) < abort_percent;
@@ -166,6 +206,9 @@ module record_search_tb;
       if (cycle >= cycles) begin
         $display("RECORD_SEARCH seed=%0d records=%0d drops=%0d hold_max=%0d lane=%0d fifo_drops=%0d claim_fails=%0d",
                  seed, R, record_drops, hold_max, hold_lane, fifo_drops, claim_fails);
+        if (chain)
+          $display("RECORD_CHAIN seed=%0d victim=%0d period=%0d jitter=%0d phase=%0d", seed, victim, chain_period, jitter_percent,
+                   phase);
         $finish;
       end
     end
