@@ -259,11 +259,15 @@ unless that check finds the first property broken, which it does at step
 Coverage
 --------
 
-The figures of this section and the next come from run signoff-func-14,
-``signoff run signoff/rcs2_combiner.toml --only
-lock,design,bench,coverage,mutants`` on the RTL with three burst records and
-oldest-first lookups, claims and aborts (commit 2050f11), on the twelve runs
-of the table.
+While run ``event_paths`` fails at the set ``lookup_chain``, the coverage
+and mutants checks measure nothing: in run signoff-func-16 (``signoff run
+signoff/rcs2_combiner.toml --only lock,design,bench,coverage,mutants`` on the
+RTL of commit f27a9ef) the bench check failed on that run, the coverage check
+stopped at it and the mutants check found it failing with no mutant on. The
+figures of this section and the next come from run signoff-func-14, the same
+command on the RTL with three burst records and oldest-first lookups, claims
+and aborts (commit 2050f11), on the twelve runs of the table before
+``lookup_chain`` was added.
 
 .. list-table::
    :header-rows: 1
@@ -278,10 +282,11 @@ of the table.
      - 98.8% (319 of 323)
      - 90%
 
-Three exclusions in ``signoff/rcs2_combiner.toml`` leave out five of 461
-points in ``ingress_lane``, each with its reason: the full lane FIFO, an
-``ing_sob`` that finds every burst record busy, and a lookup request
-withdrawn before it is taken. Not reached are the claim path's branch for two
+In that run three exclusions left out five of 461 points in
+``ingress_lane``, each with its reason: the full lane FIFO, an ``ing_sob``
+that finds every burst record busy, and a lookup request withdrawn before it
+is taken. The second is taken out of both configurations, since
+``lookup_chain`` reaches it. Not reached are the claim path's branch for two
 claims that both waited (no run makes two claims wait together), and in the
 lane the youngest of three records and the deferred drop of a disabled entry
 of the middle record (no run holds three records at once). On the RTL with
@@ -304,7 +309,7 @@ held-abort sweep.
 Mutants
 -------
 
-On the present RTL (run signoff-func-14) the mutants check caught 25 of 30
+On the present RTL, before ``lookup_chain`` (run signoff-func-14), the mutants check caught 25 of 30
 over all modules against a bar of 26, and 14 of 20 in the control logic
 against 14, so the check fails and is listed in ``signoff/pending`` with its
 survivors. Two of them are in the new logic and no run reaches them: an age

@@ -35,11 +35,6 @@ reason = "The lane FIFO never fills at one symbol in ten cycles. A lane holds at
 
 [[coverage.exclude]]
 module = "ingress_lane"
-text = ["end else if (room) begin"]
-reason = "An ing_sob finds every burst record busy only when three bursts of one lane still hold their records at the lane's next ing_sob, 30 cycles or more after the oldest one's. No run of the testbench reaches the branch, and the longest hold that random legal traffic gave is 19 cycles (specification, Burst records). No proof shows that legal input cannot reach it, so this exclusion is listed as open."
-
-[[coverage.exclude]]
-module = "ingress_lane"
 text = ["end else if (lookup_req && abort_remove[lookup_owner]) begin"]
 reason = "A lookup request is taken within N - 1 cycles, plus one cycle when an APB write of the same entry meets it, so it has always been taken when the next ing_sob, ten cycles later, can abort its burst."
 

@@ -87,10 +87,12 @@ measured so far:
 | Plan table fence | the plan table's logic, but for its SRAM's pin registers, is fenced in the plan channel at the plan SRAM's north-east corner, since its lookup-guard path had run up the lane strip and back in 32 stages; the tree's global-route estimate at ss went from -3.581 to -2.749 ns; padding the crossbar's cells instead raised the overflow (runs pad-2 to pad-8) | fplan-1 |
 | Route of fplan-1 | no router violation, no antenna net; setup at ss +0.500 ns estimated, +0.448 ns extracted by the flow and by sign-off, hold +0.082 ns at ff | fplan-1c |
 | Sign-off of fplan-1c | antenna and slack pass (their pending rows are gone); electrical open on 166 SRAM address and mask pins held to the Liberty's 0.04 ns, a `tool:` row (below); die area open; 25 checks passed; own checks pass SRAM slew (0.095 ns), scan shift and reset and fail the clock tree (4.106 ns at ss, skew 1.156 ns, one hub across bank 2); kit check: setup +0.067 ns at ss against +0.1 ns, hold +0.051 ns at ff, insertion 4.275 ns | signoff-13, kit-check-3 |
-| Burst records | two records dropped a burst with a free buffer after a one-symbol burst's record was held 21 cycles behind a train of claims (vector set `record_hold`); three records mended that set, but the round-robin claim path grew the hold two cycles a round (vector set `record_chain`, a drop after nine rounds); with three records and oldest-first lookups, claims and aborts both sets pass, as do the twelve bench runs, and no bound on the hold is derived (pending row `burst_records`) | record-search-1, record-search-2, `runs/records_1.rst` |
+| Burst records | two records dropped a burst with a free buffer after a one-symbol burst's record was held 21 cycles behind a train of claims (vector set `record_hold`); three records mended that set, but the round-robin claim path grew the hold two cycles a round (vector set `record_chain`, a drop after nine rounds); with three records and oldest-first lookups, claims and aborts both sets pass, as do the twelve bench runs | record-search-1, record-search-2, `runs/records_1.rst` |
+| Lookup chain | a lane raises its next plan lookup five cycles after the last is taken, so lanes that start bursts every eleven or twelve cycles hold a lane with one-symbol bursts every ten cycles further back each burst; records held up to 38 cycles, bursts dropped for want of a record with their buffers free; vector set `lookup_chain` (last in `event_paths`) drops lane 7's eleventh burst, and the RTL is not yet mended (pending rows `burst_records` and `rcs2_combiner:bench`) | record-search-4, record-search-5, `runs/records_2.rst` |
 | Route of synth-8 (three records, round robins) | global route after the tree -3.307 ns at ss, and the incremental global route congested after every repair round (-7.209 and -2.171 ns after the first two final rounds); stopped before detailed routing | route-18 |
 | Route of synth-9 (present RTL) | placed -0.157 ns at ss; tree insertion 3.588 to 4.371 ns with derates (413 delay stages against 196 in route-18's tree), setup -0.546 ns; the global route with the trunk rules reached no overflow only by dropping the rule of four clock branch nets after 31 extra iterations, so the stage stopped before its repairs | route-19 |
-| Function checks of the present RTL (three records, oldest-first lookups, claims and aborts) | bench 12 of 12 runs, with `record_hold` and `record_chain` in `event_paths`; coverage 99.3% of lines and 98.8% of branches; mutants 25 of 30 against 26 (listed, two survivors in the new logic that no run reaches) and 14 of 20 in the control logic; `make proof` and `make model` pass | signoff-func-14 |
+| Function checks of the present RTL (three records, oldest-first lookups, claims and aborts) | before `lookup_chain`: bench 12 of 12 runs, with `record_hold` and `record_chain` in `event_paths`; coverage 99.3% of lines and 98.8% of branches; mutants 25 of 30 against 26 (listed, two survivors in the new logic that no run reaches) and 14 of 20 in the control logic; `make proof` and `make model` pass | signoff-func-14 |
+| Function checks with `lookup_chain` | bench fails on `event_paths` (`expected burst 02b97401 (carrier 7, slot 11, buffer 10) never started`), so coverage and mutants measure nothing; all three listed in `signoff/pending` | signoff-func-16 |
 
 The first route of synth-7 (route-15, on cts-16) repaired on Steiner trees
 and came out at -4.890 ns extracted. With the repair on the global routes
