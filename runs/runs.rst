@@ -1353,6 +1353,20 @@ Runs
      - 0 after 31 extra iterations, 4 trunk rules dropped
      - not run
      - 536,643 placed (19.31%)
+   * - cts-20, route-20
+     - 3e9da95, eight threads, on route-19's placement
+     - tree with the trunk column chosen by its wire to the hubs
+       (``runs/route_20.rst``), insertion 3.149 to 3.923 ns at ss; route
+       stage to its first repair and diodes, where the incremental global
+       route finished congested; stopped before detailed routing
+     - -0.503 (tree), -2.689 (global route), -5.892 after the repair
+       (global-route estimate)
+     - -251.4
+     - +0.272 ss
+     - 0 after 32 extra iterations with every trunk rule; congested after
+       the repair (GRT-0115)
+     - not run
+     - 536,643 placed (19.31%)
 
 The frozen level was rebuilt from a clean clone of commit d82f1c6 with
 ``make finish views`` at eight threads (4,645 s from synthesis to the
@@ -1456,4 +1470,8 @@ fence, runs route-16 to fplan-1c* (``runs/route_16.rst``). Runs record-search-1 
 record-search-3, signoff-func-14, synth-8, route-18, synth-9 and route-19
 are recorded in *Burst
 records and event order, runs record-search-1 to route-19*
-(``runs/records_1.rst``).
+(``runs/records_1.rst``), runs record-search-4 and record-search-5 in
+*Burst records under a lookup chain, runs record-search-4 and
+record-search-5* (``runs/records_2.rst``), and cts-20 and route-20 in
+*Trunk column and branch turns of the tree, runs cts-20 and route-20*
+(``runs/route_20.rst``).

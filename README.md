@@ -91,6 +91,8 @@ measured so far:
 | Lookup chain | a lane raises its next plan lookup five cycles after the last is taken, so lanes that start bursts every eleven or twelve cycles hold a lane with one-symbol bursts every ten cycles further back each burst; records held up to 38 cycles, bursts dropped for want of a record with their buffers free; vector set `lookup_chain` (last in `event_paths`) drops lane 7's eleventh burst, and the RTL is not yet mended (pending rows `burst_records` and `rcs2_combiner:bench`) | record-search-4, record-search-5, `runs/records_2.rst` |
 | Route of synth-8 (three records, round robins) | global route after the tree -3.307 ns at ss, and the incremental global route congested after every repair round (-7.209 and -2.171 ns after the first two final rounds); stopped before detailed routing | route-18 |
 | Route of synth-9 (present RTL) | placed -0.157 ns at ss; tree insertion 3.588 to 4.371 ns with derates (413 delay stages against 196 in route-18's tree), setup -0.546 ns; the global route with the trunk rules reached no overflow only by dropping the rule of four clock branch nets after 31 extra iterations, so the stage stopped before its repairs | route-19 |
+| Tree trunk column and branch turns | among columns of equal length and blockage a trunk climbs where it leaves the least wire to its sector's hubs, and a branch turns where it crosses fewer macros; on synth-9's placement the latest sink went from 4.163 to 3.736 ns at ss without derates (insertion 3.149 to 3.923 ns with derates, 364 delay stages against 413) | cts-20 (`runs/route_20.rst`) |
+| Route of synth-9 on cts-20 | the global route with the trunk rules kept every rule with no overflow after 32 extra iterations, -2.689 ns at ss; the repair's incremental global route finished congested (GRT-0115) and read -5.892 ns after it; stopped before detailed routing, since that RTL changes again | route-20 |
 | Function checks of the present RTL (three records, oldest-first lookups, claims and aborts) | before `lookup_chain`: bench 12 of 12 runs, with `record_hold` and `record_chain` in `event_paths`; coverage 99.3% of lines and 98.8% of branches; mutants 25 of 30 against 26 (listed, two survivors in the new logic that no run reaches) and 14 of 20 in the control logic; `make proof` and `make model` pass | signoff-func-14 |
 | Function checks with `lookup_chain` | bench fails on `event_paths` (`expected burst 02b97401 (carrier 7, slot 11, buffer 10) never started`), so coverage and mutants measure nothing; all three listed in `signoff/pending` | signoff-func-16 |
 
