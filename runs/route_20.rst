@@ -79,7 +79,10 @@ rule (no GRT-0273 in the log), so the stage went on to its repairs::
 The setup repair reached -1.699 ns in its own estimate, on the lane to
 ``bank_wr_data`` class, but the incremental global route after it finished
 with congestion (GRT-0115), as in route-18, and the detours read -5.892 ns.
-The congestion of that incremental route was not located.
+The repair after the second diodes started from -2.192 ns in its own
+estimate (1,564 endpoints, worst ``u_write_xbar/bank_wr_data[215]``), and
+the run was stopped there, before the last repair's rounds. The congestion
+of the incremental routes was not located.
 
 Not done
 --------
@@ -87,4 +90,5 @@ Not done
 The vector set ``lookup_chain`` (``runs/records_2.rst``) showed that the
 RTL of synth-9 still drops bursts for want of a record, so that RTL will
 change again and route-20 was not taken to detailed routing. No database of
-it was signed off.
+it was signed off, and no layout picture was made, since nothing was routed
+in detail.
