@@ -122,17 +122,21 @@ module ingress_lane #(
   frame_state_t frame_state;
   logic [1:0]   frame_index;
 
-  logic        lookup_busy;
-  logic        lookup_stale;
   logic [1:0]  lookup_owner;
 
   logic        claim_wait;
   logic        claim_orphan;
   logic        abort_pending;
 
-  logic        figures_busy;
-  logic        figures_stale;
-  logic [1:0]  figures_owner;
+  // stage k holds the lookup taken k + 1 edges ago
+  localparam int FLIGHT = 6;
+  localparam int ENTRY_STAGE = 2;
+
+  logic [FLIGHT-1:0]      flight_valid;
+  logic [FLIGHT-1:0]      flight_stale;
+  logic [FLIGHT-1:0][1:0] flight_owner;
+  logic [1:0]             response_owner;
+  logic [1:0]             figures_owner;
 
   logic        context_valid;
   logic [2:0]  context_bank;
@@ -235,7 +239,9 @@ module ingress_lane #(
   assign pop = granted;
   assign retire = pop && head_last;
 
-  assign response = lookup_valid && lookup_busy && !lookup_stale;
+  assign response_owner = flight_owner[ENTRY_STAGE];
+  assign figures_owner = flight_owner[FLIGHT-1];
+  assign response = lookup_valid && flight_valid[ENTRY_STAGE] && !flight_stale[ENTRY_STAGE];
   assign entry_disabled = !lookup_entry[31] || (lookup_entry[9:0] == 10'd0);
   assign frame_claimed = context_valid && (frame_index == head);
   assign start = in_valid && in_sob;
@@ -247,18 +253,18 @@ module ingress_lane #(
     end
   end
 
-  assign deliver = response && !abort_remove[lookup_owner];
+  assign deliver = response && !abort_remove[response_owner];
 
   // A disabled entry of the middle record cannot leave the fifo from either
   // end, so that record is marked and dropped once it is the head.
-  assign defer_disabled = deliver && entry_disabled && (lookup_owner != head) && (lookup_owner != youngest);
+  assign defer_disabled = deliver && entry_disabled && (response_owner != head) && (response_owner != youngest);
   assign drop_deferred = record_valid[head] && record_disabled[head];
 
   always_comb begin
     drop_disabled = '0;
     drop_overrun = '0;
     if (deliver && entry_disabled && !defer_disabled) begin
-      drop_disabled[lookup_owner] = 1'b1;
+      drop_disabled[response_owner] = 1'b1;
     end
     if (drop_deferred) begin
       drop_disabled[head] = 1'b1;
@@ -298,7 +304,7 @@ module ingress_lane #(
   assign claim_issue = keep[head] && record_entry[head] && !record_disabled[head] && !context_valid && !claim_req
                        && !claim_wait && !abort_pending && !(end_req && end_abort);
 
-  assign figures_deliver = figures_valid && figures_busy && !figures_stale && keep[figures_owner];
+  assign figures_deliver = figures_valid && flight_valid[FLIGHT-1] && !flight_stale[FLIGHT-1] && keep[figures_owner];
 
   // symbol framing
   assign accept = in_valid && ((in_sob && room)
@@ -347,7 +353,7 @@ module ingress_lane #(
   end
 
   // lookups go oldest first, so the asked records lead the order
-  assign lookup_raise = !lookup_req && !lookup_busy && (keep & ~record_asked) != '0;
+  assign lookup_raise = !lookup_req && (keep & ~record_asked) != '0;
   assign raise_index = (keep[head] && !record_asked[head]) ? head
                        : (keep[second] && !record_asked[second]) ? second : ring_next(second);
 
@@ -374,8 +380,6 @@ module ingress_lane #(
       frame_index <= '0;
       lookup_req <= 1'b0;
       lookup_slot <= '0;
-      lookup_busy <= 1'b0;
-      lookup_stale <= 1'b0;
       lookup_owner <= '0;
       claim_req <= 1'b0;
       claim_buffer <= '0;
@@ -387,9 +391,9 @@ module ingress_lane #(
       end_abort <= 1'b0;
       end_buffer <= '0;
       end_fields <= '0;
-      figures_busy <= 1'b0;
-      figures_stale <= 1'b0;
-      figures_owner <= '0;
+      flight_valid <= '0;
+      flight_stale <= '0;
+      flight_owner <= '0;
       granted <= 1'b0;
       context_valid <= 1'b0;
       context_bank <= '0;
@@ -433,13 +437,13 @@ module ingress_lane #(
         record_words[figures_owner] <= figures_words;
       end
       if (defer_disabled) begin
-        record_disabled[lookup_owner] <= 1'b1;
+        record_disabled[response_owner] <= 1'b1;
       end
       if (deliver) begin
-        record_entry[lookup_owner] <= 1'b1;
-        record_couples[lookup_owner] <= lookup_entry[9:0];
-        record_rate[lookup_owner] <= lookup_entry[12:10];
-        record_buffer[lookup_owner] <= lookup_entry[16:13];
+        record_entry[response_owner] <= 1'b1;
+        record_couples[response_owner] <= lookup_entry[9:0];
+        record_rate[response_owner] <= lookup_entry[12:10];
+        record_buffer[response_owner] <= lookup_entry[16:13];
       end
       if (start && room) begin
         record_valid[allocate_index] <= 1'b1;
@@ -475,30 +479,26 @@ module ingress_lane #(
       // plan lookup
       if (lookup_req && lookup_ack) begin
         lookup_req <= 1'b0;
-        lookup_busy <= 1'b1;
-        lookup_stale <= abort_remove[lookup_owner];
       end else if (lookup_req && abort_remove[lookup_owner]) begin
         lookup_req <= 1'b0;
-      end else if (lookup_valid && lookup_busy) begin
-        lookup_busy <= 1'b0;
-        lookup_stale <= 1'b0;
-      end else if (lookup_busy && abort_remove[lookup_owner]) begin
-        lookup_stale <= 1'b1;
       end else if (lookup_raise) begin
         lookup_req <= 1'b1;
         lookup_slot <= record_slot[raise_index];
         lookup_owner <= raise_index;
       end
 
-      // length figures
-      if (response) begin
-        figures_busy <= 1'b1;
-        figures_owner <= lookup_owner;
-        figures_stale <= !deliver || entry_disabled;
-      end else if (figures_valid) begin
-        figures_busy <= 1'b0;
-      end else if (figures_busy && remove[figures_owner]) begin
-        figures_stale <= 1'b1;
+      // lookups in flight, stale once their record is removed
+      flight_valid <= {flight_valid[FLIGHT-2:0], lookup_req && lookup_ack};
+      flight_owner <= {flight_owner[FLIGHT-2:0], lookup_owner};
+      flight_stale[0] <= abort_remove[lookup_owner];
+      for (int k = 1; k < FLIGHT; k++) begin
+        if (k == ENTRY_STAGE + 1) begin
+          flight_stale[k] <= !deliver || entry_disabled;
+        end else if (k > ENTRY_STAGE) begin
+          flight_stale[k] <= flight_stale[k-1] || remove[flight_owner[k-1]];
+        end else begin
+          flight_stale[k] <= flight_stale[k-1] || abort_remove[flight_owner[k-1]];
+        end
       end
 
       // buffer claim, withdrawn when its burst is aborted before the table takes it
