@@ -489,11 +489,11 @@ last row.
        later, so each record is held two cycles longer than the one before,
        and burst 10 finds every record busy.
      - serious
-     - None yet. The lookup chain is the input that the previous open row
-       lacked.
+     - A lane raises its next lookup once the last is taken, with several
+       in flight, so its lookups come as far apart as its bursts.
      - vector set ``lookup_chain`` (run ``event_paths``), which fails on
-       the present RTL; probe ``tests/record_search`` in chain mode (runs
-       record-search-4 and -5)
+       the RTL with one lookup in flight; probe ``tests/record_search`` in
+       chain mode (runs record-search-4 to -6)
    * - A word dropped at a full lane FIFO that is a burst's last word
        leaves the head's write context to write the next burst's words into
        its buffer.

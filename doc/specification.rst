@@ -156,7 +156,8 @@ word waits at most N - 1 cycles for its bank. Four entries cover both waits
 with margin.
 
 A lane keeps three burst records, the burst being written and the two after
-it (see *Burst records*), and looks them up one at a time, oldest first. An
+it (see *Burst records*), and raises their lookups one request at a time,
+oldest first, without waiting for earlier entries to return. An
 ``ing_sob`` that finds every record busy drops the new burst as an overrun,
 and a word that finds the lane FIFO full is dropped. The FIFO cannot fill
 at one symbol in ten cycles. A burst aborted before its claim is answered
@@ -512,8 +513,8 @@ word is granted in cycle ``H + w``, where ``w`` is the wait for its bank, so
 its record is free again in cycle 11 on a lone lane and in cycle 18 on the
 lane served last of eight.
 
-The waits of a one-symbol burst can add up to more. Its lookup waits while
-the lane's previous lookup is still in the plan table, and its claim is
+The waits of a one-symbol burst can add up to more. Its lookup waits
+behind older requests in the plan table, and its claim is
 raised only after the previous burst's last entry is granted. Lookups and
 claims are served oldest first, so a request waits only for requests raised
 before it or in its own cycle by a lower carrier, and requests that other
@@ -526,17 +527,18 @@ same runs gave 21 cycles, and the vector sets ``record_hold`` and
 ``record_chain`` built holds that dropped bursts with two records and with
 three.
 
-The present RTL does not meet the 30 cycles under every legal input. A lane
-keeps one lookup in flight and raises the next one five cycles after the
-plan table takes the last, so two lookups of a lane are at least L + 5
-cycles apart, where L is the wait of the first. Lanes that start a burst
-every eleven or twelve cycles, with their lookups raised in the cycle of
-the lane's own, keep its lookups waiting six or seven cycles each time, and
-a lane that sends one-symbol bursts every ten cycles then falls one or two
-cycles further behind with each burst. In run record-search-4 (chain mode of
-the probe, 126 runs of 200,000 cycles) 102 runs dropped bursts for want of a
-record, and run record-search-5 held a record for up to 38 cycles. The
-vector set ``lookup_chain`` drops lane 7's eleventh burst. The case is open.
+A lane raises the lookup of its next record as soon as the plan table takes
+the last one, so several lookups of a lane can be in flight, and their
+entries and length figures return in order, three and six cycles after each
+is taken. A lane holds at most one request, which waits at most seven
+cycles in the arbiter (eight with an APB write of the entry), so the lookup
+of a burst is raised in the second cycle after its ``ing_sob`` and its entry
+is back within 13 cycles, whatever the lookups of earlier bursts waited.
+The claim of a burst is raised only after the previous burst's last entry is
+granted. Whether claim waits can add up over bursts in the same way is not
+settled, and no bound on the hold under every legal input has been derived.
+In the chain mode of the probe (run record-search-6, 72 runs) the longest
+hold was 19 cycles, and no burst was dropped for want of a record.
 
 The entries of the records sit in the lane FIFO in record order. A burst
 dropped before its claim is answered leaves the FIFO from the read end when

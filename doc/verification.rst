@@ -204,8 +204,8 @@ waits for its claim (specification, *Pipeline and latency*).
        aborts meet; last, lane 7 sending one-symbol bursts ten cycles apart
        while lanes 0 to 6 start a burst on a disabled entry every twelve
        cycles, with every burst of lane 7 delivered (set ``lookup_chain``,
-       which fails on the present RTL, whose lane 7 drops its eleventh
-       burst for want of a record)
+       which fails on the RTL with one lookup in flight a lane, whose lane 7
+       dropped its eleventh burst for want of a record)
 
 The twelve runs took 18.2 s together, from 0.09 s (``review``) to 5.94 s
 (``reset_min``), in the bench check of ``signoff run
@@ -259,15 +259,10 @@ unless that check finds the first property broken, which it does at step
 Coverage
 --------
 
-While run ``event_paths`` fails at the set ``lookup_chain``, the coverage
-and mutants checks measure nothing: in run signoff-func-16 (``signoff run
-signoff/rcs2_combiner.toml --only lock,design,bench,coverage,mutants`` on the
-RTL of commit f27a9ef) the bench check failed on that run, the coverage check
-stopped at it and the mutants check found it failing with no mutant on. The
-figures of this section and the next come from run signoff-func-14, the same
-command on the RTL with three burst records and oldest-first lookups, claims
-and aborts (commit 2050f11), on the twelve runs of the table before
-``lookup_chain`` was added.
+The figures of this section and the next come from run signoff-func-17,
+``signoff run signoff/rcs2_combiner.toml --only
+lock,design,bench,coverage,mutants`` on the RTL with several lookups in
+flight a lane (commit 45ecfa2), on the twelve runs of the table.
 
 .. list-table::
    :header-rows: 1
@@ -276,22 +271,26 @@ and aborts (commit 2050f11), on the twelve runs of the table before
      - Covered
      - Bar
    * - Lines
-     - 99.3% (883 of 889)
+     - 98.6% (874 of 886)
      - 90%
    * - Branches
-     - 98.8% (319 of 323)
+     - 97.8% (315 of 322)
      - 90%
 
-In that run three exclusions left out five of 461 points in
-``ingress_lane``, each with its reason: the full lane FIFO, an ``ing_sob``
-that finds every burst record busy, and a lookup request withdrawn before it
-is taken. The second is taken out of both configurations, since
-``lookup_chain`` reaches it. Not reached are the claim path's branch for two
-claims that both waited (no run makes two claims wait together), and in the
-lane the youngest of three records and the deferred drop of a disabled entry
-of the middle record (no run holds three records at once). On the RTL with
-two records and round robins (commit 27d829b) every line and branch was
-reached.
+Two exclusions in ``signoff/rcs2_combiner.toml`` leave out three of 459
+points in ``ingress_lane``, each with its reason: the full lane FIFO and a
+lookup request withdrawn before it is taken. Not reached are the claim
+path's branch for two claims that both waited (no run makes two claims wait
+together), in the lane the youngest of three records and the deferred drop
+of a disabled entry of the middle record (no run holds three records with
+the oldest held after its lookup), the ``ing_sob`` that finds every record
+busy, the claim withdrawal and the abort held behind a waiting completion.
+The last two were reached in run signoff-func-14, before the lane raised
+lookups without waiting for earlier entries, since the sweeps of
+``event_paths`` time aborts against the lookups. The full-records branch
+was entered by ``lookup_chain`` on that RTL, whose run failed there (run
+signoff-func-16, in which the coverage check measured nothing). On the RTL with two records and round robins
+(commit 27d829b) every line and branch was reached.
 
 The lane's claim withdrawal (``claim_req`` while its burst is aborted before the
 claim path takes it) is reached only by the claim-withdrawal sweep of
@@ -309,8 +308,8 @@ held-abort sweep.
 Mutants
 -------
 
-On the present RTL, before ``lookup_chain`` (run signoff-func-14), the mutants check caught 25 of 30
-over all modules against a bar of 26, and 14 of 20 in the control logic
+On the present RTL (run signoff-func-17) the mutants check caught 25 of 30
+over all modules against a bar of 26, and 17 of 20 in the control logic
 against 14, so the check fails and is listed in ``signoff/pending`` with its
 survivors. Two of them are in the new logic and no run reaches them: an age
 bit of the claim path's lane pair 0 and 4, and the deferred drop of the middle

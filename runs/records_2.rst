@@ -1,18 +1,18 @@
-Burst records under a lookup chain, runs record-search-4 and record-search-5
-============================================================================
+Burst records under a lookup chain, runs record-search-4 to record-search-6
+===========================================================================
 
 The specification (*Burst records*) asks that a lane's record be free
 within 30 cycles of its own ``ing_sob``, so that three records keep up with
 one burst every ten cycles. Random traffic had held a one-symbol burst's
 record for at most 19 cycles (record-search-3). A search aimed at the waits
 of the lookup path found legal input that holds records past 30 cycles
-without a bound and drops bursts for want of a record on the present RTL
-(commit f27a9ef, unchanged).
+without a bound and drops bursts for want of a record on the RTL of
+commit f27a9ef, and a mend.
 
 Cause
 -----
 
-A lane keeps one lookup in flight. When the plan table takes its request in
+On that RTL a lane kept one lookup in flight. When the plan table takes its request in
 cycle t, the entry returns at edge t + 3, ``lookup_busy`` falls at edge
 t + 4, and the next request is raised at edge t + 5. Two lookups of one lane
 are therefore at least L + 5 cycles apart, where L is the wait of the first
@@ -96,13 +96,55 @@ tests pass with the new set and generator (59 tests). The set is then played
 last in run ``event_paths``, so that the sign-off bench check reads the
 failure until the RTL changes; the check is listed in ``signoff/pending``.
 
+Mend
+----
+
+Commit 7566488 lets a lane raise its next lookup as soon as the plan table
+takes the last. A six-stage shift of owner, valid and stale bits follows the
+lookups in flight, the entry at stage 2 and the length figures at stage 5,
+as the plan table returns them a fixed three and six cycles after the take.
+A lane still holds one request at a time, taken within eight cycles, so each
+burst's lookup is raised in the second cycle after its ``ing_sob`` and its
+entry is back by cycle 13, and the lookup chain cannot build up. Synthesis
+outside the flow gave 37,530 cells against 37,262 (18 flops more a lane).
+
+Run record-search-6 repeated the grid of record-search-5 at phase 1 on the
+mended RTL (lanes 0, 3, 6 and 7, periods 11 to 13, seeds 1 to 3, both plans,
+50,000 cycles each, 72 runs), and a chain-mode run of seeds 1 to 6 at
+50,000 cycles (12 runs). Neither dropped a burst for want of a record, and
+the longest one-symbol hold was 19 cycles in both. ``lookup_chain`` passes,
+and so do the twelve bench runs. Run signoff-func-17 (``signoff run
+signoff/rcs2_combiner.toml --only lock,design,bench,coverage,mutants`` on
+commit 45ecfa2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - signoff-func-16 (before)
+     - signoff-func-17 (after)
+   * - bench
+     - ``event_paths`` fails on ``lookup_chain``
+     - 12 of 12 runs
+   * - coverage
+     - no figure
+     - 98.6% of lines, 97.8% of branches
+   * - mutants
+     - no count
+     - 25 of 30 (bar 26), 17 of 20 in the control logic (bar 14)
+
+Coverage no longer reaches the ``ing_sob`` that finds every record busy,
+the lane's claim withdrawal (``claim_req`` with ``abort_remove`` of the
+head) or the abort held behind a waiting completion, which the sweeps of
+``event_paths`` had reached with the lookup timing before the mend. The
+survivors are those of signoff-func-14.
+
 Not done
 --------
 
-The RTL is unchanged, so no fix was tried. With a counterexample found, no
-bound on the hold was derived and no proof or model was added under
-``formal/``. The claim path has a similar chain on paper, since a lane's
+No bound on the whole hold was derived, and no proof or model was added
+under ``formal/``. The probe runs of record-search-6 are not kept beyond
+their figures here. The claim path has a similar chain on paper, since a lane's
 next claim waits for the grant of its previous burst's last entry, but
 record-search-5 at period 13, which would feed it, held no record longer
-than 18 cycles, so the claim chain was neither shown nor ruled out. The
-pending row ``burst_records`` still gives the figures of record-search-3.
+than 18 cycles, so the claim chain was neither shown nor ruled out.

@@ -1470,8 +1470,8 @@ fence, runs route-16 to fplan-1c* (``runs/route_16.rst``). Runs record-search-1 
 record-search-3, signoff-func-14, synth-8, route-18, synth-9 and route-19
 are recorded in *Burst
 records and event order, runs record-search-1 to route-19*
-(``runs/records_1.rst``), runs record-search-4 and record-search-5 in
-*Burst records under a lookup chain, runs record-search-4 and
-record-search-5* (``runs/records_2.rst``), and cts-20 and route-20 in
+(``runs/records_1.rst``), runs record-search-4 to record-search-6,
+signoff-func-16 and signoff-func-17 in *Burst records under a lookup chain,
+runs record-search-4 to record-search-6* (``runs/records_2.rst``), and cts-20 and route-20 in
 *Trunk column and branch turns of the tree, runs cts-20 and route-20*
 (``runs/route_20.rst``).

@@ -63,8 +63,10 @@ commit ac07afb until sign-off of route-14g showed the lane-to-crossbar class
 short, and was frozen again at commit 4f8d331 with the write crossbar
 restructured (synth-7). Fplan-1c was routed from that RTL. Since then the
 lanes keep three burst records and lookups, claims and aborts are served
-oldest first (synth-9), with the vector sets `record_hold` and
-`record_chain` added to the testbench, and that RTL has not been routed. No
+oldest first (synth-9), and a lane raises its next plan lookup once the
+last is taken (commit 7566488), with the vector sets `record_hold`,
+`record_chain` and `lookup_chain` added to the testbench, and that RTL has
+not been routed. No
 database of this round is signed off, so release 1.0's figures above and in the
 targets table still describe the levels. What this round has changed and
 measured so far:
@@ -88,13 +90,14 @@ measured so far:
 | Route of fplan-1 | no router violation, no antenna net; setup at ss +0.500 ns estimated, +0.448 ns extracted by the flow and by sign-off, hold +0.082 ns at ff | fplan-1c |
 | Sign-off of fplan-1c | antenna and slack pass (their pending rows are gone); electrical open on 166 SRAM address and mask pins held to the Liberty's 0.04 ns, a `tool:` row (below); die area open; 25 checks passed; own checks pass SRAM slew (0.095 ns), scan shift and reset and fail the clock tree (4.106 ns at ss, skew 1.156 ns, one hub across bank 2); kit check: setup +0.067 ns at ss against +0.1 ns, hold +0.051 ns at ff, insertion 4.275 ns | signoff-13, kit-check-3 |
 | Burst records | two records dropped a burst with a free buffer after a one-symbol burst's record was held 21 cycles behind a train of claims (vector set `record_hold`); three records mended that set, but the round-robin claim path grew the hold two cycles a round (vector set `record_chain`, a drop after nine rounds); with three records and oldest-first lookups, claims and aborts both sets pass, as do the twelve bench runs | record-search-1, record-search-2, `runs/records_1.rst` |
-| Lookup chain | a lane raises its next plan lookup five cycles after the last is taken, so lanes that start bursts every eleven or twelve cycles hold a lane with one-symbol bursts every ten cycles further back each burst; records held up to 38 cycles, bursts dropped for want of a record with their buffers free; vector set `lookup_chain` (last in `event_paths`) drops lane 7's eleventh burst, and the RTL is not yet mended (pending rows `burst_records` and `rcs2_combiner:bench`) | record-search-4, record-search-5, `runs/records_2.rst` |
+| Lookup chain | a lane raises its next plan lookup five cycles after the last is taken, so lanes that start bursts every eleven or twelve cycles hold a lane with one-symbol bursts every ten cycles further back each burst; records held up to 38 cycles, bursts dropped for want of a record with their buffers free; vector set `lookup_chain` (last in `event_paths`) drops lane 7's eleventh burst, on the RTL of commit f27a9ef; a lane now raises its next lookup once the last is taken (commit 7566488), `lookup_chain` passes, and the chain mode held records up to 19 cycles with no drop; the claim path's chain and a bound on the whole hold are open (pending row `burst_records`) | record-search-4 to record-search-6, `runs/records_2.rst` |
 | Route of synth-8 (three records, round robins) | global route after the tree -3.307 ns at ss, and the incremental global route congested after every repair round (-7.209 and -2.171 ns after the first two final rounds); stopped before detailed routing | route-18 |
 | Route of synth-9 (present RTL) | placed -0.157 ns at ss; tree insertion 3.588 to 4.371 ns with derates (413 delay stages against 196 in route-18's tree), setup -0.546 ns; the global route with the trunk rules reached no overflow only by dropping the rule of four clock branch nets after 31 extra iterations, so the stage stopped before its repairs | route-19 |
 | Tree trunk column and branch turns | among columns of equal length and blockage a trunk climbs where it leaves the least wire to its sector's hubs, and a branch turns where it crosses fewer macros; on synth-9's placement the latest sink went from 4.163 to 3.736 ns at ss without derates (insertion 3.149 to 3.923 ns with derates, 364 delay stages against 413) | cts-20 (`runs/route_20.rst`) |
 | Route of synth-9 on cts-20 | the global route with the trunk rules kept every rule with no overflow after 32 extra iterations, -2.689 ns at ss; the repair's incremental global route finished congested (GRT-0115) and read -5.892 ns after it; stopped before detailed routing, since that RTL changes again | route-20 |
-| Function checks of the present RTL (three records, oldest-first lookups, claims and aborts) | before `lookup_chain`: bench 12 of 12 runs, with `record_hold` and `record_chain` in `event_paths`; coverage 99.3% of lines and 98.8% of branches; mutants 25 of 30 against 26 (listed, two survivors in the new logic that no run reaches) and 14 of 20 in the control logic; `make proof` and `make model` pass | signoff-func-14 |
-| Function checks with `lookup_chain` | bench fails on `event_paths` (`expected burst 02b97401 (carrier 7, slot 11, buffer 10) never started`), so coverage and mutants measure nothing; all three listed in `signoff/pending` | signoff-func-16 |
+| Function checks of the RTL with three records and oldest-first lookups, claims and aborts | before `lookup_chain`: bench 12 of 12 runs, with `record_hold` and `record_chain` in `event_paths`; coverage 99.3% of lines and 98.8% of branches; mutants 25 of 30 against 26 (listed, two survivors in the new logic that no run reaches) and 14 of 20 in the control logic; `make proof` and `make model` pass | signoff-func-14 |
+| Function checks with `lookup_chain`, one lookup in flight | bench fails on `event_paths` (`expected burst 02b97401 (carrier 7, slot 11, buffer 10) never started`), so coverage and mutants measure nothing | signoff-func-16 |
+| Function checks of the present RTL (several lookups in flight) | bench 12 of 12 runs; coverage 98.6% of lines and 97.8% of branches; mutants 25 of 30 against 26 (listed) and 17 of 20 in the control logic; `make proof` passes | signoff-func-17 |
 
 The first route of synth-7 (route-15, on cts-16) repaired on Steiner trees
 and came out at -4.890 ns extracted. With the repair on the global routes
@@ -135,7 +138,10 @@ synth-7). After it, each lane went from two burst records to three (commit
 went from round robin to oldest first (commits b5795ac and d45b6c1, 37,262
 cells, synth-9), so that no request raised after a lane's own passes it
 (specification, *Burst records* and *Event paths*; `runs/records_1.rst`).
-Neither of these two RTL changes has been routed yet.
+Then a lane was let raise its next plan lookup once the last is taken
+(commit 7566488, 37,530 cells in a synthesis outside the flow), so that
+its lookups cannot fall behind its bursts (`runs/records_2.rst`). None of
+these RTL changes has been routed yet.
 
 The 45% outline was tried in three arrangements with turned banks, after a
 study showed that a turned macro's pins route clean once they sit on met3
