@@ -33,6 +33,9 @@ $(STAMPS)/route.sha256: $(route_inputs) content-hash
 # ROUTE_STOP_BEFORE_DETAILED=1 ends
 # the stage after 5_1_grt.odb and its reports, so 5_route.odb is not made,
 # and ROUTE_FROM_GLOBAL=1 goes on from there to the routed database.
+# Without overflow, the repairs after the global route run in a session of
+# their own from 5_1_grt_global.odb, and ROUTE_FROM_REPAIR=1 starts the
+# stage there, from an earlier run's global route.
 # The detailed router's violations levelled off after 14 passes, so
 # ROUTE_ITERATIONS stops it after pass 19 (passes count from 0). Antennas
 # are repaired on the global routes before and after the timing repair, and
@@ -40,7 +43,8 @@ $(STAMPS)/route.sha256: $(route_inputs) content-hash
 # detailed route of its own. The repairs at global route read the global
 # routes, or Steiner trees with ROUTE_REPAIR_PARASITICS=placement. The
 # repair after the second diodes runs up to ROUTE_FINAL_REPAIR_ROUNDS rounds
-# (3 by default) while each gains at least 0.05 ns of setup at ss.
+# (3 by default) until setup at ss moves by less than 0.05 ns in a round,
+# and the round with the best setup goes on to detailed routing.
 ROUTE_OVERFLOW_LIMIT ?= 0
 ROUTE_ITERATIONS ?= 19
 ROUTE_ANTENNA_ROUNDS ?= 3
@@ -52,6 +56,7 @@ $(BUILD)/5_route.odb: $(STAMPS)/route.sha256
 	  $(if $(ROUTE_RULED_OVERFLOW_LIMIT),ROUTE_RULED_OVERFLOW_LIMIT=$(ROUTE_RULED_OVERFLOW_LIMIT)) \
 	  $(if $(ROUTE_STOP_BEFORE_DETAILED),ROUTE_STOP_BEFORE_DETAILED=$(ROUTE_STOP_BEFORE_DETAILED)) \
 	  $(if $(ROUTE_FROM_GLOBAL),ROUTE_FROM_GLOBAL=$(ROUTE_FROM_GLOBAL)) \
+	  $(if $(ROUTE_FROM_REPAIR),ROUTE_FROM_REPAIR=$(ROUTE_FROM_REPAIR)) \
 	  $(if $(ROUTE_REPAIR_PARASITICS),ROUTE_REPAIR_PARASITICS=$(ROUTE_REPAIR_PARASITICS)) \
 	  $(if $(ROUTE_FINAL_REPAIR_ROUNDS),ROUTE_FINAL_REPAIR_ROUNDS=$(ROUTE_FINAL_REPAIR_ROUNDS)) \
 	  openroad -no_init -exit flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1 \

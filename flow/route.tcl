@@ -7,10 +7,19 @@ set reports $build_dir/reports
 file mkdir $reports
 
 # ROUTE_FROM_GLOBAL=1 goes on from the 5_1_grt.odb of a run that stopped
-# before detailed routing.
+# before detailed routing. ROUTE_FROM_REPAIR=1 goes on from the
+# 5_1_grt_global.odb of an earlier run, the global route ahead of the
+# antenna and timing repairs, with that run's lines in 5_route.rpt.
 set from_global [expr {[info exists ::env(ROUTE_FROM_GLOBAL)] && $::env(ROUTE_FROM_GLOBAL)}]
+set from_repair [expr {[info exists ::env(ROUTE_FROM_REPAIR)] && $::env(ROUTE_FROM_REPAIR)}]
+if {$from_global && $from_repair} {
+  puts "ERROR: ROUTE_FROM_GLOBAL and ROUTE_FROM_REPAIR exclude each other"
+  exit 1
+}
 if {$from_global} {
   read_db $build_dir/5_1_grt.odb
+} elseif {$from_repair} {
+  read_db $build_dir/5_1_grt_global.odb
 } else {
   read_db $build_dir/4_cts.odb
 }
@@ -97,7 +106,24 @@ if {$from_global} {
   if {![info exists setup_lines]} {
     fail "no global-route estimate in $reports/5_route.rpt"
   }
-} else {
+} elseif {$from_repair} {
+  # global-route lines of the run that wrote 5_1_grt_global.odb
+  set report [open $reports/5_route.rpt]
+  set earlier [split [string trim [read $report]] \n]
+  close $report
+  set grt_slack [lsearch -all -inline -regexp $earlier {^grt +(slow|fast) }]
+  set overflow_lines [lsearch -all -inline -regexp $earlier {^global route overflow +0$}]
+  set rule_lines [lsearch -all -inline -regexp $earlier {^clock trunk rules +kept in global and detailed routing}]
+  if {[llength $grt_slack] != 2 || [llength $overflow_lines] != 1 || [llength $rule_lines] != 1} {
+    fail "$reports/5_route.rpt gives no global route without overflow and with every trunk rule kept, which ROUTE_FROM_REPAIR needs"
+  }
+  set overflow 0
+  regexp {^clock trunk rules +(.*)$} [lindex $rule_lines 0] -> trunk_rules
+  set ruled_nets {}
+  puts "resumed from 5_1_grt_global.odb:\n[join $grt_slack \n]"
+}
+if {!$from_global} {
+ if {!$from_repair} {
   # global route
   # The router gives up a routing rule one net a round, each round a full set
   # of congestion iterations, so on a die that overflows it would take hours
@@ -169,9 +195,26 @@ if {$from_global} {
   set grt_slack [slack_summary grt]
   report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3 > $reports/5_1_grt_setup.rpt
   report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3 > $reports/5_1_grt_hold.rpt
-  set cells_before_repair [llength [$block getInsts]]
-  # a database for probes of the repairs
   write_db $build_dir/5_1_grt_global.odb
+
+  # The repairs run in a session of their own, from 5_1_grt_global.odb, as
+  # they do under ROUTE_FROM_REPAIR. The global router's state of this
+  # session changes their incremental routes: from route-22's global route,
+  # the first diodes gave -3.465 ns at ss in its session and -2.180 ns in a
+  # new one. A run from the tree and a resumed run thus take the same path.
+  # With overflow let through, the trunks' rules are held in this session,
+  # so the stage goes on in it.
+  if {$overflow == 0} {
+    write_report [list [format "global route overflow   %d" $overflow] \
+      [format "clock trunk rules       %s" $trunk_rules] {*}$grt_slack]
+    set ::env(ROUTE_FROM_REPAIR) 1
+    if {[catch {exec openroad -no_init -exit flow/route.tcl >@ stdout 2>@ stderr} message]} {
+      fail "repairs from 5_1_grt_global.odb: $message"
+    }
+    exit
+  }
+ }
+  set cells_before_repair [llength [$block getInsts]]
 
   # antennas on the global routes
   # The SRAM's run-time LEF carries the gate area of its inputs, so nets into
@@ -292,11 +335,12 @@ if {$from_global} {
   # some 3,400 um, and left on a buf_1 at 6.98 ns, since no repair followed.
   # The repair is therefore repeated, ROUTE_FINAL_REPAIR_ROUNDS times at
   # most (3 by default), until the estimate at ss reaches the setup repair's
-  # margin or gains less than 0.05 ns on the round before. The first round
-  # is not held to the estimate ahead of it: on route-15g it went from -2.955
-  # to -4.075 ns, and the second round from there to -0.407 ns (probe
-  # round-2). On fplan-1b a first round ended at +0.297 ns, and a second,
-  # had the rounds not stopped at zero, at +0.500 ns (probe round-2f).
+  # margin or moves by less than 0.05 ns from the round before. A round that
+  # loses ground gets another: on route-22 the second round went from
+  # -0.957 to -6.231 ns (one crossbar net detoured by its incremental global
+  # route), and a probe of the rounds at six threads read -0.181, -0.093,
+  # -0.491 and -0.337 ns. Each round's database is written, and the round
+  # with the best estimate at ss goes on to detailed routing.
   set final_rounds 3
   if {[info exists ::env(ROUTE_FINAL_REPAIR_ROUNDS)]} {
     set final_rounds $::env(ROUTE_FINAL_REPAIR_ROUNDS)
@@ -304,10 +348,27 @@ if {$from_global} {
   if {![string is integer -strict $final_rounds] || $final_rounds < 1} {
     fail "ROUTE_FINAL_REPAIR_ROUNDS must be a whole number of at least 1, not $final_rounds"
   }
+  # With overflow left, the trunks were routed globally on the default rule.
+  # The detailed router takes them on their own rule again, inside those
+  # guides, since the trunks' met3 and met4 gcells are a quarter full. Each
+  # round's database is written with the rules restored.
+  proc set_trunk_rules {restore} {
+    global overflow ruled_nets
+    if {$overflow > 0} {
+      foreach entry $ruled_nets {
+        lassign $entry net rule
+        $net setNonDefaultRule [expr {$restore ? $rule : "NULL"}]
+      }
+    }
+  }
+  if {$overflow > 0 && [llength $ruled_nets] > 0} {
+    set trunk_rules "$trunk_rules in global routing, restored for detailed routing"
+  }
   set cells_before_final [llength [$block getInsts]]
   set final_slack {}
   set round_setups {}
   set previous_setup ""
+  set kept_round 0
   for {set round 1} {$round <= $final_rounds} {incr round} {
     repair_estimate
     global_route -start_incremental
@@ -326,28 +387,35 @@ if {$from_global} {
     lappend final_slack {*}[slack_summary "final $round"]
     set setup [slow_setup]
     lappend round_setups [format "%.3f" $setup]
-    if {$setup >= $setup_margin || ($round > 1 && $setup < $previous_setup + 0.05)} {
+    set round_antennas [antenna_nets $reports/5_1_grt_antenna_final_$round.rpt]
+    set round_cells [expr {[llength [$block getInsts]] - $cells_before_final}]
+    report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3 > $reports/5_1_grt_final_${round}_setup.rpt
+    report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3 > $reports/5_1_grt_final_${round}_hold.rpt
+    set_trunk_rules 1
+    write_db $build_dir/5_1_grt_final_$round.odb
+    set_trunk_rules 0
+    if {$kept_round == 0 || $setup > $estimate_setup} {
+      set kept_round $round
+      set estimate_setup $setup
+      set antenna_final $round_antennas
+      set final_cells $round_cells
+    }
+    if {$setup >= $setup_margin || ($round > 1 && abs($setup - $previous_setup) < 0.05)} {
       break
     }
     set previous_setup $setup
   }
-  set final_cells [expr {[llength [$block getInsts]] - $cells_before_final}]
-  set antenna_final [antenna_nets $reports/5_1_grt_antenna_final.rpt]
-  set estimate_setup [slow_setup]
-  report_checks -path_delay max -scenes slow -format full_clock_expanded -digits 3 > $reports/5_1_grt_repaired_setup.rpt
-  report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3 > $reports/5_1_grt_repaired_hold.rpt
-
-  # With overflow left, the trunks were routed globally on the default rule.
-  # The detailed router takes them on their own rule again, inside those
-  # guides, since the trunks' met3 and met4 gcells are a quarter full.
-  if {$overflow > 0 && [llength $ruled_nets] > 0} {
-    foreach entry $ruled_nets {
-      lassign $entry net rule
-      $net setNonDefaultRule $rule
-    }
-    set trunk_rules "$trunk_rules in global routing, restored for detailed routing"
+  set last_round [llength $round_setups]
+  foreach side {setup hold} {
+    file copy -force $reports/5_1_grt_final_${kept_round}_$side.rpt $reports/5_1_grt_repaired_$side.rpt
   }
-  write_db $build_dir/5_1_grt.odb
+  file copy -force $reports/5_1_grt_antenna_final_$kept_round.rpt $reports/5_1_grt_antenna_final.rpt
+  if {$kept_round == $last_round} {
+    set_trunk_rules 1
+    write_db $build_dir/5_1_grt.odb
+  } else {
+    file copy -force $build_dir/5_1_grt_final_$kept_round.odb $build_dir/5_1_grt.odb
+  }
 
   set overflow_line [format "global route overflow   %d" $overflow]
   if {$overflow > 0} {
@@ -361,7 +429,8 @@ if {$from_global} {
       $antenna_before $antenna_diodes $antenna_repair $antenna_second $antenna_final] \
     [format "antenna diodes, global  %d before repair, %d after it" $first_diodes $second_diodes] \
     [format "cells added, repair     %d, and %d in the repair after the second diodes" $repair_cells $final_cells] \
-    [format "last repair rounds      %d of %d, setup at ss after each %s ns" [llength $round_setups] $final_rounds [join $round_setups {, }]] \
+    [format "last repair rounds      %d of %d, setup at ss after each %s ns, round %d kept" $last_round $final_rounds \
+      [join $round_setups {, }] $kept_round] \
     {*}$grt_slack {*}$diode_slack {*}$electrical_slack {*}$repaired_slack {*}$antenna_slack {*}$final_slack]
   set setup_lines [list [format "setup at ss, global-route estimate  %7.3f ns" $estimate_setup]]
 
@@ -371,6 +440,19 @@ if {$from_global} {
     lappend report_lines "detailed routing        not run (ROUTE_STOP_BEFORE_DETAILED)" {*}$setup_lines \
       "setup at ss, flow extraction        not run" "setup at ss, sign-off               not run by this stage"
     write_report $report_lines
+    exit
+  }
+
+  # The session holds the last round, so detailed routing of a kept earlier
+  # round runs in a session of its own, from 5_1_grt.odb.
+  if {$kept_round != $last_round} {
+    lappend report_lines "detailed routing        in a session of its own, from round $kept_round" {*}$setup_lines
+    write_report $report_lines
+    set ::env(ROUTE_FROM_GLOBAL) 1
+    unset -nocomplain ::env(ROUTE_FROM_REPAIR)
+    if {[catch {exec openroad -no_init -exit flow/route.tcl >@ stdout 2>@ stderr} message]} {
+      fail "detailed routing of round $kept_round: $message"
+    }
     exit
   }
 }
