@@ -106,10 +106,9 @@ route-22's, which had no violation after 19 passes:
      - 346
      - 341
 
-Pass 14 took about 17 minutes, and the router was in pass 15 when this
-record was written, 4 h 15 min after the stage began and 3 h 20 min into
-detailed routing. Its
-result, antenna rounds and extraction were not seen. The violations
+Pass 14 took about 17 minutes. The run was stopped in pass 15, 4 h 15 min
+after the stage began and 3 h 20 min into detailed routing, to free its
+cores. Its result, antenna rounds and extraction were not seen. The violations
 levelled off near 340, so the five passes left may not clear them. Their
 location was not read, because the stage writes its DRC report only at
 the end.

@@ -98,7 +98,7 @@ measured so far:
 | Tree hubs by trunk | a hub that would need a branch from its own direction's trunk, or whose way from it crosses macros, hangs on the trunk that can tap it with the least wire, and tap points weigh wire across macros ten times; on synth-10's placement the branches over the west bank column, whose rules the global router dropped (cts-21, cts-21b), are gone, every branch runs in the gap between the bank columns, and the latest sink is 3.513 ns at ss without derates | cts-21 to cts-21d (`runs/route_21.rst`) |
 | Antenna repair at global route | diodes only, without jumpers, and thirty congestion iterations in the incremental global routes; on route-21's global route a probe of the stage's steps reached -0.273 ns at ss after the setup repair, where jumpers and five iterations gave -2.647 ns with the incremental route congested | route-21 and its probes (`runs/route_21.rst`) |
 | Route of synth-10 | cts-21d and the stage of commit 69ffc46: no overflow, every trunk rule kept, -0.414 ns at ss after the setup repair and -0.499 ns after the second diodes, but the last repair's second round left one net into `bank_wr_data[77]` detoured (-6.231 ns); detailed routing with no router violation and 4 antenna nets, -6.031 ns at ss and +0.074 ns hold at ff in the flow's extraction; not finished or signed off | route-22 |
-| Repairs in a session of their own | the route stage starts its repairs in a new session from the saved global route and routes the last-repair round with the best estimate; route-23 (from route-22's global route) and route-24 (from an empty build folder, synth-10 to cts-21d rebuilt with equal figures) both read -0.273 ns at ss after the setup repair and -0.193 ns after the round kept, hold +0.076 ns at ff, where route-22 had routed -6.231 ns; route-23 was lost in detailed routing when its machine was replaced, and route-24's detailed routing stood at 341 violations after pass 14 when recorded (route-22: none after 19) | route-23, route-24 (`runs/route_23.rst`) |
+| Repairs in a session of their own | the route stage starts its repairs in a new session from the saved global route and routes the last-repair round with the best estimate; route-23 (from route-22's global route) and route-24 (from an empty build folder, synth-10 to cts-21d rebuilt with equal figures) both read -0.273 ns at ss after the setup repair and -0.193 ns after the round kept, hold +0.076 ns at ff, where route-22 had routed -6.231 ns; route-23 was lost in detailed routing when its machine was replaced, and route-24's detailed routing stood at 341 violations after pass 14 and was stopped in pass 15 (route-22: none after 19) | route-23, route-24 (`runs/route_23.rst`) |
 | Post-route repair of route-22 | -6.031 ns extracted to -1.381 ns at ss in the repair's estimate, reroute converging, result lost with the machine | route-eco-16 |
 | Function checks of the RTL with three records and oldest-first lookups, claims and aborts | before `lookup_chain`: bench 12 of 12 runs, with `record_hold` and `record_chain` in `event_paths`; coverage 99.3% of lines and 98.8% of branches; mutants 25 of 30 against 26 (listed, two survivors in the new logic that no run reaches) and 14 of 20 in the control logic; `make proof` and `make model` pass | signoff-func-14 |
 | Function checks with `lookup_chain`, one lookup in flight | bench fails on `event_paths` (`expected burst 02b97401 (carrier 7, slot 11, buffer 10) never started`), so coverage and mutants measure nothing | signoff-func-16 |
