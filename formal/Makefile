@@ -5,7 +5,7 @@ TIME_LIMIT ?= 300
 BUILD ?= $(CURDIR)/../build/murphi
 MODELS := buffer_protocol pick_pipeline
 
-.PHONY: model proof $(MODELS)
+.PHONY: model proof records records_checks $(MODELS)
 
 model: $(MODELS)
 
@@ -36,3 +36,26 @@ proof:
 	cd table_bus && ! sby -f -d $(BUILD)/table_bus_mutated table_bus.sby mutated > $(BUILD)/table_bus_mutated.log 2>&1
 	grep -q "Assert failed in table_bus_check" $(BUILD)/table_bus_mutated.log
 	@echo "table_bus: the mutated lane fails, as it must"
+
+# Burst records (records/README.rst): the bounded search for three records
+# held in a lane, and pdr on the same question. Both take hours at eight
+# carriers; RECORDS_TASK picks one task of records/records.sby. The tasks
+# records_checks runs must reach three records (a mutated lane, and a
+# symbol every five cycles).
+RECORDS_TASK ?= cover
+RECORDS_BUILD ?= $(BUILD)/../records
+
+records:
+	mkdir -p $(RECORDS_BUILD)
+	cd records && sby -f -d $(RECORDS_BUILD)/$(RECORDS_TASK) records.sby $(RECORDS_TASK) > $(RECORDS_BUILD)/$(RECORDS_TASK).log 2>&1 \
+	  || { tail -n 20 $(RECORDS_BUILD)/$(RECORDS_TASK).log; exit 1; }
+	tail -n 12 $(RECORDS_BUILD)/$(RECORDS_TASK).log
+
+records_checks:
+	mkdir -p $(RECORDS_BUILD)
+	for task in mutated cover_gap5; do \
+	  (cd records && sby -f -d $(RECORDS_BUILD)/$$task records.sby $$task > $(RECORDS_BUILD)/$$task.log 2>&1); \
+	  grep -q "reached cover statement records_check.three_held" $(RECORDS_BUILD)/$$task.log \
+	    || { echo "$$task: three records not reached"; exit 1; }; \
+	  echo "$$task: three records reached, as they must be"; \
+	done

@@ -145,10 +145,13 @@ module records_check #(
     assign overrun[c] = u_dut.u_lane[c].u_lane.start && !u_dut.u_lane[c].u_lane.room;
   end
 
-  // Cycles since each record's last symbol (its ing_sob for a one-symbol
-  // burst), while the record is held. A third record is taken at least 20
-  // cycles after the oldest record's last symbol, so three records held
-  // a wait of 20 here. Task hold covers waits of 16 to 22 cycles.
+  // Cycles since each record's burst was closed, while the record is held:
+  // since its ing_sob for a one-symbol burst, since its ing_eob, or since
+  // the ing_sob that aborted it (a burst aborted before its claim is
+  // answered leaves at once). A third record is taken 20 cycles or more
+  // after the oldest record's ing_eob, or 10 or more after the ing_sob that
+  // aborted it, so three records held need about 20 cycles here after an
+  // ing_eob and about 10 after an abort. Task hold covers 8 to 21 cycles.
 `ifdef HOLD_COVERS
   logic [N-1:0][2:0][4:0] wait_cycles;
   logic [N-1:0][2:0]      held;
@@ -163,7 +166,7 @@ module records_check #(
         end else if (u_dut.u_lane[c].u_lane.start && u_dut.u_lane[c].u_lane.room
                      && u_dut.u_lane[c].u_lane.allocate_index == 2'(r)) begin
           wait_cycles[c][r] <= '0;
-        end else if (u_dut.u_lane[c].u_lane.accept && !u_dut.u_lane[c].u_lane.in_sob
+        end else if (u_dut.u_lane[c].u_lane.frame_state == 2'd1
                      && u_dut.u_lane[c].u_lane.frame_index == 2'(r)) begin
           wait_cycles[c][r] <= '0;
         end else if (wait_cycles[c][r] != 5'd31) begin
@@ -173,7 +176,7 @@ module records_check #(
     end
   end
 
-  for (genvar h = 16; h <= 22; h++) begin : g_hold
+  for (genvar h = 8; h <= 21; h++) begin : g_hold
     logic reached;
 
     always_comb begin
@@ -197,11 +200,11 @@ module records_check #(
   always_comb begin
     if (active) begin
       // reachable: the harness reaches two records held in a lane
-      cover (two != '0);
+      two_held: cover (two != '0);
       // the question: three records held in a lane
-      cover (three != '0);
-      assert (three == '0);
-      assert (overrun == '0);
+      three_held: cover (three != '0);
+      not_three: assert (three == '0);
+      no_overrun: assert (overrun == '0);
     end
   end
 

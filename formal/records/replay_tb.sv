@@ -2,7 +2,12 @@
 // real block, with the SRAM model, the sky130 cell models, real decoders
 // (dec_ready high) and no APB traffic, and prints every lane's record count
 // a cycle, so that the count can be compared with the trace's. It reaches
-// inside the design, so it is a probe and not part of the testbench.
+// inside the design, so it is a probe and not part of the testbench. At
+// the end it prints each lane's largest record count, the longest time
+// from an ing_sob that aborts a claimed burst to the retirement of the
+// aborted record, the longest time from a record's start to its
+// retirement, and the longest from a burst's ing_eob (a one-symbol burst's
+// start) to its retirement (+quiet leaves out the lines a cycle).
 //
 // Vector file (+vec=FILE), one item a line:
 //   P ADDR VALUE                 plan entry ADDR (decimal) = VALUE (hex)
@@ -48,9 +53,71 @@ module replay_tb;
   logic [1:0] count [N];
   logic [N-1:0] overrun;
 
+  // per lane: the largest record count, and the longest time from an
+  // ing_sob that aborts a claimed burst (abort marker pushed) to the
+  // retirement of the aborted record
+  int count_max [N];
+  int abort_hold_max [N];
+  int abort_since [N];
+  int hold_max [N];
+  int close_hold_max [N];
+  int born [N][3];
+  int closed [N][3];
+  int now = 0;
+
+  always @(posedge clk) begin
+    now <= now + 1;
+  end
+  logic quiet = 1'b0;
+
   for (genvar c = 0; c < N; c++) begin : g_lane
     assign count[c] = dut.u_lane[c].u_lane.record_count;
     assign overrun[c] = dut.u_lane[c].u_lane.start && !dut.u_lane[c].u_lane.room;
+
+    initial begin
+      hold_max[c] = 0;
+      close_hold_max[c] = 0;
+      for (int r = 0; r < 3; r++) begin
+        closed[c][r] = -1;
+      end
+      count_max[c] = 0;
+      abort_hold_max[c] = 0;
+      abort_since[c] = -1;
+    end
+
+    always @(posedge clk) begin
+      if (rst_n) begin
+        if (int'(count[c]) > count_max[c]) begin
+          count_max[c] = int'(count[c]);
+        end
+        if (abort_since[c] >= 0) begin
+          abort_since[c]++;
+        end
+        if (dut.u_lane[c].u_lane.abort_marker) begin
+          abort_since[c] = 0;
+        end
+        if (dut.u_lane[c].u_lane.accept && !dut.u_lane[c].u_lane.in_sob && dut.u_lane[c].u_lane.in_eob) begin
+          closed[c][dut.u_lane[c].u_lane.frame_index] = now;
+        end
+        if (dut.u_lane[c].u_lane.start && dut.u_lane[c].u_lane.room) begin
+          born[c][dut.u_lane[c].u_lane.allocate_index] = now;
+          closed[c][dut.u_lane[c].u_lane.allocate_index] = dut.u_lane[c].u_lane.in_eob ? now : -1;
+        end
+        if (dut.u_lane[c].u_lane.retire && closed[c][dut.u_lane[c].u_lane.head] >= 0
+            && now - closed[c][dut.u_lane[c].u_lane.head] > close_hold_max[c]) begin
+          close_hold_max[c] = now - closed[c][dut.u_lane[c].u_lane.head];
+        end
+        if (dut.u_lane[c].u_lane.retire && now - born[c][dut.u_lane[c].u_lane.head] > hold_max[c]) begin
+          hold_max[c] = now - born[c][dut.u_lane[c].u_lane.head];
+        end
+        if (dut.u_lane[c].u_lane.retire && abort_since[c] >= 0) begin
+          if (abort_since[c] > abort_hold_max[c]) begin
+            abort_hold_max[c] = abort_since[c];
+          end
+          abort_since[c] = -1;
+        end
+      end
+    end
   end
 
   logic [N-1:0] valid_at [STEPS];
@@ -73,6 +140,7 @@ module replay_tb;
     for (int e = 0; e < 512; e++) begin
       dut.u_plan.u_sram.u_macro.memory[e] = 32'd0;
     end
+    quiet = $test$plusargs("quiet");
     if (!$value$plusargs("vec=%s", vec)) begin
       $fatal(1, "replay_tb: +vec=FILE missing");
     end
@@ -115,11 +183,13 @@ module replay_tb;
     repeat (10) @(posedge clk);
     for (int s = 0; s < steps + 4; s++) begin
       @(negedge clk);
-      $write("RC %0d", s);
-      for (int c = 0; c < N; c++) begin
-        $write(" %0d", count[c]);
+      if (!quiet) begin
+        $write("RC %0d", s);
+        for (int c = 0; c < N; c++) begin
+          $write(" %0d", count[c]);
+        end
+        $write(" overrun %b\n", overrun);
       end
-      $write(" overrun %b\n", overrun);
       rst_n = s != 0;
       if (s < steps) begin
         ing_valid = valid_at[s];
@@ -129,6 +199,10 @@ module replay_tb;
       end else begin
         ing_valid = '0;
       end
+    end
+    for (int c = 0; c < N; c++) begin
+      $display("SUMMARY lane %0d count_max %0d abort_hold_max %0d hold_max %0d close_hold_max %0d", c, count_max[c],
+               abort_hold_max[c], hold_max[c], close_hold_max[c]);
     end
     $finish;
   end
