@@ -5,7 +5,7 @@ TIME_LIMIT ?= 300
 BUILD ?= $(CURDIR)/../build/murphi
 MODELS := buffer_protocol pick_pipeline
 
-.PHONY: model proof records records_checks $(MODELS)
+.PHONY: model proof records records_checks records_proof $(MODELS)
 
 model: $(MODELS)
 
@@ -59,3 +59,31 @@ records_checks:
 	    || { echo "$$task: three records not reached"; exit 1; }; \
 	  echo "$$task: three records reached, as they must be"; \
 	done
+
+# Unbounded proof of the burst records (records/README.rst, section Proof):
+# the APB request spacing that the harness assumes, then pdr on the
+# control-only model at each accepted carrier count, then the lane whose
+# records are never retired, which must fail. A task that is not proved
+# within RECORDS_PROOF_TIME seconds, or ends in any other way, fails the
+# target.
+RECORDS_PROOF_TASKS ?= proof_n6 proof_n7 proof_n8
+RECORDS_PROOF_TIME ?= 14400
+
+records_proof:
+	mkdir -p $(RECORDS_BUILD)
+	cd records && sby -f -d $(RECORDS_BUILD)/access_spacing access_spacing.sby prove > $(RECORDS_BUILD)/access_spacing.log 2>&1 \
+	  || { tail -n 20 $(RECORDS_BUILD)/access_spacing.log; exit 1; }
+	grep -q "successful proof by k-induction" $(RECORDS_BUILD)/access_spacing.log
+	cd records && sby -f -d $(RECORDS_BUILD)/access_spacing_mutated access_spacing.sby mutated > $(RECORDS_BUILD)/access_spacing_mutated.log 2>&1
+	grep -q "Assert failed in access_spacing_check: spaced" $(RECORDS_BUILD)/access_spacing_mutated.log
+	@echo "access_spacing: proved, and the crossing without busy fails, as it must"
+	for task in $(RECORDS_PROOF_TASKS); do \
+	  (cd records && timeout $(RECORDS_PROOF_TIME) sby -f -d $(RECORDS_BUILD)/$$task records.sby $$task > $(RECORDS_BUILD)/$$task.log 2>&1); \
+	  grep -q "DONE (PASS, rc=0)" $(RECORDS_BUILD)/$$task.log && grep -q "(abc pdr) returned pass" $(RECORDS_BUILD)/$$task.log \
+	    || { echo "$$task: not proved"; tail -n 4 $(RECORDS_BUILD)/$$task.log; exit 1; }; \
+	  echo "$$task: proved"; \
+	done
+	(cd records && timeout $(RECORDS_PROOF_TIME) sby -f -d $(RECORDS_BUILD)/proof_mutated records.sby proof_mutated > $(RECORDS_BUILD)/proof_mutated.log 2>&1) || true
+	grep -q "DONE (FAIL" $(RECORDS_BUILD)/proof_mutated.log && grep -q "failed assertion records_check.not_three" $(RECORDS_BUILD)/proof_mutated.log \
+	  || { echo "proof_mutated: the lane without retirement did not fail"; exit 1; }
+	@echo "proof_mutated: fails, as it must"

@@ -16,7 +16,20 @@
    products, which reach only the data bits of the lane FIFO; freeing them
    keeps 4 multipliers a lane out of the solver.
 
-usage: abstract.py IN.json OUT.json
+4. Control only (-control). Registers whose value reaches the record
+   logic only through a comparison or an address are freed as well, in
+   whole or in part (CONTROL_FLOPS):
+   - lookup_slot of every lane. It reaches the lane side only through the
+     plan table's write guard, whose compare with a free APB index then
+     gives any lane of that index's carrier bits, and only with a plan write.
+   - bits 9:1 of every record_symbols counter. Bit 0 counts exactly, so the
+     odd symbol of each word is still known, and the compare with 512
+     symbols becomes free, so a symbol of an open burst may be truncated
+     or taken in any cycle.
+   - the state of every buffer in the burst table, so a claim that is
+     judged gets claim_ok or claim_fail freely.
+
+usage: abstract.py IN.json OUT.json [-control]
 """
 import json
 import re
@@ -26,13 +39,18 @@ GATE = "clock_gate"
 FREE = {"sram_1rw1r_512x32", "soft_bank", "launch_sched", "read_xbar",
         "decoder_port", "apb_cdc"}
 FREE_FLOPS = re.compile(r"^\$driver\$u_dut\.u_lane\[\d+\]\.u_lane\.product\[\d\]$")
+CONTROL_FLOPS = [
+    (re.compile(r"^\$driver\$u_dut\.u_lane\[\d+\]\.u_lane\.lookup_slot$"), None),
+    (re.compile(r"^\$driver\$u_dut\.u_lane\[\d+\]\.u_lane\.record_symbols\[\d\]$"), range(1, 10)),
+    (re.compile(r"^\$driver\$u_dut\.u_burst_table\.state\[\d+:\d+\]$"), None),
+]
 
 
 def param(value, width=32):
     return format(value, "0{}b".format(width))
 
 
-def main(src, dst):
+def main(src, dst, control=False):
     design = json.load(open(src))
     modules = design["modules"]
     tops = [m for m, v in modules.items() if "blackbox" not in v.get("attributes", {})]
@@ -138,13 +156,41 @@ def main(src, dst):
         }
         flops += 1
 
+    # control only: free whole registers or some of their bits
+    partial = 0
+    if control:
+        for name in list(cells):
+            for pattern, bits_freed in CONTROL_FLOPS:
+                if not pattern.match(name):
+                    continue
+                cell = cells[name]
+                if cell["type"] not in ("$dff", "$dffe", "$adff", "$aldff"):
+                    sys.exit("abstract.py: {} is a {}".format(name, cell["type"]))
+                q = cell["connections"]["Q"]
+                chosen = range(len(q)) if bits_freed is None else bits_freed
+                freed_bits = [q[i] for i in chosen]
+                spare = new_bits(len(freed_bits))
+                for k, i in enumerate(chosen):
+                    q[i] = spare[k]
+                added["$formal_free$" + name] = {
+                    "hide_name": 1,
+                    "type": "$anyseq",
+                    "parameters": {"WIDTH": param(len(freed_bits))},
+                    "attributes": {},
+                    "port_directions": {"Y": "output"},
+                    "connections": {"Y": freed_bits},
+                }
+                partial += 1
+        if partial == 0:
+            sys.exit("abstract.py: -control found no register to free")
+
     cells.update(added)
     for m in [m for m, v in modules.items() if m != tops[0]]:
         del modules[m]
     json.dump(design, open(dst, "w"))
     print("abstract.py: {} gates, {} gated flip-flops turned into load enables, {} units and {} registers freed".format(
-        len(gates), converted, freed, flops))
+        len(gates), converted, freed, flops + partial))
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(sys.argv[1], sys.argv[2], "-control" in sys.argv[3:])

@@ -196,6 +196,17 @@ module records_check #(
   end
 `endif
 
+  // one property a lane, for engines that solve each output alone
+`ifdef LANE_PROPERTIES
+  for (genvar c = 0; c < N; c++) begin : g_lane_property
+    always_comb begin
+      if (active) begin
+        lane_not_three: assert (!three[c]);
+      end
+    end
+  end
+`endif
+
   // the task picks its properties (chformal in records.sby)
   always_comb begin
     if (active) begin
