@@ -15,7 +15,8 @@
 //   A3 the core side of the APB crossing raises access_req at most once in
 //      ACCESS_GAP = 3 cycles (the real crossing needs at least 7, or 3 when
 //      an APB reset cuts a transfer short, see README.rst); its write flag,
-//      address and data are free.
+//      address and data are free. The proof tasks take ACCESS_GAP = 2,
+//      which access_spacing.sby proves on apb_cdc.
 module records_check #(
   parameter int NUM_CARRIERS = 8,
   parameter int SYMBOL_GAP = 10,
@@ -196,12 +197,298 @@ module records_check #(
   end
 `endif
 
-  // one property a lane, for engines that solve each output alone
-`ifdef LANE_PROPERTIES
-  for (genvar c = 0; c < N; c++) begin : g_lane_property
+  // Invariants for k-induction. They are asserted together with the
+  // properties, so an induction that passes proves them as well.
+`ifdef LEMMAS
+  for (genvar c = 0; c < N; c++) begin : g_lemma_lane
+    logic [1:0] head;
+    logic [1:0] count;
+    logic [2:0] valid;
+    logic [2:0] ring;
+    logic [2:0] fifo_count;
+    logic [4:0] fifo_sum;
+
+    assign head = u_dut.u_lane[c].u_lane.head;
+    assign count = u_dut.u_lane[c].u_lane.record_count;
+    assign valid = u_dut.u_lane[c].u_lane.record_valid;
+    assign fifo_count = u_dut.u_lane[c].u_lane.fifo_count;
+
+    // lookups, entries and figures go oldest first
+    function automatic logic prefix(logic [2:0] flags);
+      logic [2:0] ranked;
+      for (int k = 0; k < 3; k++) begin
+        ranked[k] = (k < int'(count)) && flags[(int'(head) + k) % 3];
+      end
+      return !(ranked[1] && !ranked[0]) && !(ranked[2] && !ranked[1]);
+    endfunction
+
+    // the valid records run from the head in ring order
+    always_comb begin
+      ring = '0;
+      for (int k = 0; k < 3; k++) begin
+        if (k < int'(count)) begin
+          ring[(int'(head) + k) % 3] = 1'b1;
+        end
+      end
+    end
+
+    always_comb begin
+      fifo_sum = '0;
+      for (int r = 0; r < 3; r++) begin
+        if (valid[r]) begin
+          fifo_sum = fifo_sum + 5'(u_dut.u_lane[c].u_lane.record_entries[r]);
+        end
+      end
+    end
+
     always_comb begin
       if (active) begin
-        lane_not_three: assert (!three[c]);
+        ring_index: assert (head != 2'd3 && u_dut.u_lane[c].u_lane.frame_index != 2'd3
+                            && u_dut.u_lane[c].u_lane.frame_state != 2'd3
+                            && u_dut.u_lane[c].u_lane.lookup_owner != 2'd3);
+        ring_valid: assert (valid == ring);
+        asked_order: assert (prefix(u_dut.u_lane[c].u_lane.record_asked) && prefix(u_dut.u_lane[c].u_lane.record_entry)
+                             && prefix(u_dut.u_lane[c].u_lane.record_figured));
+        frame_youngest: assert (u_dut.u_lane[c].u_lane.frame_state != 2'd1
+                                || (valid[u_dut.u_lane[c].u_lane.frame_index]
+                                    && u_dut.u_lane[c].u_lane.frame_index == u_dut.u_lane[c].u_lane.youngest));
+        fifo_entries: assert (fifo_count <= 3'd4 && 5'(fifo_count) == fifo_sum);
+        fifo_order: assert ((u_dut.u_lane[c].u_lane.record_entries[head] != 3'd0 || fifo_count == 3'd0)
+                            && (!u_dut.u_lane[c].u_lane.granted
+                                || (u_dut.u_lane[c].u_lane.context_valid && valid[head]
+                                    && u_dut.u_lane[c].u_lane.record_entries[head] != 3'd0)));
+        claim_owner: assert ((!u_dut.u_lane[c].u_lane.context_valid && !u_dut.u_lane[c].u_lane.claim_req
+                              && !(u_dut.u_lane[c].u_lane.claim_wait && !u_dut.u_lane[c].u_lane.claim_orphan))
+                             || (valid[head] && u_dut.u_lane[c].u_lane.record_entry[head]
+                                 && !u_dut.u_lane[c].u_lane.record_disabled[head]));
+        claim_single: assert (!(u_dut.u_lane[c].u_lane.claim_req && u_dut.u_lane[c].u_lane.claim_wait));
+        claim_context: assert (!u_dut.u_lane[c].u_lane.context_valid
+                               || (!u_dut.u_lane[c].u_lane.claim_req && !u_dut.u_lane[c].u_lane.claim_wait));
+        claim_answer: assert (u_dut.u_lane[c].u_lane.claim_wait
+                              == (u_dut.u_burst_table.claim_lane[c] || u_dut.u_burst_table.claim_ok[c]
+                                  || u_dut.u_burst_table.claim_fail[c]));
+        claim_stage: assert (!(u_dut.u_burst_table.claim_lane[c]
+                               && (u_dut.u_burst_table.claim_ok[c] || u_dut.u_burst_table.claim_fail[c]))
+                             && !(u_dut.u_burst_table.claim_ok[c] && u_dut.u_burst_table.claim_fail[c]));
+        lookup_pipe: assert (u_dut.u_lane[c].u_lane.flight_valid
+                             == {u_dut.u_plan.figures_valid[c], u_dut.u_plan.quotient_lane[c],
+                                 u_dut.u_plan.product_lane[c], u_dut.u_plan.lookup_valid[c],
+                                 u_dut.u_plan.lane_reading[c], u_dut.u_plan.lane_latched[c]});
+        input_pipe: assert ((!u_dut.u_lane[c].u_lane.in_valid || since[c] == 4'd1)
+                            && (!u_dut.u_lane[c].u_lane.product_valid || since[c] == 4'd2)
+                            && since[c] != 4'd0);
+      end
+    end
+
+    // A last entry in the fifo is the final entry of its record, a marker
+    // (no write) is always a last entry, and an open burst has none.
+    logic [2:0] bound [3];
+    logic [3:0] fifo_ok;
+    logic       open_burst;
+    logic [2:0] open_start;
+
+    assign open_burst = u_dut.u_lane[c].u_lane.frame_state == 2'd1;
+    assign open_start = (count <= 2'd1) ? 3'd0 : bound[int'(count) - 2];
+
+    always_comb begin
+      bound[0] = u_dut.u_lane[c].u_lane.record_entries[head];
+      bound[1] = bound[0] + ((count >= 2'd2) ? u_dut.u_lane[c].u_lane.record_entries[(int'(head) + 1) % 3] : 3'd0);
+      bound[2] = bound[1] + ((count == 2'd3) ? u_dut.u_lane[c].u_lane.record_entries[(int'(head) + 2) % 3] : 3'd0);
+      for (int q = 0; q < 4; q++) begin
+        logic [33:0] entry;
+        entry = u_dut.u_lane[c].u_lane.fifo_storage[2'(u_dut.u_lane[c].u_lane.fifo_read_pointer[1:0] + 2'(q))];
+        fifo_ok[q] = (3'(q) >= fifo_count)
+                     || ((!entry[33] || 3'(q + 1) == bound[0] || 3'(q + 1) == bound[1] || 3'(q + 1) == bound[2])
+                         && (entry[32] || entry[33])
+                         && !(open_burst && 3'(q) >= open_start && entry[33]));
+      end
+    end
+
+    // a record whose burst has ended holds its last entry, unless the last
+    // word is still in the scale stage
+    logic [2:0] ended_ok;
+
+    always_comb begin
+      for (int r = 0; r < 3; r++) begin
+        int rank;
+        logic [2:0] final_position;
+        logic [33:0] entry;
+        rank = (r - int'(head) + 3) % 3;
+        final_position = bound[rank] - 3'd1;
+        entry = u_dut.u_lane[c].u_lane.fifo_storage[2'(u_dut.u_lane[c].u_lane.fifo_read_pointer[1:0] + final_position[1:0])];
+        ended_ok[r] = !valid[r]
+                      || (u_dut.u_lane[c].u_lane.frame_state == 2'd1 && u_dut.u_lane[c].u_lane.frame_index == 2'(r))
+                      || (u_dut.u_lane[c].u_lane.product_valid && u_dut.u_lane[c].u_lane.product_last
+                          && u_dut.u_lane[c].u_lane.product_index == 2'(r))
+                      || (u_dut.u_lane[c].u_lane.record_entries[r] != 3'd0 && entry[33]);
+      end
+    end
+
+    always_comb begin
+      if (active) begin
+        fifo_last: assert (fifo_ok == 4'hf);
+        record_ended: assert (ended_ok == 3'b111);
+      end
+    end
+
+    // a record waits for its plan entry only while its lookup is pending or
+    // in flight, and for its figures only while they are in flight
+    for (genvar r = 0; r < 3; r++) begin : g_record
+      logic entry_coming;
+      logic figures_coming;
+      logic [2:0] entry_count;
+      logic [2:0] figures_count;
+
+      always_comb begin
+        entry_count = 3'(u_dut.u_lane[c].u_lane.lookup_req && u_dut.u_lane[c].u_lane.lookup_owner == 2'(r));
+        figures_count = '0;
+        for (int k = 0; k < 6; k++) begin
+          if (u_dut.u_lane[c].u_lane.flight_valid[k] && !u_dut.u_lane[c].u_lane.flight_stale[k]
+              && u_dut.u_lane[c].u_lane.flight_owner[k] == 2'(r)) begin
+            if (k <= 2) begin
+              entry_count = entry_count + 3'd1;
+            end else begin
+              figures_count = figures_count + 3'd1;
+            end
+          end
+        end
+        entry_coming = entry_count != '0;
+        figures_coming = figures_count != '0;
+      end
+
+      always_comb begin
+        if (active) begin
+          record_stage: assert (!valid[r]
+                                || ((!u_dut.u_lane[c].u_lane.record_figured[r] || u_dut.u_lane[c].u_lane.record_entry[r])
+                                    && (!u_dut.u_lane[c].u_lane.record_entry[r] || u_dut.u_lane[c].u_lane.record_asked[r])
+                                    && (!u_dut.u_lane[c].u_lane.record_disabled[r] || u_dut.u_lane[c].u_lane.record_entry[r])));
+          entry_single: assert (entry_count <= 3'd1
+                                && (!entry_coming || (valid[r] && u_dut.u_lane[c].u_lane.record_asked[r]
+                                                      && !u_dut.u_lane[c].u_lane.record_entry[r])));
+          figures_single: assert (figures_count <= 3'd1
+                                  && (!figures_coming || (valid[r] && u_dut.u_lane[c].u_lane.record_entry[r]
+                                                          && !u_dut.u_lane[c].u_lane.record_figured[r])));
+        end
+      end
+
+      always_comb begin
+        if (active) begin
+          entry_progress: assert (!valid[r] || !u_dut.u_lane[c].u_lane.record_asked[r]
+                                  || u_dut.u_lane[c].u_lane.record_entry[r] || entry_coming);
+          figures_progress: assert (!valid[r] || !u_dut.u_lane[c].u_lane.record_entry[r]
+                                    || u_dut.u_lane[c].u_lane.record_disabled[r]
+                                    || u_dut.u_lane[c].u_lane.record_figured[r] || figures_coming);
+        end
+      end
+    end
+
+    for (genvar k = 0; k < 6; k++) begin : g_flight
+      always_comb begin
+        if (active) begin
+          flight_index: assert (u_dut.u_lane[c].u_lane.flight_owner[k] != 2'd3);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (active) begin
+      claim_register: assert ((u_dut.u_burst_table.claim_lane & (u_dut.u_burst_table.claim_lane - 1'b1)) == '0
+                              && u_dut.u_burst_table.claim_valid == (u_dut.u_burst_table.claim_lane != '0));
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_lemma_bank
+    always_comb begin
+      if (active) begin
+        bank_pointer: assert (u_dut.u_write_xbar.last_served[k] != '0
+                              && (u_dut.u_write_xbar.last_served[k] & (u_dut.u_write_xbar.last_served[k] - 1'b1)) == '0);
+      end
+    end
+  end
+
+  // every oldest-first arbiter keeps a total order: no three lanes in a cycle
+  for (genvar i = 0; i < N; i++) begin : g_lemma_i
+    for (genvar j = i + 1; j < N; j++) begin : g_lemma_j
+      for (genvar k = j + 1; k < N; k++) begin : g_lemma_k
+        logic [3:0] ij;
+        logic [3:0] jk;
+        logic [3:0] ik;
+
+        assign ij = {u_dut.u_plan.g_first[i].g_pair[j].first, u_dut.u_burst_table.g_claim_first[i].g_pair[j].first,
+                     u_dut.u_burst_table.g_first[i].g_pair[j].first, u_dut.u_burst_table.g_abort_first[i].g_pair[j].first};
+        assign jk = {u_dut.u_plan.g_first[j].g_pair[k].first, u_dut.u_burst_table.g_claim_first[j].g_pair[k].first,
+                     u_dut.u_burst_table.g_first[j].g_pair[k].first, u_dut.u_burst_table.g_abort_first[j].g_pair[k].first};
+        assign ik = {u_dut.u_plan.g_first[i].g_pair[k].first, u_dut.u_burst_table.g_claim_first[i].g_pair[k].first,
+                     u_dut.u_burst_table.g_first[i].g_pair[k].first, u_dut.u_burst_table.g_abort_first[i].g_pair[k].first};
+
+        always_comb begin
+          if (active) begin
+            age_order: assert (((ij & jk) & ~ik) == '0 && ((~ij & ~jk) & ik) == '0);
+          end
+        end
+      end
+    end
+  end
+`endif
+
+  // Time since each record's burst closed: counted from its ing_eob, from
+  // its ing_sob for a one-symbol burst, or from the ing_sob that aborted it
+  // with a claim answered. A record closed CLOSE_HOLD + 1 cycles ago, or
+  // ABORT_HOLD + 1 cycles ago after an abort, is the oldest of three records
+  // when the next two bursts come as early as the symbol rule allows, so
+  // these bounds give not_three.
+`ifdef AGES
+  localparam int CLOSE_HOLD = 19;
+  localparam int ABORT_HOLD = 9;
+
+  for (genvar c = 0; c < N; c++) begin : g_age_lane
+    logic [2:0][4:0] ages;
+    logic [2:0]      abort_flags;
+
+    for (genvar r = 0; r < 3; r++) begin : g_age
+      logic [4:0] age;
+      logic       aborted;
+
+      assign ages[r] = age;
+      assign abort_flags[r] = aborted;
+
+      always_ff @(posedge clk) begin
+        if (u_dut.u_lane[c].u_lane.start && u_dut.u_lane[c].u_lane.room
+            && u_dut.u_lane[c].u_lane.allocate_index == 2'(r)) begin
+          age <= '0;
+          aborted <= 1'b0;
+        end else if (u_dut.u_lane[c].u_lane.frame_state == 2'd1 && u_dut.u_lane[c].u_lane.frame_index == 2'(r)) begin
+          age <= '0;
+          aborted <= u_dut.u_lane[c].u_lane.abort_marker;
+        end else if (age != 5'd31) begin
+          age <= age + 5'd1;
+        end
+      end
+
+      always_comb begin
+        if (active && u_dut.core_rst_n) begin
+          record_age: assert (!u_dut.u_lane[c].u_lane.record_valid[r]
+                              || age <= 5'(aborted ? ABORT_HOLD : CLOSE_HOLD));
+        end
+      end
+    end
+
+    // an older record closed no later than a younger one, and an open
+    // burst has just closed for this count
+    logic [1:0] head;
+    logic [1:0] count;
+
+    assign head = u_dut.u_lane[c].u_lane.head;
+    assign count = u_dut.u_lane[c].u_lane.record_count;
+
+    always_comb begin
+      if (active && u_dut.core_rst_n) begin
+        age_order: assert ((count < 2'd2 || ages[head] >= ages[(int'(head) + 1) % 3])
+                           && (count < 2'd3 || ages[(int'(head) + 1) % 3] >= ages[(int'(head) + 2) % 3]));
+        age_open: assert (u_dut.u_lane[c].u_lane.frame_state != 2'd1
+                          || ages[u_dut.u_lane[c].u_lane.frame_index] == '0);
+        aborted_head: assert ((abort_flags & u_dut.u_lane[c].u_lane.record_valid & ~(3'b001 << head)) == '0);
       end
     end
   end
