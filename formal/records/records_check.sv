@@ -494,6 +494,61 @@ module records_check #(
   end
 `endif
 
+  // Guided searches: lane N-1 follows a fixed pattern and the other lanes
+  // are free. GUIDE_ABORT opens burst A at cycle 3 with a second symbol at
+  // 13, then B aborts A and C follows; GUIDE_CHAIN sends a one-symbol burst
+  // every ten cycles from cycle 3.
+`ifdef GUIDE_ABORT
+  `define GUIDED
+`endif
+`ifdef GUIDE_CHAIN
+  `define GUIDED
+`endif
+`ifdef GUIDED
+  logic [6:0] step_count = '0;
+  logic [1:0] victim_starts = '0;
+
+  always_ff @(posedge clk) begin
+    if (step_count != 7'd127) begin
+      step_count <= step_count + 7'd1;
+    end
+    if (ing_valid[N-1] && ing_sob[N-1] && step_count > 7'd13 && victim_starts != 2'd3) begin
+      victim_starts <= victim_starts + 2'd1;
+    end
+  end
+
+  always_comb begin
+`ifdef GUIDE_ABORT
+    if (step_count == 7'd3) begin
+      assume (ing_valid[N-1] && ing_sob[N-1] && !ing_eob[N-1]);
+    end else if (step_count == 7'd13) begin
+      assume (ing_valid[N-1] && !ing_sob[N-1] && !ing_eob[N-1]);
+    end else if (step_count < 7'd23) begin
+      assume (!ing_valid[N-1]);
+    end else if (victim_starts == 2'd0) begin
+      assume (!ing_valid[N-1] || (ing_sob[N-1] && !ing_eob[N-1]));
+    end else if (victim_starts == 2'd1) begin
+      assume (!ing_valid[N-1] || ing_sob[N-1]);
+    end else begin
+      assume (!ing_valid[N-1]);
+    end
+`else
+    if (step_count >= 7'd3 && (step_count - 7'd3) % 7'd10 == 7'd0) begin
+      assume (ing_valid[N-1] && ing_sob[N-1] && ing_eob[N-1]);
+    end else begin
+      assume (!ing_valid[N-1]);
+    end
+`endif
+  end
+
+  always_comb begin
+    if (active) begin
+      guided_abort: cover (u_dut.u_lane[N-1].u_lane.abort_marker);
+      guided_three: cover (three[N-1]);
+    end
+  end
+`endif
+
   // the task picks its properties (chformal in records.sby)
   always_comb begin
     if (active) begin
