@@ -39,7 +39,6 @@ module ingress_lane #(
   output logic [8:0]  wr_row,
   output logic [31:0] wr_data,
   output logic        wr_write,
-  output logic        wr_last,
   input  logic        wr_grant,
   output logic        event_overrun,
   output logic        event_disabled,
@@ -97,12 +96,15 @@ module ingress_lane #(
     in_llr <= ing_llr;
   end
 
-  // burst records, oldest first from the head: the head owns the claim and the write context
-  localparam int RECORDS = 3;
+  // burst records, oldest first from the head: the head owns the write context
+  localparam int RECORDS = 4;
 
   logic [RECORDS-1:0]       record_valid;
   logic [RECORDS-1:0]       record_asked;
   logic [RECORDS-1:0]       record_entry;
+  logic [RECORDS-1:0]       record_sent;
+  logic [RECORDS-1:0]       record_claimed;
+  logic [RECORDS-1:0]       record_aborted;
   logic [RECORDS-1:0]       record_disabled;
   logic [RECORDS-1:0]       record_truncated;
   logic [RECORDS-1:0][5:0]  record_slot;
@@ -110,11 +112,11 @@ module ingress_lane #(
   logic [RECORDS-1:0][2:0]  record_rate;
   logic [RECORDS-1:0][3:0]  record_buffer;
   logic [RECORDS-1:0][9:0]  record_symbols;
-  logic [RECORDS-1:0][2:0]  record_entries;
+  logic [RECORDS-1:0][3:0]  record_entries;
   logic [RECORDS-1:0]       record_figured;
   logic [RECORDS-1:0][11:0] record_half;
   logic [RECORDS-1:0][9:0]  record_words;
-  logic [1:0]               record_count;
+  logic [2:0]               record_count;
   logic [1:0]               head;
   logic [1:0]               second;
   logic [1:0]               youngest;
@@ -126,7 +128,14 @@ module ingress_lane #(
 
   logic        claim_wait;
   logic        claim_orphan;
+  logic [1:0]  claim_owner;
   logic        abort_pending;
+
+  // second end slot, filled while the bus waits
+  logic        end_next_valid;
+  logic        end_next_abort;
+  logic [3:0]  end_next_buffer;
+  logic [21:0] end_next_fields;
 
   // stage k holds the lookup taken k + 1 edges ago
   localparam int FLIGHT = 6;
@@ -144,17 +153,19 @@ module ingress_lane #(
   logic [3:0]  context_buffer;
 
   // word fifo
-  logic [2:0]       fifo_write_pointer;
-  logic [2:0]       fifo_read_pointer;
-  logic [2:0]       fifo_count;
-  logic [33:0]      fifo_head;
-  logic             head_last;
-  logic             head_write;
-  logic             head_abort;
-  logic [3:0][33:0] fifo_storage;
+  localparam int FIFO_DEPTH = 8;
+
+  logic [3:0]                  fifo_write_pointer;
+  logic [3:0]                  fifo_read_pointer;
+  logic [3:0]                  fifo_count;
+  logic [33:0]                 fifo_head;
+  logic                        head_last;
+  logic                        head_write;
+  logic                        head_abort;
+  logic [FIFO_DEPTH-1:0][33:0] fifo_storage;
 
   assign fifo_count = fifo_write_pointer - fifo_read_pointer;
-  assign fifo_head = fifo_storage[fifo_read_pointer[1:0]];
+  assign fifo_head = fifo_storage[fifo_read_pointer[2:0]];
   assign head_last = fifo_head[33];
   assign head_write = fifo_head[32];
   assign head_abort = !head_write && fifo_head[0];
@@ -179,13 +190,16 @@ module ingress_lane #(
   // write side
   logic granted;
 
-  // a last entry waits while the end register still holds the previous burst
-  assign wr_req = context_valid && !granted && (fifo_count != 3'd0) && (!head_last || (summary_valid && !end_req));
+  assign context_valid = record_valid[head] && record_claimed[head];
+  assign context_buffer = record_buffer[head];
+
+  // a last entry waits while both end slots are taken, and while the lane's own abort waits
+  assign wr_req = context_valid && !granted && (fifo_count != 4'd0)
+                  && (!head_last || (summary_valid && !end_next_valid && !abort_pending));
   assign wr_bank = context_bank;
   assign wr_row = {context_buffer, context_word[7:3]};
   assign wr_data = fifo_head[31:0];
   assign wr_write = head_write;
-  assign wr_last = head_last && !head_abort;
 
   // per-cycle decisions
   logic       pop;
@@ -202,7 +216,7 @@ module ingress_lane #(
   logic [RECORDS-1:0] keep;
   logic       remove_head;
   logic       remove_youngest;
-  logic [1:0] count_after;
+  logic [2:0] count_after;
   logic [1:0] head_after;
   logic [1:0] allocate_index;
   logic       room;
@@ -210,6 +224,11 @@ module ingress_lane #(
   logic       answer;
   logic       direct_abort;
   logic       abort_raise;
+  logic       abort_waits;
+  logic       claim_found;
+  logic [1:0] claim_index;
+  logic       defer_overrun;
+  logic       grant_last;
   logic       figures_deliver;
   logic       context_load;
   logic       claim_issue;
@@ -223,17 +242,13 @@ module ingress_lane #(
   logic       push;
   logic [1:0] push_index;
   logic [33:0] push_entry;
-  logic [2:0] discard_read;
-  logic [2:0] discard_write;
+  logic [3:0] discard_read;
+  logic [3:0] discard_write;
   logic       lookup_raise;
   logic [1:0] raise_index;
 
-  function automatic logic [1:0] ring_next(logic [1:0] index);
-    return (index == 2'(RECORDS - 1)) ? 2'd0 : index + 2'd1;
-  endfunction
-
-  assign second = ring_next(head);
-  assign youngest = (record_count == 2'd3) ? ring_next(second) : (record_count == 2'd2) ? second : head;
+  assign second = head + 2'd1;
+  assign youngest = head + 2'(record_count - 3'd1);
 
   // wr_grant only reaches a flip-flop here. The pop follows a cycle later, and the head is not offered in that cycle.
   assign pop = granted;
@@ -243,7 +258,7 @@ module ingress_lane #(
   assign figures_owner = flight_owner[FLIGHT-1];
   assign response = lookup_valid && flight_valid[ENTRY_STAGE] && !flight_stale[ENTRY_STAGE];
   assign entry_disabled = !lookup_entry[31] || (lookup_entry[9:0] == 10'd0);
-  assign frame_claimed = context_valid && (frame_index == head);
+  assign frame_claimed = record_claimed[frame_index];
   assign start = in_valid && in_sob;
 
   always_comb begin
@@ -260,6 +275,10 @@ module ingress_lane #(
   assign defer_disabled = deliver && entry_disabled && (response_owner != head) && (response_owner != youngest);
   assign drop_deferred = record_valid[head] && record_disabled[head];
 
+  // a failed claim of a middle record is dropped the same way
+  assign defer_overrun = claim_answer && claim_fail && !abort_remove[claim_owner]
+                         && (claim_owner != head) && (claim_owner != youngest);
+
   always_comb begin
     drop_disabled = '0;
     drop_overrun = '0;
@@ -269,16 +288,17 @@ module ingress_lane #(
     if (drop_deferred) begin
       drop_disabled[head] = 1'b1;
     end
-    if (claim_answer && claim_fail && !abort_remove[head]) begin
-      drop_overrun[head] = 1'b1;
+    if (claim_answer && claim_fail && !abort_remove[claim_owner] && !defer_overrun) begin
+      drop_overrun[claim_owner] = 1'b1;
     end
   end
 
   assign answer = claim_wait && (claim_ok || claim_fail);
   assign claim_answer = answer && !claim_orphan;
-  assign direct_abort = answer && claim_ok && (claim_orphan || abort_remove[head]);
-  assign context_load = claim_answer && claim_ok && !abort_remove[head];
-  assign abort_raise = (direct_abort || abort_pending) && !end_req;
+  assign direct_abort = answer && claim_ok && (claim_orphan || abort_remove[claim_owner]);
+  assign context_load = claim_answer && claim_ok && !abort_remove[claim_owner];
+  assign abort_raise = abort_pending && !end_next_valid;
+  assign grant_last = wr_grant && head_last;
 
   always_comb begin
     remove = abort_remove | drop_disabled | drop_overrun;
@@ -288,21 +308,35 @@ module ingress_lane #(
   assign keep = record_valid & ~remove;
 
   // records leave only from the head and from the youngest end
-  assign remove_head = (record_count != 2'd0) && remove[head];
-  assign remove_youngest = (record_count >= 2'd2) && remove[youngest];
-  assign count_after = record_count - 2'(remove_head) - 2'(remove_youngest);
-  assign head_after = (remove_head && (count_after != 2'd0)) ? second : head;
-  assign allocate_index = (count_after == 2'd0) ? head_after
-                          : (count_after == 2'd1) ? ring_next(head_after) : ring_next(ring_next(head_after));
-  assign room = count_after != 2'(RECORDS);
+  assign remove_head = (record_count != 3'd0) && remove[head];
+  assign remove_youngest = (record_count >= 3'd2) && remove[youngest];
+  assign count_after = record_count - 3'(remove_head) - 3'(remove_youngest);
+  assign head_after = (remove_head && (count_after != 3'd0)) ? second : head;
+  assign allocate_index = head_after + 2'(count_after);
+  assign room = count_after != 3'(RECORDS);
 
   // unclaimed records leave the fifo from the end their entries sit at
-  assign discard_read = (remove_head && !retire) ? record_entries[head] : 3'd0;
-  assign discard_write = remove_youngest ? record_entries[youngest] : 3'd0;
+  assign discard_read = (remove_head && !retire) ? record_entries[head] : 4'd0;
+  assign discard_write = remove_youngest ? record_entries[youngest] : 4'd0;
+
+  // claims go in record order, one at a time
+  always_comb begin
+    claim_found = 1'b0;
+    claim_index = head;
+    for (int k = RECORDS - 1; k >= 0; k--) begin
+      if ((3'(k) < record_count) && !record_sent[head + 2'(k)] && !record_disabled[head + 2'(k)]) begin
+        claim_found = 1'b1;
+        claim_index = head + 2'(k);
+      end
+    end
+  end
+
+  assign abort_waits = abort_pending || direct_abort || ((record_valid & record_aborted) != '0)
+                       || (end_next_valid && end_next_abort);
 
   // a claim never passes the lane's own abort
-  assign claim_issue = keep[head] && record_entry[head] && !record_disabled[head] && !context_valid && !claim_req
-                       && !claim_wait && !abort_pending && !(end_req && end_abort);
+  assign claim_issue = claim_found && keep[claim_index] && record_entry[claim_index] && !claim_req
+                       && (!claim_wait || answer) && !abort_waits && !(end_req && end_abort);
 
   assign figures_deliver = figures_valid && flight_valid[FLIGHT-1] && !flight_stale[FLIGHT-1] && keep[figures_owner];
 
@@ -347,15 +381,21 @@ module ingress_lane #(
       push = 1'b1;
       push_entry = {2'b10, 32'd0};
     end
-    if (fifo_count[2]) begin
+    if (fifo_count[3]) begin
       push = 1'b0;
     end
   end
 
   // lookups go oldest first, so the asked records lead the order
   assign lookup_raise = !lookup_req && (keep & ~record_asked) != '0;
-  assign raise_index = (keep[head] && !record_asked[head]) ? head
-                       : (keep[second] && !record_asked[second]) ? second : ring_next(second);
+  always_comb begin
+    raise_index = head;
+    for (int k = RECORDS - 1; k >= 0; k--) begin
+      if (keep[head + 2'(k)] && !record_asked[head + 2'(k)]) begin
+        raise_index = head + 2'(k);
+      end
+    end
+  end
 
   // control state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -363,6 +403,9 @@ module ingress_lane #(
       record_valid <= '0;
       record_asked <= '0;
       record_entry <= '0;
+      record_sent <= '0;
+      record_claimed <= '0;
+      record_aborted <= '0;
       record_disabled <= '0;
       record_count <= '0;
       record_truncated <= '0;
@@ -386,19 +429,22 @@ module ingress_lane #(
       claim_fields <= '0;
       claim_wait <= 1'b0;
       claim_orphan <= 1'b0;
+      claim_owner <= '0;
       abort_pending <= 1'b0;
       end_req <= 1'b0;
       end_abort <= 1'b0;
       end_buffer <= '0;
       end_fields <= '0;
+      end_next_valid <= 1'b0;
+      end_next_abort <= 1'b0;
+      end_next_buffer <= '0;
+      end_next_fields <= '0;
       flight_valid <= '0;
       flight_stale <= '0;
       flight_owner <= '0;
       granted <= 1'b0;
-      context_valid <= 1'b0;
-      context_bank <= '0;
+      context_bank <= CARRIER_INDEX;
       context_word <= '0;
-      context_buffer <= '0;
       fifo_write_pointer <= '0;
       fifo_read_pointer <= '0;
       product_valid <= 1'b0;
@@ -416,13 +462,13 @@ module ingress_lane #(
 
       // records
       record_valid <= keep;
-      record_count <= count_after + 2'(start && room);
+      record_count <= count_after + 3'(start && room);
       head <= head_after;
       for (int r = 0; r < RECORDS; r++) begin
         if (push && (push_index == 2'(r))) begin
-          record_entries[r] <= record_entries[r] + 3'd1 - ((pop && (head == 2'(r))) ? 3'd1 : 3'd0);
+          record_entries[r] <= record_entries[r] + 4'd1 - ((pop && (head == 2'(r))) ? 4'd1 : 4'd0);
         end else if (pop && (head == 2'(r))) begin
-          record_entries[r] <= record_entries[r] - 3'd1;
+          record_entries[r] <= record_entries[r] - 4'd1;
         end
       end
       if (accept && !in_sob) begin
@@ -439,6 +485,18 @@ module ingress_lane #(
       if (defer_disabled) begin
         record_disabled[response_owner] <= 1'b1;
       end
+      if (defer_overrun) begin
+        record_disabled[claim_owner] <= 1'b1;
+      end
+      if (context_load) begin
+        record_claimed[claim_owner] <= 1'b1;
+      end
+      if (claim_issue) begin
+        record_sent[claim_index] <= 1'b1;
+      end
+      if (abort_marker) begin
+        record_aborted[frame_index] <= 1'b1;
+      end
       if (deliver) begin
         record_entry[response_owner] <= 1'b1;
         record_couples[response_owner] <= lookup_entry[9:0];
@@ -450,11 +508,14 @@ module ingress_lane #(
         record_asked[allocate_index] <= 1'b0;
         record_entry[allocate_index] <= 1'b0;
         record_disabled[allocate_index] <= 1'b0;
+        record_sent[allocate_index] <= 1'b0;
+        record_claimed[allocate_index] <= 1'b0;
+        record_aborted[allocate_index] <= 1'b0;
         record_truncated[allocate_index] <= 1'b0;
         record_figured[allocate_index] <= 1'b0;
         record_slot[allocate_index] <= in_slot;
         record_symbols[allocate_index] <= 10'd1;
-        record_entries[allocate_index] <= 3'd0;
+        record_entries[allocate_index] <= 4'd0;
       end
       if (lookup_raise) begin
         record_asked[raise_index] <= 1'b1;
@@ -505,59 +566,62 @@ module ingress_lane #(
       if (claim_req && claim_accept) begin
         claim_req <= 1'b0;
         claim_wait <= 1'b1;
-        claim_orphan <= abort_remove[head];
-      end else if (claim_req && abort_remove[head]) begin
+        claim_orphan <= abort_remove[claim_owner];
+      end else if (claim_req && abort_remove[claim_owner]) begin
         claim_req <= 1'b0;
       end else if (claim_issue) begin
         claim_req <= 1'b1;
-        claim_buffer <= record_buffer[head];
-        claim_fields <= {record_slot[head], record_rate[head], record_couples[head]};
+        claim_owner <= claim_index;
+        claim_buffer <= record_buffer[claim_index];
+        claim_fields <= {record_slot[claim_index], record_rate[claim_index], record_couples[claim_index]};
       end
       if (answer) begin
         claim_wait <= 1'b0;
         claim_orphan <= 1'b0;
-      end else if (claim_wait && abort_remove[head]) begin
+      end else if (claim_wait && abort_remove[claim_owner]) begin
         claim_orphan <= 1'b1;
       end
 
       // end events
-      if (direct_abort && end_req) begin
+      if (direct_abort) begin
         abort_pending <= 1'b1;
       end else if (abort_raise) begin
         abort_pending <= 1'b0;
       end
-      // The bus follows the head while no event waits, so the late grant
-      // reaches only end_req.
+      // Both slots follow the head while they are free, so the late grant
+      // reaches only end_req and end_next_valid.
       if (end_req && end_accept) begin
-        end_req <= 1'b0;
-      end else if ((wr_grant && head_last) || abort_raise) begin
-        end_req <= 1'b1;
+        end_req <= end_next_valid || abort_raise || grant_last;
+        end_next_valid <= 1'b0;
+      end else if (!end_req) begin
+        end_req <= abort_raise || grant_last;
+      end else if (abort_raise || grant_last) begin
+        end_next_valid <= 1'b1;
       end
-      if (!end_req) begin
-        end_abort <= abort_raise || head_abort;
-        end_buffer <= abort_raise ? claim_buffer : context_buffer;
-        end_fields <= {record_truncated[head], summary_long, summary_short, summary_words, record_symbols[head]};
+      if (!end_req || end_accept) begin
+        end_abort <= end_next_valid ? end_next_abort : abort_raise || head_abort;
+        end_buffer <= end_next_valid ? end_next_buffer : abort_raise ? claim_buffer : context_buffer;
+        end_fields <= end_next_valid ? end_next_fields
+                      : {record_truncated[head], summary_long, summary_short, summary_words, record_symbols[head]};
+      end
+      if (!end_next_valid) begin
+        end_next_abort <= abort_raise || head_abort;
+        end_next_buffer <= abort_raise ? claim_buffer : context_buffer;
+        end_next_fields <= {record_truncated[head], summary_long, summary_short, summary_words, record_symbols[head]};
       end
 
       // write context
-      if (context_load) begin
-        context_valid <= 1'b1;
+      if (remove_head) begin
         context_bank <= CARRIER_INDEX;
         context_word <= '0;
-        context_buffer <= claim_buffer;
-      end else if (pop) begin
-        if (retire) begin
-          context_valid <= 1'b0;
-        end
-        if (head_write) begin
-          context_bank <= context_bank + 3'd1;
-          context_word <= context_word + 8'd1;
-        end
+      end else if (pop && head_write) begin
+        context_bank <= context_bank + 3'd1;
+        context_word <= context_word + 8'd1;
       end
 
       // fifo pointers
-      fifo_write_pointer <= fifo_write_pointer + {2'b00, push} - discard_write;
-      fifo_read_pointer <= fifo_read_pointer + {2'b00, pop} + discard_read;
+      fifo_write_pointer <= fifo_write_pointer + {3'b000, push} - discard_write;
+      fifo_read_pointer <= fifo_read_pointer + {3'b000, pop} + discard_read;
 
       // scale pipeline control
       product_valid <= accept;
@@ -570,7 +634,7 @@ module ingress_lane #(
       event_truncated <= wr_grant && head_last && !head_abort && record_truncated[head];
       event_short <= wr_grant && head_last && !head_abort && summary_short;
       event_long <= wr_grant && head_last && !head_abort && summary_long;
-      event_overrun <= (claim_answer && claim_fail && !abort_remove[head]) || (start && !room);
+      event_overrun <= (claim_answer && claim_fail && !abort_remove[claim_owner]) || (start && !room);
       event_disabled <= deliver && entry_disabled;
       event_abort <= start && (frame_state != FRAME_IDLE);
       event_stray <= in_valid && !in_sob && (frame_state == FRAME_IDLE);
@@ -616,12 +680,12 @@ module ingress_lane #(
   end
 
   // fifo storage
-  for (genvar i = 0; i < 4; i++) begin : g_fifo
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
     logic entry_clk;
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (push && (fifo_write_pointer[1:0] == 2'(i))),
+      .enable      (push && (fifo_write_pointer[2:0] == 3'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );

@@ -35,7 +35,6 @@ module table_bus_check (
   logic [8:0]  wr_row;
   logic [31:0] wr_data;
   logic        wr_write;
-  logic        wr_last;
   logic [6:0]  events;
 
   ingress_lane #(
@@ -74,7 +73,6 @@ module table_bus_check (
     .wr_row          (wr_row),
     .wr_data         (wr_data),
     .wr_write        (wr_write),
-    .wr_last         (wr_last),
     .wr_grant        (wr_grant),
     .event_overrun   (events[0]),
     .event_disabled  (events[1]),
@@ -111,13 +109,91 @@ module table_bus_check (
     end_bus <= {end_abort, end_buffer, end_fields};
   end
 
+  logic [5:0] entries_held;
+
+  always_comb begin
+    entries_held = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (u_lane.record_valid[k]) begin
+        entries_held = entries_held + 6'(u_lane.record_entries[k]);
+      end
+    end
+  end
+
   always_comb begin
     if (started && rst_n) begin
-      // a claim never waits beside the lane's own abort
+      // the fifo holds exactly the entries of the records
+      assert (u_lane.fifo_count <= 4'd8);
+      assert (entries_held == 6'(u_lane.fifo_count));
+      // a claim never waits beside the lane's own abort, on the bus or in the second slot
       assert (!(claim_req && end_req && end_abort));
+      assert (!(claim_req && u_lane.end_next_valid && u_lane.end_next_abort));
       // lane states that make the properties inductive
-      assert (!(u_lane.claim_req && (u_lane.claim_wait || u_lane.context_valid || u_lane.abort_pending)));
-      assert (!(u_lane.claim_wait && (u_lane.context_valid || u_lane.abort_pending)));
+      assert (!(u_lane.claim_req && (u_lane.claim_wait || u_lane.abort_pending)));
+      assert (!(u_lane.claim_wait && u_lane.abort_pending));
+      assert (!(u_lane.end_next_valid && !end_req));
+      assert (!(u_lane.claim_req && (u_lane.record_valid & u_lane.record_aborted) != '0));
+      assert (!(u_lane.claim_req && !(u_lane.record_valid[u_lane.claim_owner] && u_lane.record_sent[u_lane.claim_owner])));
+      assert (!(u_lane.claim_req && u_lane.record_claimed[u_lane.claim_owner]));
+      assert (!(u_lane.claim_req && (u_lane.frame_state == 2'd1) && u_lane.record_claimed[u_lane.frame_index]));
+      assert (!(u_lane.claim_wait && !u_lane.claim_orphan && (u_lane.frame_state == 2'd1)
+                && u_lane.record_claimed[u_lane.frame_index]));
+      assert (!(u_lane.claim_req && u_lane.record_disabled[u_lane.claim_owner]));
+      assert (u_lane.record_count <= 3'd4);
+      if (u_lane.frame_state == 2'd1) begin
+        assert (u_lane.record_valid[u_lane.frame_index] && (u_lane.frame_index == u_lane.youngest));
+      end
+      assert (!(u_lane.granted && !(u_lane.context_valid && (u_lane.fifo_count != 4'd0))));
+      if (u_lane.claim_wait && !u_lane.claim_orphan) begin
+        assert (u_lane.record_valid[u_lane.claim_owner] && u_lane.record_sent[u_lane.claim_owner]
+                && !u_lane.record_claimed[u_lane.claim_owner] && !u_lane.record_disabled[u_lane.claim_owner]);
+      end
+      // a lookup in flight belongs to a live record still without its entry
+      if (u_lane.lookup_req) begin
+        assert (u_lane.record_valid[u_lane.lookup_owner] && u_lane.record_asked[u_lane.lookup_owner]
+                && !u_lane.record_entry[u_lane.lookup_owner]);
+      end
+      for (int k = 0; k <= 2; k++) begin
+        if (u_lane.flight_valid[k] && !u_lane.flight_stale[k]) begin
+          assert (u_lane.record_valid[u_lane.flight_owner[k]] && u_lane.record_asked[u_lane.flight_owner[k]]
+                  && !u_lane.record_entry[u_lane.flight_owner[k]]);
+          for (int m = k + 1; m <= 2; m++) begin
+            if (u_lane.flight_valid[m] && !u_lane.flight_stale[m]) begin
+              assert (u_lane.flight_owner[k] != u_lane.flight_owner[m]);
+            end
+          end
+          if (u_lane.lookup_req) begin
+            assert (u_lane.flight_owner[k] != u_lane.lookup_owner);
+          end
+        end
+      end
+      // records sit in ring order from the head, claimed and sent ones first
+      for (int k = 0; k < 4; k++) begin
+        if (u_lane.record_valid[k] && u_lane.record_sent[k]) begin
+          assert (u_lane.record_entry[k] && u_lane.record_asked[k]);
+        end
+        if (u_lane.record_valid[k] && u_lane.record_sent[k] && !u_lane.record_claimed[k] && !u_lane.record_disabled[k]) begin
+          assert ((u_lane.claim_req || (u_lane.claim_wait && !u_lane.claim_orphan)) && (u_lane.claim_owner == 2'(k)));
+        end
+        if (u_lane.record_valid[k] && u_lane.record_entry[k]) begin
+          assert (u_lane.record_asked[k]);
+        end
+        if (u_lane.record_valid[k] && u_lane.record_claimed[k]) begin
+          assert (u_lane.record_sent[k] && !u_lane.record_disabled[k]);
+        end
+        if (u_lane.record_valid[k] && u_lane.record_aborted[k]) begin
+          assert (u_lane.record_claimed[k]);
+        end
+        assert (u_lane.record_valid[u_lane.head + 2'(k)] == (3'(k) < u_lane.record_count));
+        for (int m = k + 1; m < 4; m++) begin
+          if (u_lane.record_valid[u_lane.head + 2'(m)] && u_lane.record_claimed[u_lane.head + 2'(m)]) begin
+            assert (u_lane.record_claimed[u_lane.head + 2'(k)] || u_lane.record_disabled[u_lane.head + 2'(k)]);
+          end
+          if (u_lane.record_valid[u_lane.head + 2'(m)] && u_lane.record_sent[u_lane.head + 2'(m)]) begin
+            assert (u_lane.record_sent[u_lane.head + 2'(k)] || u_lane.record_disabled[u_lane.head + 2'(k)]);
+          end
+        end
+      end
       // each bus holds while its event waits
       if (claim_waited && claim_req) begin
         assert ({claim_buffer, claim_fields} == claim_bus);
