@@ -1,8 +1,9 @@
 module ingress_lane #(
   parameter int CARRIER = 0,
   // verilator lint_off UNUSEDPARAM
-  parameter int NUM_CARRIERS = 8
+  parameter int NUM_CARRIERS = 8,
   // verilator lint_on UNUSEDPARAM
+  parameter int RECORDS = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -39,6 +40,7 @@ module ingress_lane #(
   output logic [8:0]  wr_row,
   output logic [31:0] wr_data,
   output logic        wr_write,
+  output logic        wr_last,
   input  logic        wr_grant,
   output logic        event_overrun,
   output logic        event_disabled,
@@ -97,7 +99,9 @@ module ingress_lane #(
   end
 
   // burst records, oldest first from the head: the head owns the write context
-  localparam int RECORDS = 4;
+  localparam int INDEX = $clog2(RECORDS);
+
+  typedef logic [INDEX-1:0] index_t;
 
   logic [RECORDS-1:0]       record_valid;
   logic [RECORDS-1:0]       record_asked;
@@ -117,18 +121,18 @@ module ingress_lane #(
   logic [RECORDS-1:0][11:0] record_half;
   logic [RECORDS-1:0][9:0]  record_words;
   logic [2:0]               record_count;
-  logic [1:0]               head;
-  logic [1:0]               second;
-  logic [1:0]               youngest;
+  index_t                   head;
+  index_t                   second;
+  index_t                   youngest;
 
   frame_state_t frame_state;
-  logic [1:0]   frame_index;
+  index_t       frame_index;
 
-  logic [1:0]  lookup_owner;
+  index_t      lookup_owner;
 
   logic        claim_wait;
   logic        claim_orphan;
-  logic [1:0]  claim_owner;
+  index_t      claim_owner;
   logic        abort_pending;
 
   // second end slot, filled while the bus waits
@@ -143,9 +147,9 @@ module ingress_lane #(
 
   logic [FLIGHT-1:0]      flight_valid;
   logic [FLIGHT-1:0]      flight_stale;
-  logic [FLIGHT-1:0][1:0] flight_owner;
-  logic [1:0]             response_owner;
-  logic [1:0]             figures_owner;
+  index_t [FLIGHT-1:0]    flight_owner;
+  index_t                 response_owner;
+  index_t                 figures_owner;
 
   logic        context_valid;
   logic [2:0]  context_bank;
@@ -174,7 +178,7 @@ module ingress_lane #(
   logic               product_valid;
   logic               product_odd;
   logic               product_last;
-  logic [1:0]         product_index;
+  index_t             product_index;
   logic [3:0][9:0]    product;
   logic               product_clk;
   logic [15:0]        pack_low;
@@ -200,6 +204,7 @@ module ingress_lane #(
   assign wr_row = {context_buffer, context_word[7:3]};
   assign wr_data = fifo_head[31:0];
   assign wr_write = head_write;
+  assign wr_last = head_last;
 
   // per-cycle decisions
   logic       pop;
@@ -217,8 +222,8 @@ module ingress_lane #(
   logic       remove_head;
   logic       remove_youngest;
   logic [2:0] count_after;
-  logic [1:0] head_after;
-  logic [1:0] allocate_index;
+  index_t     head_after;
+  index_t     allocate_index;
   logic       room;
   logic       claim_answer;
   logic       answer;
@@ -226,7 +231,7 @@ module ingress_lane #(
   logic       abort_raise;
   logic       abort_waits;
   logic       claim_found;
-  logic [1:0] claim_index;
+  index_t     claim_index;
   logic       defer_overrun;
   logic       grant_last;
   logic       figures_deliver;
@@ -240,15 +245,22 @@ module ingress_lane #(
   logic       completion_marker;
   logic       word_push;
   logic       push;
-  logic [1:0] push_index;
+  index_t     push_index;
   logic [33:0] push_entry;
   logic [3:0] discard_read;
   logic [3:0] discard_write;
   logic       lookup_raise;
-  logic [1:0] raise_index;
+  index_t     raise_index;
 
-  assign second = head + 2'd1;
-  assign youngest = head + 2'(record_count - 3'd1);
+  // position k of the ring from index
+  function automatic index_t ring_add(index_t index, int k);
+    int sum;
+    sum = int'(index) + k;
+    return index_t'((sum >= RECORDS) ? sum - RECORDS : sum);
+  endfunction
+
+  assign second = ring_add(head, 1);
+  assign youngest = ring_add(head, int'(record_count) - 1);
 
   // wr_grant only reaches a flip-flop here. The pop follows a cycle later, and the head is not offered in that cycle.
   assign pop = granted;
@@ -312,7 +324,7 @@ module ingress_lane #(
   assign remove_youngest = (record_count >= 3'd2) && remove[youngest];
   assign count_after = record_count - 3'(remove_head) - 3'(remove_youngest);
   assign head_after = (remove_head && (count_after != 3'd0)) ? second : head;
-  assign allocate_index = head_after + 2'(count_after);
+  assign allocate_index = ring_add(head_after, int'(count_after));
   assign room = count_after != 3'(RECORDS);
 
   // unclaimed records leave the fifo from the end their entries sit at
@@ -324,9 +336,9 @@ module ingress_lane #(
     claim_found = 1'b0;
     claim_index = head;
     for (int k = RECORDS - 1; k >= 0; k--) begin
-      if ((3'(k) < record_count) && !record_sent[head + 2'(k)] && !record_disabled[head + 2'(k)]) begin
+      if ((3'(k) < record_count) && !record_sent[ring_add(head, k)] && !record_disabled[ring_add(head, k)]) begin
         claim_found = 1'b1;
-        claim_index = head + 2'(k);
+        claim_index = ring_add(head, k);
       end
     end
   end
@@ -391,8 +403,8 @@ module ingress_lane #(
   always_comb begin
     raise_index = head;
     for (int k = RECORDS - 1; k >= 0; k--) begin
-      if (keep[head + 2'(k)] && !record_asked[head + 2'(k)]) begin
-        raise_index = head + 2'(k);
+      if (keep[ring_add(head, k)] && !record_asked[ring_add(head, k)]) begin
+        raise_index = ring_add(head, k);
       end
     end
   end
@@ -465,9 +477,9 @@ module ingress_lane #(
       record_count <= count_after + 3'(start && room);
       head <= head_after;
       for (int r = 0; r < RECORDS; r++) begin
-        if (push && (push_index == 2'(r))) begin
-          record_entries[r] <= record_entries[r] + 4'd1 - ((pop && (head == 2'(r))) ? 4'd1 : 4'd0);
-        end else if (pop && (head == 2'(r))) begin
+        if (push && (push_index == index_t'(r))) begin
+          record_entries[r] <= record_entries[r] + 4'd1 - ((pop && (head == index_t'(r))) ? 4'd1 : 4'd0);
+        end else if (pop && (head == index_t'(r))) begin
           record_entries[r] <= record_entries[r] - 4'd1;
         end
       end

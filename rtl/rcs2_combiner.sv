@@ -77,6 +77,7 @@ module rcs2_combiner #(
   logic [9*NUM_CARRIERS-1:0]    wr_row;
   logic [32*NUM_CARRIERS-1:0]   wr_data;
   logic [NUM_CARRIERS-1:0]      wr_write;
+  logic [NUM_CARRIERS-1:0]      wr_last;
   logic [NUM_CARRIERS-1:0]      wr_grant;
 
   logic [NUM_CARRIERS-1:0]      event_overrun;
@@ -187,6 +188,7 @@ module rcs2_combiner #(
       .wr_row          (wr_row[9*c +: 9]),
       .wr_data         (wr_data[32*c +: 32]),
       .wr_write        (wr_write[c]),
+      .wr_last         (wr_last[c]),
       .wr_grant        (wr_grant[c]),
       .event_overrun   (event_overrun[c]),
       .event_disabled  (event_disabled[c]),
@@ -232,6 +234,7 @@ module rcs2_combiner #(
     .wr_row       (wr_row),
     .wr_data      (wr_data),
     .wr_write     (wr_write),
+    .wr_last      (wr_last),
     .wr_grant     (wr_grant),
     .bank_wr_en   (bank_wr_en),
     .bank_wr_row  (bank_wr_row),

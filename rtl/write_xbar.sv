@@ -8,6 +8,7 @@ module write_xbar #(
   input  logic [9*NUM_CARRIERS-1:0]  wr_row,
   input  logic [32*NUM_CARRIERS-1:0] wr_data,
   input  logic [NUM_CARRIERS-1:0]    wr_write,
+  input  logic [NUM_CARRIERS-1:0]    wr_last,
   output logic [NUM_CARRIERS-1:0]    wr_grant,
   output logic [7:0]                 bank_wr_en,
   output logic [71:0]                bank_wr_row,
@@ -30,9 +31,13 @@ module write_xbar #(
   end
 
   for (genvar k = 0; k < 8; k++) begin : g_bank
+    logic [N-1:0] last_request;
     logic [N-1:0] upper_request;
     logic [N-1:0] upper_mask;
     logic [N-1:0] lower_lanes;
+    logic [N-1:0] upper_last;
+    logic         any_last;
+    logic         any_upper_last;
     logic         any_upper;
     logic [N-1:0] pick;
     logic         granted;
@@ -40,11 +45,16 @@ module write_xbar #(
     logic [8:0]   row_next;
     logic [31:0]  data_next;
 
+    assign last_request = bank_request[k] & wr_last;
+
     // lanes above the one served last
     assign upper_mask = ~(last_served[k] | (last_served[k] - 1'b1));
 
     assign upper_request = bank_request[k] & upper_mask;
 
+    assign upper_last = last_request & upper_mask;
+    assign any_last = last_request != '0;
+    assign any_upper_last = upper_last != '0;
     assign any_upper = upper_request != '0;
 
     // Each pick bit is decoded from the requests directly, which keeps the
@@ -52,10 +62,14 @@ module write_xbar #(
     always_comb begin
       for (int c = 0; c < N; c++) begin
         lower_lanes = N'((1 << c) - 1);
-        if (upper_mask[c]) begin
-          pick[c] = bank_request[k][c] && ((upper_request & lower_lanes) == '0);
+        if (wr_last[c] && upper_mask[c]) begin
+          pick[c] = bank_request[k][c] && ((upper_last & lower_lanes) == '0);
+        end else if (wr_last[c]) begin
+          pick[c] = bank_request[k][c] && !any_upper_last && ((last_request & lower_lanes) == '0);
+        end else if (upper_mask[c]) begin
+          pick[c] = bank_request[k][c] && !any_last && ((upper_request & lower_lanes) == '0);
         end else begin
-          pick[c] = bank_request[k][c] && !any_upper && ((bank_request[k] & lower_lanes) == '0);
+          pick[c] = bank_request[k][c] && !any_last && !any_upper && ((bank_request[k] & lower_lanes) == '0);
         end
       end
     end

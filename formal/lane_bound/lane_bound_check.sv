@@ -16,6 +16,7 @@ module lane_bound_check (
   input  logic        wr_grant
 );
 
+  localparam int RECORDS = `RECORDS;
   localparam int LOOKUP_WAIT = 8;
   localparam int PATH_WAIT = 7;
   localparam int SYMBOL_GAP = `SYMBOL_GAP;
@@ -37,10 +38,12 @@ module lane_bound_check (
   logic [8:0]  wr_row;
   logic [31:0] wr_data;
   logic        wr_write;
+  logic        wr_last;
   logic [6:0]  events;
 
   ingress_lane #(
-    .CARRIER (0)
+    .CARRIER (0),
+    .RECORDS (RECORDS)
   ) u_lane (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -75,6 +78,7 @@ module lane_bound_check (
     .wr_row          (wr_row),
     .wr_data         (wr_data),
     .wr_write        (wr_write),
+    .wr_last         (wr_last),
     .wr_grant        (wr_grant),
     .event_overrun   (events[0]),
     .event_disabled  (events[1]),
@@ -136,8 +140,26 @@ module lane_bound_check (
     assume (!ing_valid || (5'(SYMBOL_GAP) <= symbol_age));
   end
 
+  // cycles since a record's burst stopped taking symbols
+  logic [RECORDS-1:0][6:0] closed_age = '0;
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RECORDS; r++) begin
+      if (!u_lane.record_valid[r] || (u_lane.start && u_lane.room && (u_lane.allocate_index == r))
+          || ((u_lane.frame_state == 2'd1) && (u_lane.frame_index == r))) begin
+        closed_age[r] <= '0;
+      end else if (closed_age[r] != 7'd127) begin
+        closed_age[r] <= closed_age[r] + 7'd1;
+      end
+    end
+  end
+
   always_comb begin
     if (started) begin
+      // no record is held longer than HOLD_LIMIT cycles after its burst's last symbol
+      for (int r = 0; r < RECORDS; r++) begin
+        assert (closed_age[r] < 7'(`HOLD_LIMIT));
+      end
       // no burst start finds every record busy
       assert (!(u_lane.start && !u_lane.room));
       // no entry meets a full fifo

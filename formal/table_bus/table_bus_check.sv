@@ -35,6 +35,7 @@ module table_bus_check (
   logic [8:0]  wr_row;
   logic [31:0] wr_data;
   logic        wr_write;
+  logic        wr_last;
   logic [6:0]  events;
 
   ingress_lane #(
@@ -73,6 +74,7 @@ module table_bus_check (
     .wr_row          (wr_row),
     .wr_data         (wr_data),
     .wr_write        (wr_write),
+    .wr_last         (wr_last),
     .wr_grant        (wr_grant),
     .event_overrun   (events[0]),
     .event_disabled  (events[1]),
