@@ -3,7 +3,7 @@ module ingress_lane #(
   // verilator lint_off UNUSEDPARAM
   parameter int NUM_CARRIERS = 8,
   // verilator lint_on UNUSEDPARAM
-  parameter int RECORDS = 6
+  parameter int RECORDS = 7
 ) (
   input  logic        clk,
   input  logic        rst_n,
