@@ -1,11 +1,11 @@
 RUMUR ?= rumur
 CC ?= cc
-THREADS ?= 4
+THREADS ?= 2
 TIME_LIMIT ?= 300
 BUILD ?= $(CURDIR)/../build/murphi
 MODELS := buffer_protocol pick_pipeline
 
-.PHONY: model proof records records_checks records_proof $(MODELS)
+.PHONY: model model_faults proof records records_checks records_proof $(MODELS)
 
 model: $(MODELS)
 
@@ -17,6 +17,29 @@ $(MODELS):
 	timeout $(TIME_LIMIT) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1 || { tail -n 60 $(BUILD)/$@.log; exit 1; }
 	grep -q "No error found" $(BUILD)/$@.log
 	grep "states, " $(BUILD)/$@.log
+
+# Planted faults, each one changed line in a copy of a model. Every copy must
+# fail, with the property named, within the time limit.
+FAULTS := $(BUILD)/faults
+
+define planted
+	mkdir -p $(FAULTS)
+	sed '$(3)' $(CURDIR)/$(2).m > $(FAULTS)/$(1).m
+	! cmp -s $(CURDIR)/$(2).m $(FAULTS)/$(1).m
+	$(RUMUR) --threads $(THREADS) --output $(FAULTS)/$(1).c $(FAULTS)/$(1).m
+	$(CC) -O2 -mcx16 -o $(FAULTS)/$(1) $(FAULTS)/$(1).c -lpthread
+	timeout $(TIME_LIMIT) $(FAULTS)/$(1) > $(FAULTS)/$(1).log 2>&1; test $$? -eq 1
+	grep -qF "$(4)" $(FAULTS)/$(1).log
+	@echo "$(1): $(4), as it must"
+	@grep "states, " $(FAULTS)/$(1).log
+endef
+
+model_faults:
+	$(call planted,claim_over_abort,buffer_protocol,s/ & !abort_waits(l)$$//,claim meets the lane's own abort)
+	$(call planted,last_over_full_slots,buffer_protocol,s/^    & !end_next\[l\].valid & !pending/    \& !pending/,filling and reading buffers owned)
+	$(call planted,pipeline_claim_over_abort,pick_pipeline,s/^    & !abort_waits(l);/    \& true;/,no claim over the lane's own abort)
+	$(call planted,direct_abort_over_full_slot,buffer_protocol,s/^    pending\[l\].valid & !end_next\[l\].valid$$/    pending[l].valid/,filling and reading buffers owned)
+	$(call planted,pipeline_slot_not_moved,pick_pipeline,s/done\[l\] := done_next\[l\];/done[l] := raised;/,filling and reading buffers owned)
 
 # A lane never waits with a claim beside its own abort, and its claim and end
 # buses hold while their events wait (k-induction). The task mutated checks

@@ -3,12 +3,14 @@ const
   BUFFERS: 3;
   PORTS: 2;
   WORDS: 2;
+  RECORDS: 2;
 
 type
   lane_t: scalarset(LANES);
   buffer_t: scalarset(BUFFERS);
   port_t: scalarset(PORTS);
   slot_t: 0..BUFFERS-1;
+  record_t: 0..RECORDS-1;
   word_t: 0..WORDS-1;
   count_t: 0..WORDS;
   rank_t: 0..BUFFERS;
@@ -20,10 +22,10 @@ type
 
   state_t: enum { free, filling, ready, reading };
   claim_t: enum { idle, asking, granted };
-  ending_t: enum { open, complete, abort };
-  kind_t: enum { claim, done, aborted };
+  ending_t: enum { open, closed, abort };
+  kind_t: enum { done, aborted };
 
-  lane_record: record
+  burst_record: record
     claim: claim_t;
     buffer: buffer_t;
     epoch: boolean;
@@ -31,9 +33,15 @@ type
     ending: ending_t;
   end;
 
-  lane_message: record
+  claim_message: record
     valid: boolean;
     taken: boolean;
+    orphan: boolean;
+    buffer: buffer_t;
+  end;
+
+  end_message: record
+    valid: boolean;
     kind: kind_t;
     buffer: buffer_t;
     epoch: boolean;
@@ -42,6 +50,8 @@ type
   path_register: record
     valid: boolean;
     lane: lane_t;
+    buffer: buffer_t;
+    epoch: boolean;
   end;
 
   port_record: record
@@ -57,10 +67,14 @@ type
   end;
 
 var
-  lanes: array [lane_t] of lane_record;
-  -- a lane's claim and end requests, each with its own bus
-  claim_mail: array [lane_t] of lane_message;
-  lane_mail: array [lane_t] of lane_message;
+  -- burst records of each lane, oldest first
+  bursts: array [lane_t] of array [record_t] of burst_record;
+  claim_mail: array [lane_t] of claim_message;
+  -- end bus and the second end slot behind it
+  end_bus: array [lane_t] of end_message;
+  end_next: array [lane_t] of end_message;
+  -- answer of an orphaned claim, waiting for the second end slot
+  pending: array [lane_t] of end_message;
 
   -- the burst table's claim, completion and abort registers
   claim_path: path_register;
@@ -80,27 +94,22 @@ var
   order: array [slot_t] of buffer_t;
   order_count: rank_t;
 
-function lane_tag(l: lane_t): tag_t;
-var tag: tag_t;
-begin
-  tag.lane := l;
-  tag.epoch := lanes[l].epoch;
-  return tag;
-end;
-
 function tag_is(a: tag_t; l: lane_t; e: boolean): boolean;
 begin
   return !isundefined(a.lane) & a.lane = l & a.epoch = e;
 end;
 
-function lane_tagged(a: tag_t; l: lane_t): boolean;
-begin
-  return tag_is(a, l, lanes[l].epoch);
-end;
-
 function same_tag(a: tag_t; b: tag_t): boolean;
 begin
   return !isundefined(a.lane) & !isundefined(b.lane) & a.lane = b.lane & a.epoch = b.epoch;
+end;
+
+function record_tag(l: lane_t; i: record_t): tag_t;
+var tag: tag_t;
+begin
+  tag.lane := l;
+  tag.epoch := bursts[l][i].epoch;
+  return tag;
 end;
 
 function ready_count(): rank_t;
@@ -126,6 +135,38 @@ begin
   return pick;
 end;
 
+function record_count(l: lane_t): 0..RECORDS;
+var count: 0..RECORDS;
+begin
+  count := 0;
+  for i: record_t do
+    if bursts[l][i].claim != idle then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function abort_message(m: end_message; b: buffer_t): boolean;
+begin
+  return m.valid & m.kind = aborted & m.buffer = b;
+end;
+
+-- an abort of the lane that has not yet freed its buffer
+function own_abort(l: lane_t; b: buffer_t): boolean;
+begin
+  return (exists i: record_t do
+            bursts[l][i].claim = granted & bursts[l][i].ending = abort & bursts[l][i].buffer = b
+          end)
+    | abort_message(pending[l], b) | abort_message(end_bus[l], b) | abort_message(end_next[l], b)
+    | (abort_path.valid & abort_path.lane = l & abort_path.buffer = b);
+end;
+
+-- The abort register acts two edges before the lane's next claim can be
+-- judged, so a claim also waits here while the register holds the lane's abort.
+function abort_waits(l: lane_t): boolean;
+begin
+  return exists b: buffer_t do own_abort(l, b) end;
+end;
+
 procedure clear_buffer(b: buffer_t);
 begin
   state[b] := free;
@@ -138,43 +179,89 @@ begin
   end;
 end;
 
-procedure clear_mail(l: lane_t);
+procedure clear_message(var m: end_message);
 begin
-  lane_mail[l].valid := false;
-  lane_mail[l].taken := false;
-  undefine lane_mail[l].kind;
-  undefine lane_mail[l].buffer;
-  undefine lane_mail[l].epoch;
+  m.valid := false;
+  undefine m.kind;
+  undefine m.buffer;
+  undefine m.epoch;
 end;
 
 procedure clear_claim_mail(l: lane_t);
 begin
   claim_mail[l].valid := false;
   claim_mail[l].taken := false;
-  undefine claim_mail[l].kind;
+  claim_mail[l].orphan := false;
   undefine claim_mail[l].buffer;
-  undefine claim_mail[l].epoch;
 end;
 
-procedure clear_lane(l: lane_t);
+procedure clear_path(var r: path_register);
 begin
-  lanes[l].claim := idle;
-  undefine lanes[l].buffer;
-  undefine lanes[l].epoch;
-  undefine lanes[l].landed;
-  undefine lanes[l].ending;
+  r.valid := false;
+  undefine r.lane;
+  undefine r.buffer;
+  undefine r.epoch;
 end;
 
-function owners(b: buffer_t): 0..LANES+2*PORTS;
-var count: 0..LANES+2*PORTS;
+procedure clear_record(var r: burst_record);
+begin
+  r.claim := idle;
+  undefine r.buffer;
+  undefine r.epoch;
+  undefine r.landed;
+  undefine r.ending;
+end;
+
+-- records leave from either end, and the rest move up
+procedure remove_record(l: lane_t; i: record_t);
+begin
+  for k: record_t do
+    if k >= i & k + 1 < RECORDS then
+      bursts[l][k] := bursts[l][k + 1];
+    end;
+  end;
+  clear_record(bursts[l][RECORDS - 1]);
+end;
+
+-- An end event goes to the bus, or behind it while the bus waits. One raised
+-- while both slots are full is lost, as the second slot keeps its fields.
+procedure raise_end(l: lane_t; m: end_message);
+begin
+  if !end_bus[l].valid then
+    end_bus[l] := m;
+  elsif !end_next[l].valid then
+    end_next[l] := m;
+  end;
+end;
+
+-- the bus is taken and the second slot moves up
+procedure take_end(l: lane_t; var r: path_register);
+begin
+  r.valid := true;
+  r.lane := l;
+  r.buffer := end_bus[l].buffer;
+  r.epoch := end_bus[l].epoch;
+  end_bus[l] := end_next[l];
+  clear_message(end_next[l]);
+end;
+
+function owners(b: buffer_t): 0..2*LANES*(RECORDS+3)+2*PORTS+2;
+var count: 0..2*LANES*(RECORDS+3)+2*PORTS+2;
 begin
   count := 0;
   for l: lane_t do
-    if lanes[l].claim = granted & lanes[l].buffer = b then count := count + 1; end;
-    if lane_mail[l].valid & lane_mail[l].kind != claim & lane_mail[l].buffer = b then count := count + 1; end;
+    for i: record_t do
+      if bursts[l][i].claim = granted & bursts[l][i].buffer = b then count := count + 1; end;
+    end;
+    if end_bus[l].valid & end_bus[l].buffer = b then count := count + 1; end;
+    if end_next[l].valid & end_next[l].buffer = b then count := count + 1; end;
+    if pending[l].valid & pending[l].buffer = b then count := count + 1; end;
   end;
+  if end_path.valid & end_path.buffer = b then count := count + 1; end;
+  if abort_path.valid & abort_path.buffer = b then count := count + 1; end;
   for p: port_t do
     if ports[p].busy & ports[p].buffer = b then count := count + 1; end;
+    if release_mail[p].valid & release_mail[p].buffer = b then count := count + 1; end;
   end;
   return count;
 end;
@@ -182,16 +269,17 @@ end;
 startstate "reset"
 begin
   for l: lane_t do
-    clear_lane(l);
-    clear_mail(l);
+    for i: record_t do
+      clear_record(bursts[l][i]);
+    end;
     clear_claim_mail(l);
+    clear_message(end_bus[l]);
+    clear_message(end_next[l]);
+    clear_message(pending[l]);
   end;
-  abort_path.valid := false;
-  undefine abort_path.lane;
-  claim_path.valid := false;
-  undefine claim_path.lane;
-  end_path.valid := false;
-  undefine end_path.lane;
+  clear_path(claim_path);
+  clear_path(end_path);
+  clear_path(abort_path);
   for b: buffer_t do
     clear_buffer(b);
   end;
@@ -208,83 +296,97 @@ begin
 end;
 
 -- lanes
+-- A record that waits for its plan entry or for the claim path does nothing
+-- that the table sees, so a burst starts when its claim can be raised.
+-- The ing_eob of the record before is taken to come with it, or with the
+-- grant of that record's last word.
 ruleset l: lane_t; b: buffer_t do
   rule "burst start"
-    lanes[l].claim = idle & !claim_mail[l].valid & !(lane_mail[l].valid & lane_mail[l].kind = aborted)
+    record_count(l) < RECORDS & !claim_mail[l].valid & !abort_waits(l)
   ==>
+  var i: record_t;
   begin
-    lanes[l].claim := asking;
-    lanes[l].buffer := b;
-    lanes[l].landed := 0;
-    lanes[l].ending := open;
+    i := record_count(l);
+    if i > 0 & bursts[l][i - 1].ending = open then
+      bursts[l][i - 1].ending := closed;
+    end;
+    bursts[l][i].claim := asking;
+    bursts[l][i].buffer := b;
+    bursts[l][i].landed := 0;
+    bursts[l][i].ending := open;
     claim_mail[l].valid := true;
     claim_mail[l].taken := false;
-    claim_mail[l].kind := claim;
+    claim_mail[l].orphan := false;
     claim_mail[l].buffer := b;
   end;
 end;
 
-ruleset l: lane_t do
+ruleset l: lane_t; i: record_t do
+  -- ing_sob inside a burst
   rule "abort"
-    lanes[l].claim != idle & lanes[l].ending = open
+    bursts[l][i].claim != idle & bursts[l][i].ending = open
   ==>
   begin
-    lanes[l].ending := abort;
+    switch bursts[l][i].claim
+    case asking:
+      if claim_mail[l].taken then
+        claim_mail[l].orphan := true;
+      else
+        clear_claim_mail(l);
+      end;
+      remove_record(l, i);
+    case granted:
+      bursts[l][i].ending := abort;
+    end;
   end;
+end;
 
+ruleset l: lane_t do
   rule "word written"
-    lanes[l].claim = granted & lanes[l].ending = open
+    bursts[l][0].claim = granted & bursts[l][0].ending != abort & bursts[l][0].landed < WORDS - 1
   ==>
   var b: buffer_t;
   begin
-    b := lanes[l].buffer;
-    assert state[b] = filling & lane_tagged(desc[b], l) "write into a buffer the lane does not own";
-    memory[b][lanes[l].landed] := lane_tag(l);
-    lanes[l].landed := lanes[l].landed + 1;
-    if lanes[l].landed = WORDS then
-      lanes[l].ending := complete;
-    end;
+    b := bursts[l][0].buffer;
+    assert state[b] = filling & tag_is(desc[b], l, bursts[l][0].epoch) "write into a buffer the lane does not own";
+    memory[b][bursts[l][0].landed] := record_tag(l, 0);
+    bursts[l][0].landed := bursts[l][0].landed + 1;
   end;
 
+  -- last word, completion marker or abort marker of the oldest record
   rule "last entry"
-    lanes[l].claim = granted & lanes[l].ending != open & !lane_mail[l].valid
+    bursts[l][0].claim = granted
+    & (bursts[l][0].landed = WORDS - 1 | bursts[l][0].ending = abort)
+    & !end_next[l].valid & !pending[l].valid
+  ==>
+  var b: buffer_t;
+  var m: end_message;
+  begin
+    b := bursts[l][0].buffer;
+    m.valid := true;
+    m.buffer := b;
+    m.epoch := bursts[l][0].epoch;
+    if bursts[l][0].ending != abort then
+      assert state[b] = filling & tag_is(desc[b], l, bursts[l][0].epoch) "write into a buffer the lane does not own";
+      memory[b][WORDS - 1] := record_tag(l, 0);
+      m.kind := done;
+    else
+      m.kind := aborted;
+    end;
+    raise_end(l, m);
+    remove_record(l, 0);
+  end;
+
+  rule "direct abort raised"
+    pending[l].valid & !end_next[l].valid
   ==>
   begin
-    lane_mail[l].valid := true;
-    lane_mail[l].taken := false;
-    lane_mail[l].kind := (lanes[l].ending = complete ? done : aborted);
-    lane_mail[l].buffer := lanes[l].buffer;
-    lane_mail[l].epoch := lanes[l].epoch;
-    clear_lane(l);
+    raise_end(l, pending[l]);
+    clear_message(pending[l]);
   end;
 end;
 
 -- burst table
--- The end path acts on its register before the lane's next claim can be
--- judged (two edges apart in the RTL), so the lane's mail is held until the
--- end register has acted.
-procedure act_end(l: lane_t);
-var b: buffer_t;
-begin
-  b := lane_mail[l].buffer;
-  if lane_mail[l].kind = done then
-    assert state[b] = filling & tag_is(desc[b], l, lane_mail[l].epoch) "completion of a buffer not filled by the lane";
-    for j: buffer_t do
-      if state[j] = ready then
-        older[j][b] := true;
-        older[b][j] := false;
-      end;
-    end;
-    state[b] := ready;
-    order[order_count] := b;
-    order_count := order_count + 1;
-  else
-    assert state[b] = filling & tag_is(desc[b], l, lane_mail[l].epoch) "abort of a buffer not filled by the lane";
-    clear_buffer(b);
-  end;
-  clear_mail(l);
-end;
-
 ruleset l: lane_t do
   rule "claim path takes"
     claim_mail[l].valid & !claim_mail[l].taken & !claim_path.valid
@@ -293,32 +395,21 @@ ruleset l: lane_t do
     claim_mail[l].taken := true;
     claim_path.valid := true;
     claim_path.lane := l;
-  end;
-
-  rule "abort withdraws a waiting claim"
-    lanes[l].claim = asking & claim_mail[l].valid & !claim_mail[l].taken
-  ==>
-  begin
-    clear_lane(l);
-    clear_claim_mail(l);
+    claim_path.buffer := claim_mail[l].buffer;
   end;
 
   rule "completion path takes"
-    lane_mail[l].valid & lane_mail[l].kind = done & !lane_mail[l].taken & !end_path.valid
+    end_bus[l].valid & end_bus[l].kind = done & !end_path.valid
   ==>
   begin
-    lane_mail[l].taken := true;
-    end_path.valid := true;
-    end_path.lane := l;
+    take_end(l, end_path);
   end;
 
   rule "abort path takes"
-    lane_mail[l].valid & lane_mail[l].kind = aborted & !lane_mail[l].taken & !abort_path.valid
+    end_bus[l].valid & end_bus[l].kind = aborted & !abort_path.valid
   ==>
   begin
-    lane_mail[l].taken := true;
-    abort_path.valid := true;
-    abort_path.lane := l;
+    take_end(l, abort_path);
   end;
 end;
 
@@ -327,47 +418,84 @@ rule "claim judged"
 ==>
 var b: buffer_t;
 var l: lane_t;
+var epoch: boolean;
+var owner: record_t;
 begin
   l := claim_path.lane;
-  b := claim_mail[l].buffer;
-  assert lanes[l].claim = asking & claim_mail[l].kind = claim "claim from a lane that is not asking";
+  b := claim_path.buffer;
+  assert claim_mail[l].valid & claim_mail[l].taken & claim_mail[l].buffer = b "claim from a lane that is not asking";
+  undefine owner;
+  for i: record_t do
+    if bursts[l][i].claim = asking then
+      assert isundefined(owner) "two claims of one lane in flight";
+      owner := i;
+    end;
+  end;
+  assert claim_mail[l].orphan = isundefined(owner) "claim without its record";
   if state[b] = free then
     state[b] := filling;
     -- a burst id has to differ only from the id that a port may still hold for this
     -- buffer, so it is chosen here rather than counted, to keep the state count down
-    lanes[l].epoch := false;
+    epoch := false;
     for p: port_t do
       if ports[p].busy & ports[p].buffer = b & ports[p].tag.lane = l then
-        lanes[l].epoch := !ports[p].tag.epoch;
+        epoch := !ports[p].tag.epoch;
       end;
     end;
-    desc[b] := lane_tag(l);
-    lanes[l].claim := granted;
+    desc[b].lane := l;
+    desc[b].epoch := epoch;
+    if claim_mail[l].orphan then
+      pending[l].valid := true;
+      pending[l].kind := aborted;
+      pending[l].buffer := b;
+      pending[l].epoch := epoch;
+    else
+      bursts[l][owner].claim := granted;
+      bursts[l][owner].epoch := epoch;
+    end;
   else
-    assert !(lane_mail[l].valid & lane_mail[l].kind = aborted & lane_mail[l].buffer = b) "claim meets the lane's own abort";
-    clear_lane(l);
+    assert !own_abort(l, b) "claim meets the lane's own abort";
+    if !claim_mail[l].orphan then
+      remove_record(l, owner);
+    end;
   end;
   clear_claim_mail(l);
-  claim_path.valid := false;
-  undefine claim_path.lane;
+  clear_path(claim_path);
+end;
+
+procedure act_completion();
+var b: buffer_t;
+begin
+  b := end_path.buffer;
+  assert state[b] = filling & tag_is(desc[b], end_path.lane, end_path.epoch) "completion of a buffer not filled by the lane";
+  for j: buffer_t do
+    if state[j] = ready then
+      older[j][b] := true;
+      older[b][j] := false;
+    end;
+  end;
+  state[b] := ready;
+  order[order_count] := b;
+  order_count := order_count + 1;
+  clear_path(end_path);
 end;
 
 rule "completion acted"
   end_path.valid
 ==>
 begin
-  act_end(end_path.lane);
-  end_path.valid := false;
-  undefine end_path.lane;
+  act_completion();
 end;
 
 rule "abort acted"
   abort_path.valid
 ==>
+var b: buffer_t;
 begin
-  act_end(abort_path.lane);
-  abort_path.valid := false;
-  undefine abort_path.lane;
+  b := abort_path.buffer;
+  assert state[b] = filling & tag_is(desc[b], abort_path.lane, abort_path.epoch) "abort of a buffer not filled by the lane";
+  clear_buffer(b);
+  clear_path(abort_path);
 end;
 
 ruleset p: port_t do
@@ -416,9 +544,7 @@ ruleset p: port_t do
   ==>
   var b: buffer_t;
   begin
-    act_end(end_path.lane);
-    end_path.valid := false;
-    undefine end_path.lane;
+    act_completion();
     b := oldest_ready();
     assert order_count = 1 & b = order[0] "launch is not the oldest ready burst";
     state[b] := reading;
@@ -460,11 +586,14 @@ end;
 invariant "one owner a buffer"
   forall b: buffer_t do owners(b) <= 1 end;
 
+invariant "filling and reading buffers owned"
+  forall b: buffer_t do (state[b] = filling | state[b] = reading) -> owners(b) = 1 end;
+
 invariant "lane owns a filling buffer"
-  forall l: lane_t do
-    lanes[l].claim = granted
-    -> state[lanes[l].buffer] = filling & lane_tagged(desc[lanes[l].buffer], l)
-  end;
+  forall l: lane_t do forall i: record_t do
+    bursts[l][i].claim = granted
+    -> state[bursts[l][i].buffer] = filling & tag_is(desc[bursts[l][i].buffer], l, bursts[l][i].epoch)
+  end end;
 
 invariant "port owns a reading buffer"
   forall p: port_t do
@@ -483,21 +612,22 @@ invariant "order holds the ready bursts"
   & forall i: slot_t do i < order_count -> state[order[i]] = ready end;
 
 liveness "all idle reachable"
-  forall l: lane_t do lanes[l].claim = idle & !lane_mail[l].valid & !claim_mail[l].valid end
+  forall l: lane_t do
+    (forall i: record_t do bursts[l][i].claim = idle end)
+    & !claim_mail[l].valid & !end_bus[l].valid & !end_next[l].valid & !pending[l].valid
+  end
   & !claim_path.valid & !end_path.valid & !abort_path.valid
   & forall b: buffer_t do state[b] = free end
   & forall p: port_t do !ports[p].busy & !release_mail[p].valid end;
 
 cover "claim judged while the completion register holds its buffer"
-  claim_path.valid & end_path.valid
-  & claim_mail[claim_path.lane].buffer = lane_mail[end_path.lane].buffer;
+  claim_path.valid & end_path.valid & claim_path.buffer = end_path.buffer;
 
 cover "claim judged while the abort register holds its buffer"
-  claim_path.valid & abort_path.valid
-  & claim_mail[claim_path.lane].buffer = lane_mail[abort_path.lane].buffer;
+  claim_path.valid & abort_path.valid & claim_path.buffer = abort_path.buffer;
 
 cover "claim while the lane's completion waits"
-  exists l: lane_t do claim_mail[l].valid & lane_mail[l].valid end;
+  exists l: lane_t do claim_mail[l].valid & end_bus[l].valid & end_bus[l].kind = done end;
 
 cover "two claims of one buffer in flight"
   exists l: lane_t do exists k: lane_t do
@@ -506,7 +636,20 @@ cover "two claims of one buffer in flight"
   end end;
 
 cover "both ports read while a lane fills"
-  forall p: port_t do ports[p].busy end & exists l: lane_t do lanes[l].claim = granted end;
+  forall p: port_t do ports[p].busy end
+  & exists l: lane_t do bursts[l][0].claim = granted end;
 
 cover "three bursts ready"
   ready_count() = BUFFERS;
+
+cover "second record claimed while the first is written"
+  exists l: lane_t do bursts[l][0].claim = granted & bursts[l][1].claim = granted end;
+
+cover "both end slots full"
+  exists l: lane_t do end_next[l].valid end;
+
+cover "orphaned claim answered with its buffer"
+  exists l: lane_t do pending[l].valid end;
+
+cover "direct abort waits behind a full second slot"
+  exists l: lane_t do pending[l].valid & end_next[l].valid end;

@@ -3,11 +3,13 @@ const
   BUFFERS: 3;
   PORTS: 2;
   WORDS: 2;
-  EVENTS: 4;
+  EVENTS: 5;
+  START: 4;
+  RECORDS: 2;
 
 type
   lane_t: 0..LANES-1;
-  buffer_t: 0..BUFFERS-1;
+  buffer_t: scalarset(BUFFERS);
   port_t: 0..PORTS-1;
   word_t: 0..WORDS-1;
   count_t: 0..WORDS;
@@ -15,6 +17,7 @@ type
   phase_t: 0..LANES;
   rank_t: 0..BUFFERS;
   event_t: 0..EVENTS-1;
+  record_t: 0..RECORDS-1;
 
   tag_t: record
     lane: lane_t;
@@ -24,18 +27,26 @@ type
   state_t: enum { free, filling, ready, reading };
   ending_t: enum { open, complete, abort };
 
-  lane_record: record
-    active: boolean;
-    claim_req: boolean;
-    claim_wait: boolean;
-    claim_ok: boolean;
-    claim_fail: boolean;
+  -- a burst record; arrived and granted count the words in the lane fifo
+  burst_record: record
+    valid: boolean;
     claimed: boolean;
     buffer: buffer_t;
     epoch: boolean;
     arrived: count_t;
     granted: count_t;
     ending: ending_t;
+  end;
+
+  lane_record: record
+    claim_req: boolean;
+    claim_wait: boolean;
+    claim_orphan: boolean;
+    claim_ok: boolean;
+    claim_fail: boolean;
+    claim_buffer: buffer_t;
+    claim_epoch: boolean;
+    granted: boolean;  -- wr_grant of the last cycle, while the head pops
   end;
 
   done_record: record
@@ -86,8 +97,12 @@ type
 
 var
   lanes: array [lane_t] of lane_record;
-  -- end_req of each lane, held until the end path takes it
+  -- burst records of each lane, oldest first
+  bursts: array [lane_t] of array [record_t] of burst_record;
+  -- end_req of each lane, the second end slot behind it, and abort_pending
   done: array [lane_t] of done_record;
+  done_next: array [lane_t] of done_record;
+  pending: array [lane_t] of done_record;
   -- completion path: oldest first, lane 0 first within a cycle
   end_seen: array [lane_t] of boolean;
   end_first: lane_t;
@@ -116,6 +131,7 @@ var
   -- inputs of the cycle, chosen lane by lane
   phase: phase_t;
   chosen_event: array [lane_t] of event_t;
+  chosen_buffer: array [lane_t] of buffer_t;
   chosen_stall: array [lane_t] of boolean;
 
   -- completion order kept beside the age matrix
@@ -132,33 +148,62 @@ begin
   return !isundefined(a.lane) & !isundefined(b.lane) & a.lane = b.lane & a.epoch = b.epoch;
 end;
 
-function holds_claim(l: lane_t): boolean;
+function record_count(l: lane_t): 0..RECORDS;
+var count: 0..RECORDS;
 begin
-  return lanes[l].active & (lanes[l].claimed | lanes[l].claim_ok);
+  count := 0;
+  for i: record_t do
+    if bursts[l][i].valid then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function youngest_open(l: lane_t): boolean;
+var count: 0..RECORDS;
+begin
+  count := record_count(l);
+  return count > 0 & bursts[l][count - 1].ending = open;
+end;
+
+-- the record whose claim is in flight, if any: the one valid record not claimed
+function has_owner(l: lane_t): boolean;
+begin
+  return exists i: record_t do bursts[l][i].valid & !bursts[l][i].claimed end;
+end;
+
+function owner(l: lane_t): record_t;
+var index: record_t;
+begin
+  undefine index;
+  for i: record_t do
+    if bursts[l][i].valid & !bursts[l][i].claimed then
+      assert isundefined(index) "two unclaimed records";
+      index := i;
+    end;
+  end;
+  return index;
 end;
 
 function head_last(l: lane_t): boolean;
 begin
-  return lanes[l].granted = lanes[l].arrived | lanes[l].granted = WORDS - 1;
+  return (bursts[l][0].ending = complete & bursts[l][0].granted = WORDS - 1)
+    | (bursts[l][0].ending = abort & bursts[l][0].granted = bursts[l][0].arrived);
 end;
 
 -- crossbar request of a lane
 function offers(l: lane_t): boolean;
 begin
-  return holds_claim(l)
-    & (lanes[l].granted < lanes[l].arrived
-       | (lanes[l].granted = lanes[l].arrived & lanes[l].ending = abort))
-    & !(head_last(l) & done[l].valid);
+  return !lanes[l].granted & bursts[l][0].valid & bursts[l][0].claimed
+    & (bursts[l][0].granted < bursts[l][0].arrived
+       | (bursts[l][0].granted = bursts[l][0].arrived & bursts[l][0].ending = abort))
+    & !(head_last(l) & (done_next[l].valid | pending[l].valid));
 end;
 
-
+-- A bank grants one of the lanes that name it, so an entry is stalled only
+-- while the other lane's entry is granted.
 function stall_allowed(l: lane_t): boolean;
 begin
-  if !offers(l) then return false; end;
-  if head_last(l) then
-    return exists j: lane_t do j < l & offers(j) & head_last(j) end;
-  end;
-  return exists j: lane_t do j != l & offers(j) end;
+  return offers(l) & exists j: lane_t do j != l & offers(j) & (j > l | !chosen_stall[j]) end;
 end;
 
 -- launch scheduler, from the registered pick and flags
@@ -212,9 +257,25 @@ begin
   return done[l].valid & !done[l].abort;
 end;
 
-function abort_waits(l: lane_t): boolean;
+function abort_on_bus(l: lane_t): boolean;
 begin
   return done[l].valid & done[l].abort;
+end;
+
+-- an abort of the lane that has not yet reached the abort register
+function own_abort(l: lane_t; b: buffer_t): boolean;
+begin
+  return (exists i: record_t do
+            bursts[l][i].valid & bursts[l][i].claimed & bursts[l][i].ending = abort & bursts[l][i].buffer = b
+          end)
+    | (pending[l].valid & pending[l].buffer = b)
+    | (done[l].valid & done[l].abort & done[l].buffer = b)
+    | (done_next[l].valid & done_next[l].abort & done_next[l].buffer = b);
+end;
+
+function abort_waits(l: lane_t): boolean;
+begin
+  return exists b: buffer_t do own_abort(l, b) end;
 end;
 
 function end_taken(l: lane_t): boolean;
@@ -222,8 +283,8 @@ begin
   if completion_waits(l) then
     return forall j: lane_t do j = l | !completion_waits(j) | end_before(l, j) end;
   end;
-  if !abort_waits(l) then return false; end;
-  return forall j: lane_t do j = l | !abort_waits(j) | abort_before(l, j) end;
+  if !abort_on_bus(l) then return false; end;
+  return forall j: lane_t do j = l | !abort_on_bus(j) | abort_before(l, j) end;
 end;
 
 function claim_taken(l: lane_t): boolean;
@@ -245,13 +306,26 @@ begin
   return pick_buffer;
 end;
 
+-- The plan lookup is left out: a burst starts in a cycle in which the lane
+-- may raise its claim, which is the earliest that the lane allows. Its
+-- claim waits for the answer to the previous claim and for the lane's own
+-- aborts, and a failed claim frees its record at the same edge.
+function claim_allowed(l: lane_t): boolean;
+begin
+  return (record_count(l) < RECORDS | (lanes[l].claim_fail & !lanes[l].claim_orphan))
+    & !lanes[l].claim_req & !lanes[l].claim_wait & !(lanes[l].claim_ok & lanes[l].claim_orphan)
+    & !abort_waits(l);
+end;
+
 function event_valid(l: lane_t; e: event_t): boolean;
+var count: 0..RECORDS;
 begin
   if e = 0 then return true; end;
-  if !lanes[l].active then return e <= BUFFERS & !abort_waits(l); end;
-  if lanes[l].claim_fail | lanes[l].ending != open then return false; end;
-  if e = 1 then return lanes[l].arrived < WORDS - 1; end;
-  if e = 2 then return lanes[l].arrived = WORDS - 1; end;
+  if e = START then return !youngest_open(l) & claim_allowed(l); end;
+  if !youngest_open(l) then return false; end;
+  count := record_count(l);
+  if e = 1 then return bursts[l][count - 1].arrived < WORDS - 1; end;
+  if e = 2 then return bursts[l][count - 1].arrived = WORDS - 1; end;
   return true;
 end;
 
@@ -275,15 +349,23 @@ begin
   end;
 end;
 
-procedure clear_lane(l: lane_t);
+procedure clear_record(var r: burst_record);
 begin
-  lanes[l].active := false;
-  lanes[l].claimed := false;
-  undefine lanes[l].buffer;
-  undefine lanes[l].epoch;
-  undefine lanes[l].arrived;
-  undefine lanes[l].granted;
-  undefine lanes[l].ending;
+  r.valid := false;
+  r.claimed := false;
+  undefine r.buffer;
+  undefine r.epoch;
+  undefine r.arrived;
+  undefine r.granted;
+  undefine r.ending;
+end;
+
+procedure clear_done(var d: done_record);
+begin
+  d.valid := false;
+  undefine d.abort;
+  undefine d.buffer;
+  undefine d.epoch;
 end;
 
 procedure clear_port(p: port_t);
@@ -294,18 +376,24 @@ begin
   undefine ports[p].next;
 end;
 
-function owners(b: buffer_t): 0..LANES+LANES+PORTS+3;
-var count: 0..LANES+LANES+PORTS+3;
+function owners(b: buffer_t): 0..4*LANES+RECORDS*LANES+2*PORTS+3;
+var count: 0..4*LANES+RECORDS*LANES+2*PORTS+3;
 begin
   count := 0;
   if end_stage.valid & end_stage.buffer = b then count := count + 1; end;
   if abort_stage.valid & abort_stage.buffer = b then count := count + 1; end;
   for l: lane_t do
-    if holds_claim(l) & lanes[l].buffer = b then count := count + 1; end;
+    for i: record_t do
+      if bursts[l][i].valid & bursts[l][i].claimed & bursts[l][i].buffer = b then count := count + 1; end;
+    end;
+    if lanes[l].claim_ok & lanes[l].claim_buffer = b then count := count + 1; end;
+    if pending[l].valid & pending[l].buffer = b then count := count + 1; end;
     if done[l].valid & done[l].buffer = b then count := count + 1; end;
+    if done_next[l].valid & done_next[l].buffer = b then count := count + 1; end;
   end;
   for p: port_t do
     if ports[p].busy & ports[p].buffer = b then count := count + 1; end;
+    if release[p].valid & release[p].buffer = b then count := count + 1; end;
   end;
   if pick.valid & pick.buffer = b then count := count + 1; end;
   return count;
@@ -324,18 +412,23 @@ end;
 startstate "reset"
 begin
   for l: lane_t do
-    clear_lane(l);
+    for i: record_t do
+      clear_record(bursts[l][i]);
+    end;
     lanes[l].claim_req := false;
     lanes[l].claim_wait := false;
+    lanes[l].claim_orphan := false;
     lanes[l].claim_ok := false;
     lanes[l].claim_fail := false;
+    undefine lanes[l].claim_buffer;
+    undefine lanes[l].claim_epoch;
+    lanes[l].granted := false;
     end_seen[l] := false;
     abort_seen[l] := false;
     claim_seen[l] := false;
-    done[l].valid := false;
-    undefine done[l].abort;
-    undefine done[l].buffer;
-    undefine done[l].epoch;
+    clear_done(done[l]);
+    clear_done(done_next[l]);
+    clear_done(pending[l]);
     write_stage[l].valid := false;
     undefine write_stage[l].buffer;
     undefine write_stage[l].word;
@@ -373,15 +466,28 @@ begin
   order_count := 0;
   phase := 0;
   undefine chosen_event;
+  undefine chosen_buffer;
   undefine chosen_stall;
 end;
 
 ruleset l: lane_t; e: event_t; stall: boolean do
   rule "lane input"
-    phase = l & event_valid(l, e) & (!stall | stall_allowed(l))
+    phase = l & e != START & event_valid(l, e) & (!stall | stall_allowed(l))
   ==>
   begin
     chosen_event[l] := e;
+    chosen_stall[l] := stall;
+    phase := phase + 1;
+  end;
+end;
+
+ruleset l: lane_t; b: buffer_t; stall: boolean do
+  rule "burst start"
+    phase = l & event_valid(l, START) & (!stall | stall_allowed(l))
+  ==>
+  begin
+    chosen_event[l] := START;
+    chosen_buffer[l] := b;
     chosen_stall[l] := stall;
     phase := phase + 1;
   end;
@@ -408,6 +514,19 @@ ruleset loser: 0..PORTS; launch_port: port_t do
     c: lane_t;
     w: word_t;
     e: event_t;
+    count: 0..RECORDS;
+    youngest: record_t;
+    claim_index: record_t;
+    abort_remove: boolean;
+    direct_abort: boolean;
+    context_load: boolean;
+    drop_overrun: boolean;
+    abort_raise: boolean;
+    grant_last: boolean;
+    raised: done_record;
+    remove: array [record_t] of boolean;
+    kept: array [record_t] of burst_record;
+    start: boolean;
   begin
     for l: lane_t do
       grant[l] := offers(l) & !chosen_stall[l];
@@ -466,7 +585,7 @@ ruleset loser: 0..PORTS; launch_port: port_t do
       first_next := (end_before(0, 1) ? 0 : 1);
     end;
     undefine abort_first_next;
-    if abort_waits(0) & abort_waits(1) & !taken_end[0] & !taken_end[1] then
+    if abort_on_bus(0) & abort_on_bus(1) & !taken_end[0] & !taken_end[1] then
       abort_first_next := (abort_before(0, 1) ? 0 : 1);
     end;
     undefine claim_first_next;
@@ -546,7 +665,7 @@ ruleset loser: 0..PORTS; launch_port: port_t do
         desc[b].epoch := answer_epoch[c];
         answer_ok[c] := true;
       else
-        assert !(abort_stage.valid & abort_stage.lane = c & abort_stage.buffer = b) "claim meets the lane's own abort";
+        assert !(own_abort(c, b) | (abort_stage.valid & abort_stage.lane = c & abort_stage.buffer = b)) "claim meets the lane's own abort";
         answer_fail[c] := true;
       end;
     end;
@@ -586,10 +705,10 @@ ruleset loser: 0..PORTS; launch_port: port_t do
       if taken_claim[l] then
         claim_stage.valid := true;
         claim_stage.lane := l;
-        claim_stage.buffer := lanes[l].buffer;
+        claim_stage.buffer := lanes[l].claim_buffer;
       end;
       end_seen[l] := completion_waits(l) & !taken_end[l];
-      abort_seen[l] := abort_waits(l) & !taken_end[l];
+      abort_seen[l] := abort_on_bus(l) & !taken_end[l];
       claim_seen[l] := lanes[l].claim_req & !taken_claim[l];
     end;
     if isundefined(first_next) then
@@ -636,80 +755,173 @@ ruleset loser: 0..PORTS; launch_port: port_t do
     -- lanes
     for l: lane_t do
       e := chosen_event[l];
-      if taken_end[l] then
-        done[l].valid := false;
-        undefine done[l].abort;
-        undefine done[l].buffer;
-        undefine done[l].epoch;
+      count := record_count(l);
+      for i: record_t do
+        remove[i] := false;
       end;
+      undefine youngest;
+      if count > 0 then
+        youngest := count - 1;
+      end;
+      undefine claim_index;
+      if has_owner(l) then
+        claim_index := owner(l);
+      end;
+
+      -- ing_sob inside an open burst whose claim is not answered removes its record
+      abort_remove := e = 3 & youngest_open(l) & !bursts[l][youngest].claimed;
+      if abort_remove then
+        assert !isundefined(claim_index) & claim_index = youngest "unclaimed record without its claim";
+        assert lanes[l].claim_req | lanes[l].claim_wait | lanes[l].claim_ok | lanes[l].claim_fail "unclaimed record without its claim";
+      end;
+
+      -- claim answer
+      direct_abort := lanes[l].claim_ok & (lanes[l].claim_orphan | abort_remove);
+      context_load := lanes[l].claim_ok & !lanes[l].claim_orphan & !abort_remove;
+      drop_overrun := lanes[l].claim_fail & !lanes[l].claim_orphan & !abort_remove;
+      if context_load | drop_overrun then
+        assert !isundefined(claim_index) "claim answer without its record";
+      end;
+
+      -- end events: the bus, the second slot and abort_pending
+      abort_raise := pending[l].valid & !done_next[l].valid;
+      grant_last := grant[l] & head_last(l);
+      assert !(abort_raise & grant_last) "last entry granted while a direct abort waits";
+      clear_done(raised);
+      if grant_last then
+        raised.valid := true;
+        raised.abort := bursts[l][0].ending = abort;
+        raised.buffer := bursts[l][0].buffer;
+        raised.epoch := bursts[l][0].epoch;
+      elsif abort_raise then
+        raised := pending[l];
+      end;
+      -- An event raised while both slots are full is lost, as the second
+      -- slot keeps its fields.
+      if taken_end[l] then
+        if done_next[l].valid then
+          done[l] := done_next[l];
+        else
+          done[l] := raised;
+        end;
+        clear_done(done_next[l]);
+      elsif !done[l].valid then
+        done[l] := raised;
+      elsif raised.valid & !done_next[l].valid then
+        done_next[l] := raised;
+      end;
+      if direct_abort then
+        assert !pending[l].valid "direct abort over a waiting one";
+        pending[l].valid := true;
+        pending[l].abort := true;
+        pending[l].buffer := lanes[l].claim_buffer;
+        pending[l].epoch := lanes[l].claim_epoch;
+      elsif abort_raise then
+        clear_done(pending[l]);
+      end;
+
+      -- write side: the granted entry goes to the bank write register
       write_stage[l].valid := false;
       undefine write_stage[l].buffer;
       undefine write_stage[l].word;
       undefine write_stage[l].tag;
-
       if grant[l] then
-        if lanes[l].granted < lanes[l].arrived then
+        if bursts[l][0].granted < bursts[l][0].arrived then
           write_stage[l].valid := true;
-          write_stage[l].buffer := lanes[l].buffer;
-          write_stage[l].word := lanes[l].granted;
+          write_stage[l].buffer := bursts[l][0].buffer;
+          write_stage[l].word := bursts[l][0].granted;
           write_stage[l].tag.lane := l;
-          write_stage[l].tag.epoch := lanes[l].epoch;
-          lanes[l].granted := lanes[l].granted + 1;
+          write_stage[l].tag.epoch := bursts[l][0].epoch;
+          bursts[l][0].granted := bursts[l][0].granted + 1;
         end;
-        if lanes[l].granted = lanes[l].arrived & lanes[l].ending != open then
-          assert !done[l].valid "end request raised over a waiting one";
-          done[l].valid := true;
-          done[l].abort := lanes[l].ending = abort;
-          done[l].buffer := lanes[l].buffer;
-          done[l].epoch := lanes[l].epoch;
-          clear_lane(l);
+        if grant_last then
+          remove[0] := true;
         end;
       end;
+      lanes[l].granted := grant[l];
 
-      if lanes[l].active & lanes[l].claim_fail then
-        clear_lane(l);
+      -- claim answer acts on its record
+      if context_load then
+        bursts[l][claim_index].claimed := true;
+        bursts[l][claim_index].epoch := lanes[l].claim_epoch;
       end;
-      if lanes[l].active & lanes[l].claim_ok then
-        lanes[l].claimed := true;
+      if drop_overrun then
+        remove[claim_index] := true;
       end;
 
+      -- input of the cycle
+      start := false;
+      if youngest_open(l) then
+        if e = 1 then
+          bursts[l][youngest].arrived := bursts[l][youngest].arrived + 1;
+        elsif e = 2 then
+          bursts[l][youngest].arrived := WORDS;
+          bursts[l][youngest].ending := complete;
+        elsif e = 3 then
+          if abort_remove then
+            remove[youngest] := true;
+          else
+            bursts[l][youngest].ending := abort;
+          end;
+        end;
+      elsif e = START then
+        start := true;
+      end;
+
+      -- claim bus
+      if lanes[l].claim_ok | lanes[l].claim_fail then
+        lanes[l].claim_orphan := false;
+        undefine lanes[l].claim_buffer;
+        undefine lanes[l].claim_epoch;
+      end;
       if taken_claim[l] then
         lanes[l].claim_req := false;
         lanes[l].claim_wait := true;
+        lanes[l].claim_orphan := abort_remove;
+      elsif lanes[l].claim_req & abort_remove then
+        lanes[l].claim_req := false;
+        undefine lanes[l].claim_buffer;
+      elsif start then
+        lanes[l].claim_req := true;
+        lanes[l].claim_buffer := chosen_buffer[l];
+      elsif lanes[l].claim_wait & abort_remove then
+        lanes[l].claim_orphan := true;
       end;
+      lanes[l].claim_ok := answer_ok[l];
+      lanes[l].claim_fail := answer_fail[l];
       if answer_ok[l] | answer_fail[l] then
         assert lanes[l].claim_wait "claim answer without a claim";
         lanes[l].claim_wait := false;
       end;
-      if lanes[l].active & e = 3 & lanes[l].claim_req then
-        -- an abort withdraws a claim that is still waiting in the lane
-        clear_lane(l);
-        lanes[l].claim_req := false;
-      elsif lanes[l].active then
-        if e = 1 then
-          lanes[l].arrived := lanes[l].arrived + 1;
-        elsif e = 2 then
-          lanes[l].arrived := WORDS;
-          lanes[l].ending := complete;
-        elsif e = 3 then
-          lanes[l].ending := abort;
-        end;
-      elsif e != 0 then
-        lanes[l].active := true;
-        lanes[l].claim_req := true;
-        lanes[l].buffer := e - 1;
-        lanes[l].arrived := 0;
-        lanes[l].granted := 0;
-        lanes[l].ending := open;
-      end;
-      lanes[l].claim_ok := answer_ok[l];
-      lanes[l].claim_fail := answer_fail[l];
       if answer_ok[l] then
-        lanes[l].epoch := answer_epoch[l];
+        lanes[l].claim_epoch := answer_epoch[l];
       end;
+
+      -- records leave, the rest move up, and a new record goes last
+      for i: record_t do
+        clear_record(kept[i]);
+      end;
+      count := 0;
+      for i: record_t do
+        if bursts[l][i].valid & !remove[i] then
+          kept[count] := bursts[l][i];
+          count := count + 1;
+        end;
+      end;
+      if start then
+        assert count < RECORDS "burst start without a free record";
+        kept[count].valid := true;
+        kept[count].claimed := false;
+        kept[count].buffer := chosen_buffer[l];
+        kept[count].arrived := 0;
+        kept[count].granted := 0;
+        kept[count].ending := open;
+      end;
+      bursts[l] := kept;
     end;
     phase := 0;
     undefine chosen_event;
+    undefine chosen_buffer;
     undefine chosen_stall;
   end;
 end;
@@ -717,14 +929,23 @@ end;
 invariant "one owner a buffer"
   forall b: buffer_t do owners(b) <= 1 end;
 
+invariant "filling and reading buffers owned"
+  forall b: buffer_t do (state[b] = filling | state[b] = reading) -> owners(b) = 1 end;
+
 invariant "no claim over the lane's own abort"
   forall l: lane_t do !(abort_waits(l) & (lanes[l].claim_req | lanes[l].claim_wait)) end;
 
+invariant "claims in record order"
+  forall l: lane_t do forall i: record_t do
+    bursts[l][i].valid & bursts[l][i].claimed
+    -> forall k: record_t do k >= i | (bursts[l][k].valid & bursts[l][k].claimed) end
+  end end;
+
 invariant "lane owns a filling buffer"
-  forall l: lane_t do
-    holds_claim(l)
-    -> state[lanes[l].buffer] = filling & tag_is(desc[lanes[l].buffer], l, lanes[l].epoch)
-  end;
+  forall l: lane_t do forall i: record_t do
+    bursts[l][i].valid & bursts[l][i].claimed
+    -> state[bursts[l][i].buffer] = filling & tag_is(desc[bursts[l][i].buffer], l, bursts[l][i].epoch)
+  end end;
 
 invariant "port owns a reading buffer"
   forall p: port_t do
@@ -744,8 +965,8 @@ invariant "order holds the ready bursts"
 
 liveness "all idle reachable"
   forall l: lane_t do
-    !lanes[l].active & !lanes[l].claim_req & !lanes[l].claim_wait & !lanes[l].claim_ok & !lanes[l].claim_fail
-    & !done[l].valid & !write_stage[l].valid
+    !bursts[l][0].valid & !lanes[l].claim_req & !lanes[l].claim_wait & !lanes[l].claim_ok & !lanes[l].claim_fail
+    & !done[l].valid & !done_next[l].valid & !pending[l].valid & !write_stage[l].valid
   end
   & forall b: buffer_t do state[b] = free end
   & forall p: port_t do !ports[p].busy & !release[p].valid end
@@ -758,7 +979,7 @@ cover "completion and abort wait together"
   done[0].valid & done[1].valid & done[0].abort != done[1].abort;
 
 cover "two claims of one buffer wait together"
-  lanes[0].claim_req & lanes[1].claim_req & lanes[0].buffer = lanes[1].buffer;
+  lanes[0].claim_req & lanes[1].claim_req & lanes[0].claim_buffer = lanes[1].claim_buffer;
 
 cover "claim judged with its buffer in the completion register"
   claim_stage.valid & end_stage.valid & claim_stage.buffer = end_stage.buffer;
@@ -785,3 +1006,18 @@ cover "pick while the other port reads"
 
 cover "abort with a word written"
   exists l: lane_t do done[l].valid & done[l].abort & !isundefined(memory[done[l].buffer][0].lane) end;
+
+cover "second record claimed while the first is written"
+  exists l: lane_t do bursts[l][0].claimed & bursts[l][1].valid & bursts[l][1].claimed end;
+
+cover "claim of the second record while the first is written"
+  exists l: lane_t do bursts[l][0].claimed & lanes[l].claim_req end;
+
+cover "last entry offered while the end bus waits"
+  exists l: lane_t do offers(l) & head_last(l) & done[l].valid end;
+
+cover "both end slots full"
+  exists l: lane_t do done_next[l].valid end;
+
+cover "direct abort raised behind a waiting end bus"
+  exists l: lane_t do pending[l].valid & done[l].valid & !done_next[l].valid end;
