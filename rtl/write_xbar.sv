@@ -20,6 +20,20 @@ module write_xbar #(
   logic [N-1:0] bank_request [8];
   logic [N-1:0] bank_grant [8];
   logic [N-1:0] last_served [8];
+  logic [N-1:0] first;
+  logic [N-1:0] passed;
+
+  // A word that lost its bank once goes with the last entries, so no entry
+  // waits for more than one round of the other lanes.
+  assign first = wr_last | passed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passed <= '0;
+    end else begin
+      passed <= wr_req & ~wr_grant;
+    end
+  end
 
   // requests by bank
   always_comb begin
@@ -45,7 +59,7 @@ module write_xbar #(
     logic [8:0]   row_next;
     logic [31:0]  data_next;
 
-    assign last_request = bank_request[k] & wr_last;
+    assign last_request = bank_request[k] & first;
 
     // lanes above the one served last
     assign upper_mask = ~(last_served[k] | (last_served[k] - 1'b1));
@@ -62,9 +76,9 @@ module write_xbar #(
     always_comb begin
       for (int c = 0; c < N; c++) begin
         lower_lanes = N'((1 << c) - 1);
-        if (wr_last[c] && upper_mask[c]) begin
+        if (first[c] && upper_mask[c]) begin
           pick[c] = bank_request[k][c] && ((upper_last & lower_lanes) == '0);
-        end else if (wr_last[c]) begin
+        end else if (first[c]) begin
           pick[c] = bank_request[k][c] && !any_upper_last && ((last_request & lower_lanes) == '0);
         end else if (upper_mask[c]) begin
           pick[c] = bank_request[k][c] && !any_last && ((upper_request & lower_lanes) == '0);
