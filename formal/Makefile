@@ -19,10 +19,12 @@ $(MODELS):
 	grep "states, " $(BUILD)/$@.log
 
 # A lane never waits with a claim beside its own abort, and its claim and end
-# buses hold while their events wait (k-induction). The task mutated checks
-# a copy of the lane whose claim ignores its own waiting abort, and must
-# fail. The task unbound, which drops the crossbar's grant rule, passes its
-# 12 steps on this lane and is not run.
+# buses hold while their events wait (k-induction). The proof takes the fifo
+# bound of the lane bound check as an assumption, because a marker that meets
+# a full fifo is lost. The task mutated checks a copy of the lane whose claim
+# ignores its own waiting abort, and must fail. The task unbound drops the
+# crossbar's grant rule and fails at step 9 (a grant of the empty fifo wraps
+# its pointers), so it is not run.
 MUTATED_LANE := $(CURDIR)/../build/murphi/mutated_lane/ingress_lane.sv
 
 proof:

@@ -99,6 +99,13 @@ module table_bus_check (
     assume (!claim_accept || claim_req);
     assume (!end_accept || end_req);
     assume (started || !rst_n);
+    // functional mode, one answer a claim, no symbol in two cycles running
+    assume (!scan_en);
+    assume (!(claim_ok && claim_fail));
+    assume (!(ing_valid && u_lane.in_valid));
+    // A push into a full fifo loses a marker, so the fifo bound of the lane
+    // bound check is taken as given here.
+    assume (!(u_lane.fifo_count[3] && (u_lane.word_push || u_lane.abort_marker || u_lane.completion_marker)));
   end
 
   always_ff @(posedge clk) begin
@@ -120,14 +127,101 @@ module table_bus_check (
     end
   end
 
+  // fifo positions of the records, oldest first from the read pointer
+  logic [3:0] entries_before [5];
+  logic [3:0] record_finished;
+  logic [1:0] position_record [8];
+  logic [7:0] position_final;
+
+  always_comb begin
+    entries_before[0] = '0;
+    for (int j = 0; j < 4; j++) begin
+      entries_before[j+1] = entries_before[j];
+      if (3'(j) < u_lane.record_count) begin
+        entries_before[j+1] = entries_before[j] + u_lane.record_entries[u_lane.head + 2'(j)];
+      end
+    end
+    for (int j = 0; j < 4; j++) begin
+      record_finished[j] = (u_lane.record_entries[u_lane.head + 2'(j)] != 4'd0)
+                           && u_lane.fifo_storage[3'(u_lane.fifo_read_pointer + entries_before[j+1] - 4'd1)][33];
+    end
+    for (int i = 0; i < 8; i++) begin
+      position_record[i] = '0;
+      position_final[i] = 1'b0;
+      for (int j = 3; j >= 0; j--) begin
+        if (4'(i) < entries_before[j+1]) begin
+          position_record[i] = 2'(j);
+          position_final[i] = (4'(i) + 4'd1) == entries_before[j+1];
+        end
+      end
+    end
+  end
+
   always_comb begin
     if (started && rst_n) begin
-      // the fifo holds exactly the entries of the records
-      assert (u_lane.fifo_count <= 4'd8);
-      assert (entries_held == 6'(u_lane.fifo_count));
       // a claim never waits beside the lane's own abort, on the bus or in the second slot
       assert (!(claim_req && end_req && end_abort));
       assert (!(claim_req && u_lane.end_next_valid && u_lane.end_next_abort));
+      // each bus holds while its event waits
+      if (claim_waited && claim_req) begin
+        assert ({claim_buffer, claim_fields} == claim_bus);
+      end
+      if (end_waited) begin
+        assert (end_req && {end_abort, end_buffer, end_fields} == end_bus);
+      end
+    end
+  end
+
+`ifndef PROPERTIES_ONLY
+  always_comb begin
+    if (started && rst_n) begin
+      // only a record's final entry is a last entry, and markers are last entries
+      for (int i = 0; i < 8; i++) begin
+        if (4'(i) < u_lane.fifo_count) begin
+          if (u_lane.fifo_storage[3'(u_lane.fifo_read_pointer + 4'(i))][33]) begin
+            assert (position_final[i]);
+          end
+          if (!u_lane.fifo_storage[3'(u_lane.fifo_read_pointer + 4'(i))][32]) begin
+            assert (u_lane.fifo_storage[3'(u_lane.fifo_read_pointer + 4'(i))][33]);
+            if (u_lane.fifo_storage[3'(u_lane.fifo_read_pointer + 4'(i))][0]) begin
+              assert (u_lane.record_aborted[u_lane.head + position_record[i]]);
+            end
+          end
+        end
+      end
+      // every record but the youngest has its last entry in the fifo
+      for (int j = 0; j < 4; j++) begin
+        if (3'(j) + 3'd1 < u_lane.record_count) begin
+          assert (record_finished[j]);
+        end
+      end
+      if (u_lane.record_count != 3'd0) begin
+        assert (record_finished[u_lane.record_count - 3'd1]
+                || ((u_lane.frame_state == 2'd1) && (u_lane.frame_index == u_lane.youngest))
+                || (u_lane.product_valid && u_lane.product_last && (u_lane.product_index == u_lane.youngest)));
+        if ((u_lane.frame_state == 2'd1) || (u_lane.product_valid && u_lane.record_valid[u_lane.product_index])) begin
+          assert (!record_finished[u_lane.record_count - 3'd1]);
+        end
+      end
+      // the word in the scale stage belongs to the youngest record
+      if (u_lane.product_valid) begin
+        assert (!u_lane.in_valid);
+        if (u_lane.record_valid[u_lane.product_index]) begin
+          assert (u_lane.product_index == u_lane.youngest);
+        end
+        if (u_lane.product_last) begin
+          assert (u_lane.frame_state == 2'd0);
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (u_lane.record_valid[k] && u_lane.record_disabled[k]) begin
+          assert (u_lane.record_entry[k]);
+        end
+      end
+
+      // the fifo holds exactly the entries of the records
+      assert (u_lane.fifo_count <= 4'd8);
+      assert (entries_held == 6'(u_lane.fifo_count));
       // lane states that make the properties inductive
       assert (!(u_lane.claim_req && (u_lane.claim_wait || u_lane.abort_pending)));
       assert (!(u_lane.claim_wait && u_lane.abort_pending));
@@ -194,14 +288,8 @@ module table_bus_check (
           end
         end
       end
-      // each bus holds while its event waits
-      if (claim_waited && claim_req) begin
-        assert ({claim_buffer, claim_fields} == claim_bus);
-      end
-      if (end_waited) begin
-        assert (end_req && {end_abort, end_buffer, end_fields} == end_bus);
-      end
     end
   end
+`endif
 
 endmodule
