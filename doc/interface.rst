@@ -355,7 +355,10 @@ Requests that meet
    * - Claims of one free buffer by two lanes
      - the claim taken first gets the buffer; the other is an overrun
    * - Words of several lanes for one bank
-     - a last word or completion marker first (lowest carrier first), otherwise round robin
+     - the last entry of a burst (last word, completion or abort marker)
+       and any entry that lost the bank in the previous cycle first, in
+       round robin among them, otherwise round robin; a last entry waits at
+       most seven cycles and any other entry at most eight
    * - Reads of both ports on one bank
      - fewer words held or in flight first, alternating on a tie
    * - Completions of several lanes
@@ -387,10 +390,18 @@ Requests that meet
      - the claim does not wait for the completion; a new burst that names
        the completing buffer is an overrun
    * - A lane's event waits on its path
-     - the lane still takes, scales and packs every symbol and looks up its
-       next burst's entry; it raises that burst's claim unless its own abort
-       waits, and the burst's words wait in its FIFO until the claim is
-       answered
+     - the lane still takes, scales and packs every symbol, looks up the
+       entries of its next bursts and raises their claims in order unless
+       its own abort waits; a burst's words wait in its FIFO until the
+       burst is the lane's oldest and its claim is answered
+   * - Claims of one lane's bursts
+     - raised in the order of the bursts, the next from the cycle in which
+       the previous one is answered, whether or not the previous burst's
+       words have been written
+   * - End event of a lane while its previous end event waits
+     - held in the lane's second end slot and raised on the bus in the
+       cycle after the waiting event is taken; a third end event waits in
+       the lane FIFO
    * - Two ports free, bursts ready
      - one pick a cycle, oldest burst, port by the scheduler's preference
    * - APB access while the core is in reset

@@ -139,29 +139,21 @@ once as aborted and not as truncated, since it never completes.
 Lane FIFO depth
 ^^^^^^^^^^^^^^^
 
-A lane's claim is loaded into ``claim_req`` at edge 7 after its ``ing_sob``
-when nothing waits. Its lookup can wait up to eight cycles (older lookups of
-the seven other lanes and an APB write of the same entry), which gives edge
-15. When the ``ing_sob`` aborts a burst that holds a buffer, the claim also
-waits for that abort: the abort marker enters the FIFO at edge 1, is granted
-by cycle 8 (seven cycles for its bank), the abort is raised at edge 9 and
-taken by cycle 16 (seven cycles on the abort path), and the claim is loaded
-at edge 18. The two waits run side by side, so the claim is loaded by edge
-18, taken by cycle 25 (seven cycles on the claim path) and answered with
-``claim_ok`` by edge 27, and the write context is loaded by edge 28. By then
-the lane holds at most two words of the burst (one symbol in ten cycles, two
-symbols a word). The write crossbar serves each bank from one lane per
-cycle, and the stripe (below) keeps aligned lanes on different banks, so a
-word waits at most N - 1 cycles for its bank. Four entries cover both waits
-with margin.
-
-A lane keeps three burst records, the burst being written and the two after
-it (see *Burst records*), and raises their lookups one request at a time,
-oldest first, without waiting for earlier entries to return. An
-``ing_sob`` that finds every record busy drops the new burst as an overrun,
-and a word that finds the lane FIFO full is dropped. The FIFO cannot fill
-at one symbol in ten cycles. A burst aborted before its claim is answered
-has its queued words discarded.
+The lane FIFO holds eight entries. An entry is a word, a completion marker
+(a truncated burst whose ``ing_eob`` came after its 512th symbol) or an
+abort marker (a claimed burst whose open frame is ended by an ``ing_sob``).
+Every entry belongs to a burst that still holds a record, and the entries
+sit in record order. A burst adds one word for every two symbols and one
+for its last symbol, and the ``ing_sob`` that aborts a claimed burst adds
+that burst's marker, so two entries can enter in one symbol period only
+when the aborting burst is one symbol long. A burst holds its record for
+at most 49 cycles after its end (see *Burst records*), so the entries in
+the FIFO at any time come from at most five symbols and the abort marker
+of one of them, and an unclaimed burst holds at most two words. Eight
+entries cover this, and the lane bound proof (*Burst records*) checks that
+no entry meets a full FIFO. A burst aborted before its claim is answered
+has its queued words discarded, and a word that finds the FIFO full is
+dropped.
 
 The write crossbar's grant reaches only registers in the lane, and the lane
 removes the granted head one cycle later, so a lane offers an entry at most
@@ -365,12 +357,13 @@ the read side.
 
 The write crossbar has one arbiter for each bank. Each lane offers the head
 of its FIFO to the bank that the head names. Each bank takes one lane per
-cycle: a lane whose head is the last word or the completion marker of its
-burst first, lowest carrier first among those, otherwise round robin
-starting after the lane served last. A marker entry (completion of a
-truncated burst, or an abort) takes its bank's slot like a word but writes
-nothing. An abort marker is served among the ordinary words, so it never
-delays a completing burst. The granted entry is
+cycle. Lanes whose head is the last entry of a burst (its last word, or a
+completion or abort marker), or whose head lost the bank in the previous
+cycle, go first, and each group is served in round robin starting after
+the lane served last. A last entry therefore waits for at most seven other
+lanes, and any other entry for at most eight cycles, while a lone last
+word is never held back by ordinary words. A marker entry takes its bank's
+slot like a word but writes nothing. The granted entry is
 loaded into the bank write register, placed against the bank's port-0 pins,
 and the macro writes it at the next edge. The row and data registers load
 in every cycle, with zero when no lane is granted, and only the write enable
@@ -412,9 +405,10 @@ stored and the ``truncated``, ``short`` and ``long`` flags. Its layout on
 Event paths
 ^^^^^^^^^^^
 
-A lane has at most one open burst that holds a buffer. It raises a claim of
-the buffer that a burst's plan entry names, and an end event for a burst
-that holds a buffer, which is a completion or an abort. Each kind has its
+A lane raises a claim of the buffer that a burst's plan entry names, and an
+end event for a burst that holds a buffer, which is a completion or an
+abort. Several bursts of a lane can hold buffers at once, one being written
+and the others waiting in its FIFO behind it. Each kind has its
 own register in the lane and its own table bus: ``claim_req`` with
 ``claim_buffer`` and the claim fields, and ``end_req`` with ``end_abort``,
 ``end_buffer`` and the completion fields. The lane holds an event and its
@@ -456,25 +450,33 @@ eight lanes, within the one a cycle that each path takes.
 
 The order of events within a lane follows from three rules.
 
-#. A lane raises the claim of a new burst only after the last entry of its
-   previous burst has left its FIFO, and only while no abort of its own
-   waits. An abort taken into the abort register at edge a frees its
-   buffer at edge a + 1, and the lane's next claim enters the claim
-   register at edge a + 2 at the earliest, so a lane's claim never
-   overtakes its own abort. A completion that waits does not hold the next
-   claim back. If the next burst names the same buffer, its claim fails
-   as an overrun, as the buffer reuse rule requires.
+#. A lane raises the claims of its bursts in record order, one at a time.
+   The next claim can be raised in the cycle in which the previous one is
+   answered, whether or not that burst's words have been written. A claim
+   is never raised while an abort of the lane's own waits: an abort marker
+   in the FIFO, the abort of an orphaned claim waiting for an end slot, or
+   an abort on the end bus or in the second end slot. An abort taken into
+   the abort register at edge a frees its buffer at edge a + 1, and the
+   lane's next claim enters the claim register at edge a + 2 at the
+   earliest, so a lane's claim never overtakes its own abort. A completion
+   that waits does not hold the next claim back. If the next burst names
+   the same buffer, its claim fails as an overrun, as the buffer reuse rule
+   requires.
 #. A lane raises an end event only after its claim has been answered: a
-   completion needs the write context that ``claim_ok`` loads, and the
+   completion needs the write context that ``claim_ok`` gives, and the
    abort of a burst whose claim is in the claim register waits for the
    answer (with ``claim_fail`` there is nothing to free). A burst aborted
    while its claim still waits in the lane withdraws the claim, and a burst
    aborted before it raised its claim raises none. Either way it frees its
-   record at once. A lane has one end register, so it does not offer the
-   last entry of a burst (last word, completion marker or abort marker)
-   to the write crossbar while the end event of its previous burst waits.
+   record at once. A lane has two end slots, the bus and one slot behind
+   it. An event raised while the bus waits goes to the second slot and
+   moves to the bus in the cycle after the bus event is taken. The lane
+   does not offer the last entry of a burst (last word, completion marker
+   or abort marker) to the write crossbar while the second slot is full or
+   the abort of an orphaned claim waits for it.
 #. Completions are taken, and bursts launched, in the order in which their
-   last entries were granted, then by carrier.
+   end events reach the end buses, then by carrier. Within a lane this is
+   the order in which the last entries were granted.
 
 A claim is judged by the buffer's state in the cycle after it is taken. A
 claim judged in the cycle in which the completion or abort register holds
@@ -485,11 +487,10 @@ completion or abort cannot meet a claim of its own buffer that succeeds,
 because a filling buffer is never free.
 
 While an event waits, the lane goes on taking, scaling and packing symbols
-into its FIFO, looks up the entry of its next burst and may raise that
-burst's claim (unless the waiting event is its own abort). Its write context
-is empty after a completion or abort, so the next burst's words wait in the
-FIFO until that burst's claim is answered. A lane offers its first word in
-the cycle after ``claim_ok``. The lane's claim and end buses each hold still
+into its FIFO, looks up the entries of its next bursts and may raise their
+claims (unless the waiting event is its own abort). The words of a burst
+are offered once the burst is the oldest in the lane and its claim is
+answered, at the earliest in the cycle after ``claim_ok``. The lane's claim and end buses each hold still
 while their event waits, and a claim is never raised while the lane's own
 abort waits. Both properties are proved on the lane (``make proof``).
 
@@ -501,83 +502,150 @@ cycle.
 Burst records
 ^^^^^^^^^^^^^
 
-A lane keeps three burst records, taken in order of arrival. A record is
-taken at ``ing_sob`` and can be taken again from the cycle after the grant of
-the burst's last entry (the cycle in which its end event is raised), or at
-once when the burst is dropped or aborted before its claim is answered. With
-one burst every ten cycles, the record of burst k must be free by the cycle
-of the ``ing_sob`` of burst k + 3, 30 cycles after its own. A burst of two
-symbols or more ends 10 cycles or more after its ``ing_sob`` and has its
-last entry granted within 9 cycles of its last symbol. A one-symbol burst's
-word is granted in cycle ``H + w``, where ``w`` is the wait for its bank, so
-its record is free again in cycle 11 on a lone lane and in cycle 18 on the
-lane served last of eight.
+A lane keeps seven burst records, taken in order of arrival. A record is
+taken at ``ing_sob`` and is free again from the cycle after the grant of its
+burst's last entry, or at once when the burst is dropped or aborted before
+its claim is answered. An ``ing_sob`` that finds every record busy drops its
+burst as an overrun. Under legal input this cannot happen, as derived below.
 
-The waits of a one-symbol burst can add up to more. Its lookup waits
-behind older requests in the plan table, and its claim is
-raised only after the previous burst's last entry is granted. Lookups and
-claims are served oldest first, so a request waits only for requests raised
-before it or in its own cycle by a lower carrier, and requests that other
-lanes raise in later cycles never pass it. In random legal traffic on all
-eight lanes (run record-search-3, 252 runs of 10^6 cycles, half with the
-plan's buffers drawn at random and half with two buffers a carrier) a
-one-symbol burst held its record for up to 19 cycles, and no ``ing_sob``
-found every record busy. With round-robin lookups, claims and aborts the
-same runs gave 21 cycles, and the vector sets ``record_hold`` and
-``record_chain`` built holds that dropped bursts with two records and with
-three.
+The lane raises the lookups and the claims of its records in record order,
+one request on each path at a time. The next lookup is raised in the cycle
+after the last one is taken, and entries and length figures return in
+order, three and six cycles after each lookup is taken. The next claim is
+raised from the cycle in which the last one is answered. The words of a
+burst are offered once it is the oldest record and its claim is answered.
 
-A lane raises the lookup of its next record as soon as the plan table takes
-the last one, so several lookups of a lane can be in flight, and their
-entries and length figures return in order, three and six cycles after each
-is taken. A lane holds at most one request, which waits at most seven
-cycles in the arbiter (eight with an APB write of the entry), so the lookup
-of a burst is raised in the second cycle after its ``ing_sob`` and its entry
-is back within 13 cycles, whatever the lookups of earlier bursts waited.
-In the chain mode of the probe (run record-search-6, 72 runs) the longest
-hold was 19 cycles, and no burst was dropped for want of a record.
+The end of a burst is the edge of its last symbol, or of the ``ing_sob``
+that aborts it. At one symbol in ten cycles, the records busy at an
+``ing_sob`` belong to the new burst, to the open burst that it aborts, if
+any, and to bursts that ended at least 10, 20, 30, 40 and 50 cycles
+earlier. Seven records are therefore enough when every record is free for
+an ``ing_sob`` 60 cycles after its burst's end. The derivation below gives
+49 cycles.
 
-The claim of a burst is raised only after the previous burst's last entry is
-granted, so a lane's bursts pass the claim path one at a time. Without
-contention a claim raised in the cycle after that grant leads to the next
-grant six cycles later. A round gated this way lasts ``max(6 + Wc, 2 + We)
-+ Wb`` cycles, where ``Wc``, ``We`` and ``Wb`` are the waits on the claim
-path, on the end path and for the bank. ``Wc`` and ``We`` are at most seven,
-and ``Wb`` is bounded only by how often other lanes' last entries land on
-the lane's bank. Whether other lanes can keep these waits above four cycles
-a round, round after round, is not settled, and no bound on the hold under
-every legal input has been derived. In runs that timed other lanes' claims,
-completions, aborts and last words against one lane's loop (runs
-claim-search-1 to claim-search-11, *Burst records and the claim path*) no
-gated round reached ten cycles, the longest hold was 18 cycles, and no burst
-was dropped for want of a record.
+Each request waits at a shared arbiter for at most the following number of
+cycles, because every arbiter takes one request a cycle and each lane
+holds at most one request on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wait
+     - Cycles
+     - Reason
+   * - plan lookup (``Wl``)
+     - 8
+     - seven older lookups, and one cycle for an APB write of the entry
+   * - claim (``Wc``), completion and abort (``We``)
+     - 7
+     - oldest first, seven older events on the path
+   * - bank for a last entry (``Wb``)
+     - 7
+     - last entries first, in round robin
+   * - bank for any other entry
+     - 8
+     - one lost cycle, after which the entry goes with the last entries
+
+A lone one-symbol burst, with its ``ing_sob`` at edge 0, raises its claim
+at edge 7, gets ``claim_ok`` at edge 9 and has its word granted in cycle 10
+(see *Burst start*), so its record is free for an ``ing_sob`` at edge 11.
+With every wait at its maximum this is ``11 + Wl + Wc + Wb = 33``.
+
+A lane's bursts pass four steps in order, and no step spends more than ten
+cycles on a burst, the least spacing of bursts:
+
+* lookup: ``2 + Wl`` cycles from one request to the next;
+* claim: ``3 + Wc`` cycles from one claim to the next, since the next is
+  raised in the cycle of the answer, two cycles after the claim is taken;
+* write: ``2 + Wb`` cycles an entry, and a burst adds at most one entry a
+  symbol on average over any two symbols;
+* end: an event on the bus is taken within ``We`` cycles and the event in
+  the second slot follows at once, so the slots never hold back a last
+  entry for longer than one event takes.
+
+So a burst that waits at a step for the lane's previous burst leaves it no
+later than it would have left it alone. By induction over the bursts every
+record of a burst that aborts nothing is free within 33 cycles of its
+``ing_sob``, and a burst of several symbols, whose last entry is pushed two
+cycles after its last symbol and waits only behind its own earlier words,
+within 33 cycles of its end.
+
+The longest hold comes from a one-symbol burst whose ``ing_sob`` aborts a
+claimed one-symbol burst, because its claim waits until that abort has
+been taken. With the ``ing_sob`` at edge 0, the previous burst's
+``ing_sob`` at edge -10 and the one before at edge -20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Edge, at most
+   * - burst at -20 granted (its record free 33 after its ``ing_sob``)
+     - 12
+   * - abort marker offered two cycles later and granted
+     - 21
+   * - abort on the end bus (the completion ahead of it was taken by 20)
+     - 22
+   * - abort taken
+     - 29
+   * - claim raised, two edges after the bus is free
+     - 31
+   * - claim taken, answered
+     - 38, 40
+   * - word granted
+     - 48
+   * - record free for an ``ing_sob``
+     - 49
+
+Here every wait is taken at its maximum at once, which overstates the
+hold. A burst whose ``ing_sob`` aborts a burst that is still waiting for
+its claim's answer gets the answer by edge 3, raises the abort once the
+second end slot is free and takes at most 47 cycles the same way. The
+bursts after an aborting burst claim in order behind it, at most ten
+cycles apart, so their records are free within 49 cycles of their own
+ends. An aborted burst frees its record at once, or when its marker is
+granted (edge 21 above).
+
+The lane bound proof (``formal/lane_bound``) checks the records and the
+FIFO of one lane against these waits: every request of the lane is served
+within its wait above, the burst table answers every claim with
+``claim_ok`` two cycles after it is taken, the plan table returns entries
+and figures three and six cycles after a lookup is taken, and the input
+carries at most one symbol in ten cycles with any framing and any plan
+entry. It asserts that no ``ing_sob`` finds every record busy, that no
+entry meets a full FIFO and that no record is held 70 cycles after its
+burst's end.
 
 The entries of the records sit in the lane FIFO in record order. A burst
 dropped before its claim is answered leaves the FIFO from the read end when
 its record is the oldest and from the write end when it is the youngest. A
-disabled plan entry that returns for the middle one of three records is
-counted at once, and its burst is dropped when its record becomes the
-oldest.
+disabled plan entry, or a failed claim, of a record between the oldest and
+the youngest is counted at once, and its burst is dropped when its record
+becomes the oldest.
 
 Protocol models
 ^^^^^^^^^^^^^^^
 
-The event paths are checked by two Murphi models (``make model``): a
-message model (three lanes, three buffers) in which the claim, completion
-and abort registers take and act on events in any order, and a pipeline
-model (two lanes, three buffers) with one rule a clock edge and every
-register of the paths. Both check ownership, data, launch order and
-deadlock. A claim raised while the lane's own abort waits is an error in
-both (planted faults: invariant "no claim over the lane's own abort" and
-assertion "claim meets the lane's own abort"). The withdrawal of a waiting
-claim and the hold of a last entry while the lane's end register is busy
-are modelled too, but with two lanes neither is needed for safety: planted
-faults that drop them give no error, so they are covered by the testbench
-alone. At the pipeline model's size no two bursts are ready at once,
-because the completion register takes one completion a cycle and the pick
-takes it at once, so the launch order is checked by the message model only.
-A pipeline model with four buffers and decoder ports held busy, which
-reaches two ready bursts, ran past the five-minute limit.
+The event paths are checked by two Murphi models (``make model``). The
+message model has three lanes and three buffers, and its claim, completion
+and abort registers take and act on events in any order. The pipeline
+model has two lanes and three buffers, with one rule a clock edge and every
+register of the paths. In both, a lane holds two burst records, raises a
+claim only after its previous claim is answered and while no abort of its
+own waits, and holds a last entry or the abort of an orphaned claim while
+its second end slot is full. Both check ownership, data, launch order and
+deadlock, and every filling or reading buffer must have exactly one owner.
+Planted faults must fail (``make -C formal model_faults``). A claim raised
+over the lane's own abort fails invariant "no claim over the lane's own
+abort" and assertion "claim meets the lane's own abort". A last entry or an
+abort raised over a full second slot, and a second slot that does not move
+to the bus, lose an end event and fail the ownership invariant. With two
+records a lane, a last entry over two full slots cannot occur in the
+pipeline model, so only the message model checks that rule. A record that
+waits for its claim is not modelled, so the order of claims is checked by
+the lane proof and the testbench only. At the pipeline model's size no two
+bursts are ready at once, so the launch order is checked by the message
+model only.
 
 Buffer reuse rule
 ^^^^^^^^^^^^^^^^^

@@ -30,7 +30,7 @@ output_ns = [0.0, 2.0]
 # Lane branches that no run of the testbench reaches, each with its reason.
 [[coverage.exclude]]
 module = "ingress_lane"
-text = ["if (fifo_count[2]) begin"]
+text = ["if (fifo_count[3]) begin"]
 reason = "The lane FIFO never fills at one symbol in ten cycles. A lane holds at most two words before its claim is answered, and a word then waits at most N - 1 cycles for its bank (specification, Lane FIFO depth)."
 
 [[coverage.exclude]]

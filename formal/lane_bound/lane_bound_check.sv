@@ -135,7 +135,8 @@ module lane_bound_check (
     assume (!(lookup_req && (lookup_age == 4'(LOOKUP_WAIT))) || lookup_ack);
     assume (!(claim_req && (claim_age == 4'(PATH_WAIT))) || claim_accept);
     assume (!(end_req && (end_age == 4'(PATH_WAIT))) || end_accept);
-    assume (!(wr_req && (write_age == 4'(PATH_WAIT))) || wr_grant);
+    // a word that lost its bank once joins the last entries
+    assume (!(wr_req && (write_age == 4'(wr_last ? PATH_WAIT : PATH_WAIT + 1))) || wr_grant);
     // at most one symbol in SYMBOL_GAP cycles
     assume (!ing_valid || (5'(SYMBOL_GAP) <= symbol_age));
   end

@@ -21,6 +21,8 @@ module table_bus_check (
   input  logic        wr_grant
 );
 
+  localparam int RECORDS = 7;
+
   logic        lookup_req;
   logic [5:0]  lookup_slot;
   logic        claim_req;
@@ -39,7 +41,8 @@ module table_bus_check (
   logic [6:0]  events;
 
   ingress_lane #(
-    .CARRIER (0)
+    .CARRIER (0),
+    .RECORDS (RECORDS)
   ) u_lane (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -120,9 +123,16 @@ module table_bus_check (
 
   logic [5:0] entries_held;
 
+  // record index at ring position k from the head
+  function automatic logic [2:0] ring(int k);
+    int sum;
+    sum = int'(u_lane.head) + k;
+    return 3'((sum >= RECORDS) ? sum - RECORDS : sum);
+  endfunction
+
   always_comb begin
     entries_held = '0;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < RECORDS; k++) begin
       if (u_lane.record_valid[k]) begin
         entries_held = entries_held + 6'(u_lane.record_entries[k]);
       end
@@ -130,29 +140,29 @@ module table_bus_check (
   end
 
   // fifo positions of the records, oldest first from the read pointer
-  logic [3:0] entries_before [5];
-  logic [3:0] record_finished;
-  logic [1:0] position_record [8];
+  logic [3:0] entries_before [RECORDS+1];
+  logic [RECORDS-1:0] record_finished;
+  logic [2:0] position_record [8];
   logic [7:0] position_final;
 
   always_comb begin
     entries_before[0] = '0;
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < RECORDS; j++) begin
       entries_before[j+1] = entries_before[j];
       if (3'(j) < u_lane.record_count) begin
-        entries_before[j+1] = entries_before[j] + u_lane.record_entries[u_lane.head + 2'(j)];
+        entries_before[j+1] = entries_before[j] + u_lane.record_entries[ring(j)];
       end
     end
-    for (int j = 0; j < 4; j++) begin
-      record_finished[j] = (u_lane.record_entries[u_lane.head + 2'(j)] != 4'd0)
+    for (int j = 0; j < RECORDS; j++) begin
+      record_finished[j] = (u_lane.record_entries[ring(j)] != 4'd0)
                            && u_lane.fifo_storage[3'(u_lane.fifo_read_pointer + entries_before[j+1] - 4'd1)][33];
     end
     for (int i = 0; i < 8; i++) begin
       position_record[i] = '0;
       position_final[i] = 1'b0;
-      for (int j = 3; j >= 0; j--) begin
+      for (int j = RECORDS - 1; j >= 0; j--) begin
         if (4'(i) < entries_before[j+1]) begin
-          position_record[i] = 2'(j);
+          position_record[i] = 3'(j);
           position_final[i] = (4'(i) + 4'd1) == entries_before[j+1];
         end
       end
@@ -186,13 +196,13 @@ module table_bus_check (
           if (!u_lane.fifo_storage[3'(u_lane.fifo_read_pointer + 4'(i))][32]) begin
             assert (u_lane.fifo_storage[3'(u_lane.fifo_read_pointer + 4'(i))][33]);
             if (u_lane.fifo_storage[3'(u_lane.fifo_read_pointer + 4'(i))][0]) begin
-              assert (u_lane.record_aborted[u_lane.head + position_record[i]]);
+              assert (u_lane.record_aborted[ring(int'(position_record[i]))]);
             end
           end
         end
       end
       // every record but the youngest has its last entry in the fifo
-      for (int j = 0; j < 4; j++) begin
+      for (int j = 0; j < RECORDS; j++) begin
         if (3'(j) + 3'd1 < u_lane.record_count) begin
           assert (record_finished[j]);
         end
@@ -215,7 +225,7 @@ module table_bus_check (
           assert (u_lane.frame_state == 2'd0);
         end
       end
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < RECORDS; k++) begin
         if (u_lane.record_valid[k] && u_lane.record_disabled[k]) begin
           assert (u_lane.record_entry[k]);
         end
@@ -235,7 +245,16 @@ module table_bus_check (
       assert (!(u_lane.claim_wait && !u_lane.claim_orphan && (u_lane.frame_state == 2'd1)
                 && u_lane.record_claimed[u_lane.frame_index]));
       assert (!(u_lane.claim_req && u_lane.record_disabled[u_lane.claim_owner]));
-      assert (u_lane.record_count <= 3'd4);
+      assert (u_lane.record_count <= 3'(RECORDS));
+      // every index names a record
+      assert (int'(u_lane.head) < RECORDS);
+      assert (int'(u_lane.frame_index) < RECORDS);
+      assert (int'(u_lane.claim_owner) < RECORDS);
+      assert (int'(u_lane.lookup_owner) < RECORDS);
+      assert (int'(u_lane.product_index) < RECORDS);
+      for (int k = 0; k < 6; k++) begin
+        assert (int'(u_lane.flight_owner[k]) < RECORDS);
+      end
       if (u_lane.frame_state == 2'd1) begin
         assert (u_lane.record_valid[u_lane.frame_index] && (u_lane.frame_index == u_lane.youngest));
       end
@@ -264,12 +283,12 @@ module table_bus_check (
         end
       end
       // records sit in ring order from the head, claimed and sent ones first
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < RECORDS; k++) begin
         if (u_lane.record_valid[k] && u_lane.record_sent[k]) begin
           assert (u_lane.record_entry[k] && u_lane.record_asked[k]);
         end
         if (u_lane.record_valid[k] && u_lane.record_sent[k] && !u_lane.record_claimed[k] && !u_lane.record_disabled[k]) begin
-          assert ((u_lane.claim_req || (u_lane.claim_wait && !u_lane.claim_orphan)) && (u_lane.claim_owner == 2'(k)));
+          assert ((u_lane.claim_req || (u_lane.claim_wait && !u_lane.claim_orphan)) && (u_lane.claim_owner == 3'(k)));
         end
         if (u_lane.record_valid[k] && u_lane.record_entry[k]) begin
           assert (u_lane.record_asked[k]);
@@ -280,13 +299,13 @@ module table_bus_check (
         if (u_lane.record_valid[k] && u_lane.record_aborted[k]) begin
           assert (u_lane.record_claimed[k]);
         end
-        assert (u_lane.record_valid[u_lane.head + 2'(k)] == (3'(k) < u_lane.record_count));
-        for (int m = k + 1; m < 4; m++) begin
-          if (u_lane.record_valid[u_lane.head + 2'(m)] && u_lane.record_claimed[u_lane.head + 2'(m)]) begin
-            assert (u_lane.record_claimed[u_lane.head + 2'(k)] || u_lane.record_disabled[u_lane.head + 2'(k)]);
+        assert (u_lane.record_valid[ring(k)] == (3'(k) < u_lane.record_count));
+        for (int m = k + 1; m < RECORDS; m++) begin
+          if (u_lane.record_valid[ring(m)] && u_lane.record_claimed[ring(m)]) begin
+            assert (u_lane.record_claimed[ring(k)] || u_lane.record_disabled[ring(k)]);
           end
-          if (u_lane.record_valid[u_lane.head + 2'(m)] && u_lane.record_sent[u_lane.head + 2'(m)]) begin
-            assert (u_lane.record_sent[u_lane.head + 2'(k)] || u_lane.record_disabled[u_lane.head + 2'(k)]);
+          if (u_lane.record_valid[ring(m)] && u_lane.record_sent[ring(m)]) begin
+            assert (u_lane.record_sent[ring(k)] || u_lane.record_disabled[ring(k)]);
           end
         end
       end
