@@ -5,7 +5,7 @@ TIME_LIMIT ?= 300
 BUILD ?= $(CURDIR)/../build/murphi
 MODELS := buffer_protocol pick_pipeline
 
-.PHONY: model model_faults proof records records_checks records_proof $(MODELS)
+.PHONY: model model_faults proof lane_bound $(MODELS)
 
 model: $(MODELS)
 
@@ -62,53 +62,25 @@ proof:
 	grep -q "Assert failed in table_bus_check" $(BUILD)/table_bus_mutated.log
 	@echo "table_bus: the mutated lane fails, as it must"
 
-# Burst records (records/README.rst): the bounded search for three records
-# held in a lane, and pdr on the same question. Both take hours at eight
-# carriers; RECORDS_TASK picks one task of records/records.sby. The tasks
-# records_checks runs must reach three records (a mutated lane, and a
-# symbol every five cycles).
-RECORDS_TASK ?= cover
-RECORDS_BUILD ?= $(BUILD)/../records
+# Lane bound (lane_bound/lane_bound.sby): one lane whose requests are served
+# within the arbiters' waits, at most one symbol in SYMBOL_GAP cycles. No
+# burst start may find every record busy, no entry may meet a full fifo and
+# no record may be held HOLD_LIMIT cycles after its burst's end. The task
+# bmc_gap3 sends a symbol every three cycles and must fail; the proof task
+# must pass within LANE_BOUND_TIME seconds, and any other end fails the
+# target. The burst-record harness of the whole block (records/) reads the
+# lane of commit bf6acbd and runs at that commit.
+LANE_BOUND_TASK ?= prove_ctl
+LANE_BOUND_TIME ?= 14400
+LANE_BOUND_BUILD ?= $(BUILD)/../lane_bound
 
-records:
-	mkdir -p $(RECORDS_BUILD)
-	cd records && sby -f -d $(RECORDS_BUILD)/$(RECORDS_TASK) records.sby $(RECORDS_TASK) > $(RECORDS_BUILD)/$(RECORDS_TASK).log 2>&1 \
-	  || { tail -n 20 $(RECORDS_BUILD)/$(RECORDS_TASK).log; exit 1; }
-	tail -n 12 $(RECORDS_BUILD)/$(RECORDS_TASK).log
-
-records_checks:
-	mkdir -p $(RECORDS_BUILD)
-	for task in mutated cover_gap5; do \
-	  (cd records && sby -f -d $(RECORDS_BUILD)/$$task records.sby $$task > $(RECORDS_BUILD)/$$task.log 2>&1); \
-	  grep -q "reached cover statement records_check.three_held" $(RECORDS_BUILD)/$$task.log \
-	    || { echo "$$task: three records not reached"; exit 1; }; \
-	  echo "$$task: three records reached, as they must be"; \
-	done
-
-# Unbounded proof of the burst records (records/README.rst, section Proof):
-# the APB request spacing that the harness assumes, then pdr on the
-# control-only model at each accepted carrier count, then the lane whose
-# records are never retired, which must fail. A task that is not proved
-# within RECORDS_PROOF_TIME seconds, or ends in any other way, fails the
-# target.
-RECORDS_PROOF_TASKS ?= proof_n6 proof_n7 proof_n8
-RECORDS_PROOF_TIME ?= 14400
-
-records_proof:
-	mkdir -p $(RECORDS_BUILD)
-	cd records && sby -f -d $(RECORDS_BUILD)/access_spacing access_spacing.sby prove > $(RECORDS_BUILD)/access_spacing.log 2>&1 \
-	  || { tail -n 20 $(RECORDS_BUILD)/access_spacing.log; exit 1; }
-	grep -q "successful proof by k-induction" $(RECORDS_BUILD)/access_spacing.log
-	cd records && sby -f -d $(RECORDS_BUILD)/access_spacing_mutated access_spacing.sby mutated > $(RECORDS_BUILD)/access_spacing_mutated.log 2>&1
-	grep -q "Assert failed in access_spacing_check: spaced" $(RECORDS_BUILD)/access_spacing_mutated.log
-	@echo "access_spacing: proved, and the crossing without busy fails, as it must"
-	for task in $(RECORDS_PROOF_TASKS); do \
-	  (cd records && timeout $(RECORDS_PROOF_TIME) sby -f -d $(RECORDS_BUILD)/$$task records.sby $$task > $(RECORDS_BUILD)/$$task.log 2>&1); \
-	  grep -q "DONE (PASS, rc=0)" $(RECORDS_BUILD)/$$task.log && grep -q "(abc pdr) returned pass" $(RECORDS_BUILD)/$$task.log \
-	    || { echo "$$task: not proved"; tail -n 4 $(RECORDS_BUILD)/$$task.log; exit 1; }; \
-	  echo "$$task: proved"; \
-	done
-	(cd records && timeout $(RECORDS_PROOF_TIME) sby -f -d $(RECORDS_BUILD)/proof_mutated records.sby proof_mutated > $(RECORDS_BUILD)/proof_mutated.log 2>&1) || true
-	grep -q "DONE (FAIL" $(RECORDS_BUILD)/proof_mutated.log && grep -q "failed assertion records_check.not_three" $(RECORDS_BUILD)/proof_mutated.log \
-	  || { echo "proof_mutated: the lane without retirement did not fail"; exit 1; }
-	@echo "proof_mutated: fails, as it must"
+lane_bound:
+	mkdir -p $(LANE_BOUND_BUILD)
+	(cd lane_bound && timeout 3600 sby -f -d $(LANE_BOUND_BUILD)/bmc_gap3 lane_bound.sby bmc_gap3 > $(LANE_BOUND_BUILD)/bmc_gap3.log 2>&1) || true
+	grep -q "DONE (FAIL" $(LANE_BOUND_BUILD)/bmc_gap3.log && grep -q "failed assertion lane_bound_check" $(LANE_BOUND_BUILD)/bmc_gap3.log \
+	  || { echo "bmc_gap3: a symbol every three cycles did not fail"; tail -n 4 $(LANE_BOUND_BUILD)/bmc_gap3.log; exit 1; }
+	@echo "bmc_gap3: fails, as it must"
+	(cd lane_bound && timeout $(LANE_BOUND_TIME) sby -f -d $(LANE_BOUND_BUILD)/$(LANE_BOUND_TASK) lane_bound.sby $(LANE_BOUND_TASK) > $(LANE_BOUND_BUILD)/$(LANE_BOUND_TASK).log 2>&1) || true
+	grep -q "DONE (PASS, rc=0)" $(LANE_BOUND_BUILD)/$(LANE_BOUND_TASK).log \
+	  || { echo "$(LANE_BOUND_TASK): not proved"; tail -n 4 $(LANE_BOUND_BUILD)/$(LANE_BOUND_TASK).log; exit 1; }
+	@echo "$(LANE_BOUND_TASK): proved"

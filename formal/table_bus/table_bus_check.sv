@@ -121,7 +121,7 @@ module table_bus_check (
     end_bus <= {end_abort, end_buffer, end_fields};
   end
 
-  logic [5:0] entries_held;
+  logic [6:0] entries_held;
 
   // record index at ring position k from the head
   function automatic logic [2:0] ring(int k);
@@ -134,7 +134,7 @@ module table_bus_check (
     entries_held = '0;
     for (int k = 0; k < RECORDS; k++) begin
       if (u_lane.record_valid[k]) begin
-        entries_held = entries_held + 6'(u_lane.record_entries[k]);
+        entries_held = entries_held + 7'(u_lane.record_entries[k]);
       end
     end
   end
@@ -233,7 +233,7 @@ module table_bus_check (
 
       // the fifo holds exactly the entries of the records
       assert (u_lane.fifo_count <= 4'd8);
-      assert (entries_held == 6'(u_lane.fifo_count));
+      assert (entries_held == 7'(u_lane.fifo_count));
       // lane states that make the properties inductive
       assert (!(u_lane.claim_req && (u_lane.claim_wait || u_lane.abort_pending)));
       assert (!(u_lane.claim_wait && u_lane.abort_pending));
