@@ -3,7 +3,7 @@ module ingress_lane #(
   // verilator lint_off UNUSEDPARAM
   parameter int NUM_CARRIERS = 8,
   // verilator lint_on UNUSEDPARAM
-  parameter int RECORDS = 7
+  parameter int RECORDS = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -102,6 +102,7 @@ module ingress_lane #(
   localparam int INDEX = $clog2(RECORDS);
 
   typedef logic [INDEX-1:0] index_t;
+  typedef logic [$clog2(RECORDS + 1)-1:0] count_t;
 
   logic [RECORDS-1:0]       record_valid;
   logic [RECORDS-1:0]       record_asked;
@@ -120,7 +121,7 @@ module ingress_lane #(
   logic [RECORDS-1:0]       record_figured;
   logic [RECORDS-1:0][11:0] record_half;
   logic [RECORDS-1:0][9:0]  record_words;
-  logic [2:0]               record_count;
+  count_t                   record_count;
   index_t                   head;
   index_t                   second;
   index_t                   youngest;
@@ -193,13 +194,16 @@ module ingress_lane #(
 
   // write side
   logic granted;
+  logic last_offered;
 
   assign context_valid = record_valid[head] && record_claimed[head];
   assign context_buffer = record_buffer[head];
 
-  // a last entry waits while both end slots are taken, and while the lane's own abort waits
+  // A last entry is not offered while both end slots are taken or the lane's
+  // own abort waits for one, and once offered it stays offered, so that its
+  // wait for the bank never starts again.
   assign wr_req = context_valid && !granted && (fifo_count != 4'd0)
-                  && (!head_last || (summary_valid && !end_next_valid && !abort_pending));
+                  && (!head_last || (summary_valid && !end_next_valid && (!abort_pending || last_offered)));
   assign wr_bank = context_bank;
   assign wr_row = {context_buffer, context_word[7:3]};
   assign wr_data = fifo_head[31:0];
@@ -221,7 +225,7 @@ module ingress_lane #(
   logic [RECORDS-1:0] keep;
   logic       remove_head;
   logic       remove_youngest;
-  logic [2:0] count_after;
+  count_t     count_after;
   index_t     head_after;
   index_t     allocate_index;
   logic       room;
@@ -309,7 +313,7 @@ module ingress_lane #(
   assign claim_answer = answer && !claim_orphan;
   assign direct_abort = answer && claim_ok && (claim_orphan || abort_remove[claim_owner]);
   assign context_load = claim_answer && claim_ok && !abort_remove[claim_owner];
-  assign abort_raise = abort_pending && !end_next_valid;
+  assign abort_raise = abort_pending && !end_next_valid && !(end_req && wr_req && head_last);
   assign grant_last = wr_grant && head_last;
 
   always_comb begin
@@ -320,12 +324,12 @@ module ingress_lane #(
   assign keep = record_valid & ~remove;
 
   // records leave only from the head and from the youngest end
-  assign remove_head = (record_count != 3'd0) && remove[head];
-  assign remove_youngest = (record_count >= 3'd2) && remove[youngest];
-  assign count_after = record_count - 3'(remove_head) - 3'(remove_youngest);
-  assign head_after = (remove_head && (count_after != 3'd0)) ? second : head;
+  assign remove_head = (record_count != '0) && remove[head];
+  assign remove_youngest = (record_count >= count_t'(2)) && remove[youngest];
+  assign count_after = record_count - count_t'(remove_head) - count_t'(remove_youngest);
+  assign head_after = (remove_head && (count_after != '0)) ? second : head;
   assign allocate_index = ring_add(head_after, int'(count_after));
-  assign room = count_after != 3'(RECORDS);
+  assign room = count_after != count_t'(RECORDS);
 
   // unclaimed records leave the fifo from the end their entries sit at
   assign discard_read = (remove_head && !retire) ? record_entries[head] : 4'd0;
@@ -336,7 +340,7 @@ module ingress_lane #(
     claim_found = 1'b0;
     claim_index = head;
     for (int k = RECORDS - 1; k >= 0; k--) begin
-      if ((3'(k) < record_count) && !record_sent[ring_add(head, k)] && !record_disabled[ring_add(head, k)]) begin
+      if ((count_t'(k) < record_count) && !record_sent[ring_add(head, k)] && !record_disabled[ring_add(head, k)]) begin
         claim_found = 1'b1;
         claim_index = ring_add(head, k);
       end
@@ -455,6 +459,7 @@ module ingress_lane #(
       flight_stale <= '0;
       flight_owner <= '0;
       granted <= 1'b0;
+      last_offered <= 1'b0;
       context_bank <= CARRIER_INDEX;
       context_word <= '0;
       fifo_write_pointer <= '0;
@@ -474,7 +479,7 @@ module ingress_lane #(
 
       // records
       record_valid <= keep;
-      record_count <= count_after + 3'(start && room);
+      record_count <= count_after + count_t'(start && room);
       head <= head_after;
       for (int r = 0; r < RECORDS; r++) begin
         if (push && (push_index == index_t'(r))) begin
@@ -607,6 +612,7 @@ module ingress_lane #(
         end_next_valid <= 1'b0;
       end else if (!end_req) begin
         end_req <= abort_raise || grant_last;
+        end_next_valid <= abort_raise && grant_last;
       end else if (abort_raise || grant_last) begin
         end_next_valid <= 1'b1;
       end
@@ -616,9 +622,10 @@ module ingress_lane #(
         end_fields <= end_next_valid ? end_next_fields
                       : {record_truncated[head], summary_long, summary_short, summary_words, record_symbols[head]};
       end
+      // the second slot takes an abort only behind a waiting bus
       if (!end_next_valid) begin
-        end_next_abort <= abort_raise || head_abort;
-        end_next_buffer <= abort_raise ? claim_buffer : context_buffer;
+        end_next_abort <= (abort_raise && end_req) || head_abort;
+        end_next_buffer <= (abort_raise && end_req) ? claim_buffer : context_buffer;
         end_next_fields <= {record_truncated[head], summary_long, summary_short, summary_words, record_symbols[head]};
       end
 
@@ -643,6 +650,7 @@ module ingress_lane #(
 
       // completion and events
       granted <= wr_grant;
+      last_offered <= wr_req && head_last && !wr_grant;
       event_truncated <= wr_grant && head_last && !head_abort && record_truncated[head];
       event_short <= wr_grant && head_last && !head_abort && summary_short;
       event_long <= wr_grant && head_last && !head_abort && summary_long;

@@ -12,6 +12,7 @@ module lane_bound_check (
   input  logic [11:0] figures_half,
   input  logic [9:0]  figures_words,
   input  logic        claim_accept,
+  input  logic        claim_refused,
   input  logic        end_accept,
   input  logic        wr_grant
 );
@@ -29,6 +30,7 @@ module lane_bound_check (
   logic [3:0]  claim_buffer;
   logic [18:0] claim_fields;
   logic        claim_ok;
+  logic        claim_fail;
   logic        end_req;
   logic        end_abort;
   logic [3:0]  end_buffer;
@@ -67,7 +69,7 @@ module lane_bound_check (
     .claim_fields    (claim_fields),
     .claim_accept    (claim_accept),
     .claim_ok        (claim_ok),
-    .claim_fail      (1'b0),
+    .claim_fail      (claim_fail),
     .end_req         (end_req),
     .end_abort       (end_abort),
     .end_buffer      (end_buffer),
@@ -99,14 +101,15 @@ module lane_bound_check (
   assign lookup_valid = taken[2];
   assign figures_valid = taken[5];
 
-  // burst table: answer two edges after the claim is taken, never a failure
+  // burst table: answer two edges after the claim is taken, either way
   logic [1:0] accepted = '0;
 
   always_ff @(posedge clk) begin
     accepted <= {accepted[0], claim_req && claim_accept && rst_n};
   end
 
-  assign claim_ok = accepted[1];
+  assign claim_ok = accepted[1] && !claim_refused;
+  assign claim_fail = accepted[1] && claim_refused;
 
   // waits of each request, bounded as the arbiters bound them
   logic [3:0] lookup_age = '0;

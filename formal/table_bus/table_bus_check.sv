@@ -21,7 +21,7 @@ module table_bus_check (
   input  logic        wr_grant
 );
 
-  localparam int RECORDS = 7;
+  localparam int RECORDS = 8;
 
   logic        lookup_req;
   logic [5:0]  lookup_slot;
@@ -149,7 +149,7 @@ module table_bus_check (
     entries_before[0] = '0;
     for (int j = 0; j < RECORDS; j++) begin
       entries_before[j+1] = entries_before[j];
-      if (3'(j) < u_lane.record_count) begin
+      if (4'(j) < u_lane.record_count) begin
         entries_before[j+1] = entries_before[j] + u_lane.record_entries[ring(j)];
       end
     end
@@ -203,16 +203,16 @@ module table_bus_check (
       end
       // every record but the youngest has its last entry in the fifo
       for (int j = 0; j < RECORDS; j++) begin
-        if (3'(j) + 3'd1 < u_lane.record_count) begin
+        if (4'(j) + 4'd1 < u_lane.record_count) begin
           assert (record_finished[j]);
         end
       end
-      if (u_lane.record_count != 3'd0) begin
-        assert (record_finished[u_lane.record_count - 3'd1]
+      if (u_lane.record_count != 4'd0) begin
+        assert (record_finished[u_lane.record_count - 4'd1]
                 || ((u_lane.frame_state == 2'd1) && (u_lane.frame_index == u_lane.youngest))
                 || (u_lane.product_valid && u_lane.product_last && (u_lane.product_index == u_lane.youngest)));
         if ((u_lane.frame_state == 2'd1) || (u_lane.product_valid && u_lane.record_valid[u_lane.product_index])) begin
-          assert (!record_finished[u_lane.record_count - 3'd1]);
+          assert (!record_finished[u_lane.record_count - 4'd1]);
         end
       end
       // the word in the scale stage belongs to the youngest record
@@ -245,7 +245,7 @@ module table_bus_check (
       assert (!(u_lane.claim_wait && !u_lane.claim_orphan && (u_lane.frame_state == 2'd1)
                 && u_lane.record_claimed[u_lane.frame_index]));
       assert (!(u_lane.claim_req && u_lane.record_disabled[u_lane.claim_owner]));
-      assert (u_lane.record_count <= 3'(RECORDS));
+      assert (u_lane.record_count <= 4'(RECORDS));
       // every index names a record
       assert (int'(u_lane.head) < RECORDS);
       assert (int'(u_lane.frame_index) < RECORDS);
@@ -299,7 +299,7 @@ module table_bus_check (
         if (u_lane.record_valid[k] && u_lane.record_aborted[k]) begin
           assert (u_lane.record_claimed[k]);
         end
-        assert (u_lane.record_valid[ring(k)] == (3'(k) < u_lane.record_count));
+        assert (u_lane.record_valid[ring(k)] == (4'(k) < u_lane.record_count));
         for (int m = k + 1; m < RECORDS; m++) begin
           if (u_lane.record_valid[ring(m)] && u_lane.record_claimed[ring(m)]) begin
             assert (u_lane.record_claimed[ring(k)] || u_lane.record_disabled[ring(k)]);
