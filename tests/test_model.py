@@ -10,7 +10,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import rcs2_model as model  # noqa: E402
 from rcs2_model import Record, Timing  # noqa: E402
 
-RUNS = ("workload", "rates", "errors", "apb", "stalls", "review", "reset_core", "reset_apb", "reset_min", "record_hold")
+RUNS = tuple(sorted(folder.name for folder in (ROOT / "tests" / "cases").iterdir() if (folder / "stimulus.hex").exists()))
 STORED = [1, 2, 3, 4, 5, 6, 7, -1, -2, -3, -4, -5, -6, -7]
 
 
