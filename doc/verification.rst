@@ -176,7 +176,7 @@ waits for its claim (specification, *Pipeline and latency*).
    * - ``event_paths``
      - ``all_complete``, ``abort_flood``, ``record_hold``,
        ``record_chain``, ``lookup_chain``, ``lookup_lag``,
-       ``claim_abort``, ``claim_age``, ``event_meet``
+       ``claim_abort``, ``claim_age``, ``end_slots``, ``event_meet``
      - all eight lanes completing in one cycle six times, launched in
        carrier order with the two oldest on different ports; seven lanes
        aborting every ten cycles beside lane 7's bursts, with no symbol of
@@ -204,7 +204,12 @@ waits for its claim (specification, *Pipeline and latency*).
        and 4 claiming one free buffer while both wait on the claim path,
        where the older claim, or lane 0's when both were raised in one
        cycle, must get it and the other is an overrun, then lanes 2 and 5
-       waiting together, which must both be served (``claim_age``)
+       waiting together, which must both be served (``claim_age``); and
+       each lane in turn raising a completion, and in two more rounds an
+       abort, while its previous completion waits on the end path behind
+       the seven other lanes' completions, so that the event is held in the
+       second end slot, with lane 7's two completed bursts in different
+       buffers and of one and two symbols, short and long (``end_slots``)
 
 Set ``event_meet`` is followed, when it is the last set of a run, by the
 testbench's own traffic: claims swept across another lane's abort and a
@@ -219,9 +224,9 @@ therefore the last set of ``event_paths``. The set ``claim_abort`` reaches
 the claim withdrawal and the abort held behind a completion as well, from
 vectors.
 
-The last three sets of ``event_paths`` were each seen to fail, played
-alone (``+test=SET``), on a copy of the RTL that lacks what they test, and
-to pass on the present RTL:
+The sets ``lookup_lag``, ``claim_abort``, ``claim_age`` and ``end_slots``
+were each seen to fail, played alone (``+test=SET``), on a copy of the RTL
+that lacks what they test, and to pass on the present RTL:
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +253,24 @@ to pass on the present RTL:
        (mutant 26 of run signoff-func-17)
      - ``port 1 started burst 02404801 (carrier 0, slot 2, buffer 9) that
        no expected burst matches``
+   * - ``end_slots``
+     - lane 1's second end slot never filled (control mutant 101 of run
+       signoff-func-20)
+     - ``expected burst 00c8b801 (carrier 1, slot 5, buffer 3) never
+       started``
+   * - ``end_slots``
+     - lane 3's abort bit in the second end slot loaded in every cycle
+       (mutant 20 of run signoff-func-20)
+     - ``port 1 started burst 05d8c83c (carrier 3, slot 6, buffer 7) that
+       no expected burst matches``
+
+Set ``end_slots`` fills the second end slot 26 times, three times on every
+lane and twice more on lane 6, whose burst beside lane 7's also waits. A
+copy of the lane that reports each fill (not committed) showed the
+completion held there for three cycles on lanes 0 to 6 and two on lane 7,
+and each abort for one or two. Before the set, only lane 7's second slot
+was filled in the twelve runs, and only with an abort (five times in
+``claim_abort`` and three times in the traffic after ``event_meet``).
 
 The twelve runs took 36.8 s together, from 0.16 s (``review``) to 12.2 s
 (``reset_min``), with 3.76 s for ``event_paths``, in the bench check of run
@@ -255,6 +278,9 @@ signoff-func-19 (the simulator's wall time in each run's log, on a machine
 shared with a route and another sign-off run). The sign-off bench allows
 40 s. Run signoff-func-18, without the traffic after ``event_meet``, took
 28.1 s, with 1.37 s for ``event_paths``.
+In the bench check of run signoff-func-21 (commit a70ebdf, with set
+``end_slots``) the twelve runs took 20.2 s, with 2.75 s for
+``event_paths``.
 
 Protocol models
 ---------------
@@ -355,6 +381,10 @@ Two exclusions in ``signoff/rcs2_combiner.toml`` leave out three of 459
 points in ``ingress_lane``, each with its reason: the full lane FIFO and a
 lookup request withdrawn before it is taken.
 
+On the RTL with two end slots, run signoff-func-21 (commit a70ebdf) covered
+913 of 923 lines (98.9%) and 327 of 332 branches (98.5%), the same points
+as run signoff-func-20 (commit 6cfb60a), which did not play ``end_slots``.
+
 Set ``claim_age`` reaches the claim path's branch for two claims that both
 waited, and ``claim_abort`` the lane's claim withdrawal and the abort held
 behind a waiting completion. Run signoff-func-17 missed all three. The last
@@ -383,9 +413,53 @@ whose run fails there (run signoff-func-16).
 Mutants
 -------
 
-On the present RTL (runs signoff-func-18 and -19) the mutants check caught 26 of 30
-over all modules against a bar of 26, and 18 of 20 in the control logic
-against 14, with the same draw as run signoff-func-17, which caught 25 and
+On the RTL with two end slots (commit 6cfb60a), run signoff-func-20 caught
+25 of 30 mutants over all modules against a bar of 26, and 16 of 20 in the
+control logic against 14, one more being proved equivalent. Run
+signoff-func-21 (``signoff run signoff/rcs2_combiner.toml --only
+lock,design,bench,coverage,mutants -j 3`` on commit a70ebdf, with the same
+draw) caught 26 of 30 and 17 of 20. Set ``end_slots`` in ``event_paths``
+catches the two survivors of signoff-func-20 in the second end slot, which
+no run had filled on lanes 1 and 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Verdict
+   * - 20
+     - ``ingress_lane``: lane 3's ``end_next_abort`` loaded in every cycle,
+       as if the second slot were free
+     - Caught by ``end_slots``. An abort raised from its claim's answer
+       turns into a completion once the lane's next word is the FIFO head,
+       and its buffer is launched.
+   * - 101
+     - ``ingress_lane``: lane 1's ``end_next_valid`` stuck at 0 (control)
+     - Caught by ``end_slots``. The completion raised while the bus waits
+       is lost, and its burst never starts.
+   * - 22
+     - ``ingress_lane``: a failed claim of lane 7's middle record never
+       deferred
+     - Not reached. It needs three records held at once (see *Coverage*),
+       and the copy of the lane that reports the second slot's fills found
+       no lane holding three records in any of the twelve runs. A full
+       second slot holds a last entry back only while the completion on
+       the bus waits, which ends within seven cycles.
+
+The other survivors of signoff-func-21 are 18 (``record_words`` of lane 5
+never reset), 19 (``capture_bank`` never reset), 29 (the age bit of the
+claim path's lane pair 0 and 4 inverted, which ``claim_age`` caught on the
+RTL of signoff-func-19), and control mutants 98 (bank 0's pick of a lane
+above the one served last), 99 (``apb_cdc`` pending request during a core
+reset) and 104 (a bit of the claim path's ``claim_ahead`` stuck at 0). They
+were not analysed on this RTL.
+
+The figures below are from the RTL before the two end slots.
+
+On the RTL with several lookups in flight a lane (runs signoff-func-18 and
+-19) the mutants check caught 26 of 30 over all modules against a bar of
+26, and 18 of 20 in the control logic against 14, with the same draw as run signoff-func-17, which caught 25 and
 17. Run ``event_paths`` catches the two that signoff-func-17 missed, both in
 set ``claim_age``: the age bit of the claim path's lane pair 0 and 4
 inverted (mutant 26), and lane 5 taken as ahead of lane 2 whatever their
