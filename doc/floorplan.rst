@@ -85,9 +85,18 @@ tracks for these 256 nets as if they were pins. Each of these takes the unit's c
 The west strip must hold the lanes at 45% fill and the burst table with the
 launch scheduler at 20% fill beside the plan SRAM, within the height of the
 bank stack. Its width is the larger of the plan SRAM with its west margin
-and the width at which the two fit; the margin west of the plan SRAM takes
-the difference. Should the stack still be shorter than they need, the read,
-write and south channels and the north margin share the difference.
+and the width at which the two fit in that height, and the margin west of
+the plan SRAM takes the difference. The strip therefore widens as the lanes
+grow, while the stack keeps its height.
+
+When that width would take the die past the aspect cap, the stack is made
+taller instead. The added height is the least at which the strip, spread
+over the taller stack, is narrow enough for the die to meet the cap. The
+two read channels, the write channel, the south channel and the north
+margin each take a fifth of it. The height is reckoned before the SRAM top
+edges are snapped to the 6.9 um grid and the width with one site more at
+each column edge, so the die meets the cap after snapping and ends slightly
+under it.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +152,8 @@ cells (0.46 um wide, one every 28 um of row) add about 1.7% of the row area.
 The die is the smallest outline that holds both the macro stack at the
 channel widths above and the cells at a starting utilization of 45%. When the
 cells need more room than the stack leaves, the outline grows toward a square.
-The aspect ratio may not exceed 1.25.
+The aspect ratio may not exceed 1.25, and the stack is kept within it by the
+added height described under Channels.
 
 .. list-table::
    :header-rows: 1

@@ -256,29 +256,42 @@ set stack_height [expr {$south_channel + 4 * $sram_height + 2 * $read_channel + 
 # is made wide enough for them to fit beside the bank stack's own height,
 # which gives the smallest die: a narrower strip made the die taller by more
 # than it saved in width (die 2,225.94 x 2,594.88 um against 2,346.00 x
-# 2,380.00 um, studies V-1a and V-2a). If the stack is still shorter than
-# they need, the channels and margins between the bank rows share the
-# difference. The burst table's fill is low because global placement in
-# routability mode inflated its cells by 74% and found no room left in its
-# band at a fill of 0.30 (study R-A).
+# 2,380.00 um, studies V-1a and V-2a). The burst table's fill is low because
+# global placement in routability mode inflated its cells by 74% and found no
+# room left in its band at a fill of 0.30 (study R-A).
 set region_fill 0.55
 set lane_fill 0.45
 set table_fill 0.20
 set lane_area [expr {[dict get $unit_area west] - [dict get $unit_area table]}]
 set west_area [expr {[dict get $unit_area table] / $table_fill + $lane_area / $lane_fill}]
-set west_min_width [expr {$west_area / ($stack_height - $plan_height - 2 * $halo)}]
-if {$west_min_width > $plan_west_margin + $plan_width} {
-  set plan_west_margin [expr {$west_min_width - $plan_width}]
-}
-set west_width [expr {$plan_west_margin + $plan_width}]
-set stack_width [expr {$plan_west_margin + $plan_width + $plan_channel + 2 * $sram_width + $column_gap + $east_strip}]
-set west_needed [expr {$plan_height + 2 * $halo + [dict get $unit_area table] / ($table_fill * $west_width) + $lane_area / ($lane_fill * $west_width)}]
-set west_extra [expr {max(0.0, $west_needed - $stack_height)}]
+
+# stack height within the aspect cap
+# A strip of height h beside the stack is west_area / h wide, so larger lanes
+# widen the die. Where that would break the aspect cap, the stack is made tall
+# enough for the strip to fit within it. The die is taken at its least height
+# (no top edge raised by the grid) and its greatest width (every column edge
+# one site further east), so the cap holds after snapping.
+set west_base [expr {$plan_height + 2 * $halo}]
+set plan_least_width [expr {$plan_west_margin + $plan_width}]
+set other_width [expr {$plan_channel + 2 * $sram_width + $column_gap + $east_strip + 4 * $site_width + 2 * [snap $core_margin $site_width]}]
+set height_offset [expr {$west_base + 2 * [snap $core_margin $row_height] - 4 * $top_edge_grid}]
+set slope [expr {$max_aspect * $height_offset - $other_width}]
+set strip_for_lanes [expr {(-$slope + sqrt($slope * $slope + 4.0 * $max_aspect * $west_area)) / (2.0 * $max_aspect)}]
+set strip_for_plan [expr {($plan_least_width - $slope) / $max_aspect}]
+set west_extra [expr {max(0.0, $west_base + max($strip_for_lanes, $strip_for_plan) - $stack_height)}]
+
+# The channels and margins between the bank rows share the added height.
 set read_channel [expr {$read_channel + $west_extra / 5.0}]
 set write_channel [expr {$write_channel + $west_extra / 5.0}]
 set north_margin [expr {$north_margin + $west_extra / 5.0}]
 set south_channel [expr {$south_channel + $west_extra / 5.0}]
 set stack_height [expr {$stack_height + $west_extra}]
+
+set west_min_width [expr {$west_area / ($stack_height - $west_base)}]
+if {$west_min_width > $plan_west_margin + $plan_width} {
+  set plan_west_margin [expr {$west_min_width - $plan_width}]
+}
+set stack_width [expr {$plan_west_margin + $plan_width + $plan_channel + 2 * $sram_width + $column_gap + $east_strip}]
 set stack_free [expr {$stack_width * $stack_height - $macro_area}]
 
 # growth toward a square
@@ -777,6 +790,7 @@ puts $report [format "taps                 %d, %.0f um2" $tap_count $tap_area]
 puts $report [format "row area             %.0f um2" $row_area]
 puts $report [format "utilization          %.2f %%" [expr {100 * $utilization}]]
 puts $report [format "stack                %.2f x %.2f um, grown by %.2f x %.2f um" $stack_width $stack_height $grow_width $grow_height]
+puts $report [format "height for aspect    %.2f um shared by the bank channels and margins" $west_extra]
 puts $report [format "turned macros        %d on met3 tracks, %d met4 keep-outs" [llength $turned_macros] $keepouts]
 puts $report [format "die set by           %s" [expr {$extra > 0 ? "cell area" : "macro stack"}]]
 puts $report [format "bank pins            north %d south %d east %d west %d" \
