@@ -46,7 +46,7 @@ Sizes
      - 5 bits, two's complement
      - stored LLR sign-extended, 0 at punctured positions
    * - Lane word FIFO
-     - 4 entries
+     - 8 entries
      - see *Lane FIFO depth*
    * - Prefetch FIFO
      - 8 words
@@ -146,12 +146,11 @@ Every entry belongs to a burst that still holds a record, and the entries
 sit in record order. A burst adds one word for every two symbols and one
 for its last symbol, and the ``ing_sob`` that aborts a claimed burst adds
 that burst's marker, so two entries can enter in one symbol period only
-when the aborting burst is one symbol long. A burst holds its record for
-at most 49 cycles after its end (see *Burst records*), so the entries in
-the FIFO at any time come from at most five symbols and the abort marker
-of one of them, and an unclaimed burst holds at most two words. Eight
-entries cover this, and the lane bound proof (*Burst records*) checks that
-no entry meets a full FIFO. A burst aborted before its claim is answered
+when the aborting burst is one symbol long. A burst holds its record until its last
+entry is granted (see *Burst records*), so the FIFO holds the entries of
+the bursts that ended in that time and at most two words of the open burst
+before its claim is answered. The lane bound proof and the lane search
+(*Burst records*) check that no entry meets a full FIFO of eight. A burst aborted before its claim is answered
 has its queued words discarded, and a word that finds the FIFO full is
 dropped.
 
@@ -502,26 +501,26 @@ cycle.
 Burst records
 ^^^^^^^^^^^^^
 
-A lane keeps seven burst records, taken in order of arrival. A record is
+A lane keeps eight burst records, taken in order of arrival. A record is
 taken at ``ing_sob`` and is free again from the cycle after the grant of its
 burst's last entry, or at once when the burst is dropped or aborted before
 its claim is answered. An ``ing_sob`` that finds every record busy drops its
-burst as an overrun. Under legal input this cannot happen, as derived below.
+burst as an overrun.
 
 The lane raises the lookups and the claims of its records in record order,
 one request on each path at a time. The next lookup is raised in the cycle
 after the last one is taken, and entries and length figures return in
 order, three and six cycles after each lookup is taken. The next claim is
 raised from the cycle in which the last one is answered. The words of a
-burst are offered once it is the oldest record and its claim is answered.
+burst are offered once it is the oldest record and its claim is answered,
+and an offered last entry stays offered until it is granted.
 
 The end of a burst is the edge of its last symbol, or of the ``ing_sob``
 that aborts it. At one symbol in ten cycles, the records busy at an
 ``ing_sob`` belong to the new burst, to the open burst that it aborts, if
-any, and to bursts that ended at least 10, 20, 30, 40 and 50 cycles
-earlier. Seven records are therefore enough when every record is free for
-an ``ing_sob`` 60 cycles after its burst's end. The derivation below gives
-49 cycles.
+any, and to bursts that ended at least 10, 20, 30, 40, 50 and 60 cycles
+earlier. Eight records are therefore enough when every record is free for
+an ``ing_sob`` 70 cycles after its burst's end.
 
 Each request waits at a shared arbiter for at most the following number of
 cycles, because every arbiter takes one request a cycle and each lane
@@ -557,64 +556,56 @@ cycles on a burst, the least spacing of bursts:
 * lookup: ``2 + Wl`` cycles from one request to the next;
 * claim: ``3 + Wc`` cycles from one claim to the next, since the next is
   raised in the cycle of the answer, two cycles after the claim is taken;
-* write: ``2 + Wb`` cycles an entry, and a burst adds at most one entry a
-  symbol on average over any two symbols;
+* write: ``2 + 8`` cycles an entry, or ``3 + Wb`` for a last entry that
+  follows a retired record, whose length summary is loaded a cycle after
+  the retirement;
 * end: an event on the bus is taken within ``We`` cycles and the event in
-  the second slot follows at once, so the slots never hold back a last
-  entry for longer than one event takes.
+  the second slot follows at once.
 
-So a burst that waits at a step for the lane's previous burst leaves it no
-later than it would have left it alone. By induction over the bursts every
-record of a burst that aborts nothing is free within 33 cycles of its
-``ing_sob``, and a burst of several symbols, whose last entry is pushed two
-cycles after its last symbol and waits only behind its own earlier words,
-within 33 cycles of its end.
-
-The longest hold comes from a one-symbol burst whose ``ing_sob`` aborts a
-claimed one-symbol burst, because its claim waits until that abort has
-been taken. With the ``ing_sob`` at edge 0, the previous burst's
-``ing_sob`` at edge -10 and the one before at edge -20:
+A burst that waits at a step for the lane's previous burst therefore leaves
+it no later than it would have left it alone, as long as the lane's entries
+come one a symbol. Two things break that pattern. The ``ing_sob`` that
+aborts a claimed burst adds that burst's abort marker beside its own word,
+and its claim waits until the abort has been taken, which follows the
+aborted burst's words and marker through the crossbar and the end bus.
+The longest hold found comes from that case. With the new burst's
+``ing_sob`` at edge 0, a burst of two symbols at edges -20 and -10 that it
+aborts, and the word of an older burst still in the FIFO:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Edge, at most
-   * - burst at -20 granted (its record free 33 after its ``ing_sob``)
-     - 12
-   * - abort marker offered two cycles later and granted
-     - 21
-   * - abort on the end bus (the completion ahead of it was taken by 20)
-     - 22
-   * - abort taken
-     - 29
-   * - claim raised, two edges after the bus is free
-     - 31
-   * - claim taken, answered
-     - 38, 40
-   * - word granted
-     - 48
+     - Edge
+   * - older word granted
+     - 7
+   * - aborted burst's word offered, granted (wait 8)
+     - 9, 17
+   * - abort marker offered, granted
+     - 19, 26
+   * - abort on the end bus, taken
+     - 27, 34
+   * - claim raised, taken, answered
+     - 36, 43, 45
+   * - word offered, granted
+     - 46, 53
    * - record free for an ``ing_sob``
-     - 49
+     - 54
 
-Here every wait is taken at its maximum at once, which overstates the
-hold. A burst whose ``ing_sob`` aborts a burst that is still waiting for
-its claim's answer gets the answer by edge 3, raises the abort once the
-second end slot is free and takes at most 47 cycles the same way. The
-bursts after an aborting burst claim in order behind it, at most ten
-cycles apart, so their records are free within 49 cycles of their own
-ends. An aborted burst frees its record at once, or when its marker is
-granted (edge 21 above).
-
-The lane bound proof (``formal/lane_bound``) checks the records and the
-FIFO of one lane against these waits: every request of the lane is served
-within its wait above, the burst table answers every claim with
-``claim_ok`` two cycles after it is taken, the plan table returns entries
-and figures three and six cycles after a lookup is taken, and the input
-carries at most one symbol in ten cycles with any framing and any plan
-entry. It asserts that no ``ing_sob`` finds every record busy, that no
-entry meets a full FIFO and that no record is held 70 cycles after its
-burst's end.
+That the steps cannot line up to more than 70 cycles is checked by the lane
+bound proof and by search, and is not derived here. The lane bound proof
+(``formal/lane_bound``, ``make -C formal lane_bound``) checks the records
+and the FIFO of one lane against the waits above: every request of the lane
+is served within its wait, the burst table answers every claim with
+``claim_ok`` or ``claim_fail`` two cycles after it is taken, the plan table
+returns entries and figures three and six cycles after a lookup is taken,
+and the input carries at most one symbol in ten cycles with any framing and
+any plan entry. It asserts that no ``ing_sob`` finds every record busy, that
+no entry meets a full FIFO and that no record is held 70 cycles after its
+burst's end. Its status is given in *rcs2_combiner verification plan*,
+Lane bound. The lane search (``tests/lane_search``) drives one lane with
+the same waits, taken at random or at their maximum, and traffic that
+aborts claimed bursts and bursts whose claims are in flight.
 
 The entries of the records sit in the lane FIFO in record order. A burst
 dropped before its claim is answered leaves the FIFO from the read end when
@@ -888,10 +879,9 @@ before its first couple.
      - 12
 
 A burst of two symbols or more meets the 12-cycle limit on a lone lane, and
-a burst of three or more when it is served last of eight. Under the longest
-waits that a lane can meet (see *Lane FIFO depth*), the write context is
-loaded at edge 28, so ``H`` is 28, and bursts of four symbols or more still
-meet the limit. A one-symbol burst cannot: its entry is captured at edge 5, and even a
+a burst of three or more when it is served last of eight. Under contention the claim is answered later (see *Burst records* for the
+waits), and a burst's latency then grows by the part of the delay that
+reaches past its last symbol. A one-symbol burst cannot: its entry is captured at edge 5, and even a
 grant of its word in that cycle would give edge 14. The one- and
 two-symbol figures above the limit are listed as a miss of the
 requirement's latency.
