@@ -471,9 +471,10 @@ last row.
    * - Every path at its own longest wait at once (lookup 8 cycles, claim,
        end and bank 7) holds a record up to 36 cycles, past the 30 that
        three records cover.
-     - open
+     - open, then superseded
      - No legal input of the whole block was found that makes these waits
-       meet, and no bound has been derived (pending row ``burst_records``).
+       meet. The claim path was changed later (*Claims in record order and
+       eight records*, below).
      - lane-alone bench of the review (not committed); probe
        ``tests/record_search``
    * - A disabled plan entry that returns for the middle one of three
@@ -503,3 +504,64 @@ last row.
        behaves the same.
      - lane-alone bench of the review, outside legal input (not committed)
 
+
+Claims in record order and eight records
+----------------------------------------
+
+A lane used to raise the claim of a burst only after the previous burst's
+last entry was granted, so its bursts passed the claim path one at a time
+and a round gated this way could last longer than ten cycles whenever other
+lanes' claims, completions and words met it; no bound on the hold followed.
+A lane now claims its records in order, one claim at a time, from the cycle
+in which the previous claim is answered, keeps a second end slot behind its
+end bus, keeps eight records and an eight-entry FIFO, and the write crossbar
+serves last entries, and entries that lost their bank once, first in round
+robin. A review by an engineer who had no part in the change worked cases
+through the specification and the RTL with a lane-alone bench of its own
+(4,812 random runs against the specification's waits) and reported the
+rows below, on the seven-record RTL before its last two changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 30 26
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A two-symbol burst is aborted while claimed, its word and abort
+       marker behind an older word; the aborting one-symbol burst's claim
+       waits for the abort. Meanwhile the abort of an orphaned claim of a
+       later burst withdrew the offered word's request, whose wait for the
+       bank started again. The record was free for an ``ing_sob`` 62 cycles
+       after the burst's end, past the 60 that seven records cover.
+     - serious
+     - An offered last entry stays offered while the lane's own abort
+       waits; the abort waits instead while a last entry would need the
+       bus. Eight records, which cover 70 cycles. The same case now frees
+       the record at 54 (specification, *Burst records*).
+     - probe ``tests/lane_search`` (run lane-search-1: 1,000 runs, holds
+       up to 53 cycles, no drop); lane bound proof (status in the
+       verification plan, *Lane bound*)
+   * - A last entry that becomes the FIFO head after a retirement is
+       offered three cycles after the previous grant, because the length
+       summary follows the head one cycle behind, so a one-symbol burst's
+       write step takes exactly ten cycles.
+     - medium
+     - None in the RTL: ten cycles still keeps the steps from falling
+       behind; the specification counts the cycle.
+     - specification, *Burst records*
+   * - The lane bound proof tied ``claim_fail`` low and held records to 70
+       cycles where seven records needed 60.
+     - medium
+     - The proof answers claims with ``claim_ok`` or ``claim_fail`` freely,
+       and eight records make 70 the bound that they need.
+     - ``formal/lane_bound``
+   * - The specification's sizes table gave a four-entry FIFO, *Latency
+       against burst length* cited an edge 28 that no longer holds, and row
+       19 of this review says that abort markers are not last entries.
+     - minor
+     - Sizes and latency text corrected; abort markers go with the last
+       entries again (specification, *Soft buffers and write crossbar*),
+       which supersedes the fix of row 19.
+     - this document

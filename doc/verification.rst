@@ -392,23 +392,58 @@ two are reached by the testbench's own traffic after ``event_meet`` as
 well, which ``event_paths`` did not play in signoff-func-17 and -18, when
 ``event_meet`` was not its last set.
 
-Four branch points of the lane are not reached, and all of them need three
-burst records held at once: the youngest of three records (line 236 of
-``rtl/ingress_lane.sv``), the marking and the later drop of a disabled entry
-of the middle record (lines 439 and 269), and the ``ing_sob`` that finds
-every record busy (line 468). A lane holds three records only when a
-one-symbol burst keeps its record past the start of the burst twenty cycles
-after it. With bursts ten cycles apart, the middle record's entry returns
-after the youngest record is taken only when its lookup waits six cycles
-behind the other lanes, which needs the five lower lanes to raise lookups in
-its cycle and a higher one in the cycle before. The oldest record is then
-still held only if its word is granted 21 cycles or more after its
-``ing_sob``, which is a hold of about 22 cycles. The longest hold seen on
-this RTL is 19 cycles (run record-search-6, chain mode), and no vector set
-was found that holds three records. That no legal input can do so has not been
-shown, so the four points stand as a miss. The full-records branch was
-entered on the RTL with one lookup in flight a lane, by ``lookup_chain``,
-whose run fails there (run signoff-func-16).
+On the RTL with eight records (run signoff-func-22) 916 of 926 lines and
+327 of 332 branches are covered. Four branch points of the lane are not
+reached, and all of them need a lane to hold three records or more: the
+marking and the later drop of a record between the oldest and the youngest
+whose plan entry is disabled or whose claim fails (``defer_disabled``,
+``defer_overrun`` and ``drop_deferred``), and the ``ing_sob`` that finds
+every record busy. No bench run holds three records, and the lane search
+(``tests/lane_search``) and the record search reach these points only
+outside the bench. The burst table's branch for two claims that have both
+waited a cycle is not reached either, because claims now wait in the claim
+path only when two of their three sources (an entry's return, the answer of
+the lane's previous claim, the lane's own abort taken) meet in one cycle.
+These points stand as a miss.
+
+Lane bound
+----------
+
+The record bound of *rcs2_combiner specification*, Burst records, is checked
+on one lane, apart from the rest of the block, with its requests served
+within the waits that the specification derives for the arbiters.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Result
+   * - ``make -C formal lane_bound`` (``formal/lane_bound``), task
+       ``bmc_gap3``
+     - a symbol every three cycles, which must fill the records
+     - fails, as it must, at step 23 on the seven-record lane (bmc, 16
+       minutes); on the eight-record lane not finished at step 23 after 18
+       minutes
+   * - same, tasks ``prove_ctl`` and ``prove_cut`` (abc pdr)
+     - no ``ing_sob`` finds every record busy, no entry meets a full FIFO,
+       no record is held 70 cycles after its burst's end; ``prove_cut``
+       frees the scaled LLRs, ``prove_ctl`` the symbol counts as well
+     - undecided: on the eight-record lane neither task ended in the time
+       it was given (about 30 minutes each, restarted after every RTL
+       change of the session), so the bound is not proved
+   * - lane search (``tests/lane_search/run.sh . 8 1 200 100000``), run
+       lane-search-1
+     - 1,000 runs of 100,000 cycles in five traffic mixes, every wait
+       random or at its maximum, aborts of claimed bursts and of bursts
+       whose claims are in flight, disabled entries and failed claims
+     - no error; longest hold 53 cycles after a burst's end, at most 5
+       FIFO entries; the same script with a symbol every three cycles gives
+       1,580 errors in 10 runs
+   * - ``make proof`` (``formal/table_bus``) on the eight-record lane
+     - k-induction of the claim and end buses and of the lane's own abort,
+       with invariants of the records and the FIFO
+     - proved; the mutated lane fails; 20 min 34 s under load
 
 Mutants
 -------

@@ -98,7 +98,7 @@ measured so far:
 | Tree hubs by trunk | a hub that would need a branch from its own direction's trunk, or whose way from it crosses macros, hangs on the trunk that can tap it with the least wire, and tap points weigh wire across macros ten times; on synth-10's placement the branches over the west bank column, whose rules the global router dropped (cts-21, cts-21b), are gone, every branch runs in the gap between the bank columns, and the latest sink is 3.513 ns at ss without derates | cts-21 to cts-21d (`runs/route_21.rst`) |
 | Antenna repair at global route | diodes only, without jumpers, and thirty congestion iterations in the incremental global routes; on route-21's global route a probe of the stage's steps reached -0.273 ns at ss after the setup repair, where jumpers and five iterations gave -2.647 ns with the incremental route congested | route-21 and its probes (`runs/route_21.rst`) |
 | Route of synth-10 | cts-21d and the stage of commit 69ffc46: no overflow, every trunk rule kept, -0.414 ns at ss after the setup repair and -0.499 ns after the second diodes, but the last repair's second round left one net into `bank_wr_data[77]` detoured (-6.231 ns); detailed routing with no router violation and 4 antenna nets, -6.031 ns at ss and +0.074 ns hold at ff in the flow's extraction; not finished or signed off | route-22 |
-| Burst-record bound, formal | a harness of the whole block's control (`formal/records`, `make -C formal records_proof`) with legal input as assumptions: the APB request spacing that it assumes is proved by k-induction, the lane without retirement fails as it must, and bounded searches found no lane with three records (20 steps of invariants at 6 to 8 carriers, 27 steps of bmc at 8); pdr at 6, 7 and 8 carriers neither proved nor refuted the bound in 5 h 10 min, and k-induction with the invariants fails on unreachable states, so no bound is proved | proof_n6 to proof_n8, lemmas_n6 to lemmas_n8, induct_n6, bounded_n8 (`formal/records/README.rst`) |
+| Burst-record bound, formal (RTL of commit bf6acbd) | a harness of the whole block's control (`formal/records`, run at commit bf6acbd with its `make -C formal records_proof`) with legal input as assumptions: the APB request spacing that it assumes is proved by k-induction, the lane without retirement fails as it must, and bounded searches found no lane with three records (20 steps of invariants at 6 to 8 carriers, 27 steps of bmc at 8); pdr at 6, 7 and 8 carriers neither proved nor refuted the bound in 5 h 10 min, and k-induction with the invariants fails on unreachable states, so no bound is proved | proof_n6 to proof_n8, lemmas_n6 to lemmas_n8, induct_n6, bounded_n8 (`formal/records/README.rst`) |
 | Repairs in a session of their own | the route stage starts its repairs in a new session from the saved global route and routes the last-repair round with the best estimate; route-23 (from route-22's global route) and route-24 (from an empty build folder, synth-10 to cts-21d rebuilt with equal figures) both read -0.273 ns at ss after the setup repair and -0.193 ns after the round kept, hold +0.076 ns at ff, where route-22 had routed -6.231 ns; route-23 was lost in detailed routing when its machine was replaced, and route-24's detailed routing stood at 341 violations after pass 14 and was stopped in pass 15 (route-22: none after 19) | route-23, route-24 (`runs/route_23.rst`) |
 | Post-route repair of route-22 | -6.031 ns extracted to -1.381 ns at ss in the repair's estimate, reroute converging, result lost with the machine | route-eco-16 |
 | Function checks of the RTL with three records and oldest-first lookups, claims and aborts | before `lookup_chain`: bench 12 of 12 runs, with `record_hold` and `record_chain` in `event_paths`; coverage 99.3% of lines and 98.8% of branches; mutants 25 of 30 against 26 (listed, two survivors in the new logic that no run reaches) and 14 of 20 in the control logic; `make proof` and `make model` pass | signoff-func-14 |
@@ -106,6 +106,9 @@ measured so far:
 | Function checks of the RTL with several lookups in flight, before the sets below | bench 12 of 12 runs; coverage 98.6% of lines and 97.8% of branches; mutants 25 of 30 against 26 (listed) and 17 of 20 in the control logic; `make proof` passes | signoff-func-17 |
 | Vector sets `lookup_lag`, `claim_abort` and `claim_age` | lane 5 against starts every eleven cycles fails on the RTL of commit f27a9ef and passes now; the claim withdrawal and the abort held behind a completion are reached again, and the claim age bit of lanes 0 and 4 is decisive; `event_meet` is the last set of `event_paths` again, so its own traffic is played; bench 12 of 12 runs, coverage 99.3% of lines and 98.8% of branches, mutants 26 of 30 against 26 (18 of 20 in the control logic), every check of the run passing, on both levels | signoff-func-18, signoff-func-19, signoff-func-19e |
 | Claim path | a lane's next claim waits for its previous burst's last grant, so a gated round lasts max(6 + Wc, 2 + We) + Wb cycles; in about 150,000 runs that timed other lanes' claims, completions, aborts and last words against one lane's loop no round reached ten cycles, the longest hold was 18 cycles and nothing was dropped, but a bound under every legal input is not shown (pending row `burst_records`) | claim-search-1 to claim-search-11 (`runs/records_3.rst`) |
+| Claims in record order, eight records | a lane claims its records in order, one claim at a time, from the cycle in which the previous claim is answered, keeps a second end slot, eight records and an eight-entry FIFO, and an offered last entry stays offered; the write crossbar serves last entries, and entries that lost their bank once, first in round robin; bench 12 of 12 runs with set `end_slots` added, coverage 98.9% of lines and 98.5% of branches, `make proof` proved at eight records; one lane against the specification's waits held a record at most 53 cycles after its burst's end in 1,000 runs (70 allowed), but the lane bound proof is undecided, so the bound is shown by search and not proved (pending row `burst_records`) | signoff-func-22, lane-search-1, `runs/records_4.rst` |
+| Floorplan within the aspect cap | where the lane strip would make the die wider than 1.25:1, the bank stack grows by the least height that brings it within, shared by the bank channels and margins; the seven-record lanes (54,775 cells, 554,318 um2) give 2795.88 x 2260.32 um, aspect 1.237, start utilization 19.33%, floorplan check passing | route-26 (`runs/records_4.rst`) |
+| Route of the seven-record lanes | placed -5.588 ns at ss (TNS -22,500 ns), the worst paths inside the lanes from `frame_index` into the records' fields; tree insertion 2.954 to 3.654 ns with derates; the global route with the trunk rules dropped the rule of one clock net, so the stage stopped before its repairs | route-26 |
 
 The first route of synth-7 (route-15, on cts-16) repaired on Steiner trees
 and came out at -4.890 ns extracted. With the repair on the global routes
@@ -148,7 +151,7 @@ cells, synth-9), so that no request raised after a lane's own passes it
 (specification, *Burst records* and *Event paths*; `runs/records_1.rst`).
 Then a lane was let raise its next plan lookup once the last is taken
 (commit 7566488, 37,530 cells, synth-10), so that its lookups cannot fall
-behind its bursts (`runs/records_2.rst`). Route-22 routed that RTL with no router violation, but its last repair left one crossbar net detoured (-6.031 ns at ss extracted), so it is not signed off. Route-24 routes it again with the route stage of commit ebb1fa3 (`runs/route_23.rst`).
+behind its bursts (`runs/records_2.rst`). Route-22 routed that RTL with no router violation, but its last repair left one crossbar net detoured (-6.031 ns at ss extracted), so it is not signed off. Route-24 routes it again with the route stage of commit ebb1fa3 (`runs/route_23.rst`). Its detailed routing stood at 341 violations after pass 14 when it was stopped, and route-25, the same run on a new machine, repeated its violation counts pass for pass to pass 5 and was stopped for the change below. Since no bound on a record's hold followed from a claim path that took a lane's bursts one at a time, a lane now claims its records in order from the cycle in which the previous claim is answered, with a second end slot, eight records and an eight-entry FIFO (`runs/records_4.rst`). That RTL doubles the lanes (54,775 cells against 37,530) and has not been laid out to the end: route-26, on seven-record lanes, placed at -5.588 ns at ss and stopped at global route. The last finished layout is fplan-1c, of the RTL of commit 4f8d331, and the present RTL is not signed off.
 
 The 45% outline was tried in three arrangements with turned banks, after a
 study showed that a turned macro's pins route clean once they sit on met3
@@ -268,8 +271,8 @@ and `runs/route_12.rst`; release 1.0's pass in
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and the SRAM behavioural model |
 | `model/` | Python reference model |
-| `tests/` | vectors (generated by `tests/cases/generate.py`) and model self-tests |
-| `formal/` | Murphi models of the burst-buffer protocol, the lane proof, and the burst-record harness (`formal/records`, not run in CI) |
+| `tests/` | vectors (generated by `tests/cases/generate.py`), model self-tests, and two probes that reach inside the lane and judge nothing at the ports (`tests/record_search` for the block, `tests/lane_search` for one lane) |
+| `formal/` | Murphi models of the burst-buffer protocol, the lane proof, the lane bound proof (`formal/lane_bound`, not run in CI) and the whole-block burst-record harness of commit bf6acbd (`formal/records`, not run in CI) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
 | `eco/` | the kit-update ECO level's scripts |
@@ -299,6 +302,7 @@ and `runs/route_12.rst`; release 1.0's pass in
 | `make kit-update`, `make banned-report` | the kit update's view copies, and banned cells by cell in a database |
 | `make model` | the Murphi models (needs the Debian package `rumur`) |
 | `make proof` | the SymbiYosys proof on the lane (needs `sby` and z3) |
+| `make -C formal lane_bound` | the lane bound proof: a symbol every three cycles must fail, then pdr on the record bound (`LANE_BOUND_TASK`, `LANE_BOUND_TIME`); hours, outside CI |
 | `bash .ci/run` | what CI runs |
 
 Stages are redone when the content of their inputs changes. The thread
