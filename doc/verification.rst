@@ -204,7 +204,10 @@ waits for its claim (specification, *Pipeline and latency*).
        and 4 claiming one free buffer while both wait on the claim path,
        where the older claim, or lane 0's when both were raised in one
        cycle, must get it and the other is an overrun, then lanes 2 and 5
-       waiting together, which must both be served (``claim_age``); and
+       waiting together, which must both be served, and lane 7 claiming a
+       buffer as its previous claim is answered, before that burst's word
+       is written, two cycles ahead of lane 1's claim of the same buffer,
+       which must be the overrun (``claim_age``); and
        each lane in turn raising a completion, and in two more rounds an
        abort, while its previous completion waits on the end path behind
        the seven other lanes' completions, so that the event is held in the
@@ -252,6 +255,12 @@ that lacks what they test, and to pass on the present RTL:
      - the age bit of the claim path's lane pair 0 and 4 inverted
        (mutant 26 of run signoff-func-17)
      - ``port 1 started burst 02404801 (carrier 0, slot 2, buffer 9) that
+       no expected burst matches``
+   * - ``claim_age``
+     - lane 7's claim search reading the sent flag of the record one place
+       after the head with bit 0 of the head index at 0 (mutant 1 of run
+       signoff-func-22)
+     - ``port 0 started burst 03c8e801 (carrier 1, slot 7, buffer 15) that
        no expected burst matches``
    * - ``end_slots``
      - lane 1's second end slot never filled (control mutant 101 of run
@@ -412,6 +421,50 @@ whose run fails there (run signoff-func-16).
 
 Mutants
 -------
+
+On the RTL with eight records a lane (commit d7fad1b), run signoff-func-22
+caught 25 of 30 mutants over all modules against a bar of 26, and 17 of 20
+in the control logic against 14, one more being proved equivalent. The last
+two rounds of set ``claim_age`` were added for its survivor 1. The copy of
+the bench that the command built for that run, with the mutant selected,
+fails ``claim_age`` with the same message as a copy of the lane with the
+change made by hand (see *Testbench runs*), and passes it with no mutant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Verdict
+   * - 1
+     - ``ingress_lane``: bit 0 of lane 7's head index stuck at 0 where the
+       claim search forms the ring place of one record
+     - Caught by ``claim_age``. With the head index odd, the record one
+       place after the head reads the sent flag of the head and is passed
+       over, so its claim waits until the head's word is written and the
+       head moves on. Lane 1's claim of the same buffer then comes first,
+       and lane 7's burst is the overrun. The round is played twice because
+       the head index moves by one in each round.
+   * - 22
+     - ``ingress_lane``: a failed claim of lane 7's middle record never
+       deferred
+     - Not caught. No set was written for it in this change.
+   * - 29
+     - ``burst_table``: the age bit of the claim path's lane pair 0 and 4
+       inverted
+     - Not caught. The bit decides only in a cycle in which the claims of
+       lanes 0 and 4 have both waited. A copy of the burst table that
+       reports such cycles (not committed) found none in ``claim_age``,
+       ``claim_abort``, ``end_slots``, ``record_chain`` or ``event_meet``,
+       and no cycle with two claims except 12 in ``event_meet``.
+   * - 18, 19
+     - ``record_words`` of lane 5 and ``capture_bank`` never reset
+     - Not observable, as mutants 16 and 18 of the earlier draw below.
+
+The control survivors 98 (bank 0's pick of a lane above the one served
+last), 99 (``apb_cdc`` pending request during a core reset) and 103 (a bit
+of the claim path's ``claim_ahead`` stuck at 0) were not analysed on this
+RTL.
 
 On the RTL with two end slots (commit 6cfb60a), run signoff-func-20 caught
 25 of 30 mutants over all modules against a bar of 26, and 16 of 20 in the
