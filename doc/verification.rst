@@ -429,6 +429,12 @@ two rounds of set ``claim_age`` were added for its survivor 1. The copy of
 the bench that the command built for that run, with the mutant selected,
 fails ``claim_age`` with the same message as a copy of the lane with the
 change made by hand (see *Testbench runs*), and passes it with no mutant.
+Run signoff-func-23 (``signoff run signoff/rcs2_combiner.toml --only
+lock,design,bench,coverage,mutants -j 4`` on commit e15b945, with the same
+draw) caught 26 of 30, mutant 1 in ``event_paths``, and 17 of 20 in the
+control logic. Its bench, coverage and mutants checks passed, and no other
+check of the command was run. The twelve runs took 25.5 s together in its
+bench check, with 3.1 s for ``event_paths``.
 
 .. list-table::
    :header-rows: 1
