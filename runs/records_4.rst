@@ -1,5 +1,5 @@
-Claims in record order and eight records, runs signoff-func-20 to route-26
-===========================================================================
+Claims in record order and eight records, runs route-25 to signoff-func-23
+==========================================================================
 
 A lane used to raise the claim of a burst only after the previous burst's
 last entry was granted, so a round of its claim loop lasted
@@ -75,6 +75,12 @@ Runs
      - as signoff-func-20
      - bench 12 of 12, coverage 916 of 926 lines and 327 of 332 branches;
        mutants 25 of 30 (the draw of this netlist)
+   * - signoff-func-23
+     - eight records, set ``claim_age`` extended (commit e15b945)
+     - as signoff-func-20, same draw as signoff-func-22
+     - bench 12 of 12, coverage passed, mutants 26 of 30 against 26
+       (mutant 1, a claim search that misses a record when the head index
+       is odd, caught by ``claim_age``), 17 of 20 in the control logic
    * - lane-search-1
      - eight records
      - ``tests/lane_search/run.sh . 8 1 200 100000``

@@ -106,7 +106,7 @@ measured so far:
 | Function checks of the RTL with several lookups in flight, before the sets below | bench 12 of 12 runs; coverage 98.6% of lines and 97.8% of branches; mutants 25 of 30 against 26 (listed) and 17 of 20 in the control logic; `make proof` passes | signoff-func-17 |
 | Vector sets `lookup_lag`, `claim_abort` and `claim_age` | lane 5 against starts every eleven cycles fails on the RTL of commit f27a9ef and passes now; the claim withdrawal and the abort held behind a completion are reached again, and the claim age bit of lanes 0 and 4 is decisive; `event_meet` is the last set of `event_paths` again, so its own traffic is played; bench 12 of 12 runs, coverage 99.3% of lines and 98.8% of branches, mutants 26 of 30 against 26 (18 of 20 in the control logic), every check of the run passing, on both levels | signoff-func-18, signoff-func-19, signoff-func-19e |
 | Claim path | a lane's next claim waits for its previous burst's last grant, so a gated round lasts max(6 + Wc, 2 + We) + Wb cycles; in about 150,000 runs that timed other lanes' claims, completions, aborts and last words against one lane's loop no round reached ten cycles, the longest hold was 18 cycles and nothing was dropped, but a bound under every legal input is not shown (pending row `burst_records`) | claim-search-1 to claim-search-11 (`runs/records_3.rst`) |
-| Claims in record order, eight records | a lane claims its records in order, one claim at a time, from the cycle in which the previous claim is answered, keeps a second end slot, eight records and an eight-entry FIFO, and an offered last entry stays offered; the write crossbar serves last entries, and entries that lost their bank once, first in round robin; bench 12 of 12 runs with set `end_slots` added, coverage 98.9% of lines and 98.5% of branches, `make proof` proved at eight records; one lane against the specification's waits held a record at most 53 cycles after its burst's end in 1,000 runs (70 allowed), but the lane bound proof is undecided, so the bound is shown by search and not proved (pending row `burst_records`) | signoff-func-22, lane-search-1, `runs/records_4.rst` |
+| Claims in record order, eight records | a lane claims its records in order, one claim at a time, from the cycle in which the previous claim is answered, keeps a second end slot, eight records and an eight-entry FIFO, and an offered last entry stays offered; the write crossbar serves last entries, and entries that lost their bank once, first in round robin; bench 12 of 12 runs with set `end_slots` added and set `claim_age` extended, coverage 98.9% of lines and 98.5% of branches, mutants 26 of 30 against 26 and 17 of 20 in the control logic, `make proof` proved at eight records; one lane against the specification's waits held a record at most 53 cycles after its burst's end in 1,000 runs (70 allowed), but the lane bound proof is undecided, so the bound is shown by search and not proved (pending row `burst_records`) | signoff-func-22, signoff-func-23, lane-search-1, `runs/records_4.rst` |
 | Floorplan within the aspect cap | where the lane strip would make the die wider than 1.25:1, the bank stack grows by the least height that brings it within, shared by the bank channels and margins; the seven-record lanes (54,775 cells, 554,318 um2) give 2795.88 x 2260.32 um, aspect 1.237, start utilization 19.33%, floorplan check passing | route-26 (`runs/records_4.rst`) |
 | Route of the seven-record lanes | placed -5.588 ns at ss (TNS -22,500 ns), the worst paths inside the lanes from `frame_index` into the records' fields; tree insertion 2.954 to 3.654 ns with derates; the global route with the trunk rules dropped the rule of one clock net, so the stage stopped before its repairs | route-26 |
 
