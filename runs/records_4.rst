@@ -103,6 +103,14 @@ multiplexer on it. The lanes went from 22,580 cells to 39,525. Neither
 the logic depth nor the dropped trunk rule has been worked on, and the
 layout of the present RTL is open (pending row ``routed_rtl``).
 
+.. image:: route_26_place.png
+   :width: 320
+   :alt: placement density of route-26, the lanes in the west strip above the plan SRAM
+
+The picture is the placement stage's density view of route-26 (the flow's
+``3_place.png``): the lanes fill the west strip beside and above the plan
+SRAM, which the aspect rule made taller.
+
 Not run or not decided
 ----------------------
 
