@@ -394,12 +394,11 @@ On the RTL with two end slots, run signoff-func-21 (commit a70ebdf) covered
 913 of 923 lines (98.9%) and 327 of 332 branches (98.5%), the same points
 as run signoff-func-20 (commit 6cfb60a), which did not play ``end_slots``.
 
-Set ``claim_age`` reaches the claim path's branch for two claims that both
-waited, and ``claim_abort`` the lane's claim withdrawal and the abort held
-behind a waiting completion. Run signoff-func-17 missed all three. The last
-two are reached by the testbench's own traffic after ``event_meet`` as
-well, which ``event_paths`` did not play in signoff-func-17 and -18, when
-``event_meet`` was not its last set.
+Set ``claim_abort`` reaches the lane's claim withdrawal and the abort held
+behind a waiting completion, and so does the testbench's own traffic after
+``event_meet``. On the RTL with three records, set ``claim_age`` also
+reached the claim path's branch for two claims that both waited; on the
+present RTL it does not (below).
 
 On the RTL with eight records (run signoff-func-22) 916 of 926 lines and
 327 of 332 branches are covered. Four branch points of the lane are not
