@@ -437,9 +437,9 @@ within the waits that the specification derives for the arbiters.
      - no ``ing_sob`` finds every record busy, no entry meets a full FIFO,
        no record is held 70 cycles after its burst's end; ``prove_cut``
        frees the scaled LLRs, ``prove_ctl`` the symbol counts as well
-     - undecided: on the eight-record lane neither task ended in the time
-       it was given (about 30 minutes each, restarted after every RTL
-       change of the session), so the bound is not proved
+     - undecided: on the eight-record lane as committed both tasks ran
+       1 h 58 min side by side and were stopped without a proof or a
+       counterexample, so the bound is not proved
    * - lane search (``tests/lane_search/run.sh . 8 1 200 100000``), run
        lane-search-1
      - 1,000 runs of 100,000 cycles in five traffic mixes, every wait

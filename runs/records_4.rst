@@ -59,7 +59,8 @@ Runs
    * - lane-bound-2
      - seven and eight records
      - tasks ``prove_ctl`` and ``prove_cut`` (abc pdr)
-     - no decision in about 30 minutes on each RTL
+     - no decision; on the eight-record lane as committed both ran 1 h 58
+       min and were stopped
    * - route-26
      - seven records, floorplan of the aspect rule, ``make route`` at
        eight threads
