@@ -155,7 +155,12 @@ waits for its claim (specification, *Pipeline and latency*).
      - random and long ``dec_ready`` stalls; a port draining a tail while
        the other is idle; a decoder that stalls after taking a burst
        (design review, finding 2); two read ties in a row on each bank,
-       which must go to different ports (see *Mutants*)
+       which must go to different ports (see *Mutants*); the port
+       preference by ``dec_ready``: with both ports empty, a burst goes to
+       the one port whose ``dec_ready`` is high, and with neither port
+       empty, a burst goes to the port with fewer words held, not to the
+       port whose ``dec_ready`` is high (see *One-line faults outside
+       the draw*)
    * - ``review``
      - ``review``
      - aligned last words on one bank (finding 1), two lanes' last words on
@@ -468,7 +473,14 @@ lock,design,bench,coverage,mutants -j 4`` on commit e15b945, with the same
 draw) caught 26 of 30, mutant 1 in ``event_paths``, and 17 of 20 in the
 control logic. Its bench, coverage and mutants checks passed, and no other
 check of the command was run. The twelve runs took 25.5 s together in its
-bench check, with 3.1 s for ``event_paths``.
+bench check, with 3.1 s for ``event_paths``. Run signoff-func-24, the same
+command with the port preference case in ``stalls`` (see *One-line faults
+outside the draw*), caught the same 26 of 30 and 17 of 20 with the same
+survivors, and its bench, coverage and mutants checks passed; its twelve
+runs took 58 s together, over the command's guide of 40 s, and 43.6 s
+one after another on an idle machine of that session (run bench-24),
+where ``stalls`` took 0.99 s, and 1.22 s with the testbench before the
+case.
 
 .. list-table::
    :header-rows: 1
@@ -700,3 +712,42 @@ mutation applied and to pass on the RTL.
 
 The verdicts for 19, 20 and 29 are arguments from the specification, not
 proofs. The command did not prove any of the six survivors equivalent.
+
+One-line faults outside the draw
+--------------------------------
+
+The faults below are not in the command's draw. Each was applied by hand
+to a copy of the RTL, and the testbench was built on that copy with
+``tb/bench.mk`` and run with every run of the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Verdict
+   * - launch preference
+     - ``launch_sched``: ``assign preferred = port_empty | port_ready_seen;``
+       in place of ``port_empty & port_ready_seen``, so that a port whose
+       ``dec_ready`` was high in the last cycle comes first whether or not
+       it is empty, and an empty port comes first whatever its ``dec_ready``
+     - Caught by ``stalls``, and by no other run of the table. The fault
+       changes the choice only between two free ports that are both empty
+       or both not empty, with ``dec_ready`` high on one of them in the last
+       cycle (specification, *Launch scheduler*). The run's last case sets
+       ``dec_ready`` low on port 0 and high on port 1, both ports empty, and
+       ends a burst of 300 couples: it must go to port 1 (first preference),
+       and with the fault it goes to port 0 and the run fails with ``a burst
+       with both ports empty and dec_ready high on port 1 alone left
+       dec_valid at 01, expected it on port 1``. The case goes on with both
+       ports not empty: a burst of three couples parks on port 0, whose
+       ``dec_ready`` stays low, with its one word held, and a burst of four
+       symbols ends 24 couples before the end of port 1's burst, after port
+       1's last read and while port 1 still holds words. It must go to port
+       0, the port with fewer words held or port 0 on a tie. That check was
+       seen to fail on a second copy of the RTL with ``assign preferred =
+       port_ready_seen;``, which passes the first check; the fault above
+       fails the run at the first check and never reaches the second. The
+       testbench before this case passed all twelve runs with the fault (runs
+       fault-launch-1 to fault-launch-3, *Port preference by dec_ready* in
+       the run record).

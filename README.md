@@ -56,6 +56,15 @@ lock,design,bench,coverage,mutants` on commit 27d829b), and the mutants
 rows are gone from `signoff/pending`. The design and its layout did not
 change, and the release's runs, at commit 4d4acfd, caught 25.
 
+Run `stalls` now also checks the launch scheduler's port preference by
+`dec_ready`, which the one-line fault `preferred = port_empty |
+port_ready_seen` in `launch_sched` passed before (runs fault-launch-1 to
+fault-launch-3, `runs/port_preference.rst`). With it, run signoff-func-24
+caught 26 of 30 mutants against 26 and 17 of 20 in the control logic; its
+twelve bench runs took 58 s together, over the command's guide of 40 s
+(43.6 s one after another on an idle machine, run bench-24, with 0.99 s
+for `stalls`).
+
 ## Second closure round
 
 The layout is being made again after release 1.0. The RTL stayed frozen at
