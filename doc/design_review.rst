@@ -565,3 +565,57 @@ rows below, on the seven-record RTL before its last two changes.
        entries again (specification, *Soft buffers and write crossbar*),
        which supersedes the fix of row 19.
      - this document
+
+
+Aborts on a bus of their own
+----------------------------
+
+A lane used to abort a claimed burst by a marker behind the burst's words
+in its FIFO. The marker went through the write crossbar as a last entry,
+its grant raised the abort on the end bus that completions share, and the
+lane's next claim waited until the abort was taken. With every wait at its
+maximum each step of a burst took exactly ten cycles, so the delay that an
+abort added was never taken back, and one lane held a record 75 cycles
+after its burst's end where eight records covered 70. A lane now removes an
+aborted burst at once, discards its queued words, and raises the abort of
+a claimed burst on its own bus to the abort path, so a claim waits for an
+abort at most eight cycles and a last entry never waits behind an abort.
+*rcs2_combiner specification*, Burst records, derives the bound from the
+waits. A review by an engineer who had no part in the change worked the
+derivation through the RTL with directed and random runs of the lane search
+(900 random runs, a truncation script of 21,105 cycles and a count of busy
+records at every start) and found no case that breaks a step. It reported
+the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 30 26
+
+   * - Case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The Murphi models still send an aborted claimed burst's words and an
+       abort marker through the end slots, and one planted fault checks a
+       rule that the lane no longer has.
+     - medium
+     - Both models follow the abort bus, with planted faults for a dropped
+       abort request, an aborted burst that keeps its words and a bank
+       write register that holds its word.
+     - ``make model`` and ``make -C formal model_faults`` (runs model-7 and
+       model-faults-7)
+   * - The framing table said that an aborted burst's queued words are
+       written before its buffer is freed.
+     - low
+     - Text corrected: the words are discarded, and a word granted in the
+       cycle of the aborting ``ing_sob`` is written before the buffer is
+       freed.
+     - specification, *Burst framing and errors*
+   * - A completion marker enters the FIFO one cycle after its symbol, a
+       word two, so entries can enter nine cycles apart; the word count of
+       a burst with an even number of symbols was overstated; a dropped
+       middle record leaves one cycle after the record before it.
+     - low
+     - Text corrected to symbols at least ten cycles apart, ``ceil(S / 2)``
+       words and the extra cycle; no bound changes.
+     - specification, *Lane FIFO depth* and *Burst records*

@@ -355,7 +355,7 @@ Requests that meet
    * - Claims of one free buffer by two lanes
      - the claim taken first gets the buffer; the other is an overrun
    * - Words of several lanes for one bank
-     - the last entry of a burst (last word, completion or abort marker)
+     - the last entry of a burst (last word or completion marker)
        and any entry that lost the bank in the previous cycle first, in
        round robin among them, otherwise round robin; a last entry waits at
        most seven cycles and any other entry at most eight
@@ -398,10 +398,12 @@ Requests that meet
      - raised in the order of the bursts, the next from the cycle in which
        the previous one is answered, whether or not the previous burst's
        words have been written
-   * - End event of a lane while its previous end event waits
+   * - Completion of a lane while its previous completion waits
      - held in the lane's second end slot and raised on the bus in the
-       cycle after the waiting event is taken; a third end event waits in
-       the lane FIFO
+       cycle after the waiting completion is taken; a third completion
+       waits in the lane FIFO
+   * - Abort and completion of one lane
+     - on separate buses and paths, neither waits for the other
    * - Two ports free, bursts ready
      - one pick a cycle, oldest burst, port by the scheduler's preference
    * - APB access while the core is in reset

@@ -7,24 +7,27 @@ then completes it (filling to ready) or aborts it (filling to free). The
 launch scheduler gives the oldest ready buffer to a free port (ready to
 reading), and the port frees the buffer one edge after it has issued the
 last word read (reading to free). A lane's claim, completion and abort
-reach the burst table on registered event paths: a claim path and an end
-path, whose completion register and abort register each take one request a
-cycle.
+reach the burst table on three buses of the lane (``claim_req``,
+``end_req`` and ``abort_req``), each held until its path in the burst
+table takes the event into a register of its own, one event a cycle.
 
 A lane keeps several burst records and claims their buffers in record
 order, with one claim in flight. It raises the next claim once the previous
-one is answered, and never while an abort of its own waits. A burst that is
-aborted after the claim path has taken its claim leaves the claim orphaned,
-and when that claim is answered with ``claim_ok`` the lane raises the abort
-of the buffer itself (a direct abort), which waits in ``abort_pending``.
-The lane's end events wait on its end bus and in a second slot behind it,
-and the lane does not offer a last entry to the write crossbar, nor raise
-the abort in ``abort_pending``, while the second slot is full. The write
-crossbar serves last entries (abort markers among them) first, in round
-robin, and a word that has lost its bank once joins them.
+one is answered, and never while an abort of its own waits. An aborted
+burst leaves its record at once, and its words still in the lane FIFO are
+dropped. If its claim was answered with ``claim_ok``, the lane raises its
+abort on ``abort_req`` at the edge after the ``ing_sob`` that ends it. A
+burst that is aborted after the claim path has taken its claim leaves the
+claim orphaned, and when that claim is answered with ``claim_ok`` the lane
+raises the abort of the buffer with the answer. Completions wait on the end
+bus and in a second slot behind it, and the lane does not offer a last
+entry to the write crossbar while the second slot is full. An abort never
+waits for an end slot. The write crossbar serves last entries first, in
+round robin, and a word that has lost its bank once joins them.
 
 This protocol is checked by two Murphi models, which rumur turns into a
-verifier in C.
+verifier in C. They describe the lane of *rcs2_combiner specification*,
+sections "Event paths" and "Burst records".
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +43,7 @@ verifier in C.
      - 3, 3, 2, 2, 2
    * - Pipeline model
      - ``formal/pick_pipeline.m``
-     - one rule a clock edge, every register of the protocol
+     - cycle by cycle, every register of the protocol
      - 2, 3, 2, 2, 2
 
 Both models let the plan name any buffer for any burst, so a plan that
@@ -66,7 +69,8 @@ The sizes are the smallest at which the requests of the protocol meet.
   before the last word has landed and an abort after a written word can
   occur.
 * Two records a lane are the fewest at which a lane claims its next burst
-  while the previous one is written, and at which both end slots fill.
+  while the previous one is written, and at which both end slots fill in
+  the message model.
 
 A burst id is a lane and one bit. The bit is chosen when a claim is granted
 so that it differs from the id that a port may still hold for that buffer,
@@ -78,40 +82,49 @@ states after 290 s, unfinished). Two lanes still wait with claims of one
 buffer together and with completions together (both are cover properties
 of the model). What the cut leaves out is a third burst filling,
 completing or aborting in the cycle of a claim collision, which only the
-message model checks. The pipeline model's buffers are a scalarset, so
-states that differ only in the naming of buffers are counted once. With the
-buffers as a plain range, the present model had reached 15.6 million states
-after 296 s, unfinished.
+message model checks. The pipeline model's buffers and ports are
+scalarsets, so states that differ only in their naming are counted once.
+With the buffers as a plain range, an earlier form of the model had reached
+15.6 million states after 296 s, unfinished.
+
+With two lanes, the completion path takes a completion raised at edge r by
+edge r + 2, and the lane's next last entry is granted at edge r + 4 at the
+earliest. The second end slot therefore never fills in the
+pipeline model (its cover "both end slots full" was not reached in a run of
+the present model), and the slot rule is checked by the message model only.
+A pipeline model in which the completion path could also lose any cycle to
+lanes that are not modelled ran past the time limit (2.04 million states
+after 269 s, unfinished).
 
 Message model
 -------------
 
-Each lane holds two burst records, oldest first, a claim message, and an
-end bus with the second end slot behind it. A burst starts when the lane
-has a free record, no claim of its own in flight and no abort of its own
-waiting. It takes the next record and raises its claim at once, because a
-record that waits for its plan entry or for the claim path does nothing
-that the burst table sees. The start also closes the open burst before it,
-whose ``ing_eob`` is taken to come with the start or with the grant of
-that burst's last word.
+Each lane holds two burst records, oldest first, a claim message, an end
+bus with the second end slot behind it, and an abort bus. A burst starts
+when the lane has a free record, no claim of its own in flight and no
+abort of its own waiting. It takes the next record and raises its claim at
+once, because a record that waits for its plan entry or for the claim path
+does nothing that the burst table sees. The start also closes the open
+burst before it, whose ``ing_eob`` is taken to come with the start or with
+the grant of that burst's last word.
 
 The burst table's claim, completion and abort registers take waiting events
 one at a time and in any order, and act on them in a later step, also in
 any order. A claim is judged in a step after it was taken, by the buffer
 state of that step. A granted claim marks its record claimed, and a failed
-one removes it. Only the oldest record writes words. Its last entry (the
-last word, or the abort marker of an aborted burst) is raised as an end
-event only while the second slot and ``abort_pending`` are empty. The event
-goes to the end bus, or to the second slot while the bus waits, and the
-second slot moves up when a path register takes the bus. An event raised
-while both slots are full is lost, as in the lane.
+one removes it. Only the oldest record writes words. Its last word is
+written and its completion raised in one step, which is allowed only while
+the second slot is empty. The completion goes to the end bus, or to the
+second slot while the bus waits, and the second slot moves up when the
+completion register takes the bus. A completion raised while both slots
+are full is lost, as in the lane.
 
-An abort withdraws a claim that the claim register has not taken and
-orphans one that it has. In both cases the record leaves at once. An
-orphaned claim answered with its buffer puts the abort of that buffer into
-``abort_pending``, which is raised when the second slot is free. An aborted
-burst whose claim was granted keeps its record until its abort marker is
-raised.
+An abort removes its record at once. It withdraws a claim that the claim
+register has not taken and orphans one that it has. An aborted burst whose
+claim was granted puts the abort of its buffer on the abort bus, and its
+unwritten words leave with the record. An orphaned claim answered with its
+buffer puts the abort of that buffer on the abort bus when it is judged.
+The abort register takes the bus and frees the buffer in a later step.
 Because the abort register may act at any later step here, a claim also
 waits while the abort register holds the lane's own abort. In the lane and
 the pipeline model the register acts two edges before the lane's next claim
@@ -132,12 +145,13 @@ issue and sampling is the pipeline model's subject.
 Pipeline model
 --------------
 
-Every rule firing is one clock edge. The inputs of a cycle are chosen lane
-by lane before the edge (a burst start naming any buffer, a word, the last
-word with ``ing_eob``, an abort, or nothing), together with a stall of the
-lane's offer, the port that takes a pick and a port read that loses its
-bank. An abort is the ``ing_sob`` that ends the open burst, and the next
-burst starts in a later cycle. The registers follow the sections "Event
+The model moves one clock edge at a time. The inputs of a cycle are chosen
+by one rule for each lane (a burst start naming any buffer, a word, the
+last word with ``ing_eob``, an abort, or nothing), and the last lane's rule
+also takes the edge. The inputs also include a stall of the lane's offer,
+the port that takes a pick and a port read that loses its bank. An abort
+is the ``ing_sob`` that ends the open burst, and the next burst starts in
+a later cycle. The registers follow the sections "Event
 paths" and "Pipeline and latency" of the specification.
 
 .. list-table::
@@ -152,9 +166,12 @@ paths" and "Pipeline and latency" of the specification.
      - ``claim_req`` with ``claim_buffer``, held until the claim path takes
        it. ``claim_wait`` and ``claim_orphan``. The answer ``claim_ok`` or
        ``claim_fail``, with the buffer and burst id.
-   * - lane, end
-     - ``end_req`` with its abort flag, buffer and burst id, held until the
-       end path takes it. The second end slot. ``abort_pending``.
+   * - lane, completion
+     - ``end_req`` with its buffer and burst id, held until the completion
+       path takes it. The second end slot.
+   * - lane, abort
+     - ``abort_req`` with ``abort_buffer`` and the burst id, held until the
+       abort path takes it (``abort_accept``).
    * - lane, write
      - ``granted``, the ``wr_grant`` of the last cycle, in which the
        granted head pops.
@@ -163,10 +180,10 @@ paths" and "Pipeline and latency" of the specification.
        its claim, lane 0 first within a cycle. The claim is judged at the
        next edge by the buffer state of that cycle (``claim_ok`` and state
        filling, or ``claim_fail``).
-   * - end path
-     - Completion register, oldest first by the cycle in which each lane
-       raised its request, lane 0 first within a cycle. Abort register, in
-       the same order. Each takes one request a cycle.
+   * - completion and abort paths
+     - Completion register and abort register, each oldest first by the
+       cycle in which each lane raised its request, lane 0 first within a
+       cycle. Each takes one request a cycle.
    * - burst table
      - Buffer states, descriptors (lane and burst id), age matrix.
    * - write crossbar
@@ -185,22 +202,29 @@ register and the port read state.
 Only the youngest record takes input. Only the oldest record offers its
 entries to the write crossbar, from the cycle after its ``claim_ok``, and
 not in the cycle after a grant, while ``granted`` is set. A last entry is
-not offered while the second end slot or ``abort_pending`` is full. At an
-edge, the end event of a granted last entry, or else the abort that leaves
-``abort_pending``, goes to the end bus when the bus is free or is taken at
-that edge, and otherwise to the second slot. When the end path takes the
-bus, the second slot moves up. The abort in ``abort_pending`` is raised only
-while the second slot is empty. An event raised while both slots are full
-is lost, as in the lane.
+not offered while the second end slot is full. At an edge, the completion
+of a granted last entry goes to the end bus when the bus is free or is
+taken at that edge, and otherwise to the second slot. When the completion
+path takes the bus, the second slot moves up. A completion raised while
+both slots are full is lost, as in the lane.
+
+An ``ing_sob`` inside an open burst removes its record at the edge that
+takes it, and the burst's words in the FIFO leave with it. If the burst's
+claim was answered, its abort is loaded onto ``abort_req`` at the same
+edge. A ``claim_ok`` that answers an orphaned claim, or that meets the
+abort of its own burst, loads the abort at the edge after the answer. The
+abort stays on the bus until the abort path takes it. A word of the
+aborted burst that was granted in the cycle of the ``ing_sob`` is in the
+bank write register and lands at the next edge.
 
 The plan lookup and ``summary_valid`` are left out. A burst starts in a
 cycle in which the lane may raise its claim, which is the earliest that the
 lane allows. A record must be free (a failed claim frees its record at the
 same edge), no claim of the lane may wait in ``claim_req`` or on the claim
 path, no orphaned ``claim_ok`` may be in hand, and no abort of the lane's
-own may wait in a claimed record, in ``abort_pending`` or in either end
-slot. An abort withdraws the claim while ``claim_req`` still waits, and
-orphans it once the claim path has taken it.
+own may wait on ``abort_req``. An abort withdraws the claim while
+``claim_req`` still waits, and orphans it once the claim path has taken
+it.
 
 Bank numbers are left out. A lane's offer can be stalled whenever the other
 lane offers in the same cycle and is not stalled itself, so either of two
@@ -226,18 +250,21 @@ Properties
      - Checked by
    * - Ownership
      - Invariant "one owner a buffer". The owners are a claimed record, a
-       claim answered with ``claim_ok``, an end event on the bus, in the
-       second slot or in ``abort_pending``, the completion or abort
+       claim answered with ``claim_ok``, a completion on the end bus or in
+       the second slot, an abort on the abort bus, the completion or abort
        register, a reading port, a release in flight and a pending pick,
        as far as each model has them. Invariant "filling and reading
        buffers owned" (a filling or reading buffer has exactly one owner).
        Invariants "lane owns a filling buffer" and "port owns a reading
        buffer".
    * - End slots
-     - An end event that is lost leaves its buffer filling with no owner,
-       so it fails "filling and reading buffers owned". In the pipeline
-       model, assertions "direct abort over a waiting one" and "last entry
-       granted while a direct abort waits".
+     - A completion that is lost leaves its buffer filling with no owner,
+       so it fails "filling and reading buffers owned".
+   * - Abort bus
+     - An abort that leaves the bus before the abort register takes it
+       leaves its buffer filling with no owner, and fails the same
+       invariant. Assertion "abort over a waiting one" (a second abort of a
+       lane raised while its first still waits) in both models.
    * - Data
      - A burst id in every descriptor and stored word. Assertions at each
        read that the word and the last word of the burst carry the port's
@@ -263,6 +290,9 @@ Properties
        "claim meets the lane's own abort" (a failed claim never meets the
        lane's own abort of that buffer) in both models, and in the
        pipeline model the invariant "no claim over the lane's own abort".
+       In the pipeline model, invariant "bank write owned by its burst" (a
+       word in the bank write register lands in a buffer that its burst
+       still fills, also after that burst's abort).
    * - Reuse after release
      - Pipeline model, no write latched before or with the last read of the
        previous burst of that buffer (the read check and the ownership
@@ -279,13 +309,16 @@ fails the run. The message model's covers are:
 * "three bursts ready"
 * "second record claimed while the first is written"
 * "both end slots full"
-* "orphaned claim answered with its buffer"
-* "direct abort waits behind a full second slot"
+* "orphaned claim judged with its buffer free"
+* "abort waits behind both end slots"
+* "claimed burst aborted after a written word"
+* "abort waits while the oldest record is written"
 
 The pipeline model's covers are:
 
 * "two completions wait together"
-* "completion and abort wait together"
+* "two aborts wait together"
+* "completion and abort of one lane wait together"
 * "two claims of one buffer wait together"
 * "claim judged with its buffer in the completion register"
 * "claim judged with its buffer in the abort register"
@@ -295,11 +328,11 @@ The pipeline model's covers are:
 * "pick from the completion register"
 * "pick while the other port reads"
 * "abort with a word written"
+* "orphaned claim answered with its buffer"
 * "second record claimed while the first is written"
 * "claim of the second record while the first is written"
-* "last entry offered while the end bus waits"
-* "both end slots full"
-* "direct abort raised behind a waiting end bus"
+* "claimed burst aborted with its word in the bank write register"
+* "last entry offered while the lane's abort waits"
 
 Decisions for the specification
 -------------------------------
@@ -340,20 +373,20 @@ With the event paths and the burst records, decision 2 takes this form. A
 lane raises its claims in record order, the next from the cycle in which
 the previous one is answered, whether or not the previous burst's words
 have been written. It raises none while an abort of its own waits, which
-is an aborted burst that holds a buffer, the abort in ``abort_pending``, or
-an abort on the end bus or in the second slot. An abort taken into the
-abort register at edge a frees its buffer at edge a + 1, and the lane's
-next claim enters the claim register at edge a + 2 at the earliest. A
+is the abort on ``abort_req`` or an abort decided in the same cycle. An
+abort taken into the abort register at edge a frees its buffer at edge
+a + 1, and the lane's next claim enters the claim register at edge a + 2
+at the earliest. A
 completion that waits does not hold the next claim back. Decision 5 holds
 for the abort register: a claim judged while the abort register holds its
 buffer is an overrun.
 
-The second end slot needs a rule of its own, because an end event raised
+The second end slot needs a rule of its own, because a completion raised
 while both slots are full is lost. The lane does not offer a last entry
-while the second slot is full or ``abort_pending`` is set, and does not
-raise the abort in ``abort_pending`` while the second slot is full. The
-planted faults below that break either half lose an end event in the
-message model.
+while the second slot is full. The abort bus needs no such rule, because a
+lane has at most one abort waiting. While it waits no claim is raised, so
+the open burst is never claimed and the next ``ing_sob`` raises no abort.
+Both models assert this.
 
 With these rules the last read of a burst is latched at edge k + 1, and the
 first write of the next burst in that buffer is latched at edge k + 6 at the
@@ -367,9 +400,9 @@ model``). It generates each verifier with ``rumur --threads 2`` (``THREADS``,
 2 by default), compiles it with ``cc -O2 -mcx16 -lpthread``, runs it under a
 300 s limit (``TIME_LIMIT``), and fails on a failed property, an unreached
 cover, a time-out or a missing tool. The figures below are from ``make -C
-formal model THREADS=2`` on the models of commit 65a3333. The machine
-carried a load average of 8 to 14 from other work during the run, so the
-times are longer than on an idle machine. Make took 4 min 22 s in all.
+formal model`` (two threads) on the models of commit 7a55a8c. The machine
+carried a load average of about 7.5 from other work during the run. Make
+took 3 min 51 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -380,18 +413,18 @@ times are longer than on an idle machine. Make took 4 min 22 s in all.
      - Time
      - Result
    * - Message model
-     - 412,013
-     - 3,186,923
-     - 44 s
+     - 362,721
+     - 2,865,896
+     - 59 s
      - No error found
    * - Pipeline model
-     - 4,155,134
-     - 7,344,473
-     - 204 s
+     - 668,753
+     - 2,352,819
+     - 139 s
      - No error found
 
 Every cover of both models was reached. The pipeline model spent about
-105 s exploring the states and 95 s on the liveness property. Its state
+56 s exploring the states and the rest on the liveness property. Its state
 count includes the states between the input choices of one cycle.
 
 Counterexamples
@@ -440,7 +473,9 @@ Planted faults
 (a ``sed`` edit) in a copy of a model under ``build/murphi/faults``, runs
 it with the options of ``make model``, and fails unless the verifier stops
 with the property named, within the time limit. The figures are from that
-target on the models of commit 65a3333 (two threads, 56 s in all).
+target on the models of commit 7a55a8c (two threads, 2 min 19 s in all,
+nearly all of it in rumur and the C compiler). Every verifier stopped
+within 2 s.
 
 .. list-table::
    :header-rows: 1
@@ -450,38 +485,65 @@ target on the models of commit 65a3333 (two threads, 56 s in all).
      - Change
      - Failure reported
      - States
+     - Rules fired
    * - ``claim_over_abort``
      - Message
      - a burst starts while the lane's own abort waits
      - assertion "claim meets the lane's own abort"
-     - 317
+     - 499
+     - 1,613
    * - ``last_over_full_slots``
      - Message
      - a last entry is raised while both end slots are full
      - invariant "filling and reading buffers owned"
-     - 33,436
+     - 29,564
+     - 156,366
+   * - ``slot_not_moved``
+     - Message
+     - when the completion register takes the bus, the second slot does
+       not move to it
+     - invariant "filling and reading buffers owned"
+     - 4,527
+     - 18,567
+   * - ``abort_keeps_words``
+     - Message
+     - a claimed burst that is aborted keeps its record and goes on
+       writing
+     - invariant "one owner a buffer"
+     - 29
+     - 98
    * - ``pipeline_claim_over_abort``
      - Pipeline
      - a burst starts while the lane's own abort waits
      - invariant "no claim over the lane's own abort"
-     - 1,729
-   * - ``direct_abort_over_full_slot``
-     - Message
-     - the abort in ``abort_pending`` is raised while the second slot is
-       full
-     - invariant "filling and reading buffers owned"
-     - 30,692
-   * - ``pipeline_slot_not_moved``
+     - 1,295
+     - 1,850
+   * - ``pipeline_abort_dropped``
      - Pipeline
-     - when the end path takes the bus, the second slot does not move to
-       it
+     - ``abort_req`` falls at the edge after it is raised, whether or not
+       the abort path took it
      - invariant "filling and reading buffers owned"
-     - 924,364
+     - 8,383
+     - 14,989
+   * - ``pipeline_abort_keeps_words``
+     - Pipeline
+     - a claimed burst that is aborted keeps its record and goes on
+       writing
+     - invariant "one owner a buffer"
+     - 600
+     - 864
+   * - ``pipeline_write_register_held``
+     - Pipeline
+     - the bank write register holds its word when no new word is granted
+     - invariant "bank write owned by its burst"
+     - 3,119
+     - 5,307
 
-The same fault in the pipeline model (a last entry offered while both end
-slots are full) gives no error (4,155,134 states, 202 s), because with two
-lanes and two records that case needs a third record. It is not part of
-the target.
+``pipeline_abort_dropped`` fails when both lanes raise an abort in one
+cycle and the abort path takes lane 0 first, so that lane 1 drops its
+abort and leaves its buffer filling. The pipeline form of
+``slot_not_moved`` was removed with the end slots' abort, because the
+second slot never fills in the pipeline model (see *Model size*).
 
 The faults below were run by hand on an earlier form of the models, with
 one record a lane and one end register, with the same ``rumur`` and ``cc``
@@ -550,11 +612,12 @@ record order" checks only that answers and removals keep the order. A
 message model that kept such records was stopped at the five-minute limit
 past 7 million states.
 
-In the pipeline model a last entry over two full end slots needs a third
-record, so that rule is checked by the message model alone (see *Planted
-faults*). The abort in ``abort_pending`` behind a full second slot is never
-reached in the pipeline model, whose cover for it is "direct abort raised
-behind a waiting end bus". The message model reaches it.
+In the pipeline model the second end slot never fills and no last entry
+waits behind the end bus, so the slot rule, its timing against a grant and
+an abort that waits beside two full end slots are checked by the message
+model alone. In the message model a last word is written and its
+completion raised in one step, so the models do not check a last entry
+that is offered in the cycle in which the second slot fills.
 
 Bank conflicts are modelled as stalls allowed whenever the other lane
 offers, which allows more stalls than the RTL can have. The crossbar's

@@ -100,8 +100,9 @@ table (free to filling). The burst ends with the symbol that carries
      - burst dropped, no other burst touched
      - ``overrun`` count, status bit ``OVERRUN``
    * - ``ing_sob`` while in a burst
-     - old burst aborted: its words already queued are written, then its
-       buffer is freed; the new burst then starts normally
+     - old burst aborted: its words still queued are discarded, and its
+       buffer is freed after any word already granted is written; the new
+       burst then starts normally
      - ``aborted`` count, status bit ``ABORT``; the old burst never reaches
        a decoder port
    * - Symbol while idle (no ``ing_sob``)
@@ -139,20 +140,18 @@ once as aborted and not as truncated, since it never completes.
 Lane FIFO depth
 ^^^^^^^^^^^^^^^
 
-The lane FIFO holds eight entries. An entry is a word, a completion marker
-(a truncated burst whose ``ing_eob`` came after its 512th symbol) or an
-abort marker (a claimed burst whose open frame is ended by an ``ing_sob``).
-Every entry belongs to a burst that still holds a record, and the entries
-sit in record order. A burst adds one word for every two symbols and one
-for its last symbol, and the ``ing_sob`` that aborts a claimed burst adds
-that burst's marker, so two entries can enter in one symbol period only
-when the aborting burst is one symbol long. A burst holds its record until its last
-entry is granted (see *Burst records*), so the FIFO holds the entries of
-the bursts that ended in that time and at most two words of the open burst
-before its claim is answered. The lane bound proof and the lane search
-(*Burst records*) check that no entry meets a full FIFO of eight. A burst aborted before its claim is answered
-has its queued words discarded, and a word that finds the FIFO full is
-dropped.
+The lane FIFO holds eight entries. An entry is a word or a completion marker
+(a truncated burst whose ``ing_eob`` came after its 512th symbol). Every
+entry belongs to a burst that still holds a record, and the entries sit in
+record order. A burst of ``S`` symbols adds ``ceil(S / 2)`` words, pushed
+with its even-numbered symbols and its last, and a truncated burst its
+marker with the ``ing_eob`` symbol, so every entry comes from a symbol of
+its own and the symbols of two entries are at least ten cycles apart. *Burst
+records* derives that every entry leaves the FIFO within 35 cycles of its
+symbol, so a new entry finds at most three entries there and the FIFO never
+holds more than four. A burst that is aborted or dropped has its queued
+words discarded. A word that finds the FIFO full would be dropped, which the
+bound excludes.
 
 The write crossbar's grant reaches only registers in the lane, and the lane
 removes the granted head one cycle later, so a lane offers an entry at most
@@ -356,13 +355,13 @@ the read side.
 
 The write crossbar has one arbiter for each bank. Each lane offers the head
 of its FIFO to the bank that the head names. Each bank takes one lane per
-cycle. Lanes whose head is the last entry of a burst (its last word, or a
-completion or abort marker), or whose head lost the bank in the previous
+cycle. Lanes whose head is the last entry of a burst (its last word or a
+completion marker), or whose head lost the bank in the previous
 cycle, go first, and each group is served in round robin starting after
 the lane served last. A last entry therefore waits for at most seven other
 lanes, and any other entry for at most eight cycles, while a lone last
-word is never held back by ordinary words. A marker entry takes its bank's
-slot like a word but writes nothing. The granted entry is
+word is never held back by ordinary words. A completion marker takes its
+bank's slot like a word but writes nothing. The granted entry is
 loaded into the bank write register, placed against the bank's port-0 pins,
 and the macro writes it at the next edge. The row and data registers load
 in every cycle, with zero when no lane is granted, and only the write enable
@@ -404,18 +403,19 @@ stored and the ``truncated``, ``short`` and ``long`` flags. Its layout on
 Event paths
 ^^^^^^^^^^^
 
-A lane raises a claim of the buffer that a burst's plan entry names, and an
-end event for a burst that holds a buffer, which is a completion or an
-abort. Several bursts of a lane can hold buffers at once, one being written
-and the others waiting in its FIFO behind it. Each kind has its
-own register in the lane and its own table bus: ``claim_req`` with
-``claim_buffer`` and the claim fields, and ``end_req`` with ``end_abort``,
-``end_buffer`` and the completion fields. The lane holds an event and its
-bus until the burst table takes it. The table takes events on three paths,
-each at most one event a cycle into its own register, and acts on that
-register at the next edge. Every descriptor field therefore has one write
-source: the claim register for the claim fields and the completion register
-for the completion fields. The abort register writes no field.
+A lane raises a claim of the buffer that a burst's plan entry names, a
+completion when a claimed burst's last entry has been written, and an abort
+when a claimed burst is aborted. Several bursts of a lane can hold buffers
+at once, one being written and the others waiting in its FIFO behind it.
+Each kind has its own register in the lane and its own table bus:
+``claim_req`` with ``claim_buffer`` and the claim fields, ``end_req`` with
+``end_buffer`` and the completion fields, and ``abort_req`` with
+``abort_buffer``. The lane holds an event and its bus until the burst table
+takes it. The table takes events on three paths, each at most one event a
+cycle into its own register, and acts on that register at the next edge.
+Every descriptor field therefore has one write source: the claim register
+for the claim fields and the completion register for the completion
+fields. The abort register writes no field.
 
 .. list-table::
    :header-rows: 1
@@ -438,43 +438,45 @@ for the completion fields. The abort register writes no field.
 
 The age of an event is the cycle in which its lane raised it. An event
 waits only for older events on its own path and for events of lower
-carriers raised in the same cycle, never for an event on another path. Each lane has at most one
-event waiting on each path, so at most seven events are ahead of any event,
-and none waits more than seven cycles. A withdrawn claim leaves no age
-behind, because the lane holds ``claim_req`` low for at least one cycle
-before it raises its next claim.
-Legal input can bring an abort and a claim from every lane every ten cycles
-(a burst start inside an open burst), 0.8 events a cycle on each path at
-eight lanes, within the one a cycle that each path takes.
+carriers raised in the same cycle, never for an event on another path. Each
+lane has at most one event waiting on each path, so at most seven events
+are ahead of any event, and none waits more than seven cycles. A withdrawn
+claim leaves no age behind, because the lane holds ``claim_req`` low for at
+least one cycle before it raises its next claim. Legal input can bring an
+abort and a claim from every lane every ten cycles (a burst start inside an
+open burst), 0.8 events a cycle on each path at eight lanes, within the one
+a cycle that each path takes.
 
 The order of events within a lane follows from three rules.
 
 #. A lane raises the claims of its bursts in record order, one at a time.
    The next claim can be raised in the cycle in which the previous one is
    answered, whether or not that burst's words have been written. A claim
-   is never raised while an abort of the lane's own waits: an abort marker
-   in the FIFO, the abort of an orphaned claim waiting for an end slot, or
-   an abort on the end bus or in the second end slot. An abort taken into
-   the abort register at edge a frees its buffer at edge a + 1, and the
-   lane's next claim enters the claim register at edge a + 2 at the
-   earliest, so a lane's claim never overtakes its own abort. A completion
-   that waits does not hold the next claim back. If the next burst names
-   the same buffer, its claim fails as an overrun, as the buffer reuse rule
-   requires.
-#. A lane raises an end event only after its claim has been answered: a
-   completion needs the write context that ``claim_ok`` gives, and the
-   abort of a burst whose claim is in the claim register waits for the
-   answer (with ``claim_fail`` there is nothing to free). A burst aborted
-   while its claim still waits in the lane withdraws the claim, and a burst
-   aborted before it raised its claim raises none. Either way it frees its
-   record at once. A lane has two end slots, the bus and one slot behind
-   it. An event raised while the bus waits goes to the second slot and
-   moves to the bus in the cycle after the bus event is taken. The lane
-   does not offer the last entry of a burst (last word, completion marker
-   or abort marker) to the write crossbar while the second slot is full or
-   the abort of an orphaned claim waits for it.
-#. Completions are taken, and bursts launched, in the order in which their
-   end events reach the end buses, then by carrier. Within a lane this is
+   is never raised while an abort of the lane's own waits (``abort_req``,
+   or an abort raised in the same cycle). An abort taken into the abort
+   register at edge a frees its buffer at edge a + 1, and the lane's next
+   claim enters the claim register at edge a + 2 at the earliest, so a
+   lane's claim never overtakes its own abort. A completion that waits does
+   not hold the next claim back. If the next burst names the same buffer,
+   its claim is judged after the buffer is free, so a burst sent again
+   after an abort gets its buffer.
+#. A burst that is aborted frees its record at once, and its words still in
+   the FIFO are discarded and never written. If its claim was answered with
+   ``claim_ok``, the lane raises its abort at the edge after the
+   ``ing_sob`` that ends it. If its claim waits in the claim register, the
+   abort is raised with a ``claim_ok`` answer (nothing is freed after
+   ``claim_fail``). A burst aborted while its claim still waits in the lane
+   withdraws the claim, and a burst aborted before it raised its claim
+   raises none. A word of the aborted burst granted in the cycle of that
+   ``ing_sob`` is still written, two edges later, before the abort can
+   free the buffer.
+#. A completion is raised at the edge after the grant of its burst's last
+   entry. The lane has two completion slots, the bus and one slot behind
+   it. A completion raised while the bus waits goes to the second slot and
+   moves to the bus in the cycle after the bus event is taken, and the lane
+   does not offer a last entry to the write crossbar while the second slot
+   is full. Completions are taken, and bursts launched, in the order in
+   which they reach the end buses, then by carrier. Within a lane this is
    the order in which the last entries were granted.
 
 A claim is judged by the buffer's state in the cycle after it is taken. A
@@ -489,9 +491,10 @@ While an event waits, the lane goes on taking, scaling and packing symbols
 into its FIFO, looks up the entries of its next bursts and may raise their
 claims (unless the waiting event is its own abort). The words of a burst
 are offered once the burst is the oldest in the lane and its claim is
-answered, at the earliest in the cycle after ``claim_ok``. The lane's claim and end buses each hold still
-while their event waits, and a claim is never raised while the lane's own
-abort waits. Both properties are proved on the lane (``make proof``).
+answered, at the earliest in the cycle after ``claim_ok``. The lane's
+claim, completion and abort buses each hold still while their event waits,
+and a claim is never raised while the lane's own abort waits. These
+properties are proved on the lane (``make proof``).
 
 Completed bursts are ordered oldest first by an age matrix. A buffer that
 becomes ready is younger than every buffer already ready. The completion
@@ -503,9 +506,10 @@ Burst records
 
 A lane keeps eight burst records, taken in order of arrival. A record is
 taken at ``ing_sob`` and is free again from the cycle after the grant of its
-burst's last entry, or at once when the burst is dropped or aborted before
-its claim is answered. An ``ing_sob`` that finds every record busy drops its
-burst as an overrun.
+burst's last entry, or at once when the burst is aborted or dropped. A
+disabled plan entry or a failed claim of a record between the oldest and the
+youngest is dropped when its record becomes the oldest. An ``ing_sob`` that
+finds every record busy drops its burst as an overrun.
 
 The lane raises the lookups and the claims of its records in record order,
 one request on each path at a time. The next lookup is raised in the cycle
@@ -513,14 +517,7 @@ after the last one is taken, and entries and length figures return in
 order, three and six cycles after each lookup is taken. The next claim is
 raised from the cycle in which the last one is answered. The words of a
 burst are offered once it is the oldest record and its claim is answered,
-and an offered last entry stays offered until it is granted.
-
-The end of a burst is the edge of its last symbol, or of the ``ing_sob``
-that aborts it. At one symbol in ten cycles, the records busy at an
-``ing_sob`` belong to the new burst, to the open burst that it aborts, if
-any, and to bursts that ended at least 10, 20, 30, 40, 50 and 60 cycles
-earlier. Eight records are therefore enough when every record is free for
-an ``ing_sob`` 70 cycles after its burst's end.
+and an offered entry stays offered until it is granted.
 
 Each request waits at a shared arbiter for at most the following number of
 cycles, because every arbiter takes one request a cycle and each lane
@@ -532,111 +529,124 @@ holds at most one request on it.
    * - Wait
      - Cycles
      - Reason
-   * - plan lookup (``Wl``)
+   * - plan lookup
      - 8
      - seven older lookups, and one cycle for an APB write of the entry
-   * - claim (``Wc``), completion and abort (``We``)
+   * - claim, completion and abort
      - 7
      - oldest first, seven older events on the path
-   * - bank for a last entry (``Wb``)
+   * - bank for a last entry
      - 7
      - last entries first, in round robin
    * - bank for any other entry
      - 8
      - one lost cycle, after which the entry goes with the last entries
 
-A lone one-symbol burst, with its ``ing_sob`` at edge 0, raises its claim
-at edge 7, gets ``claim_ok`` at edge 9 and has its word granted in cycle 10
-(see *Burst start*), so its record is free for an ``ing_sob`` at edge 11.
-With every wait at its maximum this is ``11 + Wl + Wc + Wb = 33``.
+The bound below takes every wait at its maximum. Edges are counted from the
+edge that takes a burst's ``ing_sob`` (edge 0 of that burst), and cycle k
+is the cycle that follows edge k. Bursts start at least ten edges apart.
 
-A lane's bursts pass four steps in order, and no step spends more than ten
-cycles on a burst, the least spacing of bursts:
+#. Lookup. A burst's lookup is raised from cycle 2, or from the second cycle
+   after the lane's previous lookup is taken, and is taken within eight
+   cycles. The previous lookup was taken by cycle 10 of its own burst, so
+   every lookup is taken by cycle 10, its entry is in the record from
+   cycle 14 and its figures from cycle 17.
+#. Abort. The abort of a claimed burst is raised at edge 1 of the burst
+   whose ``ing_sob`` ends it. A claim that waited in the claim register is
+   answered by cycle 2 and its abort raised by edge 3. The abort is taken
+   within seven cycles, by cycle 10, and only one abort of a lane waits at a
+   time, since no claim is raised while it waits.
+#. Claim. A claim raised in cycle c is taken by cycle c + 8 and answered in
+   cycle c + 10, and the next claim can be raised in that cycle. A burst's
+   claim waits for its entry (cycle 14), for the previous claim's answer and
+   for the lane's own abort (gone by cycle 11). The previous burst's claim
+   was answered by its own cycle 24, at least ten cycles earlier, so every
+   claim is raised by cycle 14 and answered by cycle 24.
+#. Write. Every FIFO entry comes from a symbol of its own, so the symbols of
+   two entries are at least ten cycles apart, and an entry can be offered
+   from the second cycle after its symbol. The next entry is offered two
+   cycles after the previous grant, or three when it is a last entry that
+   follows a retired record (the length summary loads a cycle later), and
+   one more when a dropped record lies between, whose own symbol puts at
+   least twenty cycles between the two entries. An entry is then
+   granted within eight cycles, a last entry within seven. So an entry is
+   granted within 33 cycles of its symbol: it waits at most for its symbol
+   (granted by cycle 10 after it), for its burst's claim (answered by cycle
+   24 of the burst, granted by cycle 33), or for the previous grant, which
+   came within 33 cycles of a symbol at least ten cycles earlier.
+#. Completion slots. A last entry also waits while the second completion
+   slot is full. A completion reaches the bus at the edge after its grant
+   or after the previous completion is taken, and is taken within seven
+   cycles, so each completion is taken within 41 cycles of its burst's last
+   symbol (within 33 + 8 of it, or 8 after the previous completion, which
+   was taken within 41 cycles of a symbol at least ten cycles earlier). The
+   second slot holds a last entry back only until the completion two ahead
+   of it is taken, at most 41 cycles after a symbol at least twenty cycles
+   earlier, and the last entry is then granted within eight cycles, 29
+   cycles after its own symbol at the latest.
 
-* lookup: ``2 + Wl`` cycles from one request to the next;
-* claim: ``3 + Wc`` cycles from one claim to the next, since the next is
-  raised in the cycle of the answer, two cycles after the claim is taken;
-* write: ``2 + 8`` cycles an entry, or ``3 + Wb`` for a last entry that
-  follows a retired record, whose length summary is loaded a cycle after
-  the retirement;
-* end: an event on the bus is taken within ``We`` cycles and the event in
-  the second slot follows at once.
+Every record is therefore free for an ``ing_sob`` 34 cycles after its
+burst's end, the edge of its last symbol. An aborted burst frees its record
+at the ``ing_sob`` that aborts it. A dropped record between the oldest and
+the youngest leaves one cycle after the record before it, whose burst ended
+at least ten cycles earlier. At an ``ing_sob`` the busy records belong to
+the new burst and to bursts that ended 10, 20 and 30 cycles earlier, four in
+all, and the ``ing_sob`` never finds every record busy. Every FIFO entry
+leaves the FIFO at the second edge after its grant, within 35 cycles of its
+symbol, so a new entry finds at most three entries there. A lone one-symbol
+burst is granted in cycle 10 and frees its record at edge 11 (see *Burst
+start*), or at edge 33 with every wait at its maximum.
 
-A burst that waits at a step for the lane's previous burst therefore leaves
-it no later than it would have left it alone, as long as the lane's entries
-come one a symbol. Two things break that pattern. The ``ing_sob`` that
-aborts a claimed burst adds that burst's abort marker beside its own word,
-and its claim waits until the abort has been taken, which follows the
-aborted burst's words and marker through the crossbar and the end bus.
-The longest hold found comes from that case. With the new burst's
-``ing_sob`` at edge 0, a burst of two symbols at edges -20 and -10 that it
-aborts, and the word of an older burst still in the FIFO:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Edge
-   * - older word granted
-     - 7
-   * - aborted burst's word offered, granted (wait 8)
-     - 9, 17
-   * - abort marker offered, granted
-     - 19, 26
-   * - abort on the end bus, taken
-     - 27, 34
-   * - claim raised, taken, answered
-     - 36, 43, 45
-   * - word offered, granted
-     - 46, 53
-   * - record free for an ``ing_sob``
-     - 54
-
-That the steps cannot line up to more than 70 cycles is checked by the lane
-bound proof and by search, and is not derived here. The lane bound proof
-(``formal/lane_bound``, ``make -C formal lane_bound``) checks the records
-and the FIFO of one lane against the waits above: every request of the lane
-is served within its wait, the burst table answers every claim with
-``claim_ok`` or ``claim_fail`` two cycles after it is taken, the plan table
-returns entries and figures three and six cycles after a lookup is taken,
-and the input carries at most one symbol in ten cycles with any framing and
-any plan entry. It asserts that no ``ing_sob`` finds every record busy, that
-no entry meets a full FIFO and that no record is held 70 cycles after its
-burst's end. Its status is given in *rcs2_combiner verification plan*,
-Lane bound. The lane search (``tests/lane_search``) drives one lane with
-the same waits, taken at random or at their maximum, and traffic that
-aborts claimed bursts and bursts whose claims are in flight.
+The lane search (``tests/lane_search``) drives one lane with these waits,
+taken at random or at either zero or their maximum, and traffic that aborts
+claimed bursts and bursts whose claims are in flight. It fails a run in
+which an ``ing_sob`` finds every record busy, an entry meets a full FIFO, a
+record is held 34 cycles after its burst's end, a claim is answered after
+cycle 24 of its burst, an abort is taken more than eight cycles after the
+lane decides it, an entry is granted more than 32 cycles after it enters
+the FIFO, the FIFO holds more than four entries, or an abort names a buffer
+other than the aborted burst's. The lane bound proof (``make -C formal
+lane_bound``) asserts the record and FIFO bounds on the same lane. The
+results of both are given in *rcs2_combiner verification plan*, Lane bound.
 
 The entries of the records sit in the lane FIFO in record order. A burst
-dropped before its claim is answered leaves the FIFO from the read end when
-its record is the oldest and from the write end when it is the youngest. A
-disabled plan entry, or a failed claim, of a record between the oldest and
-the youngest is counted at once, and its burst is dropped when its record
-becomes the oldest.
+dropped or aborted leaves the FIFO from the read end when its record is the
+oldest and from the write end when it is the youngest. A disabled plan
+entry, or a failed claim, of a record between the oldest and the youngest
+is counted at once, and its burst is dropped when its record becomes the
+oldest.
 
 Protocol models
 ^^^^^^^^^^^^^^^
 
 The event paths are checked by two Murphi models (``make model``). The
 message model has three lanes and three buffers, and its claim, completion
-and abort registers take and act on events in any order. The pipeline
-model has two lanes and three buffers, with one rule a clock edge and every
-register of the paths. In both, a lane holds two burst records, raises a
+and abort registers take and act on events in any order. The pipeline model
+has two lanes and three buffers and follows every register of the paths one
+clock edge at a time. In both, a lane holds two burst records and raises a
 claim only after its previous claim is answered and while no abort of its
-own waits, and holds a last entry or the abort of an orphaned claim while
-its second end slot is full. Both check ownership, data, launch order and
-deadlock, and every filling or reading buffer must have exactly one owner.
+own waits. It puts the abort of a claimed or orphaned burst on its abort bus
+and holds it there until the abort register takes it, and it does not offer
+a last entry while its second end slot is full. An aborted burst leaves its
+record at once and its unwritten words are dropped. Both models check
+ownership, data, launch order and deadlock, and every filling or reading
+buffer must have exactly one owner. The pipeline model also checks that a
+word in the bank write register lands in a buffer that its burst still
+fills, which includes a word granted in the cycle of its burst's abort.
 Planted faults must fail (``make -C formal model_faults``). A claim raised
 over the lane's own abort fails invariant "no claim over the lane's own
-abort" and assertion "claim meets the lane's own abort". A last entry or an
-abort raised over a full second slot, and a second slot that does not move
-to the bus, lose an end event and fail the ownership invariant. With two
-records a lane, a last entry over two full slots cannot occur in the
-pipeline model, so only the message model checks that rule. A record that
-waits for its claim is not modelled, so the order of claims is checked by
-the lane proof and the testbench only. At the pipeline model's size no two
-bursts are ready at once, so the launch order is checked by the message
-model only.
+abort" and assertion "claim meets the lane's own abort". A last entry raised
+over a full second slot, a second slot that does not move to the bus, and
+an abort request dropped before the abort path takes it each lose an event
+and fail the ownership invariant. An aborted burst that keeps its words
+fails "one owner a buffer", and a bank write register that holds its word
+fails "bank write owned by its burst". With two lanes the completion path
+takes every completion within two edges, so the second end slot never fills
+in the pipeline model and only the message model checks the slot rule. A
+record that waits for its claim is not modelled, so the order of claims is
+checked by the lane proof and the testbench only. At the pipeline model's
+size no two bursts are ready at once, so the launch order is checked by the
+message model only.
 
 Buffer reuse rule
 ^^^^^^^^^^^^^^^^^
@@ -1034,26 +1044,31 @@ source unless marked combinational.
    * - ``claim_ok[c]``, ``claim_fail[c]``
      - burst_table to lane
      - one-cycle answer, at the edge after the claim register is loaded
-   * - ``end_req[c]``, ``end_abort[c]``, ``end_buffer[c][3:0]``,
-       ``end_fields[c][21:0]``
+   * - ``end_req[c]``, ``end_buffer[c][3:0]``, ``end_fields[c][21:0]``
      - lane to burst_table
-     - level, raised at the edge after the last entry's grant (completion)
-       or the abort marker's grant, or with the answer ``claim_ok`` to a
-       burst already aborted (``end_abort`` high for an abort); held, with
-       the bus, until ``end_accept[c]``. The completion fields are symbols
-       stored (9:0, 1 to 512), words the port will read (18:10, 1 to 256,
-       see *Decoder port*), and the flags short (19), long (20) and
-       truncated (21)
+     - level, a completion raised at the edge after the last entry's
+       grant; held, with the bus, until ``end_accept[c]``. The completion
+       fields are symbols stored (9:0, 1 to 512), words the port will read
+       (18:10, 1 to 256, see *Decoder port*), and the flags short (19),
+       long (20) and truncated (21)
    * - ``end_accept[c]``
      - burst_table to lane, combinational
-     - end event taken into the completion or abort register this cycle
+     - completion taken into the completion register this cycle
+   * - ``abort_req[c]``, ``abort_buffer[c][3:0]``
+     - lane to burst_table
+     - level, the abort of a claimed burst, raised at the edge after the
+       ``ing_sob`` that aborts it, or with the answer ``claim_ok`` to a
+       burst already aborted; held, with the bus, until ``abort_accept[c]``
+   * - ``abort_accept[c]``
+     - burst_table to lane, combinational
+     - abort taken into the abort register this cycle
    * - ``complete_valid``, ``complete_buffer[3:0]``
      - burst_table to launch_sched
      - the completion register holds a completion of this buffer
    * - ``wr_req[c]``, ``wr_bank[c][2:0]``, ``wr_row[c][8:0]``,
        ``wr_data[c][31:0]``, ``wr_write[c]``, ``wr_last[c]``
      - lane to write_xbar
-     - FIFO head; ``wr_write`` 0 for a marker
+     - FIFO head; ``wr_write`` 0 for a completion marker
    * - ``wr_grant[c]``
      - write_xbar to lane, combinational
      - head taken this cycle

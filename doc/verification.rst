@@ -285,6 +285,10 @@ completion held there for three cycles on lanes 0 to 6 and two on lane 7,
 and each abort for one or two. Before the set, only lane 7's second slot
 was filled in the twelve runs, and only with an abort (five times in
 ``claim_abort`` and three times in the traffic after ``event_meet``).
+These counts, and the two mutants above, are of the lane of commit ec5546d,
+whose aborts shared the end slots. On the present lane an abort never
+enters the second slot, so only the completions of the set's first round
+can fill it, and the fills were not counted again.
 
 The twelve runs took 36.8 s together, from 0.16 s (``review``) to 12.2 s
 (``reset_min``), with 3.76 s for ``event_paths``, in the bench check of run
@@ -319,25 +323,33 @@ the specification and is exercised by a testbench run:
        granted, so a new burst's write can meet the read
      - ``stalls`` and ``workload`` (bank collisions between the ports)
 
+The models follow the abort bus of the present lane. Run model-7 (``make
+-C formal model``) found no error in either model (message model 362,721
+states in 59 s, pipeline model 668,753 states in 139 s), and run
+model-faults-7 (``make -C formal model_faults``) saw all eight planted
+faults fail with their property, on a machine shared with other runs.
+
 Property proof
 --------------
 
 ``make proof`` proves on ``ingress_lane`` by k-induction (SymbiYosys,
 smtbmc with z3, depth 10) that a lane never holds ``claim_req`` while its
-own abort waits on the end path (``end_req`` with ``end_abort``), and that
-the claim bus and the end bus keep their fields while their events wait.
-Two lane invariants make the properties inductive: ``claim_req`` never
-stands beside ``claim_wait``, the write context or a held abort, and
-``claim_wait`` never beside the write context or a held abort. Every input
-is free except that ``wr_grant``, ``claim_accept`` and ``end_accept`` come
-only with their requests, and the run starts in reset. The clock gates are
-modelled as passing the clock. ``make proof`` passed
-(``successful proof by k-induction``, about 1 s). The same target then
-checks a copy of the lane whose claim leaves out the guard against its own
-waiting abort (task ``mutated``, a bounded check of 20 steps), and fails
-unless that check finds the first property broken, which it does at step
-12. The task ``unbound``, which drops the rule for ``wr_grant``, passes its
-12 steps on this lane and is no longer run.
+own abort waits (``abort_req``), and that the claim, completion and abort
+buses keep their fields while their events wait. Lane invariants make the
+properties inductive: ``claim_req`` never stands beside ``claim_wait``, the
+write context or a waiting abort, the abort of a claimed burst never meets
+a claim or another abort, the open burst is not sent while an abort or an
+orphaned claim waits, and the FIFO holds exactly the entries of the records
+in record order, with no marker but completion markers. Every input is free
+except that ``wr_grant``, ``claim_accept``, ``end_accept`` and
+``abort_accept`` come only with their requests, no entry meets a full FIFO
+(the bound of *rcs2_combiner specification*, Burst records), and the run
+starts in reset. The clock gates are modelled as passing the clock. The
+same target then checks a copy of the lane whose ``abort_waits`` leaves out
+``abort_req`` (task ``mutated``, a bounded check of 20 steps), and fails
+unless that check finds the first property broken. Run proof-9 passed:
+``successful proof by k-induction`` in 43 min 30 s, and the mutated lane broke
+the first property at step 16 (4 min 34 s), both on a loaded machine.
 
 Coverage
 --------
@@ -422,9 +434,10 @@ These points stand as a miss.
 Lane bound
 ----------
 
-The record bound of *rcs2_combiner specification*, Burst records, is checked
-on one lane, apart from the rest of the block, with its requests served
-within the waits that the specification derives for the arbiters.
+The record bound of *rcs2_combiner specification*, Burst records, is derived
+there from the arbiters' waits. The checks below hold one lane, apart from
+the rest of the block, to that derivation, with its requests served within
+the same waits.
 
 .. list-table::
    :header-rows: 1
@@ -432,34 +445,94 @@ within the waits that the specification derives for the arbiters.
    * - Check
      - What it does
      - Result
-   * - ``make -C formal lane_bound`` (``formal/lane_bound``), task
-       ``bmc_gap3``
-     - a symbol every three cycles, which must fill the records
-     - fails, as it must, at step 23 on the seven-record lane (bmc, 16
-       minutes); on the eight-record lane not finished at step 23 after 18
-       minutes
-   * - same, tasks ``prove_ctl`` and ``prove_cut`` (abc pdr)
+   * - lane search (``tests/lane_search/search.py`` on the harness built by
+       ``tests/lane_search/run.sh``), run lane-search-3
+     - 30,000 runs of 200,000 cycles, each in its own traffic mix drawn from
+       its seed: waits random, or either zero or at their maximum; aborts of
+       claimed bursts and of bursts whose claims are in flight, held
+       starts, disabled entries and failed claims; fails a run on any
+       derived bound (records, FIFO, claim answer, abort, entry grant) or on
+       an abort of the wrong buffer
+     - no failing run; at most a hold of 33 cycles after a burst's end
+       against 34, claims answered by cycle 24 and aborts taken within 8
+       cycles (both exactly the derived bound), entries granted within 31
+       cycles of entering the FIFO against 32, at most four FIFO entries;
+       with a symbol every three cycles 6 runs of 6 fail
+   * - ``make -C formal lane_bound`` (``formal/lane_bound``), tasks
+       ``prove`` and ``prove_ctl`` (abc pdr)
      - no ``ing_sob`` finds every record busy, no entry meets a full FIFO,
-       no record is held 70 cycles after its burst's end; ``prove_cut``
-       frees the scaled LLRs, ``prove_ctl`` the symbol counts as well
-     - undecided: on the eight-record lane as committed both tasks ran
-       1 h 58 min side by side and were stopped without a proof or a
-       counterexample, so the bound is not proved
-   * - lane search (``tests/lane_search/run.sh . 8 1 200 100000``), run
-       lane-search-1
-     - 1,000 runs of 100,000 cycles in five traffic mixes, every wait
-       random or at its maximum, aborts of claimed bursts and of bursts
-       whose claims are in flight, disabled entries and failed claims
-     - no error; longest hold 53 cycles after a burst's end, at most 5
-       FIFO entries; the same script with a symbol every three cycles gives
-       1,580 errors in 10 runs
-   * - ``make proof`` (``formal/table_bus``) on the eight-record lane
-     - k-induction of the claim and end buses and of the lane's own abort,
-       with invariants of the records and the FIFO
-     - proved; the mutated lane fails; 20 min 34 s under load
+       no record is held 34 cycles after its burst's end
+     - undecided: run lane-bound-3 ran both tasks side by side for 2 h 0 min
+       and was stopped without a proof or a counterexample, so the bound rests
+       on the derivation and the search
+   * - ``make proof`` (``formal/table_bus``)
+     - k-induction of the claim, completion and abort buses and of the
+       lane's own abort
+     - see *Property proof*
+
+Before the abort bus, on the lane of commit ec5546d, the same search found a
+record held 75 cycles after its burst's end (seed 209023, waits either zero
+or at their maximum), all eight records busy two cycles after an
+``ing_sob`` and eight FIFO entries, so the 70 cycles that eight records
+covered there did not hold. The abort of a claimed burst then waited for
+the burst's words and marker to pass the write crossbar and the end bus,
+and the next claim waited for the abort.
 
 Mutants
 -------
+
+The RTL with the abort bus (*rcs2_combiner specification*, Event paths) has
+a draw of its own. Run signoff-func-25 (``signoff run
+signoff/rcs2_combiner.toml --only lock,design,bench,coverage,mutants -j 4``)
+caught 25 of 30 mutants over all modules against a bar of 26, and 16 of 20
+in the control logic against 14, so the mutant check stands in the pending
+list. Its lock, design, bench and coverage checks passed (lines 98.5%,
+branches 97.8%), and its twelve runs took 65 s together on a loaded
+machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Verdict
+   * - 18, 19
+     - ``record_words`` of lane 5 and the read crossbar's ``capture_bank``
+       never reset
+     - Not observable: each is loaded before it is read.
+   * - 21
+     - ``ingress_lane``: a failed claim of lane 7's record between the
+       oldest and the youngest is not deferred
+     - Not caught. A set that aims lane 7's failed claim at that position
+       (lane 6 holding the named buffer, lane 7's lookup served last, up to
+       six lanes delaying it) answered the claim 2 to 3 cycles after the
+       older record was freed, in every round. The set was not kept. No
+       legal input that reaches the position is known.
+   * - 28
+     - ``burst_table``: the claim path's age bit of lanes 0 and 4 inverted
+     - Not caught. The bit decides only in a cycle in which the claims of
+       lanes 0 and 4 have both waited. A claim is raised five cycles after
+       its lookup is picked, and lookups are picked one a cycle, so on this
+       RTL claims reach the claim path one a cycle and none waits unless a
+       lane's own abort has held its claim back. A copy of the bench that
+       prints the claim path's state (not kept) saw no waiting claim in
+       fourteen sets, ``claim_age`` among them, and 1,500 random and 48
+       shifted rounds with aborts, and 81 variants of ``claim_age``'s
+       rounds, passed with the mutant made by hand and never had the claims
+       of lanes 0 and 4 wait together.
+   * - 29
+     - ``ingress_lane``: a disabled entry of lane 5's record between the
+       oldest and the youngest dropped at once
+     - Not caught. For lane 5's disabled entry to return while an older
+       record is still held and a younger one has started, its lookup must
+       wait six cycles behind seven other lanes, and those lanes' starts
+       then leave the older burst's word nothing to wait for, so the older
+       record is freed about four cycles too early. 194 rounds of probe
+       sets (not kept), built around that timing and at random, passed with
+       and without the mutant made by hand, and a monitor of lane 5 saw no
+       disabled entry return in that position.
+
+The rest of this section is of the lane of commit ec5546d and earlier.
 
 On the RTL with eight records a lane (commit d7fad1b), run signoff-func-22
 caught 25 of 30 mutants over all modules against a bar of 26, and 17 of 20

@@ -36,18 +36,21 @@ endef
 
 model_faults:
 	$(call planted,claim_over_abort,buffer_protocol,s/ & !abort_waits(l)$$//,claim meets the lane's own abort)
-	$(call planted,last_over_full_slots,buffer_protocol,s/^    & !end_next\[l\].valid & !pending/    \& !pending/,filling and reading buffers owned)
+	$(call planted,last_over_full_slots,buffer_protocol,s/^    & !end_next\[l\].valid$$/    \& true/,filling and reading buffers owned)
+	$(call planted,slot_not_moved,buffer_protocol,s/^  end_bus\[l\] := end_next\[l\];$$/  clear_message(end_bus[l]);/,filling and reading buffers owned)
+	$(call planted,abort_keeps_words,buffer_protocol,s/^    remove_record(l. i);$$/    if bursts[l][i].claim = asking then & end;/,one owner a buffer)
 	$(call planted,pipeline_claim_over_abort,pick_pipeline,s/^    & !abort_waits(l);/    \& true;/,no claim over the lane's own abort)
-	$(call planted,direct_abort_over_full_slot,buffer_protocol,s/^    pending\[l\].valid & !end_next\[l\].valid$$/    pending[l].valid/,filling and reading buffers owned)
-	$(call planted,pipeline_slot_not_moved,pick_pipeline,s/done\[l\] := done_next\[l\];/done[l] := raised;/,filling and reading buffers owned)
+	$(call planted,pipeline_abort_dropped,pick_pipeline,s/^    elsif taken_abort\[l\] then$$/    elsif true then/,filling and reading buffers owned)
+	$(call planted,pipeline_abort_keeps_words,pick_pipeline,s/^        remove\[youngest\] := true;$$/        remove[youngest] := abort_remove;/,one owner a buffer)
+	$(call planted,pipeline_write_register_held,pick_pipeline,s/^      clear_write(write_stage\[l\]);$$/      write_stage[l] := write_stage[l];/,bank write owned by its burst)
 
-# A lane never waits with a claim beside its own abort, and its claim and end
-# buses hold while their events wait (k-induction). The proof takes the fifo
-# bound of the lane bound check as an assumption, because a marker that meets
-# a full fifo is lost. The task mutated checks a copy of the lane whose claim
-# ignores its own waiting abort, and must fail. The task unbound drops the
-# crossbar's grant rule and fails at step 9 (a grant of the empty fifo wraps
-# its pointers), so it is not run.
+# A lane never waits with a claim beside its own abort, and its claim,
+# completion and abort buses hold while their events wait (k-induction). The
+# proof takes the fifo bound of the lane bound check as an assumption, because
+# a word or a completion marker that meets a full fifo is lost. The task
+# mutated checks a copy of the lane whose claim ignores its own waiting abort,
+# and must fail. The task unbound drops the crossbar's grant rule and fails at
+# step 9 (a grant of the empty fifo wraps its pointers), so it is not run.
 MUTATED_LANE := $(CURDIR)/../build/murphi/mutated_lane/ingress_lane.sv
 
 proof:
@@ -56,7 +59,7 @@ proof:
 	  || { tail -n 20 $(BUILD)/table_bus.log; exit 1; }
 	grep -q "successful proof by k-induction" $(BUILD)/table_bus.log
 	@echo "table_bus: proved"
-	sed 's/ && !(end_req && end_abort);/;/' ../rtl/ingress_lane.sv > $(MUTATED_LANE)
+	sed 's/ = abort_req || direct_abort || claimed_abort;/ = direct_abort || claimed_abort;/' ../rtl/ingress_lane.sv > $(MUTATED_LANE)
 	! cmp -s ../rtl/ingress_lane.sv $(MUTATED_LANE)
 	cd table_bus && ! sby -f -d $(BUILD)/table_bus_mutated table_bus.sby mutated > $(BUILD)/table_bus_mutated.log 2>&1
 	grep -q "Assert failed in table_bus_check" $(BUILD)/table_bus_mutated.log

@@ -22,8 +22,7 @@ type
 
   state_t: enum { free, filling, ready, reading };
   claim_t: enum { idle, asking, granted };
-  ending_t: enum { open, closed, abort };
-  kind_t: enum { done, aborted };
+  ending_t: enum { open, closed };
 
   burst_record: record
     claim: claim_t;
@@ -42,7 +41,6 @@ type
 
   end_message: record
     valid: boolean;
-    kind: kind_t;
     buffer: buffer_t;
     epoch: boolean;
   end;
@@ -70,11 +68,10 @@ var
   -- burst records of each lane, oldest first
   bursts: array [lane_t] of array [record_t] of burst_record;
   claim_mail: array [lane_t] of claim_message;
-  -- end bus and the second end slot behind it
+  -- completion bus and the second end slot behind it
   end_bus: array [lane_t] of end_message;
   end_next: array [lane_t] of end_message;
-  -- answer of an orphaned claim, waiting for the second end slot
-  pending: array [lane_t] of end_message;
+  abort_bus: array [lane_t] of end_message;
 
   -- the burst table's claim, completion and abort registers
   claim_path: path_register;
@@ -145,18 +142,10 @@ begin
   return count;
 end;
 
-function abort_message(m: end_message; b: buffer_t): boolean;
-begin
-  return m.valid & m.kind = aborted & m.buffer = b;
-end;
-
 -- an abort of the lane that has not yet freed its buffer
 function own_abort(l: lane_t; b: buffer_t): boolean;
 begin
-  return (exists i: record_t do
-            bursts[l][i].claim = granted & bursts[l][i].ending = abort & bursts[l][i].buffer = b
-          end)
-    | abort_message(pending[l], b) | abort_message(end_bus[l], b) | abort_message(end_next[l], b)
+  return (abort_bus[l].valid & abort_bus[l].buffer = b)
     | (abort_path.valid & abort_path.lane = l & abort_path.buffer = b);
 end;
 
@@ -182,7 +171,6 @@ end;
 procedure clear_message(var m: end_message);
 begin
   m.valid := false;
-  undefine m.kind;
   undefine m.buffer;
   undefine m.epoch;
 end;
@@ -223,7 +211,7 @@ begin
   clear_record(bursts[l][RECORDS - 1]);
 end;
 
--- An end event goes to the bus, or behind it while the bus waits. One raised
+-- A completion goes to the bus, or behind it while the bus waits. One raised
 -- while both slots are full is lost, as the second slot keeps its fields.
 procedure raise_end(l: lane_t; m: end_message);
 begin
@@ -255,7 +243,7 @@ begin
     end;
     if end_bus[l].valid & end_bus[l].buffer = b then count := count + 1; end;
     if end_next[l].valid & end_next[l].buffer = b then count := count + 1; end;
-    if pending[l].valid & pending[l].buffer = b then count := count + 1; end;
+    if abort_bus[l].valid & abort_bus[l].buffer = b then count := count + 1; end;
   end;
   if end_path.valid & end_path.buffer = b then count := count + 1; end;
   if abort_path.valid & abort_path.buffer = b then count := count + 1; end;
@@ -275,7 +263,7 @@ begin
     clear_claim_mail(l);
     clear_message(end_bus[l]);
     clear_message(end_next[l]);
-    clear_message(pending[l]);
+    clear_message(abort_bus[l]);
   end;
   clear_path(claim_path);
   clear_path(end_path);
@@ -321,6 +309,8 @@ ruleset l: lane_t; b: buffer_t do
   end;
 end;
 
+-- A claimed burst's abort goes to the abort bus at once, and the words that
+-- it has not written leave with its record.
 ruleset l: lane_t; i: record_t do
   -- ing_sob inside a burst
   rule "abort"
@@ -334,16 +324,19 @@ ruleset l: lane_t; i: record_t do
       else
         clear_claim_mail(l);
       end;
-      remove_record(l, i);
     case granted:
-      bursts[l][i].ending := abort;
+      assert !abort_bus[l].valid "abort over a waiting one";
+      abort_bus[l].valid := true;
+      abort_bus[l].buffer := bursts[l][i].buffer;
+      abort_bus[l].epoch := bursts[l][i].epoch;
     end;
+    remove_record(l, i);
   end;
 end;
 
 ruleset l: lane_t do
   rule "word written"
-    bursts[l][0].claim = granted & bursts[l][0].ending != abort & bursts[l][0].landed < WORDS - 1
+    bursts[l][0].claim = granted & bursts[l][0].landed < WORDS - 1
   ==>
   var b: buffer_t;
   begin
@@ -353,36 +346,22 @@ ruleset l: lane_t do
     bursts[l][0].landed := bursts[l][0].landed + 1;
   end;
 
-  -- last word, completion marker or abort marker of the oldest record
+  -- last word of the oldest record, which closes its burst
   rule "last entry"
-    bursts[l][0].claim = granted
-    & (bursts[l][0].landed = WORDS - 1 | bursts[l][0].ending = abort)
-    & !end_next[l].valid & !pending[l].valid
+    bursts[l][0].claim = granted & bursts[l][0].landed = WORDS - 1
+    & !end_next[l].valid
   ==>
   var b: buffer_t;
   var m: end_message;
   begin
     b := bursts[l][0].buffer;
+    assert state[b] = filling & tag_is(desc[b], l, bursts[l][0].epoch) "write into a buffer the lane does not own";
+    memory[b][WORDS - 1] := record_tag(l, 0);
     m.valid := true;
     m.buffer := b;
     m.epoch := bursts[l][0].epoch;
-    if bursts[l][0].ending != abort then
-      assert state[b] = filling & tag_is(desc[b], l, bursts[l][0].epoch) "write into a buffer the lane does not own";
-      memory[b][WORDS - 1] := record_tag(l, 0);
-      m.kind := done;
-    else
-      m.kind := aborted;
-    end;
     raise_end(l, m);
     remove_record(l, 0);
-  end;
-
-  rule "direct abort raised"
-    pending[l].valid & !end_next[l].valid
-  ==>
-  begin
-    raise_end(l, pending[l]);
-    clear_message(pending[l]);
   end;
 end;
 
@@ -399,17 +378,21 @@ ruleset l: lane_t do
   end;
 
   rule "completion path takes"
-    end_bus[l].valid & end_bus[l].kind = done & !end_path.valid
+    end_bus[l].valid & !end_path.valid
   ==>
   begin
     take_end(l, end_path);
   end;
 
   rule "abort path takes"
-    end_bus[l].valid & end_bus[l].kind = aborted & !abort_path.valid
+    abort_bus[l].valid & !abort_path.valid
   ==>
   begin
-    take_end(l, abort_path);
+    abort_path.valid := true;
+    abort_path.lane := l;
+    abort_path.buffer := abort_bus[l].buffer;
+    abort_path.epoch := abort_bus[l].epoch;
+    clear_message(abort_bus[l]);
   end;
 end;
 
@@ -434,21 +417,27 @@ begin
   assert claim_mail[l].orphan = isundefined(owner) "claim without its record";
   if state[b] = free then
     state[b] := filling;
-    -- a burst id has to differ only from the id that a port may still hold for this
-    -- buffer, so it is chosen here rather than counted, to keep the state count down
+    -- A burst id has to differ only from the ids of this lane that can still
+    -- reach the buffer (a port's or a record's), so it is chosen here rather
+    -- than counted, to keep the state count down.
     epoch := false;
     for p: port_t do
       if ports[p].busy & ports[p].buffer = b & ports[p].tag.lane = l then
         epoch := !ports[p].tag.epoch;
       end;
     end;
+    for i: record_t do
+      if bursts[l][i].claim = granted & bursts[l][i].buffer = b then
+        epoch := !bursts[l][i].epoch;
+      end;
+    end;
     desc[b].lane := l;
     desc[b].epoch := epoch;
     if claim_mail[l].orphan then
-      pending[l].valid := true;
-      pending[l].kind := aborted;
-      pending[l].buffer := b;
-      pending[l].epoch := epoch;
+      assert !abort_bus[l].valid "abort over a waiting one";
+      abort_bus[l].valid := true;
+      abort_bus[l].buffer := b;
+      abort_bus[l].epoch := epoch;
     else
       bursts[l][owner].claim := granted;
       bursts[l][owner].epoch := epoch;
@@ -614,7 +603,7 @@ invariant "order holds the ready bursts"
 liveness "all idle reachable"
   forall l: lane_t do
     (forall i: record_t do bursts[l][i].claim = idle end)
-    & !claim_mail[l].valid & !end_bus[l].valid & !end_next[l].valid & !pending[l].valid
+    & !claim_mail[l].valid & !end_bus[l].valid & !end_next[l].valid & !abort_bus[l].valid
   end
   & !claim_path.valid & !end_path.valid & !abort_path.valid
   & forall b: buffer_t do state[b] = free end
@@ -627,7 +616,7 @@ cover "claim judged while the abort register holds its buffer"
   claim_path.valid & abort_path.valid & claim_path.buffer = abort_path.buffer;
 
 cover "claim while the lane's completion waits"
-  exists l: lane_t do claim_mail[l].valid & end_bus[l].valid & end_bus[l].kind = done end;
+  exists l: lane_t do claim_mail[l].valid & end_bus[l].valid end;
 
 cover "two claims of one buffer in flight"
   exists l: lane_t do exists k: lane_t do
@@ -648,8 +637,16 @@ cover "second record claimed while the first is written"
 cover "both end slots full"
   exists l: lane_t do end_next[l].valid end;
 
-cover "orphaned claim answered with its buffer"
-  exists l: lane_t do pending[l].valid end;
+cover "orphaned claim judged with its buffer free"
+  claim_path.valid & claim_mail[claim_path.lane].orphan & state[claim_path.buffer] = free;
 
-cover "direct abort waits behind a full second slot"
-  exists l: lane_t do pending[l].valid & end_next[l].valid end;
+cover "abort waits behind both end slots"
+  exists l: lane_t do abort_bus[l].valid & end_next[l].valid end;
+
+cover "claimed burst aborted after a written word"
+  exists l: lane_t do
+    abort_bus[l].valid & tag_is(memory[abort_bus[l].buffer][0], l, abort_bus[l].epoch)
+  end;
+
+cover "abort waits while the oldest record is written"
+  exists l: lane_t do abort_bus[l].valid & bursts[l][0].claim = granted end;

@@ -11,10 +11,12 @@ module burst_table #(
   output logic [NUM_CARRIERS-1:0]      claim_ok,
   output logic [NUM_CARRIERS-1:0]      claim_fail,
   input  logic [NUM_CARRIERS-1:0]      end_req,
-  input  logic [NUM_CARRIERS-1:0]      end_abort,
   input  logic [4*NUM_CARRIERS-1:0]    end_buffer,
   input  logic [22*NUM_CARRIERS-1:0]   end_fields,
   output logic [NUM_CARRIERS-1:0]      end_accept,
+  input  logic [NUM_CARRIERS-1:0]      abort_req,
+  input  logic [4*NUM_CARRIERS-1:0]    abort_buffer,
+  output logic [NUM_CARRIERS-1:0]      abort_accept,
   output logic                         complete_valid,
   output logic [3:0]                   complete_buffer,
   input  logic                         pick_valid,
@@ -141,7 +143,7 @@ module burst_table #(
   logic [3:0]    complete_target_next;
   logic [21:0]   complete_data_next;
 
-  assign complete_req = end_req & ~end_abort;
+  assign complete_req = end_req;
 
   // ahead_of[i][j]: lane i goes ahead of lane j
   for (genvar i = 0; i < N; i++) begin : g_first
@@ -211,15 +213,12 @@ module burst_table #(
   end
 
   // abort path, oldest first and lower carrier first within a cycle
-  logic [N-1:0]  abort_req;
   logic [N-1:0]  abort_seen;
   logic [N-1:0]  abort_pick;
   logic [N-1:0][N-1:0] abort_ahead;
   logic          abort_valid;
-  logic [3:0]    abort_buffer;
+  logic [3:0]    abort_target;
   logic [3:0]    abort_target_next;
-
-  assign abort_req = end_req & end_abort;
 
   // abort_ahead[i][j]: lane i goes ahead of lane j
   for (genvar i = 0; i < N; i++) begin : g_abort_first
@@ -263,7 +262,7 @@ module burst_table #(
   always_comb begin
     abort_target_next = '0;
     for (int c = 0; c < N; c++) begin
-      abort_target_next = abort_target_next | ({4{abort_pick[c]}} & end_buffer[4*c +: 4]);
+      abort_target_next = abort_target_next | ({4{abort_pick[c]}} & abort_buffer[4*c +: 4]);
     end
   end
 
@@ -271,17 +270,18 @@ module burst_table #(
     if (!rst_n) begin
       abort_seen <= '0;
       abort_valid <= 1'b0;
-      abort_buffer <= '0;
+      abort_target <= '0;
     end else begin
       abort_seen <= abort_req & ~abort_pick;
       if (abort_req != '0) begin
-        abort_buffer <= abort_target_next;
+        abort_target <= abort_target_next;
       end
       abort_valid <= abort_req != '0;
     end
   end
 
-  assign end_accept = complete_pick | abort_pick;
+  assign end_accept = complete_pick;
+  assign abort_accept = abort_pick;
 
   // buffer states and descriptors
   logic [15:0]   finish;
@@ -299,7 +299,7 @@ module burst_table #(
 
     assign claimed = claim_win && claim_target == 4'(b);
     assign finish[b] = complete_valid && complete_buffer == 4'(b) && state[2*b +: 2] == FILLING;
-    assign aborted = abort_valid && abort_buffer == 4'(b);
+    assign aborted = abort_valid && abort_target == 4'(b);
     assign released = (release_valid[0] && release_buffer[3:0] == 4'(b)) || (release_valid[1] && release_buffer[7:4] == 4'(b));
 
     always_ff @(posedge clk or negedge rst_n) begin

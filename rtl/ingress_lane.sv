@@ -31,10 +31,12 @@ module ingress_lane #(
   input  logic        claim_ok,
   input  logic        claim_fail,
   output logic        end_req,
-  output logic        end_abort,
   output logic [3:0]  end_buffer,
   output logic [21:0] end_fields,
   input  logic        end_accept,
+  output logic        abort_req,
+  output logic [3:0]  abort_buffer,
+  input  logic        abort_accept,
   output logic        wr_req,
   output logic [2:0]  wr_bank,
   output logic [8:0]  wr_row,
@@ -109,7 +111,6 @@ module ingress_lane #(
   logic [RECORDS-1:0]       record_entry;
   logic [RECORDS-1:0]       record_sent;
   logic [RECORDS-1:0]       record_claimed;
-  logic [RECORDS-1:0]       record_aborted;
   logic [RECORDS-1:0]       record_disabled;
   logic [RECORDS-1:0]       record_truncated;
   logic [RECORDS-1:0][5:0]  record_slot;
@@ -134,11 +135,9 @@ module ingress_lane #(
   logic        claim_wait;
   logic        claim_orphan;
   index_t      claim_owner;
-  logic        abort_pending;
 
   // second end slot, filled while the bus waits
   logic        end_next_valid;
-  logic        end_next_abort;
   logic [3:0]  end_next_buffer;
   logic [21:0] end_next_fields;
 
@@ -166,14 +165,12 @@ module ingress_lane #(
   logic [33:0]                 fifo_head;
   logic                        head_last;
   logic                        head_write;
-  logic                        head_abort;
   logic [FIFO_DEPTH-1:0][33:0] fifo_storage;
 
   assign fifo_count = fifo_write_pointer - fifo_read_pointer;
   assign fifo_head = fifo_storage[fifo_read_pointer[2:0]];
   assign head_last = fifo_head[33];
   assign head_write = fifo_head[32];
-  assign head_abort = !head_write && fifo_head[0];
 
   // scale and pack pipeline
   logic               product_valid;
@@ -194,16 +191,13 @@ module ingress_lane #(
 
   // write side
   logic granted;
-  logic last_offered;
 
   assign context_valid = record_valid[head] && record_claimed[head];
   assign context_buffer = record_buffer[head];
 
-  // A last entry is not offered while both end slots are taken or the lane's
-  // own abort waits for one, and once offered it stays offered, so that its
-  // wait for the bank never starts again.
+  // a last entry waits for a free end slot
   assign wr_req = context_valid && !granted && (fifo_count != 4'd0)
-                  && (!head_last || (summary_valid && !end_next_valid && (!abort_pending || last_offered)));
+                  && (!head_last || (summary_valid && !end_next_valid));
   assign wr_bank = context_bank;
   assign wr_row = {context_buffer, context_word[7:3]};
   assign wr_data = fifo_head[31:0];
@@ -232,7 +226,6 @@ module ingress_lane #(
   logic       claim_answer;
   logic       answer;
   logic       direct_abort;
-  logic       abort_raise;
   logic       abort_waits;
   logic       claim_found;
   index_t     claim_index;
@@ -245,7 +238,7 @@ module ingress_lane #(
   logic       start;
   logic       accept;
   logic       truncate;
-  logic       abort_marker;
+  logic       claimed_abort;
   logic       completion_marker;
   logic       word_push;
   logic       push;
@@ -279,7 +272,7 @@ module ingress_lane #(
 
   always_comb begin
     abort_remove = '0;
-    if (start && (frame_state == FRAME_OPEN) && !frame_claimed) begin
+    if (start && (frame_state == FRAME_OPEN)) begin
       abort_remove[frame_index] = 1'b1;
     end
   end
@@ -313,7 +306,6 @@ module ingress_lane #(
   assign claim_answer = answer && !claim_orphan;
   assign direct_abort = answer && claim_ok && (claim_orphan || abort_remove[claim_owner]);
   assign context_load = claim_answer && claim_ok && !abort_remove[claim_owner];
-  assign abort_raise = abort_pending && !end_next_valid && !(end_req && wr_req && head_last);
   assign grant_last = wr_grant && head_last;
 
   always_comb begin
@@ -331,8 +323,8 @@ module ingress_lane #(
   assign allocate_index = ring_add(head_after, int'(count_after));
   assign room = count_after != count_t'(RECORDS);
 
-  // unclaimed records leave the fifo from the end their entries sit at
-  assign discard_read = (remove_head && !retire) ? record_entries[head] : 4'd0;
+  // removed records leave the fifo from the end their entries sit at
+  assign discard_read = (remove_head && !retire) ? record_entries[head] - {3'd0, pop} : 4'd0;
   assign discard_write = remove_youngest ? record_entries[youngest] : 4'd0;
 
   // claims go in record order, one at a time
@@ -347,12 +339,11 @@ module ingress_lane #(
     end
   end
 
-  assign abort_waits = abort_pending || direct_abort || ((record_valid & record_aborted) != '0)
-                       || (end_next_valid && end_next_abort);
+  assign abort_waits = abort_req || direct_abort || claimed_abort;
 
   // a claim never passes the lane's own abort
   assign claim_issue = claim_found && keep[claim_index] && record_entry[claim_index] && !claim_req
-                       && (!claim_wait || answer) && !abort_waits && !(end_req && end_abort);
+                       && (!claim_wait || answer) && !abort_waits;
 
   assign figures_deliver = figures_valid && flight_valid[FLIGHT-1] && !flight_stale[FLIGHT-1] && keep[figures_owner];
 
@@ -361,7 +352,9 @@ module ingress_lane #(
                   || (!in_sob && (frame_state == FRAME_OPEN) && (record_symbols[frame_index] != MAX_SYMBOLS)));
   assign truncate = in_valid && !in_sob && (frame_state == FRAME_OPEN)
                     && (record_symbols[frame_index] == MAX_SYMBOLS);
-  assign abort_marker = start && (frame_state == FRAME_OPEN) && frame_claimed;
+  // The claim of the youngest record was the last one raised, so claim_buffer
+  // still names its buffer when it is aborted.
+  assign claimed_abort = start && (frame_state == FRAME_OPEN) && frame_claimed;
   assign completion_marker = truncate && in_eob && keep[frame_index];
 
   // round half up and saturate to -7..+7
@@ -390,9 +383,6 @@ module ingress_lane #(
       push = 1'b1;
       push_index = product_index;
       push_entry = {product_last, 1'b1, product_odd ? {rounded, pack_low} : {16'd0, rounded}};
-    end else if (abort_marker) begin
-      push = 1'b1;
-      push_entry = {2'b10, 32'd1};
     end else if (completion_marker) begin
       push = 1'b1;
       push_entry = {2'b10, 32'd0};
@@ -421,7 +411,6 @@ module ingress_lane #(
       record_entry <= '0;
       record_sent <= '0;
       record_claimed <= '0;
-      record_aborted <= '0;
       record_disabled <= '0;
       record_count <= '0;
       record_truncated <= '0;
@@ -446,20 +435,18 @@ module ingress_lane #(
       claim_wait <= 1'b0;
       claim_orphan <= 1'b0;
       claim_owner <= '0;
-      abort_pending <= 1'b0;
+      abort_req <= 1'b0;
+      abort_buffer <= '0;
       end_req <= 1'b0;
-      end_abort <= 1'b0;
       end_buffer <= '0;
       end_fields <= '0;
       end_next_valid <= 1'b0;
-      end_next_abort <= 1'b0;
       end_next_buffer <= '0;
       end_next_fields <= '0;
       flight_valid <= '0;
       flight_stale <= '0;
       flight_owner <= '0;
       granted <= 1'b0;
-      last_offered <= 1'b0;
       context_bank <= CARRIER_INDEX;
       context_word <= '0;
       fifo_write_pointer <= '0;
@@ -511,9 +498,6 @@ module ingress_lane #(
       if (claim_issue) begin
         record_sent[claim_index] <= 1'b1;
       end
-      if (abort_marker) begin
-        record_aborted[frame_index] <= 1'b1;
-      end
       if (deliver) begin
         record_entry[response_owner] <= 1'b1;
         record_couples[response_owner] <= lookup_entry[9:0];
@@ -527,7 +511,6 @@ module ingress_lane #(
         record_disabled[allocate_index] <= 1'b0;
         record_sent[allocate_index] <= 1'b0;
         record_claimed[allocate_index] <= 1'b0;
-        record_aborted[allocate_index] <= 1'b0;
         record_truncated[allocate_index] <= 1'b0;
         record_figured[allocate_index] <= 1'b0;
         record_slot[allocate_index] <= in_slot;
@@ -599,33 +582,32 @@ module ingress_lane #(
         claim_orphan <= 1'b1;
       end
 
-      // end events
-      if (direct_abort) begin
-        abort_pending <= 1'b1;
-      end else if (abort_raise) begin
-        abort_pending <= 1'b0;
+      // abort of a claimed burst, on its own bus
+      if (direct_abort || claimed_abort) begin
+        abort_req <= 1'b1;
+        abort_buffer <= claim_buffer;
+      end else if (abort_accept) begin
+        abort_req <= 1'b0;
       end
-      // Both slots follow the head while they are free, so the late grant
-      // reaches only end_req and end_next_valid.
+
+      // completions, with a second slot behind a waiting bus. Both slots
+      // follow the head while they are free, so the late grant reaches only
+      // end_req and end_next_valid.
       if (end_req && end_accept) begin
-        end_req <= end_next_valid || abort_raise || grant_last;
+        end_req <= end_next_valid || grant_last;
         end_next_valid <= 1'b0;
       end else if (!end_req) begin
-        end_req <= abort_raise || grant_last;
-        end_next_valid <= abort_raise && grant_last;
-      end else if (abort_raise || grant_last) begin
+        end_req <= grant_last;
+      end else if (grant_last) begin
         end_next_valid <= 1'b1;
       end
       if (!end_req || end_accept) begin
-        end_abort <= end_next_valid ? end_next_abort : abort_raise || head_abort;
-        end_buffer <= end_next_valid ? end_next_buffer : abort_raise ? claim_buffer : context_buffer;
+        end_buffer <= end_next_valid ? end_next_buffer : context_buffer;
         end_fields <= end_next_valid ? end_next_fields
                       : {record_truncated[head], summary_long, summary_short, summary_words, record_symbols[head]};
       end
-      // the second slot takes an abort only behind a waiting bus
       if (!end_next_valid) begin
-        end_next_abort <= (abort_raise && end_req) || head_abort;
-        end_next_buffer <= (abort_raise && end_req) ? claim_buffer : context_buffer;
+        end_next_buffer <= context_buffer;
         end_next_fields <= {record_truncated[head], summary_long, summary_short, summary_words, record_symbols[head]};
       end
 
@@ -649,11 +631,10 @@ module ingress_lane #(
       product_index <= in_sob ? allocate_index : frame_index;
 
       // completion and events
-      granted <= wr_grant;
-      last_offered <= wr_req && head_last && !wr_grant;
-      event_truncated <= wr_grant && head_last && !head_abort && record_truncated[head];
-      event_short <= wr_grant && head_last && !head_abort && summary_short;
-      event_long <= wr_grant && head_last && !head_abort && summary_long;
+      granted <= wr_grant && !remove_head;
+      event_truncated <= wr_grant && head_last && record_truncated[head];
+      event_short <= wr_grant && head_last && summary_short;
+      event_long <= wr_grant && head_last && summary_long;
       event_overrun <= (claim_answer && claim_fail && !abort_remove[claim_owner]) || (start && !room);
       event_disabled <= deliver && entry_disabled;
       event_abort <= start && (frame_state != FRAME_IDLE);

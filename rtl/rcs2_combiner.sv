@@ -65,10 +65,12 @@ module rcs2_combiner #(
   logic [NUM_CARRIERS-1:0]      claim_fail;
 
   logic [NUM_CARRIERS-1:0]      end_req;
-  logic [NUM_CARRIERS-1:0]      end_abort;
   logic [4*NUM_CARRIERS-1:0]    end_buffer;
   logic [DESC_WIDTH*NUM_CARRIERS-1:0] end_fields;
   logic [NUM_CARRIERS-1:0]      end_accept;
+  logic [NUM_CARRIERS-1:0]      abort_req;
+  logic [4*NUM_CARRIERS-1:0]    abort_buffer;
+  logic [NUM_CARRIERS-1:0]      abort_accept;
   logic                         complete_valid;
   logic [3:0]                   complete_buffer;
 
@@ -179,10 +181,12 @@ module rcs2_combiner #(
       .claim_ok        (claim_ok[c]),
       .claim_fail      (claim_fail[c]),
       .end_req         (end_req[c]),
-      .end_abort       (end_abort[c]),
       .end_buffer      (end_buffer[4*c +: 4]),
       .end_fields      (end_fields[DESC_WIDTH*c +: DESC_WIDTH]),
       .end_accept      (end_accept[c]),
+      .abort_req       (abort_req[c]),
+      .abort_buffer    (abort_buffer[4*c +: 4]),
+      .abort_accept    (abort_accept[c]),
       .wr_req          (wr_req[c]),
       .wr_bank         (wr_bank[3*c +: 3]),
       .wr_row          (wr_row[9*c +: 9]),
@@ -270,10 +274,12 @@ module rcs2_combiner #(
     .claim_ok        (claim_ok),
     .claim_fail      (claim_fail),
     .end_req         (end_req),
-    .end_abort       (end_abort),
     .end_buffer      (end_buffer),
     .end_fields      (end_fields),
     .end_accept      (end_accept),
+    .abort_req       (abort_req),
+    .abort_buffer    (abort_buffer),
+    .abort_accept    (abort_accept),
     .complete_valid  (complete_valid),
     .complete_buffer (complete_buffer),
     .pick_valid      (pick_valid),

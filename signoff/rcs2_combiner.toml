@@ -31,7 +31,7 @@ output_ns = [0.0, 2.0]
 [[coverage.exclude]]
 module = "ingress_lane"
 text = ["if (fifo_count[3]) begin"]
-reason = "The lane FIFO never fills at one symbol in ten cycles. A lane holds at most two words before its claim is answered, and a word then waits at most N - 1 cycles for its bank (specification, Lane FIFO depth)."
+reason = "The lane FIFO never fills at one symbol in ten cycles. Every entry leaves it within 35 cycles of its symbol, so it holds at most four entries (specification, Burst records)."
 
 [[coverage.exclude]]
 module = "ingress_lane"

@@ -14,6 +14,7 @@ module lane_bound_check (
   input  logic        claim_accept,
   input  logic        claim_refused,
   input  logic        end_accept,
+  input  logic        abort_accept,
   input  logic        wr_grant
 );
 
@@ -32,7 +33,8 @@ module lane_bound_check (
   logic        claim_ok;
   logic        claim_fail;
   logic        end_req;
-  logic        end_abort;
+  logic        abort_req;
+  logic [3:0]  abort_buffer;
   logic [3:0]  end_buffer;
   logic [21:0] end_fields;
   logic        wr_req;
@@ -71,10 +73,12 @@ module lane_bound_check (
     .claim_ok        (claim_ok),
     .claim_fail      (claim_fail),
     .end_req         (end_req),
-    .end_abort       (end_abort),
     .end_buffer      (end_buffer),
     .end_fields      (end_fields),
     .end_accept      (end_accept),
+    .abort_req       (abort_req),
+    .abort_buffer    (abort_buffer),
+    .abort_accept    (abort_accept),
     .wr_req          (wr_req),
     .wr_bank         (wr_bank),
     .wr_row          (wr_row),
@@ -115,6 +119,7 @@ module lane_bound_check (
   logic [3:0] lookup_age = '0;
   logic [3:0] claim_age = '0;
   logic [3:0] end_age = '0;
+  logic [3:0] abort_age = '0;
   logic [3:0] write_age = '0;
   logic [4:0] symbol_age = 5'd31;
   logic       started = 1'b0;
@@ -124,6 +129,7 @@ module lane_bound_check (
     lookup_age <= (lookup_req && !lookup_ack) ? lookup_age + 4'd1 : 4'd0;
     claim_age <= (claim_req && !claim_accept) ? claim_age + 4'd1 : 4'd0;
     end_age <= (end_req && !end_accept) ? end_age + 4'd1 : 4'd0;
+    abort_age <= (abort_req && !abort_accept) ? abort_age + 4'd1 : 4'd0;
     write_age <= (wr_req && !wr_grant) ? write_age + 4'd1 : 4'd0;
     symbol_age <= ing_valid ? 5'd1 : (symbol_age == 5'd31) ? symbol_age : symbol_age + 5'd1;
   end
@@ -134,10 +140,12 @@ module lane_bound_check (
     assume (!lookup_ack || lookup_req);
     assume (!claim_accept || claim_req);
     assume (!end_accept || end_req);
+    assume (!abort_accept || abort_req);
     assume (!wr_grant || wr_req);
     assume (!(lookup_req && (lookup_age == 4'(LOOKUP_WAIT))) || lookup_ack);
     assume (!(claim_req && (claim_age == 4'(PATH_WAIT))) || claim_accept);
     assume (!(end_req && (end_age == 4'(PATH_WAIT))) || end_accept);
+    assume (!(abort_req && (abort_age == 4'(PATH_WAIT))) || abort_accept);
     // a word that lost its bank once joins the last entries
     assume (!(wr_req && (write_age == 4'(wr_last ? PATH_WAIT : PATH_WAIT + 1))) || wr_grant);
     // at most one symbol in SYMBOL_GAP cycles
@@ -167,7 +175,7 @@ module lane_bound_check (
       // no burst start finds every record busy
       assert (!(u_lane.start && !u_lane.room));
       // no entry meets a full fifo
-      assert (!(u_lane.fifo_count[3] && (u_lane.word_push || u_lane.abort_marker || u_lane.completion_marker)));
+      assert (!(u_lane.fifo_count[3] && (u_lane.word_push || u_lane.completion_marker)));
     end
   end
 

@@ -18,6 +18,7 @@ module table_bus_check (
   input  logic        claim_ok,
   input  logic        claim_fail,
   input  logic        end_accept,
+  input  logic        abort_accept,
   input  logic        wr_grant
 );
 
@@ -29,7 +30,8 @@ module table_bus_check (
   logic [3:0]  claim_buffer;
   logic [18:0] claim_fields;
   logic        end_req;
-  logic        end_abort;
+  logic        abort_req;
+  logic [3:0]  abort_buffer;
   logic [3:0]  end_buffer;
   logic [21:0] end_fields;
   logic        wr_req;
@@ -68,10 +70,12 @@ module table_bus_check (
     .claim_ok        (claim_ok),
     .claim_fail      (claim_fail),
     .end_req         (end_req),
-    .end_abort       (end_abort),
     .end_buffer      (end_buffer),
     .end_fields      (end_fields),
     .end_accept      (end_accept),
+    .abort_req       (abort_req),
+    .abort_buffer    (abort_buffer),
+    .abort_accept    (abort_accept),
     .wr_req          (wr_req),
     .wr_bank         (wr_bank),
     .wr_row          (wr_row),
@@ -94,7 +98,9 @@ module table_bus_check (
   logic        claim_waited = 1'b0;
   logic        end_waited = 1'b0;
   logic [22:0] claim_bus = '0;
-  logic [26:0] end_bus = '0;
+  logic [25:0] end_bus = '0;
+  logic        abort_waited = 1'b0;
+  logic [3:0]  abort_bus = '0;
 
   // the write crossbar and the burst table take only a request
   always_comb begin
@@ -103,22 +109,25 @@ module table_bus_check (
     end
     assume (!claim_accept || claim_req);
     assume (!end_accept || end_req);
+    assume (!abort_accept || abort_req);
     assume (started || !rst_n);
     // functional mode, one answer a claim, no symbol in two cycles running
     assume (!scan_en);
     assume (!(claim_ok && claim_fail));
     assume (!(ing_valid && u_lane.in_valid));
-    // A push into a full fifo loses a marker, so the fifo bound of the lane
-    // bound check is taken as given here.
-    assume (!(u_lane.fifo_count[3] && (u_lane.word_push || u_lane.abort_marker || u_lane.completion_marker)));
+    // A push into a full fifo loses a word or a completion marker, so the fifo
+    // bound of the lane bound check is taken as given here.
+    assume (!(u_lane.fifo_count[3] && (u_lane.word_push || u_lane.completion_marker)));
   end
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
     claim_waited <= rst_n && claim_req && !claim_accept;
     end_waited <= rst_n && end_req && !end_accept;
+    abort_waited <= rst_n && abort_req && !abort_accept;
+    abort_bus <= abort_buffer;
     claim_bus <= {claim_buffer, claim_fields};
-    end_bus <= {end_abort, end_buffer, end_fields};
+    end_bus <= {end_buffer, end_fields};
   end
 
   logic [6:0] entries_held;
@@ -171,15 +180,17 @@ module table_bus_check (
 
   always_comb begin
     if (started && rst_n) begin
-      // a claim never waits beside the lane's own abort, on the bus or in the second slot
-      assert (!(claim_req && end_req && end_abort));
-      assert (!(claim_req && u_lane.end_next_valid && u_lane.end_next_abort));
+      // a claim never waits beside the lane's own abort
+      assert (!(claim_req && abort_req));
       // each bus holds while its event waits
       if (claim_waited && claim_req) begin
         assert ({claim_buffer, claim_fields} == claim_bus);
       end
       if (end_waited) begin
-        assert (end_req && {end_abort, end_buffer, end_fields} == end_bus);
+        assert (end_req && {end_buffer, end_fields} == end_bus);
+      end
+      if (abort_waited) begin
+        assert (abort_req && abort_buffer == abort_bus);
       end
     end
   end
@@ -187,7 +198,7 @@ module table_bus_check (
 `ifndef PROPERTIES_ONLY
   always_comb begin
     if (started && rst_n) begin
-      // only a record's final entry is a last entry, and markers are last entries
+      // only a record's final entry is a last entry, and markers are last entries with bit 0 clear
       for (int i = 0; i < 8; i++) begin
         if (4'(i) < u_lane.fifo_count) begin
           if (u_lane.fifo_storage[3'(u_lane.fifo_read_pointer + 4'(i))][33]) begin
@@ -195,9 +206,7 @@ module table_bus_check (
           end
           if (!u_lane.fifo_storage[3'(u_lane.fifo_read_pointer + 4'(i))][32]) begin
             assert (u_lane.fifo_storage[3'(u_lane.fifo_read_pointer + 4'(i))][33]);
-            if (u_lane.fifo_storage[3'(u_lane.fifo_read_pointer + 4'(i))][0]) begin
-              assert (u_lane.record_aborted[ring(int'(position_record[i]))]);
-            end
+            assert (!u_lane.fifo_storage[3'(u_lane.fifo_read_pointer + 4'(i))][0]);
           end
         end
       end
@@ -235,10 +244,17 @@ module table_bus_check (
       assert (u_lane.fifo_count <= 4'd8);
       assert (entries_held == 7'(u_lane.fifo_count));
       // lane states that make the properties inductive
-      assert (!(u_lane.claim_req && (u_lane.claim_wait || u_lane.abort_pending)));
-      assert (!(u_lane.claim_wait && u_lane.abort_pending));
+      assert (!(u_lane.claim_req && (u_lane.claim_wait || abort_req)));
+      assert (!(u_lane.claim_wait && abort_req));
       assert (!(u_lane.end_next_valid && !end_req));
-      assert (!(u_lane.claim_req && (u_lane.record_valid & u_lane.record_aborted) != '0));
+      // an abort of a claimed burst meets no claim and no other abort
+      assert (!(u_lane.claimed_abort && (u_lane.claim_req || u_lane.claim_wait || u_lane.claim_issue)));
+      assert (!(u_lane.claimed_abort && (abort_req || u_lane.direct_abort)));
+      // the open burst is not sent while an abort or an orphaned claim waits
+      if (u_lane.frame_state == 2'd1) begin
+        assert (!(abort_req && u_lane.record_sent[u_lane.frame_index]));
+        assert (!(u_lane.claim_wait && u_lane.claim_orphan && u_lane.record_sent[u_lane.frame_index]));
+      end
       assert (!(u_lane.claim_req && !(u_lane.record_valid[u_lane.claim_owner] && u_lane.record_sent[u_lane.claim_owner])));
       assert (!(u_lane.claim_req && u_lane.record_claimed[u_lane.claim_owner]));
       assert (!(u_lane.claim_req && (u_lane.frame_state == 2'd1) && u_lane.record_claimed[u_lane.frame_index]));
@@ -295,9 +311,6 @@ module table_bus_check (
         end
         if (u_lane.record_valid[k] && u_lane.record_claimed[k]) begin
           assert (u_lane.record_sent[k] && !u_lane.record_disabled[k]);
-        end
-        if (u_lane.record_valid[k] && u_lane.record_aborted[k]) begin
-          assert (u_lane.record_claimed[k]);
         end
         assert (u_lane.record_valid[ring(k)] == (4'(k) < u_lane.record_count));
         for (int m = k + 1; m < RECORDS; m++) begin

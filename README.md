@@ -115,9 +115,10 @@ measured so far:
 | Function checks of the RTL with several lookups in flight, before the sets below | bench 12 of 12 runs; coverage 98.6% of lines and 97.8% of branches; mutants 25 of 30 against 26 (listed) and 17 of 20 in the control logic; `make proof` passes | signoff-func-17 |
 | Vector sets `lookup_lag`, `claim_abort` and `claim_age` | lane 5 against starts every eleven cycles fails on the RTL of commit f27a9ef and passes now; the claim withdrawal and the abort held behind a completion are reached again, and the claim age bit of lanes 0 and 4 is decisive; `event_meet` is the last set of `event_paths` again, so its own traffic is played; bench 12 of 12 runs, coverage 99.3% of lines and 98.8% of branches, mutants 26 of 30 against 26 (18 of 20 in the control logic), every check of the run passing, on both levels | signoff-func-18, signoff-func-19, signoff-func-19e |
 | Claim path | a lane's next claim waits for its previous burst's last grant, so a gated round lasts max(6 + Wc, 2 + We) + Wb cycles; in about 150,000 runs that timed other lanes' claims, completions, aborts and last words against one lane's loop no round reached ten cycles, the longest hold was 18 cycles and nothing was dropped, but a bound under every legal input is not shown (pending row `burst_records`) | claim-search-1 to claim-search-11 (`runs/records_3.rst`) |
-| Claims in record order, eight records | a lane claims its records in order, one claim at a time, from the cycle in which the previous claim is answered, keeps a second end slot, eight records and an eight-entry FIFO, and an offered last entry stays offered; the write crossbar serves last entries, and entries that lost their bank once, first in round robin; bench 12 of 12 runs with set `end_slots` added and set `claim_age` extended, coverage 98.9% of lines and 98.5% of branches, mutants 26 of 30 against 26 and 17 of 20 in the control logic, `make proof` proved at eight records; one lane against the specification's waits held a record at most 53 cycles after its burst's end in 1,000 runs (70 allowed), but the lane bound proof is undecided, so the bound is shown by search and not proved (pending row `burst_records`) | signoff-func-22, signoff-func-23, lane-search-1, `runs/records_4.rst` |
+| Claims in record order, eight records | a lane claims its records in order, one claim at a time, from the cycle in which the previous claim is answered, keeps a second end slot, eight records and an eight-entry FIFO, and an offered last entry stays offered; the write crossbar serves last entries, and entries that lost their bank once, first in round robin; bench 12 of 12 runs with set `end_slots` added and set `claim_age` extended, coverage 98.9% of lines and 98.5% of branches, mutants 26 of 30 against 26 and 17 of 20 in the control logic, `make proof` proved at eight records; one lane against the specification's waits held a record at most 53 cycles after its burst's end in 1,000 runs (70 allowed), but the lane bound proof is undecided, so the bound was shown by search and not proved (then pending row `burst_records`) | signoff-func-22, signoff-func-23, lane-search-1, `runs/records_4.rst` |
 | Floorplan within the aspect cap | where the lane strip would make the die wider than 1.25:1, the bank stack grows by the least height that brings it within, shared by the bank channels and margins; the seven-record lanes (54,775 cells, 554,318 um2) give 2795.88 x 2260.32 um, aspect 1.237, start utilization 19.33%, floorplan check passing | route-26 (`runs/records_4.rst`) |
 | Route of the seven-record lanes | placed -5.588 ns at ss (TNS -22,500 ns), the worst paths inside the lanes from `frame_index` into the records' fields; tree insertion 2.954 to 3.654 ns with derates; the global route with the trunk rules dropped the rule of one clock net, so the stage stopped before its repairs | route-26 |
+| Aborts on a bus of their own | the search of that lane held a record 75 cycles after its burst's end (70 allowed), since a claimed burst's abort followed its words through the crossbar and the end bus and the next claim waited for it; a lane now removes an aborted burst at once, discards its queued words and raises the abort on its own bus, and the specification derives records free 34 cycles after a burst's end, four records busy at most and four FIFO entries; 30,000 searched runs stay within every derived bound; bench 12 of 12, coverage 98.5% of lines and 97.8% of branches, mutants 25 of 30 against 26 (pending row `rcs2_combiner:mutants`) and 16 of 20 in the control logic, `make proof` proved; placed RESULT_PLACESHORT | lane-search-2, lane-search-3, signoff-func-25, proof-9, place-27, `runs/records_5.rst` |
 
 The first route of synth-7 (route-15, on cts-16) repaired on Steiner trees
 and came out at -4.890 ns extracted. With the repair on the global routes
@@ -160,7 +161,7 @@ cells, synth-9), so that no request raised after a lane's own passes it
 (specification, *Burst records* and *Event paths*; `runs/records_1.rst`).
 Then a lane was let raise its next plan lookup once the last is taken
 (commit 7566488, 37,530 cells, synth-10), so that its lookups cannot fall
-behind its bursts (`runs/records_2.rst`). Route-22 routed that RTL with no router violation, but its last repair left one crossbar net detoured (-6.031 ns at ss extracted), so it is not signed off. Route-24 routes it again with the route stage of commit ebb1fa3 (`runs/route_23.rst`). Its detailed routing stood at 341 violations after pass 14 when it was stopped, and route-25, the same run on a new machine, repeated its violation counts pass for pass to pass 5 and was stopped for the change below. Since no bound on a record's hold followed from a claim path that took a lane's bursts one at a time, a lane now claims its records in order from the cycle in which the previous claim is answered, with a second end slot, eight records and an eight-entry FIFO (`runs/records_4.rst`). That RTL doubles the lanes (54,775 cells against 37,530) and has not been laid out to the end: route-26, on seven-record lanes, placed at -5.588 ns at ss and stopped at global route. The last finished layout is fplan-1c, of the RTL of commit 4f8d331, and the present RTL is not signed off.
+behind its bursts (`runs/records_2.rst`). Route-22 routed that RTL with no router violation, but its last repair left one crossbar net detoured (-6.031 ns at ss extracted), so it is not signed off. Route-24 routes it again with the route stage of commit ebb1fa3 (`runs/route_23.rst`). Its detailed routing stood at 341 violations after pass 14 when it was stopped, and route-25, the same run on a new machine, repeated its violation counts pass for pass to pass 5 and was stopped for the change below. Since no bound on a record's hold followed from a claim path that took a lane's bursts one at a time, a lane now claims its records in order from the cycle in which the previous claim is answered, with a second end slot, eight records and an eight-entry FIFO (`runs/records_4.rst`). That RTL doubles the lanes (54,775 cells against 37,530) and has not been laid out to the end: route-26, on seven-record lanes, placed at -5.588 ns at ss and stopped at global route. The search of that lane then held a record 75 cycles after its burst's end, past the 70 that eight records covered, because a claimed burst's abort followed its words through the write crossbar and the end bus before the next claim could go. A lane now removes an aborted burst at once and raises the abort of a claimed burst on a bus of its own, and the specification derives the record bound from the arbiters' waits (`runs/records_5.rst`). That RTL is placed only (place-27). The last finished layout is fplan-1c, of the RTL of commit 4f8d331, and the present RTL is not signed off.
 
 The 45% outline was tried in three arrangements with turned banks, after a
 study showed that a turned macro's pins route clean once they sit on met3
@@ -280,7 +281,7 @@ and `runs/route_12.rst`; release 1.0's pass in
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and the SRAM behavioural model |
 | `model/` | Python reference model |
-| `tests/` | vectors (generated by `tests/cases/generate.py`), model self-tests, and two probes that reach inside the lane and judge nothing at the ports (`tests/record_search` for the block, `tests/lane_search` for one lane) |
+| `tests/` | vectors (generated by `tests/cases/generate.py`), model self-tests, and two probes that reach inside the lane and judge nothing at the ports (`tests/record_search` for the block, run at commit 9f90ade, and `tests/lane_search` for one lane, which checks the derived record bound: `bash tests/lane_search/run.sh . 8 1 1000`) |
 | `formal/` | Murphi models of the burst-buffer protocol, the lane proof, the lane bound proof (`formal/lane_bound`, not run in CI) and the whole-block burst-record harness of commit bf6acbd (`formal/records`, not run in CI) |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one a stage |
