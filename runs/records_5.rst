@@ -112,7 +112,7 @@ Runs
    * - place-27
      - abort bus
      - ``make place``, eight threads
-     - RESULT_PLACE
+     - 55,088 cells synthesized (573,895 um2, lanes 39,682); die 2819.34 x 2271.20 um, start utilization 19.56%; before the timing repair -17.390 ns at ss on 9,227 endpoints (worst into the write crossbar), after it -1.791 ns, TNS -5,980 ns on 5,601 endpoints (worst into lane 2); ``signoff run --early`` on its database passes (run early-27) and the floorplan check passes; the CI run of commit ec5546d placed the lane before the change at -3.904 ns (TNS -17,127 ns)
 
 Not done
 --------

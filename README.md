@@ -118,7 +118,7 @@ measured so far:
 | Claims in record order, eight records | a lane claims its records in order, one claim at a time, from the cycle in which the previous claim is answered, keeps a second end slot, eight records and an eight-entry FIFO, and an offered last entry stays offered; the write crossbar serves last entries, and entries that lost their bank once, first in round robin; bench 12 of 12 runs with set `end_slots` added and set `claim_age` extended, coverage 98.9% of lines and 98.5% of branches, mutants 26 of 30 against 26 and 17 of 20 in the control logic, `make proof` proved at eight records; one lane against the specification's waits held a record at most 53 cycles after its burst's end in 1,000 runs (70 allowed), but the lane bound proof is undecided, so the bound was shown by search and not proved (then pending row `burst_records`) | signoff-func-22, signoff-func-23, lane-search-1, `runs/records_4.rst` |
 | Floorplan within the aspect cap | where the lane strip would make the die wider than 1.25:1, the bank stack grows by the least height that brings it within, shared by the bank channels and margins; the seven-record lanes (54,775 cells, 554,318 um2) give 2795.88 x 2260.32 um, aspect 1.237, start utilization 19.33%, floorplan check passing | route-26 (`runs/records_4.rst`) |
 | Route of the seven-record lanes | placed -5.588 ns at ss (TNS -22,500 ns), the worst paths inside the lanes from `frame_index` into the records' fields; tree insertion 2.954 to 3.654 ns with derates; the global route with the trunk rules dropped the rule of one clock net, so the stage stopped before its repairs | route-26 |
-| Aborts on a bus of their own | the search of that lane held a record 75 cycles after its burst's end (70 allowed), since a claimed burst's abort followed its words through the crossbar and the end bus and the next claim waited for it; a lane now removes an aborted burst at once, discards its queued words and raises the abort on its own bus, and the specification derives records free 34 cycles after a burst's end, four records busy at most and four FIFO entries; 30,000 searched runs stay within every derived bound; bench 12 of 12, coverage 98.5% of lines and 97.8% of branches, mutants 25 of 30 against 26 (pending row `rcs2_combiner:mutants`) and 16 of 20 in the control logic, `make proof` proved; placed RESULT_PLACESHORT | lane-search-2, lane-search-3, signoff-func-25, proof-9, place-27, `runs/records_5.rst` |
+| Aborts on a bus of their own | the search of that lane held a record 75 cycles after its burst's end (70 allowed), since a claimed burst's abort followed its words through the crossbar and the end bus and the next claim waited for it; a lane now removes an aborted burst at once, discards its queued words and raises the abort on its own bus, and the specification derives records free 34 cycles after a burst's end, four records busy at most and four FIFO entries; 30,000 searched runs stay within every derived bound; bench 12 of 12, coverage 98.5% of lines and 97.8% of branches, mutants 25 of 30 against 26 (pending row `rcs2_combiner:mutants`) and 16 of 20 in the control logic, `make proof` proved; placed at -1.791 ns at ss (TNS -5,980 ns), where the CI run of commit ec5546d placed the lane before it at -3.904 ns | lane-search-2, lane-search-3, signoff-func-25, proof-9, place-27, `runs/records_5.rst` |
 
 The first route of synth-7 (route-15, on cts-16) repaired on Steiner trees
 and came out at -4.890 ns extracted. With the repair on the global routes
